@@ -3,7 +3,7 @@
 package dts_pkg;
 
     // Scoreboard depth, 128 or 256 only
-    localparam int SB_DEPTH = 256;
+    localparam int SB_DEPTH = 128;
     localparam int SB_INDEX_BITS = $clog2(SB_DEPTH);
 
     localparam int LANES = 4;

@@ -1,0 +1,79 @@
+# osmanthus-dts build
+
+LEVELS := dts_slice dts_scoreboard osmanthus_dts
+PARTITIONS := dts_slice dts_scoreboard
+STAGES := synth floorplan place cts route final
+
+NUM_CORES ?= 8
+BUILD := $(CURDIR)/build/flow
+export TMPDIR := /tmp
+
+# The platform sets DONT_USE_CELLS unconditionally, so the list goes on make's
+# command line. DFFHQx4 is barred because it has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk WORK_HOME=$(BUILD)/$(1) \
+	NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(DONT_USE)"
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+.PHONY: all synth floorplan place cts route final signoff abstracts model ci clean
+all: place
+
+# Stages of each level, for example make place-dts_slice
+synth-%:
+	$(call orfs,$*) synth
+floorplan-%:
+	$(call orfs,$*) floorplan
+place-%:
+	$(call orfs,$*) place
+cts-%:
+	$(call orfs,$*) cts
+route-%:
+	$(call orfs,$*) route
+final-%:
+	$(call orfs,$*) finish
+
+# The top reads each partition's placed abstract, one Liberty view a corner.
+# ABSTRACT_FROM=2_floorplan writes it from the floorplan instead, which lets CI
+# synthesize the top without placing both partitions.
+ABSTRACT_FROM ?= 3_place
+abstract_stage = $(if $(filter 2_floorplan,$(ABSTRACT_FROM)),floorplan,place)
+abstract-%:
+	$(MAKE) --no-print-directory $(abstract_stage)-$*
+	$(call orfs,$*) ABSTRACT_FROM=$(ABSTRACT_FROM) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl run
+	$(call orfs,$*) ABSTRACT_FROM=$(ABSTRACT_FROM) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl run
+abstracts: $(foreach level,$(PARTITIONS),abstract-$(level))
+
+# KEEP_ABSTRACTS=1 builds the top on the views already written
+synth-osmanthus_dts: $(if $(KEEP_ABSTRACTS),,abstracts)
+place-osmanthus_dts: $(if $(KEEP_ABSTRACTS),,abstracts)
+
+# Every level to a stage
+synth: $(foreach level,$(LEVELS),synth-$(level))
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+cts: $(foreach level,$(LEVELS),cts-$(level))
+route: $(foreach level,$(LEVELS),route-$(level))
+final: $(foreach level,$(LEVELS),final-$(level))
+
+# Sign-off, partitions first
+signoff-%: final-%
+	signoff run signoff/$*.toml
+signoff-osmanthus_dts: signoff-dts_slice signoff-dts_scoreboard
+signoff: $(foreach level,$(LEVELS),signoff-$(level))
+
+# Project checks on a placed database
+check-floorplan-%:
+	LEVEL=$* DATABASE=$(call results,$*)/3_place.odb openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
+slvt-%:
+	DATABASE=$(call results,$*)/3_place.odb openroad -no_init -exit -threads 1 scripts/slvt_share.tcl
+
+model:
+	$(MAKE) -C model
+
+ci:
+	.ci/run
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,93 @@
+{
+  "top": "dts_slice",
+  "files": [
+    "rtl/dts_pkg.sv",
+    "rtl/dts_slice.sv",
+    "rtl/dts_slice_queue.sv",
+    "rtl/dts_bank_arb.sv",
+    "rtl/dts_slice_drain.sv",
+    "rtl/dts_slice_fence.sv",
+    "rtl/dts_ram_256x64.sv",
+    "rtl/dts_regfile_128x64.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "osmanthus_dts_tb",
+    "files": [
+      "rtl/dts_pkg.sv",
+      "rtl/dts_apb_bridge.sv",
+      "rtl/dts_divider.sv",
+      "rtl/dts_fe_fifo.sv",
+      "rtl/dts_fe_stepper.sv",
+      "rtl/dts_lane_bus.sv",
+      "rtl/dts_lane_frontend.sv",
+      "rtl/dts_lane_xlate.sv",
+      "rtl/dts_ram_64x256.sv",
+      "rtl/dts_reset_sync.sv",
+      "rtl/dts_sb_arbiter.sv",
+      "rtl/dts_sb_decoder.sv",
+      "rtl/dts_sb_entries.sv",
+      "rtl/dts_sb_retire.sv",
+      "rtl/dts_scoreboard.sv",
+      "rtl/dts_sync.sv",
+      "rtl/dts_tlb.sv",
+      "rtl/osmanthus_dts.sv",
+      "tb/dts_ref_pkg.sv",
+      "tb/dts_tb_pkg.sv",
+      "tb/dts_tb_apb.sv",
+      "tb/dts_tb_axi.sv",
+      "tb/dts_tb_cpl.sv",
+      "tb/dts_tb_iommu.sv",
+      "tb/dts_tb_lane.sv",
+      "tb/osmanthus_dts_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=conflict",
+      "+test=axi",
+      "+test=tlb",
+      "+test=retire",
+      "+test=wrap",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/dts_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dts_slice.mk",
+    "sdc": [
+      "constraints/dts_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,971 @@
+osmanthus-dts design plan
+=========================
+
+osmanthus-dts is the decompress-to-tiled scatter engine of a console SoC. It
+takes decompressed data from four decoder lanes and writes it into tiled
+surfaces in GPU memory. Each lane delivers a chunk as one header beat and a run
+of 128-bit data beats. The top turns the linear offset of every beat into a
+tiled virtual address, translates it in a shared micro-TLB and sends it across
+a 4x4 crossbar to one of four staging slices. A slice combines beats into
+64-byte lines and writes them out on its own AXI4 master. The scoreboard
+tracks every chunk in flight and retires it in sequence order as a completion
+record once memory has acknowledged all of its data. Software programs the
+resource descriptors over APB.
+
+The design is built in ASAP7 for 1.125 GHz and holds about 112,000 cells and 26
+SRAM macros. What is seen at the ports and in the registers is specified in
+*osmanthus-dts interface*, and this plan does not repeat it. The plan gives the
+structure behind those ports, the floorplan and clocking, and the derivation of
+the main sizes and margins. If you change a unit, check its derivation here
+first.
+
+Levels and modules
+------------------
+
+The design is hardened in three levels. The names in the first three columns
+are used by the sign-off limits and must not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Estimated size
+     - Submodules
+   * - Staging slice
+     - ``dts_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 20,000 cells, 6 macros each
+     - ``dts_slice_queue``, ``dts_bank_arb``, ``dts_slice_drain``,
+       ``dts_slice_fence``
+   * - Scoreboard
+     - ``dts_scoreboard``
+     - ``u_scoreboard``
+     - 18,000 cells, 2 macros
+     - ``dts_sb_entries``, ``dts_sb_retire``, ``dts_sb_arbiter``,
+       ``dts_sb_decoder``
+   * - Top
+     - ``osmanthus_dts``
+     -
+     - 14,000 cells of its own
+     - ``dts_lane_frontend`` (with ``dts_fe_fifo``, ``dts_divider``,
+       ``dts_fe_stepper``), ``dts_lane_xlate``, ``dts_lane_bus``,
+       ``dts_tlb``, ``dts_apb_bridge``
+
+Both partitions run on ``clk`` alone. Every crossing between ``pclk`` and
+``clk`` is inside the top, in ``dts_apb_bridge``. Every signal that crosses a
+partition boundary is launched by a flop and captured by a flop, so a flat
+timing path across the hierarchy is register to register with one top-level
+wire in between. The fence completions of a slice are captured by a flop of the
+top beside that slice and launched again towards the scoreboard. The AXI and
+completion ports are the exception. They pass from the top's pins straight to
+the partition's port flops.
+
+Sizes and field positions that the RTL shares are in ``rtl/dts_pkg.sv``. The
+one sizing parameter is ``SB_DEPTH``, the number of scoreboard entries (see
+`Scoreboard depth`_).
+
+Data path
+---------
+
+A data beat passes through four stages in the top and four in the slice before
+its bank write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Stage
+     - Module
+     - Work
+   * - L0
+     - ``dts_fe_fifo``
+     - Capture the beat from the port into the lane FIFO. A header is decoded
+       as it arrives and starts its descriptor read here if no older header
+       waits and the lane holds no valid copy of that resource.
+   * - L1
+     - ``dts_lane_frontend``
+     - Pop the FIFO, step the coordinates and register the tiled virtual
+       address. The lane credit is returned in the next cycle.
+   * - L2
+     - ``dts_lane_xlate``
+     - Look up the micro-TLB, drop faulted beats, hold a miss until its
+       refill, and register the physical address.
+   * - L3
+     - ``dts_lane_bus``
+     - Select the slice, check the slice's queue credit and register the lane
+       bus that drives all four slices.
+   * - S0
+     - ``dts_slice_queue``
+     - Write the entry into that lane's input queue. This stage absorbs the
+       long wire from the top.
+   * - S1
+     - ``dts_slice``
+     - Pick a lane queue in round-robin order, compute the slot index and
+       present the tag and byte-valid read address.
+   * - S2
+     - ``dts_slice``
+     - Merge the regfile read data with the forwarded writes, compare the
+       tag, check the bank words, and decide write, replay or drain. A beat
+       that passes frees its queue entry.
+   * - S3
+     - ``dts_slice``, ``dts_bank_arb``
+     - Drive the bank address and write the two banks of the beat's pair,
+       and write the tag and byte-valid rows.
+
+Counted from the cycle in which the beat is valid at the lane port, the bank is
+written at the end of the eighth cycle. The interface allows 9 cycles for a
+beat that meets no contention and no divide, so one cycle is spare. The spare
+cycle is kept for the S3 hold (see `Bank-pair arbiter`_), and no register may
+be added to this path.
+
+Bank read data goes straight into the drain's line buffer. Regfile read data
+feeds the S2 compare directly. The macros' clock-to-output is 218 ps in their
+typical view, 240 ps with the 10% derate, which leaves about 550 ps of logic in
+S2 once uncertainty, setup and skew are taken off.
+
+Lane front-end
+~~~~~~~~~~~~~~
+
+The top holds four identical lane front-ends. A header carries the sequence
+number, the resource number, the start offset and the byte length of a chunk of
+up to 64 KiB. When the header is popped, the front-end holds a registration
+for the scoreboard (``rg_`` port) and starts the divide as soon as it has the
+descriptor. The registration is sent once the chunk lies within ``SB_DEPTH``
+of ``retire_seq`` and the lane's previous registration has been written. The
+chunk's data beats wait for it, so a lane that runs too far ahead stalls with
+its FIFO full.
+
+Each front-end keeps the last descriptor that it read, with its resource number
+and a valid flag. It reads the scoreboard's copy (``dr_`` port) only when the
+resource differs or the copy is not valid. When a descriptor commit has written
+its entry, the APB bridge sends the entry number to every lane, and a lane that
+keeps that entry drops its copy. A read that was in flight during the commit is
+used by the chunk that asked for it but is not kept. The bridge acknowledges
+the commit only after this, so a header accepted after BUSY falls always reads
+the new descriptor.
+
+The start offset is divided by the row pitch once for each chunk, with the
+radix-2 non-restoring recurrence of *A Suite of Division Algorithms for Posit
+Arithmetic*, section III.A (Algorithm 1). Each quotient bit comes from the sign
+of the partial remainder and no restoring step is needed between iterations,
+as described in *A New Compact Triangular Array Division Architecture Using
+Newton-Raphson Algorithm*, section 2.A. The multiplicative methods compared in
+*Comparative study of single precision floating point division using different
+computational algorithms*, section 3, were not chosen because the front-end
+has no multiplier and needs the exact remainder.
+
+Start and pitch are multiples of 16 bytes, so ``dts_divider`` works in beats
+and divides 28 bits by 20 bits. It does four iterations in a cycle, which takes
+7 cycles, and one more cycle restores a negative final remainder. The quotient
+gives the surface row and the remainder the beat within the row. The offset of
+the first tile band, ``(row >> tile_h) * pitch * 2^tile_h``, also comes from
+the divider without a multiplier. The divider keeps the partial remainder that
+stands ``tile_h`` iterations before the end, which is the remainder of
+``start >> tile_h`` by the pitch. The band offset is then the start with its low
+``tile_h`` bits cleared, less that remainder shifted back up by ``tile_h``.
+
+``dts_fe_stepper`` then steps the coordinates by one beat for every data beat.
+The column wraps at the pitch, the row within the tile band counts up to
+``2^tile_h``, and the band base then grows by ``pitch * 2^tile_h``. The tiled
+address of the interface is the band base plus the tile column, the row in the
+tile and the column in the tile, which occupy separate bits and are merged
+without an adder.
+
+L2 holds one beat. A beat whose page misses waits there for its refill, and a
+faulted page is held in a register until the chunk's fence arrives, so later
+beats to it are dropped without another refill. Beats of a chunk whose
+descriptor is not valid are dropped as well. When the fence of a chunk with
+either fault leaves L2, the ``tfault`` and ``dfault`` flags go to the
+scoreboard (``st_`` port), well ahead of any fence completion.
+
+Micro-TLB
+~~~~~~~~~
+
+``dts_tlb`` holds 16 fully associative entries of 64 KiB pages, with a lookup
+port for each lane and round-robin replacement. Misses are served one refill at
+a time on the ``tlb_`` port, in round-robin order between lanes. In the cycle
+that a refill is installed, it also releases every lane that waits on the same
+page and is compared alongside the entries for new lookups. No page is held
+twice, and no lane repeats a refill that another lane has made. A faulted
+response is not installed.
+
+A FLUSH command clears every entry at once. A refill that is outstanding, or
+still waiting for ``tlb_req_ready``, is marked stale, and its response is
+accepted and discarded. Each lane's L2 then sends a flush fence to all four
+slices behind the beats that it has already translated. A beat still waiting in
+L2 for its refill is overtaken by the flush fence and is later translated with
+mappings from after the flush. The flush is done when the stale response has
+arrived and all 16 ``fl_done`` reports (four lanes in four slices) are in. By
+then every beat translated with an old mapping has been written and
+acknowledged.
+
+Crossbar
+~~~~~~~~
+
+The crossbar has no logic of its own. Each ``dts_lane_bus`` registers one lane
+bus at L3 and drives it to all four slices, with a valid for each slice. The
+slice is chosen by ``slice_of`` and the slot within the slice by ``slot_of``,
+both in ``dts_pkg``. They XOR line address bits so that surfaces with
+power-of-two pitches spread over all slices and slots. ``slice_of`` uses only
+physical address bits 6 to 13, which lie inside the page offset.
+
+Each slice holds an input queue of 8 entries for each lane, and the top holds a
+credit counter for each lane and slice. A queue entry is freed, and its credit
+returned on ``lb_credit``, only when its beat or fence passes S2 without being
+squashed. A chunk-end fence or flush fence goes to all four slices in the same
+cycle, in order with that lane's beats, so it waits for a credit in all four
+queues.
+
+Staging slice
+~~~~~~~~~~~~~
+
+A slice holds 128 direct-mapped line slots of 64 bytes. The line data sits in
+four 256x64 banks. One 128x64 regfile holds each slot's line address (34 bits)
+with a mark for each lane that wrote into it, and the other holds the 64
+byte-valid bits. The regfiles have no reset, so the slice also keeps a written
+flag, a busy flag and the lane marks of every slot in flops. A slot that was
+never written since reset is taken as empty.
+
+At S1 the lane arbiter picks one queue head in round-robin order and presents
+the slot's regfile read address. At S2 the beat sees the slot's tag and
+byte-valid bits, corrected by two forwarding paths:
+
+- from the beat in S3, which has not yet written its row,
+- from the last regfile write, by a beat or by a drain clear, which was made
+  on the same clock edge as this beat's read and so is missing from the read
+  data.
+
+The regfile returns the old data when a row is read and written on one edge,
+which is why the second path is needed. It covers a write made two beats
+earlier, when an unrelated beat sits in S3 between them. S3 has priority over
+the last write.
+
+The beat then takes one of the following outcomes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Outcome
+     - Condition and action
+   * - Write
+     - The slot is empty or holds the beat's line. The beat goes to S3, which
+       writes its bank words, ORs its strobes into the byte-valid row and sets
+       its lane mark. A beat into an empty slot also writes the tag.
+   * - Write and drain
+     - As above, and the line becomes full. The line is selected for a drain
+       at once.
+   * - Evict
+     - The slot holds another line, or the beat partly covers a bank word
+       that holds valid bytes it does not write. The old line is selected for
+       a drain and the beat is replayed.
+   * - Replay
+     - The slot is busy with a drain, or a drain is needed and the drain queue
+       is full.
+   * - Drop
+     - The beat has no strobe set. It frees its entry and writes nothing.
+
+The bank word rule exists because the banks have no byte mask and a word is
+always written whole. A replayed beat, and every younger entry of its lane in
+the pipeline, is issued again from the lane's queue, whose entries have not
+been freed. Other lanes go on. Full-line and eviction drains take the tag and
+byte-valid bits from S2, so they need no regfile read.
+
+A chunk-end fence waits in S2 until S3 is empty, so that the lane marks are up
+to date. It then selects one drain a cycle for the lowest slot that carries its
+lane's mark and is not busy, using the regfile read port to fetch that slot's
+tag and byte-valid bits. S1 stalls meanwhile. When no marked slot is left, the
+fence takes its ticket, passes and frees its queue entry.
+
+Drains
+~~~~~~
+
+A slot is busy from the selection of its drain until its last bank read and the
+clear of its byte-valid bits are done. A beat that reaches S2 for a busy slot
+is replayed. The drain keeps the byte-valid bits that it was selected with,
+which cannot change while the slot is busy. It clears exactly those bits and
+takes WSTRB from them.
+
+``dts_slice_drain`` holds up to 4 selected drains in selection order. AW
+requests are issued from this queue in that order, ahead of the data when the
+fabric allows, with at most 64 writes outstanding. A read engine takes one
+drain at a time and reads its four granules, one bank-pair grant each and two
+on each pair, into the 512-bit line buffer. It then requests the regfile write
+port for the clear. The first W beat of a burst waits until its AW has been
+accepted. All writes use one AXI ID, so B responses return in issue order.
+
+Drains are numbered as they are selected. A fence takes as its ticket the
+number of drains selected up to and including its own, so drains that were
+selected earlier and still wait in the queue or in the line buffer are covered.
+``dts_slice_fence`` keeps up to 8 fences in ticket order and completes the
+oldest when the count of B responses reaches its ticket. It then reports
+``fd_valid`` for a chunk fence or ``fl_done`` for a flush fence. The lane marks
+of every issued write are logged, and an error response sets ``fd_error`` on
+the next chunk fence of each lane that the line held data for.
+
+Bank-pair arbiter
+~~~~~~~~~~~~~~~~~
+
+A beat at granule ``g`` writes banks ``2(g mod 2)`` and ``2(g mod 2)+1`` at row
+``{slot, g/2}``, so it needs one bank pair. The pairs (banks 0 and 1, banks 2
+and 3) are arbitrated separately in ``dts_bank_arb``, which also drives the
+bank address mux. In the base design the S3 write wins its pair, and a drain
+read is granted on each pair that the write leaves free.
+
+The regfile write port is shared by S3 and the drain clear. A clear takes it
+when S3 is empty, or after it has waited 2 cycles, and S3 then holds its beat
+for that cycle. Holding S3 stalls S1 and S2 behind it. The late change reuses
+the same hold when a write loses its pair (see `Late change`_).
+
+The arbiter, the bank address mux and the wire to the macro address pins must
+close in one cycle. This path is synthesized and placed alone early.
+
+Scoreboard
+~~~~~~~~~~
+
+The scoreboard holds ``SB_DEPTH`` entries in flops, indexed by the low bits of
+the sequence number. An entry has a registered flag, a fence-done bit for each
+slice and the status flags ``tfault``, ``dfault`` and ``werror``. Fence
+completions and status reports may arrive before the registration. A chunk is
+done when it is registered and all four fence bits are set.
+
+Registrations wait in a holding register for each lane and are written in
+round-robin order. Completion records come from an 8-entry queue that
+prefetches chunk metadata from the metadata macro in sequence order, for
+registered entries only. Up to four records stand in the record slots that
+drive ``cpl_valid`` and ``cpl_record``, and a slot keeps its record until it is
+handed over. A chunk retires when its record is handed over, and the retire
+pointer advances by the number handed over, up to four in a cycle. The entries
+of a retired run are cleared in the next cycle. A registration, fence or status
+write to an entry wins over that clear, because it can only belong to the next
+lap.
+
+The retire loop must close in one cycle and is synthesized and placed alone
+early. The done and status bits are packed in groups of eight entries. The loop
+selects the group at the pointer and the group after it, shifts out a window of
+eight entries, and finds the leading run of done entries whose records have
+landed in the queue. Both outcomes, with and without a hand-over, are built
+ahead of ``cpl_ready``, which only selects between them at the flops, so the
+late arrival of that port does not add to the loop.
+
+The metadata macro is single-port. Prefetch reads win over registration writes
+while fewer than four records are queued, and writes win otherwise. Descriptor
+reads of the lanes and descriptor writes from the APB bridge share the
+descriptor macro in round-robin order. Read data returns two cycles after the
+grant, and ``dw_done`` one cycle after the write, so a read granted before the
+write answers no later than ``dw_done``.
+
+APB bridge
+~~~~~~~~~~
+
+``dts_apb_bridge`` runs its registers on ``pclk``: STATUS, COMMAND and the
+256-bit descriptor staging register. A COMMIT or FLUSH crosses to ``clk`` by a
+four-phase request and acknowledge, each through a ``dts_sync`` two-flop
+synchronizer. The core side acts only on a request that rose while its
+acknowledge was low and while the APB side is out of reset. It samples the
+staging register once, carries out the command and raises the acknowledge. A
+COMMIT writes the entry, waits for ``dw_done`` and then invalidates the lanes'
+kept copies. A FLUSH waits for the micro-TLB to report done.
+
+The staging register and the held command have no reset and cannot be written
+while a command is in progress, so the core always samples a stable value, even
+if ``presetn`` falls meanwhile. A command whose APB side is reset finishes its
+core work without an acknowledge. A core reset during a command cancels it on
+the APB side, and STATUS then shows ABORTED. Every APB response is taken from
+flops, so no path runs from an APB input to an APB output.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Count
+     - Wrapper
+   * - Line data, banks 0 to 3
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 4 per slice
+     - ``dts_ram_256x64``
+   * - Slot line address and lane marks
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 1 per slice
+     - ``dts_regfile_128x64``
+   * - Byte-valid bits
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 1 per slice
+     - ``dts_regfile_128x64``
+   * - Chunk metadata
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 1 in the scoreboard
+     - ``dts_ram_256x64``
+   * - Resource descriptors
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 1 in the scoreboard
+     - ``dts_ram_64x256``
+
+That makes 24 macros in the slices and 2 in the scoreboard. Every macro has its
+pins on the left edge on M4, and every wrapper reads with a latency of one
+registered cycle.
+
+Row ``{s, h}`` of banks 0 and 1 holds granule ``2h`` of the line in slot ``s``,
+and the same row of banks 2 and 3 holds granule ``2h+1``. The banks and the
+scoreboard macros are single-port, so each takes one read or one write in a
+cycle. The regfiles have one read and one bit-masked write port. In the slice
+the write port is shared by S3 and the drain clears, and the read port by S1
+and the fence search. The metadata row holds the record fields that come from
+the header (sequence number, resource, lane and length), and the status flags
+come from the entry flops. The descriptor row holds one descriptor.
+
+Both scoreboard macros are kept idle while the scoreboard is in reset, because
+the descriptors must survive a core reset. The kit's models of
+``fakeregfile_128x64`` and ``fakeram7_64x256`` do not fit, so the project has its
+own simulation models in ``sim/``, and the kit's OR-write in ``fakeram_256x64``
+is corrected there. The macros have typical Liberty views only. Timing derates
+them by 10%, and every figure that rests on these views (macro delays, setup
+and the S2 margin above) is an estimate.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 888 ps (1.125 GHz)
+     - Everything except the APB side of the bridge
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - APB registers and the request side of the handshake
+
+Timing is closed at SS, 0.63 V and 100 C with 5% OCV, and hold also at FF. The
+uncertainty is 25 ps for setup and 8 ps for hold. There are two modes. In
+``func`` the clocks run as above and ``scan_en`` is low. In ``shift`` every
+clock runs at 10 ns and ``scan_en`` is high.
+
+Clock gates are inserted by synthesis. Yosys ``clockgate`` maps register
+enables onto ``ICGx1_ASAP7_75t_R``, with its test enable on ``scan_en``. The
+RTL instantiates no clock gate.
+
+Clock trees are built by the project's own script at each level, with wire RC
+set from the layer that the tree uses.
+
+- Each partition's tree is balanced to its own clock pin.
+- SRAM clock pins are disconnected before the tree is built and hung on the
+  register tree afterwards. Left on a separate macro tree, the macros would
+  be clocked well ahead of their flops, and hold repair would run out of
+  buffers.
+- The top's tree drives its own flops and the five partition clock pins. The
+  partitions' insertion delays come from their timing views, and the top
+  balances the pins so that the partition registers arrive with the top's
+  own.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are each synchronized by a ``dts_reset_sync``, the
+only flops with an asynchronous clear. They are kept out of the scan chains.
+The synchronized ``rst_n`` is fanned out from flops. Each partition gets it one
+flop after the synchronizer, as a synchronous reset, and the slices register
+it twice more inside. The top's own units leave reset two cycles after the
+partitions, so the first registration and the first lane bus entry never meet
+a partition that is still in reset. Assertion is not delayed in this way.
+
+Each synchronized reset also reaches the other domain through a plain
+``dts_sync`` of that domain's clock, so no synchronous logic is cleared at an
+arbitrary point in its cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset alone
+     - Cleared
+     - Kept
+   * - ``rst_n``
+     - Lane front-ends with their kept descriptors, micro-TLB, lane bus
+       credits, slices (queues, slot flags, drains, fences), scoreboard
+       entries and pointers, and the core side of the bridge.
+     - Descriptor and regfile contents, the staging register and the APB
+       side registers.
+   * - ``presetn``
+     - STATUS and the APB side of the handshake.
+     - The staging register, the held command, the descriptors and all
+       ``clk`` traffic.
+
+``rst_n`` must be applied together with the decoders, the IOMMU port and the
+AXI fabric, because beats, refills and bursts in flight are lost. After it the
+lane front-ends return their credits one a cycle and the first chunk is
+sequence number 0. What each reset alone shows at the ports, and what an access
+in the first cycle after it sees, is given in *osmanthus-dts interface*,
+section Resets.
+
+Scan
+----
+
+Every flop except the reset synchronizers is a scan flop, and every level has
+``scan_en``, ``scan_in`` and ``scan_out``. Flops are swapped to their scan
+twins by a scripted step before floorplan, and chains are stitched by location
+after global placement and balanced in length. Each partition has four chains,
+and the top has four on ``clk`` and one on ``pclk``. No chain mixes clocks, and
+no chain ends on the first stage of a synchronizer. In the RTL the scan outputs
+are tied low until stitching. A flop added by the late change joins an
+existing chain of its slice.
+
+Floorplan
+---------
+
+The outlines below come from cell-area estimates (a scan flop 0.36 um2, an
+average logic cell 0.08 um2, about 7,000 flops in a slice, most of them in the
+lane queues, and 3,000 in the scoreboard). They are replaced by the figures of
+the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Macros
+     - Core
+     - Utilization
+     - Outline
+   * - Slice
+     - 3,560 um2
+     - 3,370 um2
+     - 13,300 um2
+     - 52%
+     - 73 x 183 um (1:2.5)
+   * - Scoreboard
+     - 2,280 um2
+     - 2,260 um2
+     - 8,400 um2
+     - 54%
+     - 130 x 65 um (2:1)
+   * - Top
+     - sparse
+     - 5 partitions
+     - 118,000 um2
+     -
+     - 435 x 272 um (1.6:1)
+
+The top's outline follows from the slices. Four slices of 73 um with three
+12 um channels make a row 328 um wide and 183 um tall, about 1.8:1 by itself.
+A 1.6:1 top therefore needs a strip along the north edge and also a column
+along the west edge. The height stacks a 10.8 um strip for the AXI port
+buffers, the slices, a 12 um channel and the 65 um scoreboard, about 272 um
+with the core margins. The width is 1.6 times that, about 435 um, and the west
+column takes what the row leaves, about 93 um. No channel between partitions
+may be wider than 12 um. The flow computes this outline from the partitions'
+abstracts, so it follows the synthesized sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region of the top
+     - Contents
+   * - South row
+     - The four slices from west to east, slice 3 against the east edge, each
+       above its own AXI pins, all in orientation R0.
+   * - North-west corner
+     - The scoreboard, against the west edge where the completion pins are.
+   * - West column
+     - The APB bridge and the refill port's registers, under the scoreboard,
+       with the APB, refill, clock, reset and scan pins, so those wires do not
+       cross the scoreboard.
+   * - North strip
+     - The lane front-ends and the micro-TLB, east of the scoreboard and under
+       the lane pins. The rest of the strip carries the lane buses and their
+       repeaters.
+
+In a slice the lane queues and the lane arbiter take the north part, 60% of
+the height that the macros leave. Each side edge holds a column of one regfile
+above two banks, with the pins facing the centre, so the west column is
+mirrored. The drain engine and the AXI logic sit at the south edge above the
+AXI pins. Slice pins are on M3 and M5.
+
+In the scoreboard both macros hang from the north edge. The metadata macro,
+placed a fifth of the width from the west edge, faces west towards the
+completion pins. The descriptor macro, at three fifths, is mirrored to face
+east towards the lane front-ends. The completion pins are on the west edge,
+the lane front-end ports on the east edge, and the fence completions,
+descriptor writes, clock, reset and scan pins on the south edge.
+
+The scoreboard stands above the west part of slice 0, so the lane pins of every
+slice are placed in the east 35% of its north edge, about 26 um, and the few
+other north pins west of them. That zone offers about 720 M3 and 540 M5 tracks
+for the 732 lane-bus pins (728 inputs and 4 credits), so about 60% of the
+tracks carry pins. All four slices use the same zone, because they are one
+hardened block. The top's floorplan script stops if slice 0's zone does not
+clear the scoreboard.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+The partitions route on M1 to M5. The top routes on M1 to M7, and over a
+partition only on M6 and M7. A third of the M7 tracks (6.4 um in every
+19.2 um of width) is reserved for chip routes that cross the block, by routing
+blockages that both routers honour. M8 and M9 carry power. Every routing band
+must stay under 70% at global route.
+
+Only M6 crosses the scoreboard in the east-west direction. Over its 65 um
+height M6 has about 1,015 tracks at 64 nm pitch, about 970 after the power
+straps. If slice 0's lane pins lay under the scoreboard and the west ports
+were served from the north strip, the 756 lane-bus nets and about 200 nets
+of the APB, refill, clock, reset and scan pins would need about 98% of those
+tracks. With the pin zone and the west column, no lane or west-port net
+crosses the scoreboard. The lane buses run east-west in the north strip, about
+77 um tall, on M2, M4 and M6, which offer about 2,100, 1,600 and 1,200 tracks.
+The 756 lane-bus nets (740 bus wires, each reaching all four slices, and 16
+credit returns) take about a sixth of them.
+
+Power grid
+~~~~~~~~~~
+
+The partitions have M1 and M2 rails with M4 and M5 straps. The top carries M6
+to M9, and M8 and M9 are fed at the bump points, which are given to sign-off as
+``power.sources``. The static drop limit of 3% on each rail is shared between
+the levels, because their drops add. Each partition may drop 1% and the top
+2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Macro power
+     - Drop limit
+   * - Slice
+     - 4 x 1.5 + 2 x 1.0 = 8.0 mW
+     - 1%
+   * - Scoreboard
+     - 1.5 + 2.0 = 3.5 mW
+     - 1%
+   * - Top
+     - 35.5 mW in all partitions
+     - 2%
+
+Timing budgets
+--------------
+
+Every budget counts from the mean clock arrival at the registers, at SS with
+5% OCV and 25 ps setup uncertainty, which leaves 863 ps of each 888 ps cycle.
+At a partition port the cycle is split between the top, which owns the wire,
+and the partition. The partition's SDC sets the top's share as the input or
+output delay of the port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Partition ports
+     - Path in the top
+     - Top (ps)
+     - Partition (ps)
+   * - Slice ``lb_*`` in, ``lb_credit`` out
+     - L3 flop or credit flop, up to 400 um of repeated wire
+     - 505
+     - 358
+   * - Slice ``fd_*``, ``fl_done`` out
+     - capture flop beside the slice
+     - 355
+     - 508
+   * - Slice ``rst_n`` in
+     - reset flop beside the slice
+     - 265
+     - 598
+   * - Slice ``m_axi_*``
+     - outside delay of the top's port
+     - 445
+     - 418
+   * - Scoreboard ``rg_``, ``st_``, ``dr_`` in, ``rg_done``, ``dr_rsp_``,
+       ``retire_seq`` out
+     - front-end flops in the north strip, up to 300 um away
+     - 445
+     - 418
+   * - Scoreboard ``fd_`` in
+     - a slice's capture flop, across the die
+     - 355
+     - 508
+   * - Scoreboard ``dw_`` in, ``dw_done`` out, ``rst_n`` in
+     - bridge and reset flops in the west column below
+     - 265
+     - 598
+   * - Scoreboard ``cpl_*``
+     - outside delay of the top's port
+     - 400
+     - 463
+
+A slice sits directly on its AXI pins and the scoreboard on the completion
+pins, so the top's wire there is a few microns long. It must fit in the slack
+that the partition leaves at those ports, because the partition is given the
+whole rest of the cycle. The top's own ports have the external delays of the
+specification (lanes 355 ps, AXI 445 ps, refill and completion 400 ps, APB
+5 ns) and the scan ports half the shift period.
+
+Placed timing at SS, with scan flops, clock gates, 5% OCV and 25 ps
+uncertainty, must be within about 5% of the period (WNS no worse than -44 ps)
+at every level before routing starts. SLVT cells may make up at most 35% of
+the cells, counted by the project's own script.
+
+Sizes and margins
+-----------------
+
+Slice input queue
+~~~~~~~~~~~~~~~~~
+
+The top spends a credit in cycle 0, when it sends an entry into the L3
+register. The entry is written into the queue at the end of cycle 1, passes S1
+in cycle 2 and S2 in cycle 3. The slice registers ``lb_credit`` at the end of
+cycle 3, the top captures it at the end of cycle 4 and adds it to its counter
+at the end of cycle 5, so the credit can be spent again in cycle 6. A lane
+that streams into one slice therefore needs 6 credits to send every cycle. The
+queue has 8 entries, which leaves two for cycles in which the lane loses the 4:1
+arbitration or S2 stalls. A replay does not return credits, so it costs rate
+but never overruns a queue.
+
+Lane FIFO
+~~~~~~~~~
+
+The decoder may send only with a credit, and it holds as many credits as the
+lane FIFO has entries, 8. A beat that is popped in the cycle after its capture
+returns its credit to the decoder about 3 cycles after it was sent, so 4
+entries would sustain a full stream. The other 4 let the decoder keep sending
+while L1 waits for a divide, a refill or a slice credit, so the next beats are
+queued when L1 starts again.
+
+Latency
+~~~~~~~
+
+The decoders hold only 8 credits, which is why the interface limits the path
+from acceptance to bank write to 9 cycles, and the data path above takes 8.
+The testbench cannot see the bank write, so it checks the port figure of the
+interface instead, the cycles from such a beat to the AWVALID of the line that
+it completes (``FIGURE line_to_aw_cycles``).
+
+Bank bandwidth
+~~~~~~~~~~~~~~
+
+With spread addresses the target of 3 beats a cycle gives 0.75 beats a cycle to
+each slice. A line of 4 beats costs each pair 2 write cycles and 2 drain reads,
+so a pair is busy 4 cycles for every 4 beats of its slice, 75% at the target.
+The ceiling is 1 beat a cycle in a slice, set by S3.
+
+A drain that read whole rows would need all four banks at once and could never
+share a cycle with a write. A line would then cost 4 write cycles and 2 drain
+cycles, which limits a slice to 0.67 beats a cycle and the design to 2.67 in
+all. That is why the pairs are arbitrated apart.
+
+Chunk start
+~~~~~~~~~~~
+
+When the lane holds the descriptor, a header leaves the FIFO in the cycle that
+the previous chunk's fence goes out. The divide and the stepper load then take
+9 more cycles before the first data beat leaves L1. A chunk of ``n`` data beats
+therefore occupies its lane for ``n + 10`` cycles, and four lanes reach 3
+beats a cycle only for chunks of 30 beats (480 bytes) or more. The rule is
+stated with margin. Three beats a cycle hold for chunks of 1 KiB or more, and
+the workload uses 4 KiB chunks. A descriptor read adds about 6 cycles when the
+header reaches the lane port too late for the read to finish behind the
+previous chunk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chunk
+     - Data beats
+     - Ceiling of four lanes (beats a cycle)
+   * - 256 B
+     - 16
+     - 2.46
+   * - 1 KiB
+     - 64
+     - 3.46
+   * - 4 KiB
+     - 256
+     - 3.85
+
+Metadata macro rate
+~~~~~~~~~~~~~~~~~~~
+
+The metadata macro takes one registration write and one prefetch read for every
+chunk, so it sustains half a chunk a cycle. A lane needs at least 11 cycles for
+a chunk of one beat, so the four lanes start at most 0.36 chunks a cycle and the
+macro never limits the rate. Bursts of four records come from the queue.
+
+Scoreboard depth
+~~~~~~~~~~~~~~~~
+
+``SB_DEPTH`` must be a power of two. With any other depth the entry of a
+sequence number changes at the wrap from 65,535 to 0, and the retire pointer
+waits on an entry that is never filled. Only 128 and 256 are in range, and 256
+is planned. Each entry has 8 flops, so the choice moves the scoreboard by
+about 1,000 flops and halves the group select of the retire window.
+
+The value is set once, after the first synthesis, to the one that brings the
+total of all levels nearest 112,000 cells. It is set in the default of
+``dts_pkg``, because hardened blocks are instantiated with no parameter
+override.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SB_DEPTH``
+     - Scoreboard cells
+     - Total cells
+   * - 256
+     - not yet synthesized
+     - not yet synthesized
+   * - 128
+     - not yet synthesized
+     - not yet synthesized
+
+Verification
+------------
+
+The reference model is a SystemVerilog package (``tb/dts_ref_pkg.sv``) that
+the self-checking top-level testbench ``tb/osmanthus_dts_tb.sv`` uses as its
+predictor. The partitions are tested where they stand, inside the top. The
+runs are selected with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - ``workload``
+     - Four lanes, spread addresses, 4 KiB chunks. Prints ``FIGURE
+       beats_per_kcycle N``, the data beats accepted in a thousand cycles
+       after warm-up, which must be at least 3,000.
+   * - ``conflict``
+     - Latency to AW, forwarding across an unrelated beat, back-to-back
+       beats into one slot, a slot refilled during its eviction drain, the
+       same bytes from one and two lanes, partial bank words, a fence followed
+       by the next chunk into the same line, and a conflict storm.
+   * - ``axi``
+     - One-line chunks against slow B responses, a fence behind an eviction
+       held by AWREADY, ready stretches, random ready, and write errors.
+   * - ``tlb``
+     - A faulted page with its refill count, an invalid descriptor, a flush
+       during a refill, a flush with translated beats pending and a remap, a
+       descriptor rewritten between chunks, and a slow IOMMU with more pages
+       than entries.
+   * - ``retire``
+     - The depth stall, a four-record hand-over after it, a backlog drained
+       four a cycle, and random ``cpl_ready``.
+   * - ``wrap``
+     - One-beat chunks through sequence 65,535 to 0, with the window checked
+       across the wrap.
+   * - ``core_reset``
+     - ``rst_n`` alone in mid-traffic with the partners reset, the first
+       credit and STATUS read after it, and ``rst_n`` during a COMMIT.
+   * - ``apb_reset``
+     - ``presetn`` alone in mid-traffic, the first DESC and STATUS reads after
+       it, and ``presetn`` at many points of a COMMIT.
+   * - ``random``
+     - Mixed traffic with random back-pressure, faults and flushes.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The completion protocol and the slice's combine pipeline are model-checked in
+Murphi, at the smallest sizes at which requests collide. ``make model`` runs
+them outside CI, and each must finish within five minutes. Both check data by
+stamping every write of a byte in order, so a byte that is lost, comes from
+another line or is overwritten by older data fails a check. Both also check
+for deadlock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Model
+     - Size
+     - Checks
+   * - ``model/completion.m``
+     - 2 lanes, 2 slices of one slot, 3 lines of 2 granules, 5 chunks,
+       ``SB_DEPTH`` of 2, sequence numbers modulo 4, queues of 2, 2 writes
+       outstanding
+     - Credits, registration into a free entry inside the window, one
+       fence-done for each chunk and slice, records in sequence order, no
+       record before its chunk's data is in memory, retire only on hand-over,
+       final memory
+   * - ``model/combine.m``
+     - One slice cycle by cycle from S1 to S3, 2 lanes, 2 slots, 3 lines of 2
+       granules, 3 entries a lane, queues of 2, a drain queue of 2, 2 writes
+       outstanding
+     - A slot holds one line, entries pass S2 in order, older data never
+       overwrites newer, no fence done before its lane's data is in memory,
+       every line drains, no stall inside the slice
+
+Four rules that review findings added have a switch in their model, and
+``make -C model variants`` checks a copy with one switch off, which must fail.
+Each counterexample is also a testbench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Variant
+     - Failing check
+     - Finding
+     - Run
+   * - completion, ticket from AW count
+     - record before its chunk's data is in memory
+     - C3
+     - ``axi``
+   * - completion, retire on done
+     - every retired chunk was handed over
+     - R10
+     - ``retire``
+   * - combine, no last-write forwarding
+     - a slot holds one line
+     - C4
+     - ``conflict``
+   * - combine, no busy slots
+     - fence done before its lane's data is in memory
+     - C2
+     - ``conflict``
+
+In the last runs seen, ``completion.m`` explored 12.2 million states in 197 s
+and ``combine.m`` 3.35 million in 54 s, both without error, and each variant
+failed on the check above.
+
+The models leave out the following. ``completion.m`` decides a beat and reads
+a drained line in single steps, so the pipeline, the bank pairs and the
+forwarding are left to ``combine.m``. Neither model has descriptors,
+translation, flush fences, faults, write errors or resets, which the testbench
+covers. ``combine.m`` has whole-granule strobes, so the bank-word rule for
+partial beats is covered only by the ``conflict`` run, and its write stage
+always wins the bank pair, as in the base design.
+
+Late change
+-----------
+
+One change to the slice's bank arbiter is taken as an ECO after closure. A
+drain that has lost four arbitrations in a row wins the next one, and an
+eviction forced by a slot conflict goes ahead of new writes to its banks. The
+change is about 60 gates and three flops, all in ``dts_bank_arb``. A write
+that loses its pair has already freed its queue entry at S2, so it must not be
+dropped. It stays in S3 with the hold that the base design already has, and it
+writes its banks and regfile rows in a later cycle.
+
+The frozen design's RTL and scripts stay as they are. The change is a patch in
+``eco/`` applied to a copy, and a script on the routed slice database, proved
+equivalent to the changed RTL. At most 300 cells of the slice are added or
+moved, the macros stay put, and the new flops join existing clock leaves and
+scan chains. The scoreboard, the top and all clock buffers stay frozen. Both
+revisions are delivered, and the ECO revision has its own sign-off
+configuration named ``eco``.

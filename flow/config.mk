@@ -1,0 +1,67 @@
+# Flow settings shared by every level
+
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PLATFORM = asap7
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+export FLOW_SDC = $(PROJECT_ROOT)/flow/flow.sdc
+
+# Sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/,$(RTL_FILES))
+
+# Macros
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                    $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                    $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                    $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LEFS += $(MACRO_LEFS) $(BLOCK_LEFS)
+export ADDITIONAL_LIBS += $(MACRO_LIBS) $(BLOCK_SLOW_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BLOCK_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BLOCK_FAST_LIBS)
+
+# Synthesis
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 888
+
+# Floorplan
+export CORE_MARGIN = 1.08
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/macro_check.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_block.tcl
+# The share of a slice's north edge east of the scoreboard's shadow, for lane pins
+export LANE_PIN_SHARE = 0.35
+export IO_PLACER_H = M4
+export IO_PLACER_V = M3 M5
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/placed_report.tcl
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export SKIP_REPORT_METRICS = 1

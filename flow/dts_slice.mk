@@ -1,0 +1,17 @@
+# Staging slice
+
+export RTL_FILES = dts_pkg.sv dts_slice.sv dts_slice_queue.sv dts_bank_arb.sv dts_slice_drain.sv dts_slice_fence.sv dts_ram_256x64.sv dts_regfile_128x64.sv
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export DESIGN_NAME = dts_slice
+export SDC_FILE = $(FLOW_SDC)
+
+# Floorplan: a tall 1:2.5 rectangle at 52%
+export CORE_UTILIZATION = 51
+export CORE_ASPECT_RATIO = 2.5
+export MAX_ROUTING_LAYER = M5
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_dts_slice.tcl
+
+export SCAN_CHAINS = 0:clk 1:clk 2:clk 3:clk
+export PLACED_PATHS = bank_address */u_macro/addr_in*

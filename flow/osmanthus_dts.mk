@@ -1,0 +1,31 @@
+# Top level
+
+# The partitions come in as black boxes from their Liberty views. Their RTL is left
+# out because the slang reader turns their generate variables into parameters of a
+# black-box instance, which the module from Liberty then lacks.
+export RTL_FILES = dts_pkg.sv osmanthus_dts.sv dts_apb_bridge.sv dts_divider.sv dts_fe_fifo.sv \
+                   dts_fe_stepper.sv dts_lane_bus.sv dts_lane_frontend.sv dts_lane_xlate.sv \
+                   dts_reset_sync.sv dts_sync.sv dts_tlb.sv
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export DESIGN_NAME = osmanthus_dts
+export SDC_FILE = $(FLOW_SDC)
+
+# Partitions as black boxes with their placed abstracts, where built
+export SYNTH_BLACKBOXES = dts_slice dts_scoreboard
+BLOCK_VIEWS = $(foreach block,$(SYNTH_BLACKBOXES),$(PROJECT_ROOT)/build/flow/$(block)/results/asap7/$(block)/base/$(block))
+export BLOCK_LEFS = $(wildcard $(addsuffix .lef,$(BLOCK_VIEWS)))
+export BLOCK_SLOW_LIBS = $(wildcard $(addsuffix _slow.lib,$(BLOCK_VIEWS)))
+export BLOCK_FAST_LIBS = $(wildcard $(addsuffix _fast.lib,$(BLOCK_VIEWS)))
+
+# Floorplan: a 1.6:1 outline around the partitions' real sizes
+OUTLINE := $(shell tclsh $(PROJECT_ROOT)/flow/scripts/top_outline.tcl $(BLOCK_LEFS))
+export DIE_AREA = 0 0 $(word 1,$(OUTLINE)) $(word 2,$(OUTLINE))
+export CORE_AREA = 1.08 1.08 $(word 3,$(OUTLINE)) $(word 4,$(OUTLINE))
+export MAX_ROUTING_LAYER = M7
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_osmanthus_dts.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export SCAN_CHAINS = 20:clk 21:clk 22:clk 23:clk 24:pclk

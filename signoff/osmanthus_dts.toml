@@ -1,0 +1,130 @@
+# osmanthus_dts sign-off configuration
+
+include = "signoff/osmanthus_dts.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/osmanthus_dts/results/asap7/osmanthus_dts/base/1_2_yosys.v"
+odb = "build/flow/osmanthus_dts/results/asap7/osmanthus_dts/base/6_final.odb"
+gds = "build/flow/osmanthus_dts/results/asap7/osmanthus_dts/base/6_final.gds"
+
+# Ports that the specification's budgets leave out
+
+# Clocks, resets and the scan enable
+[[timing.port]]
+name = "clk"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "pclk"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "presetn"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan ports in the functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Functional ports in shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/osmanthus_dts.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/osmanthus_dts.shift.sdc"]
+
+# Memories inside the partitions
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+# Hardened partitions
+[[macro]]
+name = "dts_slice"
+lef = "build/flow/dts_slice/results/asap7/dts_slice/base/dts_slice.lef"
+gds = "build/flow/dts_slice/results/asap7/dts_slice/base/6_final.gds"
+lib = { slow = "build/flow/dts_slice/results/asap7/dts_slice/base/dts_slice_slow.lib", fast = "build/flow/dts_slice/results/asap7/dts_slice/base/dts_slice_fast.lib" }
+
+[[macro]]
+name = "dts_scoreboard"
+lef = "build/flow/dts_scoreboard/results/asap7/dts_scoreboard/base/dts_scoreboard.lef"
+gds = "build/flow/dts_scoreboard/results/asap7/dts_scoreboard/base/6_final.gds"
+lib = { slow = "build/flow/dts_scoreboard/results/asap7/dts_scoreboard/base/dts_scoreboard_slow.lib", fast = "build/flow/dts_scoreboard/results/asap7/dts_scoreboard/base/dts_scoreboard_fast.lib" }
+
+# Scan flops, their chains and the clock-gate test enables are added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan step swaps flops for SDFH twins, stitches the top's chains 20 to 24 and moves the clock-gate SE pins from a tie cell to scan_en"
+
+# Fixed burst fields of the four masters
+[[allow]]
+what = "constant_output"
+names = ["m*_axi_awlen*", "m*_axi_awsize*", "m*_axi_awburst*"]
+reason = "every burst is two 32-byte INCR beats, so AWLEN is 1, AWSIZE 5 and AWBURST 1 by the interface contract"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and reaches only a dts_reset_sync of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_bridge.ack", "u_apb_bridge.core_side_ready", "u_apb_bridge.apb_rst_n", "u_apb_bridge.core_ready"]
+reason = "the four-phase handshake and each side's ready level cross through dts_sync pairs"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.staging", "u_apb_bridge.command_*"]
+reason = "the staging and command registers hold still from the request's rise to the acknowledge's fall, and the core samples them only behind the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in shift the resets are held inactive by the tester and the reset synchronizers are outside the chains"
