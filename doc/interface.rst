@@ -30,8 +30,8 @@ Clocks and resets
      - in
      - APB reset, active low, asynchronous assertion. Synchronized inside.
 
-Both clocks must run while their reset is asserted, for at least 4 cycles of
-``clk`` and 2 cycles of ``pclk``.
+Both clocks must run while a reset is asserted. Each reset must stay asserted
+for at least 8 cycles of ``clk`` and 2 cycles of ``pclk``.
 
 Normal operation
 ----------------
@@ -137,8 +137,9 @@ order. A missing number stops retirement for good, since records are retired in
 sequence order.
 
 A lane holds a header whose sequence number is ``SB_DEPTH`` or more ahead of
-the oldest unretired chunk (modulo 65,536) until enough chunks retire. The lane
-then returns no credits, so the decoder stalls.
+the oldest unretired chunk (modulo 65,536) until enough chunks retire. The
+header's own credit is returned, but the data beats behind it wait in the lane
+FIFO, so the decoder stalls once the FIFO is full.
 
 Descriptors
 -----------
@@ -390,7 +391,9 @@ APB registers
 The APB port (``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
 ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``) is
 on ``pclk``. ``apb_pready`` is always high, so every access takes two cycles.
-Unmapped addresses complete with ``apb_pslverr`` and have no effect.
+Addresses that are not listed, including unaligned ones, complete with
+``apb_pslverr`` and have no effect. Writes to ID and STATUS are ignored without
+an error.
 
 .. list-table::
    :header-rows: 1
@@ -497,7 +500,8 @@ is cancelled: BUSY falls and ABORTED is set, and a cancelled COMMIT has either
 written the whole descriptor or nothing. While the core is in reset every
 ``clk`` port is idle (``laneN_credit``, ``tlb_req_valid``, ``tlb_rsp_ready``,
 ``mN_axi_awvalid``, ``mN_axi_wvalid``, ``mN_axi_bready`` and ``cpl_valid`` are
-low), and a write to COMMAND completes with ``apb_pslverr``.
+low from the fourth ``clk`` edge after ``rst_n`` falls), and a write to COMMAND
+completes with ``apb_pslverr``.
 
 ``presetn`` alone resets the APB side of the bridge: STATUS and the handshake.
 The staging registers keep their contents, and descriptors and traffic are
@@ -537,7 +541,9 @@ Latency and rate
 A data beat accepted at a lane port reaches its bank write at most 9 cycles
 later when it meets no contention and its chunk needs no divide or descriptor
 read. At the ports, a line completed by such a beat appears on ``mN_axi_awvalid``
-at most 14 cycles after that beat was accepted, with ``awready`` high. With the
+at most 10 cycles after that beat was accepted, with ``awready`` high. The drain
+reads the line from the banks after the beat's write, so this bound also holds
+the bank write to 9 cycles. With the
 four lanes streaming 4 KiB chunks to spread addresses, and the fabric and the
 completion port never stalling, at least 3 data beats a cycle are accepted.
 
@@ -650,7 +656,9 @@ A fence of lane ``L`` selects a drain for every line that carries lane
 issued in that order. The fence takes as its ticket the number of drains
 selected up to and including its own, and completes when that many write
 responses have been received. A flush fence is handled in the same way and
-reported on ``fl_done`` instead of ``fd_valid``.
+reported on ``fl_done`` instead of ``fd_valid``. It neither reports nor clears
+the lane's write error. A data beat with no byte enable set passes S2 and writes
+nothing.
 
 Scoreboard (``dts_scoreboard``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

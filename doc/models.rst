@@ -301,21 +301,22 @@ Both runs used two threads on the development machine.
      - Time
      - Result
    * - completion
-     - @CS@
-     - @CR@
-     - @CT@
+     - 8,006,379
+     - 32,666,778
+     - 157 s
      - no error, every cover hit
    * - combine
-     - @BS@
-     - @BR@
-     - @BT@
+     - 3,070,885
+     - 10,928,429
+     - 54 s
      - no error, every cover hit
 
 Variants and counterexamples
 ----------------------------
 
 Each variant stops at its first error. The states column gives the states
-explored up to that point.
+explored up to that point in the last run, a count that changes from run to
+run because the two threads race.
 
 .. list-table::
    :header-rows: 1
@@ -329,20 +330,20 @@ explored up to that point.
      - ``TICKET_RULE``, so a fence without drains of its own takes the number
        of issued AWs as its ticket
      - completion before the chunk's data is in memory
-     - @V1@
+     - 51,851
    * - ``completion-no-retire``
      - ``RETIRE_RULE``, so a record retires when it is presented
      - a chunk retired without its record being handed over
-     - @V2@
+     - 8,848
    * - ``combine-no-last-write``
      - ``LAST_WRITE_RULE``, so S2 does not see the regfile write of the last
        edge
      - S2 sees valid bytes without a tag
-     - @V3@
+     - 1,321
    * - ``combine-no-busy``
      - ``BUSY_RULE``, so beats to a busy slot are not replayed
      - fence done before its lane's data is in memory
-     - @V4@
+     - 59,362
 
 Each counterexample is a directed test at the top level. In the steps below,
 lines X and Y share a slice and a slot, which holds for any two physical line
@@ -351,15 +352,19 @@ slice 1, slot 16). Cycles are counted at S1 of that slice. Beats of different
 lanes keep their spacing from the lane ports to S1 when nothing else contends.
 
 **Fence behind a selected drain (completion-no-ticket).** The variant reports
-a chunk whose fence passed S2 while the drain of its full line was selected
-but not yet issued, so the fence found no drain of its own.
+a chunk whose fence passed S2 while the drain of a full line holding its data
+was selected but not yet issued, so the fence found no drain of its own. The
+line was filled by the chunk itself in one run and by a beat of the other lane
+in another.
 
 1. Hold ``awready`` low on the slice that owns line X.
 2. Send one chunk on lane 0 whose four data beats fill line X, then its fence.
 3. Keep ``awready`` low for 50 cycles after the fence, then raise it, and
    return the B response 30 cycles after the AW.
 4. Check that ``cpl_valid`` for the chunk rises only after that B response.
-5. Repeat with the drain caused by a conflict. Lane 0 writes two granules of
+5. Repeat with lane 0 writing granule 0 of X and lane 1 writing granules 1
+   to 3 of X, so that lane 1 fills the line just before lane 0's fence.
+6. Repeat with the drain caused by a conflict. Lane 0 writes two granules of
    X in one chunk, lane 1 writes line Y (evicting X) while ``awready`` is low,
    and lane 0's chunk then ends. Lane 0's record must wait for X's B
    response.
