@@ -73,10 +73,11 @@
       "+test=axi",
       "+test=tlb",
       "+test=retire",
-      "+test=wrap",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=random +seed=1"
+      "+test=short_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

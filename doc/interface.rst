@@ -31,7 +31,8 @@ Clocks and resets
      - APB reset, active low, asynchronous assertion. Synchronized inside.
 
 Both clocks must run while a reset is asserted. Each reset must stay asserted
-for at least 8 cycles of ``clk`` and 2 cycles of ``pclk``.
+for at least 2 cycles of ``pclk`` (20 ns), which also covers the 8 cycles of
+``clk`` that the core needs.
 
 Normal operation
 ----------------
@@ -423,7 +424,8 @@ an error.
      - Staging register, DESCk holds descriptor bits ``32k+31:32k``.
 
 A write to COMMAND with exactly one of COMMIT and FLUSH set, while BUSY is low
-and CORE_READY is high, starts the command and sets BUSY. Any other write to
+and CORE_READY is high, starts the command and sets BUSY. CORE_READY is taken
+in the setup phase of the access, as a STATUS read takes it. Any other write to
 COMMAND, and a write to DESCk while BUSY is high, completes with
 ``apb_pslverr`` and has no effect. BUSY falls when the command is done:
 

@@ -58,6 +58,7 @@ module dts_apb_bridge (
     logic              command_commit;
     logic              command_flush;
     logic [5:0]        command_entry;
+    logic              ready_at_setup;
     logic [31:0]       read_value;
     logic              error_command;
     logic              error_desc;
@@ -153,18 +154,21 @@ module dts_apb_bridge (
             command_commit <= apb_pwdata[0] && !apb_pwdata[1];
             command_flush <= apb_pwdata[1] && !apb_pwdata[0];
             command_entry <= apb_pwdata[13:8];
+            ready_at_setup <= core_ready;
         end
     end
 
     assign select_unmapped = !select_id && !select_status && !select_command && !select_desc;
 
     // Check the access against BUSY and CORE_READY
-    assign error_command = access_write && select_command && (!(command_commit || command_flush) || busy || !core_ready);
+    // CORE_READY is taken at the setup edge, where a STATUS read takes it, so
+    // that a command and a read in the same cycle see the same state.
+    assign error_command = access_write && select_command && (!(command_commit || command_flush) || busy || !ready_at_setup);
     assign error_desc = access_write && select_desc && busy;
     assign apb_pslverr = access_valid && (select_unmapped || error_command || error_desc);
 
     assign write_desc = access && access_write && select_desc && !busy;
-    assign start = access && access_write && select_command && (command_commit || command_flush) && !busy && core_ready;
+    assign start = access && access_write && select_command && (command_commit || command_flush) && !busy && ready_at_setup;
 
     // Write the staging register
     // It has no reset on purpose, so that an APB reset alone never changes a

@@ -101,6 +101,7 @@ module dts_tb_cpl (
             case (cpl_mode)
                 1: cpl_ready <= chance(cpl_ready_percent);
                 2: cpl_ready <= 0;
+                3: cpl_ready <= cycle % 12 == 0;
                 default: cpl_ready <= 1;
             endcase
         end

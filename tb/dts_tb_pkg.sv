@@ -15,8 +15,14 @@ package dts_tb_pkg;
         int         write_alt;
     } lane_beat_t;
 
-    // Cycles that the core may take to idle its ports after rst_n falls
+    // Clk edge after rst_n falls that leaves every core port idle
     localparam int RESET_SETTLE = 4;
+
+    // Shortest rst_n pulse allowed
+    localparam int RESET_MIN_CYCLES = 24;
+
+    // Cycles from the beat that completes a line to its awvalid, on an idle machine
+    localparam int LINE_LATENCY_LIMIT = 10;
 
     // Cycles after rst_n rises by which the first credit and all eight must have come
     localparam int FIRST_CREDIT_LIMIT = 11;
@@ -60,7 +66,7 @@ package dts_tb_pkg;
     longint tlb_request_cycle = -1;
     longint tlb_response_cycle = -1;
 
-    // Completion port, with mode 0 always ready, 1 random and 2 held low
+    // Completion port, with mode 0 always ready, 1 random, 2 held low and 3 one cycle in twelve
     int cpl_mode = 0;
     int cpl_ready_percent = 30;
     int retired = 0;

@@ -300,6 +300,11 @@ module osmanthus_dts_tb;
         apb_wait(stimulus::apb_post(0, address, 32'h0, 0), rdata);
     endtask
 
+    task automatic apb_read_error(bit [11:0] address);
+        bit [31:0] rdata;
+        apb_wait(stimulus::apb_post(0, address, 32'h0, 1), rdata);
+    endtask
+
     // Poll STATUS until BUSY falls
     task automatic wait_not_busy(string what);
         bit [31:0] status;
@@ -471,8 +476,9 @@ module osmanthus_dts_tb;
             latency = probe_aw - probe_accept;
             if (probe_aw < 0 || probe_accept < 0) begin
                 fail($sformatf("latency: the line completed on lane %0d never appeared on AW", lane));
-            end else if (latency > 14) begin
-                fail($sformatf("latency: %0d cycles from the beat on lane %0d to awvalid, limit 14", latency, lane));
+            end else if (latency > LINE_LATENCY_LIMIT) begin
+                fail($sformatf("latency: %0d cycles from the beat on lane %0d to awvalid, limit %0d", latency, lane,
+                               LINE_LATENCY_LIMIT));
             end
             if (latency > worst) begin
                 worst = latency;
@@ -585,6 +591,17 @@ module osmanthus_dts_tb;
             void'(stimulus::push_beat(id, stimulus::next_pattern(), 16'h003c << k, 1));
         end
         wait_quiet("partial bank word");
+
+        // Mix beats with no byte enable into chunks, which write nothing
+        for (int k = 0; k < 4; k++) begin
+            id = stimulus::start_chunk(k, RES_LINEAR, 32'h5000 + 32'(k) * 128, 17'd96);
+            void'(stimulus::push_beat(id, stimulus::next_pattern(), 16'h0000, 0));
+            stimulus::push_beats(id, 2, 0, 50);
+            void'(stimulus::push_beat(id, stimulus::next_pattern(), 16'h0000, 0));
+            stimulus::push_beats(id, 1, 0);
+            void'(stimulus::push_beat(id, stimulus::next_pattern(), 16'h0000, 1));
+        end
+        wait_quiet("beats with no byte enable");
 
         // Follow a fence at once with the next chunk into the same line
         for (int k = 0; k < 8; k++) begin
@@ -749,6 +766,29 @@ module osmanthus_dts_tb;
             void'(stimulus::send_chunk(lane, RES_LINEAR, 32'h4000 + 32'(lane) * 256, 4));
             wait_quiet($sformatf("write error on lane %0d behind a fence of lane %0d", lane, lane ^ 1));
         end
+
+        // Mix clean and failing responses in every slice, four lines a chunk
+        desc = reference::make_desc(stimulus::fresh_region(), 24'd512, 4, 8, 1);
+        commit(RES_LINEAR, desc);
+        for (int column = 0; column < 32; column++) begin
+            for (int line = 0; line < 64; line++) begin
+                if (chance(15)) begin
+                    pa = stimulus::pa_of(desc, 32'(4 * line) * 512 + 32'(column) * 16);
+                    error_lines[pa[39:6]] = 1;
+                end
+            end
+        end
+        b_latency_min = 1;
+        b_latency_max = 30;
+        for (int k = 0; k < 256; k++) begin
+            while (lane_queue[k % 4].size() > 24) begin
+                @(posedge clk);
+            end
+            void'(stimulus::send_chunk(k % 4, RES_LINEAR, 32'(rand_range(0, 255)) * 512 + 32'(rand_range(0, 28)) * 16, 4));
+        end
+        wait_quiet("mixed write responses");
+        b_latency_min = 2;
+        b_latency_max = 4;
     endtask
 
     // Translation faults, flushes and descriptor rewrites
@@ -964,6 +1004,29 @@ module osmanthus_dts_tb;
         // Give every scoreboard entry each status flag from every lane and slice, with late write errors
         test_status_sweep();
 
+        // Hand over groups of four at every alignment, so that each entry retires from every position
+        desc = reference::make_desc(stimulus::fresh_region(), 24'd65536, 12, 0, 1);
+        commit(RES_LINEAR, desc);
+        b_latency_min = 40;
+        b_latency_max = 80;
+        for (int align = 0; align < 4; align++) begin
+            cpl_mode = 0;
+            void'(stimulus::send_chunk(align, RES_LINEAR, 32'h1_0000 + 32'(align) * 16, 1));
+            wait_quiet("align retirement");
+
+            // Fill the scoreboard first, so that every hand-over takes four records
+            cpl_mode = 2;
+            for (int k = 0; k < 2 * dts_pkg::SB_DEPTH; k++) begin
+                void'(stimulus::send_chunk(k % 4, RES_LINEAR, 32'(align) * 32'h4000 + 32'(k) * 16, 1, 30));
+            end
+            wait_cycles(100);
+            wait_still(300);
+            cpl_mode = 3;
+            wait_quiet($sformatf("groups of four at alignment %0d", align));
+        end
+        b_latency_min = 2;
+        b_latency_max = 4;
+
         // Apply random back-pressure under mixed traffic
         setup_mix(stimulus::fresh_region());
         cpl_mode = 1;
@@ -1107,8 +1170,7 @@ module osmanthus_dts_tb;
         if (first_read) begin
             apb_read(REG_STATUS, status);
             if (status[1:0] != 2'b00) begin
-                fail($sformatf({"STATUS %h in the first pclk cycle after a %0d-cycle rst_n during COMMIT, ",
-                                "expected BUSY and CORE_READY low"},
+                fail($sformatf("STATUS %h first after a %0d-cycle rst_n in COMMIT, expected BUSY and CORE_READY low",
                                status, hold));
             end
         end
@@ -1136,19 +1198,18 @@ module osmanthus_dts_tb;
         for (int phase = 0; phase < 5; phase++) begin
             @(posedge pclk);
             #(1.0 + 2.0 * phase);
-            reset_core(4, 1);
+            reset_core(RESET_MIN_CYCLES, 1);
             release_core();
             apb_read(REG_STATUS, status);
             if (status[1:0] != 2'b00) begin
-                fail($sformatf({"STATUS %h in the first pclk cycle after a 4-cycle rst_n %0d ns after a pclk edge, ",
-                                "expected BUSY and CORE_READY low"},
-                               status, 1 + 2 * phase));
+                fail($sformatf("STATUS %h first after a %0d-cycle rst_n %0d ns past pclk, expected BUSY and CORE_READY low",
+                               status, RESET_MIN_CYCLES, 1 + 2 * phase));
             end
             wait_core_ready();
             check_first_credits();
         end
-        commit_under_reset(0.5, 12, 1, 1);
-        commit_under_reset(0.5, 4, 1, 1);
+        commit_under_reset(0.5, RESET_MIN_CYCLES + 4, 1, 1);
+        commit_under_reset(0.5, RESET_MIN_CYCLES, 1, 1);
         setup_mix(stimulus::fresh_region());
         run_random(40, 8, 0, 0);
         wait_quiet("after a short reset");
@@ -1202,9 +1263,9 @@ module osmanthus_dts_tb;
 
         // Reset the core during a COMMIT and check that the entry is whole
         for (int offset = 0; offset < 4; offset++) begin
-            commit_under_reset(offset == 0 ? 0.5 : 6.0 * offset, 12, offset == 0, 0);
+            commit_under_reset(offset == 0 ? 0.5 : 6.0 * offset, RESET_MIN_CYCLES + 4, offset == 0, 0);
         end
-        commit_under_reset(0.5, 4, 1, 0);
+        commit_under_reset(0.5, RESET_MIN_CYCLES, 1, 0);
 
         // Write COMMAND in the first pclk cycle after rst_n, which must be refused
         old_desc = reference::make_desc(stimulus::fresh_region(), 24'd4096, 12, 0, 1);
@@ -1212,7 +1273,7 @@ module osmanthus_dts_tb;
         commit(RES_PROBE, old_desc);
         stimulus::stage_desc(new_desc);
         wait_apb_idle();
-        reset_core(8);
+        reset_core(RESET_MIN_CYCLES);
         release_core();
         apb_write(REG_COMMAND, {18'd0, 6'(RES_PROBE), 8'h01}, 1);
         wait_core_ready();
@@ -1284,6 +1345,28 @@ module osmanthus_dts_tb;
         if (rdata != ID_VALUE) begin
             fail($sformatf("ID %h", rdata));
         end
+
+        // Check the register map edges
+        apb_write(REG_ID, 32'hffff_ffff);
+        apb_write(REG_STATUS, 32'hffff_ffff);
+        apb_read(REG_ID, rdata);
+        if (rdata != ID_VALUE) begin
+            fail($sformatf("ID %h after a write to it", rdata));
+        end
+        apb_read(REG_COMMAND, rdata);
+        if (rdata != 32'h0) begin
+            fail($sformatf("COMMAND reads %h, expected zero", rdata));
+        end
+        apb_read_error(12'h100);
+        apb_read_error(REG_DESC + 12'h2);
+        apb_write(12'h040, 32'h1, 1);
+        apb_write(REG_COMMAND, 32'h3, 1);
+        apb_write(REG_COMMAND, 32'h0, 1);
+        stimulus::stage_desc(desc_table[RES_MIX_FIRST]);
+        void'(stimulus::apb_post(1, REG_COMMAND, {18'd0, 6'(RES_MIX_FIRST), 8'h01}, 0));
+        apb_write(REG_DESC, 32'h0, 1);
+        apb_write(REG_COMMAND, 32'h2, 1);
+        wait_not_busy("COMMIT");
 
         // Pulse presetn at many points of a COMMIT
         for (int offset = 0; offset < 10; offset++) begin
