@@ -11,10 +11,11 @@ every fix below. Every later change to the architecture gets the same review,
 and its findings are added here.
 
 The last column names what shows that the fix holds: a run of the top-level
-testbench (``tb/osmanthus_dts_tb.sv``, by its ``+test`` name), a Murphi model
-(``model/completion.m``, ``model/combine.m``) or a flow report. When you add a
-run that covers a row, enter it there. A row whose test does not exist yet says
-so.
+testbench (``tb/osmanthus_dts_tb.sv``, by its ``+test`` name in the sign-off
+run list), a Murphi model (``model/completion.m``, ``model/combine.m``) with
+the variant of ``make -C model variants`` that must fail without the fix, or a
+flow script or report. When you add a run that covers a row, enter it there. A
+row whose test does not exist yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +36,7 @@ so.
        and since C4 also from the last regfile write, by a beat or a drain
        clear. A regfile read during a write to the same row returns the old
        data, and the forwarding allows for it.
-     - ``conflict`` (back-to-back beats into one slot).
+     - ``conflict`` (back-to-back beats into one slot, full and partial).
        ``model/combine.m``.
    * - R2
      - Drains read whole rows from all four banks, so no drain shares a cycle
@@ -45,7 +46,7 @@ so.
      - The bank pairs are arbitrated apart and a drain reads one pair's half
        row per grant. Full-line and eviction drains take tag and byte-valid
        from S2. Each pair is then busy 75% of the time at the target.
-     - ``workload``, figure ``bench_beats_per_kcycle`` of at least 3,000.
+     - ``workload`` (``FIGURE beats_per_kcycle``, at least 3,000).
    * - R3
      - A fence drain reads row 0 of line X. The next chunk of the same lane
        writes granules 1 and 2 of X, and the drain reads row 1 and frees the
@@ -64,7 +65,7 @@ so.
      - serious
      - Each fence takes a ticket and completes when the count of B responses
        reaches it. C3 sets how the ticket is counted.
-     - ``axi`` (one-line chunks against B latencies of 150 to 300 cycles).
+     - ``axi`` (one-line chunks against a slow B channel).
        ``model/completion.m``.
    * - R5
      - Credits are returned when an entry is popped. A squash rewinds two
@@ -76,7 +77,7 @@ so.
        passes S2 unsquashed. Fences are squashed like beats. The queue of 8
        covers the credit loop of 6 cycles.
      - ``conflict`` (conflict storm), ``random``. A directed conflict on a
-       chunk's last beat, not yet run.
+       chunk's last beat does not exist yet.
    * - R6
      - With 192 entries, 65,536 is not a multiple of the depth. After the wrap
        sequence 0 maps to entry 0 while 65,472 still holds it, and the retire
@@ -95,7 +96,7 @@ so.
        acknowledge low. Each domain's reset clears both sides of the
        handshake, and the core samples the staging register only while the
        APB side is out of reset.
-     - ``core_reset`` (``rst_n`` during a COMMIT), ``apb_reset``
+     - ``core_reset`` (``rst_n`` at five points of a COMMIT), ``apb_reset``
        (``presetn`` at ten points of a COMMIT).
    * - R8
      - A refill is accepted, software flushes the TLB, and the response,
@@ -117,7 +118,8 @@ so.
        number 0.
      - ``core_reset`` (``rst_n`` in mid-traffic with the partner models
        reset, then the first credit and a STATUS read in the first ``pclk``
-       cycle).
+       cycle). The shortest ``rst_n`` is run by ``short_reset``, which is not
+       yet in the sign-off run list.
    * - R10
      - With ``cpl_ready`` low, the retire pointer advances four a cycle past
        records that were never handed over, and the entries are reused.
@@ -125,27 +127,30 @@ so.
      - serious
      - A chunk retires when its record is handed over, and the pointer
        advances by that count. Prefetch reads registered entries only.
-     - ``retire`` (four-record hand-over after the depth stall, random
-       ``cpl_ready``). ``model/completion.m`` (its variant that retires on
-       done must fail).
+     - ``retire`` (four-record hand-over after the depth stall, hand-overs at
+       every alignment, random ``cpl_ready``). ``model/completion.m``
+       (``completion-no-retire`` must fail).
    * - R11
      - A descriptor read across two boundaries and a divide of 16 cycles
        leave a lane idle 13 to 18 cycles a chunk. Chunks of 256 bytes then
        run at 1.8 to 2.2 beats a cycle in all.
      - serious
-     - Four divide iterations a cycle, a descriptor kept in each lane and the
-       header decoded at L0. The plan states that 3 beats a cycle hold for
-       chunks of 1 KiB or more, and the workload uses 4 KiB.
-     - ``workload``. A short-chunk run that records its own rate, not yet
-       run.
+     - A divide of two iterations a cycle that skips the leading iterations
+       below the pitch (at most 15 cycles), a descriptor kept in each lane and
+       the header decoded at L0. The plan states that 3 beats a cycle hold for
+       chunks of 1 KiB or more even at the longest divide, and the workload
+       uses 4 KiB.
+     - ``workload``. A short-chunk run that records its own rate does not
+       exist yet.
    * - R12
      - The single-port metadata macro takes a write and a read for every
        chunk, which limits retire to half a chunk a cycle, and the plan did
        not say so.
      - serious
-     - The plan states the rate and shows that the lanes cannot exceed it.
-       Prefetch wins over registration while fewer than four records are
-       queued.
+     - The plan states the rate and shows that lanes of chunks with 8 data
+       beats or more cannot exceed it. Shorter chunks are held back by
+       ``rg_done``. Prefetch wins over registration while fewer than four
+       records are queued.
      - ``retire`` (backlog drained four records a cycle).
    * - R13
      - Only M6 crosses the scoreboard. Slice 0's 760 lane nets and the 165
@@ -155,14 +160,19 @@ so.
      - The APB bridge and refill registers sit in a west column, and the lane
        pins of every slice lie clear of the scoreboard, so no such net
        crosses it. Every band stays under 70% at global route.
-     - Top-level global-route congestion report, not yet run.
+     - Top-level global-route congestion report, not yet run. The top is
+       placed only once so far, and ``scripts/check_floorplan.tcl`` passed
+       on it, with every pin on its edge.
    * - R14
      - The slice aspect was relaxed on wrong arithmetic. Four slices of 1:2.5
        with 12 um channels make a row of about 1.8:1, not 1.6:1.
      - serious
      - Slices 1:2.5, scoreboard 2:1, and a 1.6:1 top with a west column
-       beside the row, about 435 x 272 um at the estimated sizes.
-     - Floorplan target script, not yet run.
+       beside the row, about 435 x 272 um at the estimated sizes and
+       498.1 x 311.0 um at the first placement of the top.
+     - ``scripts/check_floorplan.tcl`` (outline aspect of every level), passed
+       on the placed slice and on the first placed top (``place-1``), and seen
+       to fail on a damaged slice.
    * - R15
      - After the late change a write can lose its bank pair to a drain, but
        in the base design S3 always wins. The beat has already updated its
@@ -170,16 +180,18 @@ so.
      - serious
      - S3 can hold its beat in the base design, where a drain clear taking the
        regfile write port uses the hold. The late change reuses it.
-     - No directed case yet. Clears that meet an S3 beat occur in
+     - ``model/combine.m`` (cover for S3 held by a drain clear). No directed
+       bench case exists yet. Clears that meet an S3 beat occur in
        ``conflict`` and ``workload`` traffic, but no run counts them. The ECO
-       revision's testbench, not yet run.
+       revision's testbench does not exist yet.
    * - M1
      - A chunk on an unmapped 64 KiB page issues up to 4,096 refills in
        series and holds up every other lane's misses.
      - minor
      - Each lane holds its faulted page for the rest of the chunk and drops
        its beats without a refill.
-     - ``tlb`` (one refill for a faulted page in each chunk).
+     - ``tlb`` (one refill for a faulted page in each chunk, and a later
+       chunk on the same page that must not inherit ``tfault``).
    * - C1
      - Lane 0 keeps the descriptor of resource 5 with base A. Software commits
        base B for resource 5, and the commit completes. Lane 0's next chunk is
@@ -199,9 +211,8 @@ so.
      - A slot is busy from the selection of its drain until its last bank
        read and its clear. A beat that reaches S2 for a busy slot is
        replayed.
-     - ``conflict`` (a slot refilled during its eviction drain, at eight
-       delays). ``model/combine.m`` (its variant without busy slots must
-       fail).
+     - ``conflict`` (a slot refilled while its eviction drain is between its
+       two reads). ``model/combine.m`` (``combine-no-busy`` must fail).
    * - C3
      - An eviction of lane 0's line waits in the line buffer with AWREADY
        low. Lane 0's fence finds no marked slot, takes the current AW count as
@@ -211,9 +222,9 @@ so.
      - Drains are numbered when they are selected and issued in that order.
        A fence's ticket counts every drain selected up to and including its
        own.
-     - ``axi`` (a fence behind an eviction held by AWREADY).
-       ``model/completion.m`` (its variant that takes the ticket from the AW
-       count must fail).
+     - ``axi`` (a fence behind an eviction held by AWREADY, and a full line
+       refilled while its drain waits for AWREADY). ``model/completion.m``
+       (``completion-no-ticket`` must fail).
    * - C4
      - Beats A, B and C enter a slice on consecutive cycles, A and C to line
        X and B to another slot. C's regfile read shares a clock edge with A's
@@ -223,8 +234,7 @@ so.
      - The last regfile write, from a beat or a drain clear, is registered and
        forwarded to S2 for one more cycle, below the forwarding from S3.
      - ``conflict`` (beats alternating between two slots of one slice).
-       ``model/combine.m`` (its variant without last-write forwarding must
-       fail).
+       ``model/combine.m`` (``combine-no-last-write`` must fail).
    * - C5
      - ``presetn`` falls just before the core samples the staging register.
        A reset synchronizer with an asynchronous clear drops its output at an
@@ -236,7 +246,7 @@ so.
        it, in both directions.
      - ``apb_reset`` (``presetn`` at ten points of a COMMIT). Zero-delay
        simulation cannot show the late edge itself, so the sign-off crossing
-       check must also pass, not yet run.
+       check (``crossings``) must also pass, which has not yet run.
    * - C6
      - A beat translated to page P waits in a partly filled line. Software
        remaps the page and flushes the TLB, and with no refill outstanding the

@@ -31,24 +31,28 @@ are used by the sign-off limits and must not change.
    * - Level
      - Module
      - Instances
-     - Estimated size
+     - Planned size
+     - First synthesis
      - Submodules
    * - Staging slice
      - ``dts_slice``
      - ``u_slice0`` to ``u_slice3``
      - 20,000 cells, 6 macros each
+     - 32,362 cells each
      - ``dts_slice_queue``, ``dts_bank_arb``, ``dts_slice_drain``,
        ``dts_slice_fence``
    * - Scoreboard
      - ``dts_scoreboard``
      - ``u_scoreboard``
      - 18,000 cells, 2 macros
+     - 24,972 cells (``SB_DEPTH`` 256)
      - ``dts_sb_entries``, ``dts_sb_retire``, ``dts_sb_arbiter``,
        ``dts_sb_decoder``
    * - Top
      - ``osmanthus_dts``
      -
      - 14,000 cells of its own
+     - 49,823 cells of its own
      - ``dts_lane_frontend`` (with ``dts_fe_fifo``, ``dts_divider``,
        ``dts_fe_stepper``), ``dts_lane_xlate``, ``dts_lane_bus``,
        ``dts_tlb``, ``dts_apb_bridge``
@@ -63,8 +67,9 @@ completion ports are the exception. They pass from the top's pins straight to
 the partition's port flops.
 
 Sizes and field positions that the RTL shares are in ``rtl/dts_pkg.sv``. The
-one sizing parameter is ``SB_DEPTH``, the number of scoreboard entries (see
-`Scoreboard depth`_).
+one sizing parameter is ``SB_DEPTH``, the number of scoreboard entries, which
+is 128 (see `Scoreboard depth`_). The synthesis figures come from run
+``synth-1`` and include scan flops, clock gates and buffers.
 
 Data path
 ---------
@@ -98,12 +103,14 @@ its bank write.
        bus that drives all four slices.
    * - S0
      - ``dts_slice_queue``
-     - Write the entry into that lane's input queue. This stage absorbs the
-       long wire from the top.
+     - Write the entry into that lane's input queue. The free entry at the
+       write pointer loads the lane bus every cycle and ``lb_valid`` only moves
+       the pointer, so the long wire from the top ends directly on the entry
+       flops.
    * - S1
      - ``dts_slice``
-     - Pick a lane queue in round-robin order, compute the slot index and
-       present the tag and byte-valid read address.
+     - Pick a lane queue in round-robin order, compute ``slot_of`` and read
+       the slot's tag and byte-valid rows.
    * - S2
      - ``dts_slice``
      - Merge the regfile read data with the forwarded writes, compare the
@@ -115,10 +122,12 @@ its bank write.
        and write the tag and byte-valid rows.
 
 Counted from the cycle in which the beat is valid at the lane port, the bank is
-written at the end of the eighth cycle. The interface allows 9 cycles for a
-beat that meets no contention and no divide, so one cycle is spare. The spare
-cycle is kept for the S3 hold (see `Bank-pair arbiter`_), and no register may
-be added to this path.
+written at the end of the eighth cycle (S0 + 3). If the beat completes its
+line, the drain is selected at S2 and ``m_axi_awvalid`` rises in cycle 8
+(S0 + 4). The interface allows 9 cycles to the bank write and 10 to AWVALID
+for a beat that meets no contention and no divide, so one cycle is spare on
+the bank write and two on AWVALID. The spare cycle is kept for the S3 hold
+(see `Bank-pair arbiter`_), and no register may be added to this path.
 
 Bank read data goes straight into the drain's line buffer. Regfile read data
 feeds the S2 compare directly. The macros' clock-to-output is 218 ps in their
@@ -157,14 +166,24 @@ computational algorithms*, section 3, were not chosen because the front-end
 has no multiplier and needs the exact remainder.
 
 Start and pitch are multiples of 16 bytes, so ``dts_divider`` works in beats
-and divides 28 bits by 20 bits. It does four iterations in a cycle, which takes
-7 cycles, and one more cycle restores a negative final remainder. The quotient
-gives the surface row and the remainder the beat within the row. The offset of
-the first tile band, ``(row >> tile_h) * pitch * 2^tile_h``, also comes from
-the divider without a multiplier. The divider keeps the partial remainder that
-stands ``tile_h`` iterations before the end, which is the remainder of
-``start >> tile_h`` by the pitch. The band offset is then the start with its low
-``tile_h`` bits cleared, less that remainder shifted back up by ``tile_h``.
+and divides 28 bits by 20 bits. It does two iterations in a cycle. Each cycle
+forms every outcome of its two add-or-subtract choices from the registered
+partial remainder, with precomputed odd multiples of the pitch, and the signs
+then select one, which leaves one adder in the cycle. The leading iterations
+whose dividend bits lie below the pitch give zero quotient bits, so they are
+skipped by loading those bits as the partial remainder. The skip is taken in
+whole cycles and never passes the tap iteration below. One more cycle restores
+a negative final remainder. A divide therefore takes at most 15 cycles, and one
+cycle less for every two iterations skipped.
+
+The quotient gives the surface row and the remainder the beat within the row.
+The offset of the first tile band, ``(row >> tile_h) * pitch * 2^tile_h``,
+also comes from the divider without a multiplier. The divider keeps the
+partial remainder that stands ``tile_h`` iterations before the end, which is
+the remainder of ``start >> tile_h`` by the pitch. The band offset is then the
+start with its low ``tile_h`` bits cleared, less that remainder shifted back up
+by ``tile_h``. The base, the start and that term are summed in one three-input
+add.
 
 ``dts_fe_stepper`` then steps the coordinates by one beat for every data beat.
 The column wraps at the pitch, the row within the tile band counts up to
@@ -173,10 +192,12 @@ address of the interface is the band base plus the tile column, the row in the
 tile and the column in the tile, which occupy separate bits and are merged
 without an adder.
 
-L2 holds one beat. A beat whose page misses waits there for its refill, and a
-faulted page is held in a register until the chunk's fence arrives, so later
-beats to it are dropped without another refill. Beats of a chunk whose
-descriptor is not valid are dropped as well. When the fence of a chunk with
+L2 is the flop stage behind the micro-TLB lookup and holds one beat. Its
+``va_ready`` depends only on flops and on the lane's slice credits, never on
+the lookup result. A beat whose page misses waits in L2 for its refill. A
+faulted page is held in the lane's faulted-page register until the chunk's
+fence arrives, and a beat to that page, or a beat of a chunk whose descriptor
+is not valid, is dropped as it is taken into L2. When the fence of a chunk with
 either fault leaves L2, the ``tfault`` and ``dfault`` flags go to the
 scoreboard (``st_`` port), well ahead of any fence completion.
 
@@ -185,18 +206,22 @@ Micro-TLB
 
 ``dts_tlb`` holds 16 fully associative entries of 64 KiB pages, with a lookup
 port for each lane and round-robin replacement. Misses are served one refill at
-a time on the ``tlb_`` port, in round-robin order between lanes. In the cycle
-that a refill is installed, it also releases every lane that waits on the same
-page and is compared alongside the entries for new lookups. No page is held
-twice, and no lane repeats a refill that another lane has made. A faulted
-response is not installed.
+a time on the ``tlb_`` port, in round-robin order between lanes. A refill
+releases every lane that waits on its page in the cycle that it is installed.
+The fill is not bypassed into the lookup, so a lane that looks up in the
+install cycle still misses. The fill therefore stays on offer to waiting lanes
+for one more cycle, and the next refill request waits for that cycle. No page
+is held twice, and no lane repeats a refill that another lane has made. A
+faulted response is never installed, and the faulted page is kept only in the
+lane's own register.
 
 A FLUSH command clears every entry at once. A refill that is outstanding, or
 still waiting for ``tlb_req_ready``, is marked stale, and its response is
 accepted and discarded. Each lane's L2 then sends a flush fence to all four
-slices behind the beats that it has already translated. A beat still waiting in
-L2 for its refill is overtaken by the flush fence and is later translated with
-mappings from after the flush. The flush is done when the stale response has
+slices behind the beats that it has already translated. The flush fence waits
+behind a translated beat or chunk fence in L2, but overtakes a beat still
+waiting there for its refill, which is then translated with mappings from after
+the flush. Its payload has ``lb_data[16]`` set and ``lb_data[15:0]`` zero. The flush is done when the stale response has
 arrived and all 16 ``fl_done`` reports (four lanes in four slices) are in. By
 then every beat translated with an old mapping has been written and
 acknowledged.
@@ -224,23 +249,36 @@ Staging slice
 A slice holds 128 direct-mapped line slots of 64 bytes. The line data sits in
 four 256x64 banks. One 128x64 regfile holds each slot's line address (34 bits)
 with a mark for each lane that wrote into it, and the other holds the 64
-byte-valid bits. The regfiles have no reset, so the slice also keeps a written
-flag, a busy flag and the lane marks of every slot in flops. A slot that was
-never written since reset is taken as empty.
+byte-valid bits. The regfiles have no reset and are not swept after it. The
+slice keeps a written flag, a busy flag and the lane marks of every slot in
+flops instead, and a slot that was never written since reset is taken as
+empty.
 
-At S1 the lane arbiter picks one queue head in round-robin order and presents
-the slot's regfile read address. At S2 the beat sees the slot's tag and
-byte-valid bits, corrected by two forwarding paths:
+Each lane queue has a write, an issue and a retire pointer. At S1 the lane
+arbiter picks a lane with an unissued entry in round-robin order and reads the
+rows of its slot. An entry is retired, and its credit returned, when it passes
+S2 without a squash. A squash sets the lane's issue pointer back to its retire
+pointer, so the squashed entry and every younger one of that lane are issued
+again, and it also cancels that lane's S1 pick in the same cycle. The lane
+issues again from the next cycle. Other lanes go on.
 
-- from the beat in S3, which has not yet written its row,
-- from the last regfile write, by a beat or by a drain clear, which was made
-  on the same clock edge as this beat's read and so is missing from the read
-  data.
+At S2 the beat sees the slot's tag, lane marks and byte-valid bits. The view is
+built in a fixed order:
 
-The regfile returns the old data when a row is read and written on one edge,
-which is why the second path is needed. It covers a write made two beats
-earlier, when an unrelated beat sits in S3 between them. S3 has priority over
-the last write.
+1. the regfile read data,
+2. the last regfile write, by a beat or by a drain clear, which was made on the
+   same clock edge as this beat's read and so is missing from the read data,
+3. the write of the beat now in S3, which has not yet been made.
+
+Each step applies its write's bit mask, and also its tag when the write
+allocates. The regfile returns the old data when a row is read and written on
+one edge, which is why the second step is needed. It covers a write made two
+beats earlier, when an unrelated beat sits in S3 between them. The slot
+matches for both steps are taken at the read and registered, so the compares
+stay off the path from the regfile outputs. While S3 holds (see
+`Bank-pair arbiter`_), the S2 beat reads its own slot again, and the next cycle
+applies the same steps to that read, which gives the view that a stored copy
+would give.
 
 The beat then takes one of the following outcomes.
 
@@ -253,71 +291,95 @@ The beat then takes one of the following outcomes.
    * - Write
      - The slot is empty or holds the beat's line. The beat goes to S3, which
        writes its bank words, ORs its strobes into the byte-valid row and sets
-       its lane mark. A beat into an empty slot also writes the tag.
+       its lane mark. A beat into an empty slot writes the tag as well.
    * - Write and drain
-     - As above, and the line becomes full. The line is selected for a drain
-       at once.
+     - As above, and the line becomes full. The drain is selected at once, and
+       the S3 write itself clears the slot's byte-valid bits and lane marks.
    * - Evict
      - The slot holds another line, or the beat partly covers a bank word
-       that holds valid bytes it does not write. The old line is selected for
-       a drain and the beat is replayed.
+       that holds valid bytes it does not write, and the drain queue has room.
+       The old line is selected for a drain and the beat is replayed.
    * - Replay
      - The slot is busy with a drain, or a drain is needed and the drain queue
        is full.
    * - Drop
-     - The beat has no strobe set. It frees its entry and writes nothing.
+     - The beat has no strobe set. It retires its entry and writes nothing.
 
 The bank word rule exists because the banks have no byte mask and a word is
-always written whole. A replayed beat, and every younger entry of its lane in
-the pipeline, is issued again from the lane's queue, whose entries have not
-been freed. Other lanes go on. Full-line and eviction drains take the tag and
-byte-valid bits from S2, so they need no regfile read.
+always written whole. A slot whose byte-valid bits are all clear is empty,
+whatever tag the regfile still holds, and a beat into it allocates and writes
+its own tag. Full-line and eviction drains take the tag and byte-valid bits
+from the S2 view, so they need no regfile read.
 
-A chunk-end fence waits in S2 until S3 is empty, so that the lane marks are up
-to date. It then selects one drain a cycle for the lowest slot that carries its
-lane's mark and is not busy, using the regfile read port to fetch that slot's
-tag and byte-valid bits. S1 stalls meanwhile. When no marked slot is left, the
-fence takes its ticket, passes and frees its queue entry.
+A chunk-end or flush fence waits in S2 until S3 is empty, so that the lane
+marks are up to date. S1 stalls while a fence sits in S2, including the cycle
+in which it leaves. The fence then selects one drain a cycle for the lowest
+slot that carries its lane's mark and is not busy, and uses the regfile read
+port to fetch that slot's tag, marks and byte-valid bits. That row needs no
+forwarding, because S3 is empty and a clear on that edge can only be for a busy
+slot, which the search skips. One cycle after the search comes up empty, from
+a registered flag, the fence takes its ticket, passes and retires its queue
+entry. A fence that needs a drain while the drain queue is full waits in S2.
+
+The regfile read port goes to the fence search first, then to an S2 beat that
+reads its slot again during a hold, then to S1. The search runs only while S1
+is stalled behind the fence, so it never takes the port from S1.
 
 Drains
 ~~~~~~
 
-A slot is busy from the selection of its drain until its last bank read and the
-clear of its byte-valid bits are done. A beat that reaches S2 for a busy slot
-is replayed. The drain keeps the byte-valid bits that it was selected with,
-which cannot change while the slot is busy. It clears exactly those bits and
-takes WSTRB from them.
+A slot is busy from the selection of its drain until its last bank read, and
+until its clear where the drain needs one. The busy flag is written one cycle
+after the selection and compared directly in the meantime. A beat that reaches
+S2 for a busy slot is replayed, so a busy slot never gains bytes. The drain
+keeps the byte-valid bits that it was selected with, takes WSTRB from them and
+clears exactly those bits. A clear also removes every lane's mark of the slot,
+so the slot is empty afterwards. A full-line drain has already cleared its slot
+in the S3 write, and only eviction and fence drains request the regfile write
+port for a clear.
 
-``dts_slice_drain`` holds up to 4 selected drains in selection order. AW
-requests are issued from this queue in that order, ahead of the data when the
-fabric allows, with at most 64 writes outstanding. A read engine takes one
-drain at a time and reads its four granules, one bank-pair grant each and two
-on each pair, into the 512-bit line buffer. It then requests the regfile write
-port for the clear. The first W beat of a burst waits until its AW has been
-accepted. All writes use one AXI ID, so B responses return in issue order.
+``dts_slice_drain`` holds up to 4 selected drains in selection order, and an
+entry stays until both the address channel and the read engine have taken it.
+AW requests are issued from this queue in order, ahead of the data when the
+fabric allows, through a registered output stage with a one-entry skid
+register. ``m_axi_awready`` loads only those flops and never reaches the write
+log or the counters. At most 64 writes are outstanding, counted when an
+address is taken from the queue. A read engine takes one drain at a time and
+reads its four granules, one bank-pair grant each, into the 512-bit line
+buffer. On each pair it reads row 0 first, and the buffer is tracked per
+granule, so a granule is read as soon as its part of the buffer is free. The
+first W beat of a burst waits until its AW has been accepted. All writes use
+one AXI ID, so B responses return in issue order.
 
 Drains are numbered as they are selected. A fence takes as its ticket the
 number of drains selected up to and including its own, so drains that were
 selected earlier and still wait in the queue or in the line buffer are covered.
-``dts_slice_fence`` keeps up to 8 fences in ticket order and completes the
-oldest when the count of B responses reaches its ticket. It then reports
+``dts_slice_fence`` keeps up to 8 fences in ticket order. In each cycle it
+either completes the oldest fence, when the count of B responses has reached
+its ticket, or counts one more B response, never both. It then reports
 ``fd_valid`` for a chunk fence or ``fl_done`` for a flush fence. The lane marks
 of every issued write are logged, and an error response sets ``fd_error`` on
-the next chunk fence of each lane that the line held data for.
+the next chunk fence of each lane that the line held data for. Because a
+response is counted only while the oldest fence still waits, the error of a
+later drain never reaches an earlier fence. A flush fence neither reports nor
+clears a lane's error.
 
 Bank-pair arbiter
 ~~~~~~~~~~~~~~~~~
 
 A beat at granule ``g`` writes banks ``2(g mod 2)`` and ``2(g mod 2)+1`` at row
 ``{slot, g/2}``, so it needs one bank pair. The pairs (banks 0 and 1, banks 2
-and 3) are arbitrated separately in ``dts_bank_arb``, which also drives the
-bank address mux. In the base design the S3 write wins its pair, and a drain
-read is granted on each pair that the write leaves free.
+and 3) are arbitrated separately in ``dts_bank_arb``, which also produces the
+hold and the chip enable, write enable and address of all four banks. In the
+base design the S3 write wins its pair, and a drain read is granted on each
+pair that the write leaves free.
 
-The regfile write port is shared by S3 and the drain clear. A clear takes it
-when S3 is empty, or after it has waited 2 cycles, and S3 then holds its beat
-for that cycle. Holding S3 stalls S1 and S2 behind it. The late change reuses
-the same hold when a write loses its pair (see `Late change`_).
+The regfile write port is shared by S3 and the drain clear. A clear waits up to
+2 cycles for a cycle with S3 empty. After that it takes the port, and S3 holds
+its beat for that cycle, which also stalls S1 and S2. A clear becomes due only
+after the previous one is done and then waits again, so two holds never come
+back to back. The late change adds a lost pair as a second cause of the same
+hold in ``dts_bank_arb`` (see `Late change`_).
 
 The arbiter, the bank address mux and the wire to the macro address pins must
 close in one cycle. This path is synthesized and placed alone early.
@@ -331,50 +393,73 @@ slice and the status flags ``tfault``, ``dfault`` and ``werror``. Fence
 completions and status reports may arrive before the registration. A chunk is
 done when it is registered and all four fence bits are set.
 
-Registrations wait in a holding register for each lane and are written in
-round-robin order. Completion records come from an 8-entry queue that
-prefetches chunk metadata from the metadata macro in sequence order, for
-registered entries only. Up to four records stand in the record slots that
-drive ``cpl_valid`` and ``cpl_record``, and a slot keeps its record until it is
-handed over. A chunk retires when its record is handed over, and the retire
-pointer advances by the number handed over, up to four in a cycle. The entries
-of a retired run are cleared in the next cycle. A registration, fence or status
-write to an entry wins over that clear, because it can only belong to the next
-lap.
+Registrations wait in a holding register for each lane and are written into
+the metadata macro in round-robin order. The registered flag of the entry is
+set one cycle after the macro write, because the arbiter, the index select and
+the entry decoder do not fit in one cycle together, and ``rg_done`` pulses with
+the flag. Completion records come from an 8-entry queue that prefetches chunk
+metadata from the metadata macro in sequence order, for registered entries
+only. The registered flag of the next entry to prefetch is looked up a cycle
+early, and a registration whose flag is not yet set is bypassed onto that
+lookup. Up to four records stand in the record slots that drive ``cpl_valid``
+and ``cpl_record``, and a slot keeps its record and status until it is handed
+over. A chunk retires when its record is handed over, and the retire pointer
+advances by the number handed over, up to four in a cycle. The entries of a
+retired run are cleared one cycle after the hand-over. A registration, fence or
+status write to an entry wins over that clear, because it can only belong to
+the next lap.
 
 The retire loop must close in one cycle and is synthesized and placed alone
-early. The done and status bits are packed in groups of eight entries. The loop
-selects the group at the pointer and the group after it, shifts out a window of
-eight entries, and finds the leading run of done entries whose records have
-landed in the queue. Both outcomes, with and without a hand-over, are built
-ahead of ``cpl_ready``, which only selects between them at the flops, so the
-late arrival of that port does not add to the loop.
+early. The done and status bits are packed in groups of 16 entries. Twelve
+entries from the retire pointer are read for both possible next pointers,
+with and without a hand-over, and registered a cycle ahead, so the select over
+``SB_DEPTH`` entries is outside the loop. A sample can be one cycle old, which
+is safe because done and status bits only rise until their chunk retires. The
+pointer's queue slot and its 16-entry group are kept one-hot, so no decoder or
+incrementer sits in front of the selects. Both outcomes are built ahead of
+``cpl_ready``, which drives only the last 2:1 select in front of each flop. The
+candidates carry a keep attribute, so synthesis cannot merge the port back
+into the loop.
 
 The metadata macro is single-port. Prefetch reads win over registration writes
-while fewer than four records are queued, and writes win otherwise. Descriptor
-reads of the lanes and descriptor writes from the APB bridge share the
-descriptor macro in round-robin order. Read data returns two cycles after the
-grant, and ``dw_done`` one cycle after the write, so a read granted before the
-write answers no later than ``dw_done``.
+while fewer than four records are queued, and writes win otherwise. While a
+backlog of finished chunks drains, ``rg_done`` can therefore wait up to about
+``SB_DEPTH`` cycles. Descriptor reads of the lanes and descriptor writes from
+the APB bridge share the descriptor macro in round-robin order. Read data
+returns two cycles after the grant, and ``dw_done`` one cycle after the write,
+so a read granted before the write answers no later than ``dw_done``.
+
+The entry array takes its reset from a local flop, one cycle after the
+partition's ``rst_n``, because the reset cannot reach all of its flops in one
+cycle. The input capture flops cover the extra cycle. Both macros are kept
+idle while the scoreboard is in reset.
 
 APB bridge
 ~~~~~~~~~~
 
-``dts_apb_bridge`` runs its registers on ``pclk``: STATUS, COMMAND and the
-256-bit descriptor staging register. A COMMIT or FLUSH crosses to ``clk`` by a
-four-phase request and acknowledge, each through a ``dts_sync`` two-flop
-synchronizer. The core side acts only on a request that rose while its
-acknowledge was low and while the APB side is out of reset. It samples the
-staging register once, carries out the command and raises the acknowledge. A
-COMMIT writes the entry, waits for ``dw_done`` and then invalidates the lanes'
-kept copies. A FLUSH waits for the micro-TLB to report done.
+``dts_apb_bridge`` runs its registers on ``pclk``: ID, STATUS, COMMAND and the
+256-bit descriptor staging register. The address is decoded in the setup phase,
+and ``apb_prdata`` and ``apb_pslverr`` come from flops loaded then, so no path
+runs from an APB input to an APB output. Writes to ID and STATUS are ignored
+without an error, and an unlisted or unaligned offset gives ``apb_pslverr``.
 
-The staging register and the held command have no reset and cannot be written
-while a command is in progress, so the core always samples a stable value, even
-if ``presetn`` falls meanwhile. A command whose APB side is reset finishes its
-core work without an acknowledge. A core reset during a command cancels it on
-the APB side, and STATUS then shows ABORTED. Every APB response is taken from
-flops, so no path runs from an APB input to an APB output.
+A COMMIT or FLUSH crosses to ``clk`` by a four-phase request and acknowledge,
+each through a ``dts_sync`` two-flop synchronizer. The core side acts only on a
+request that rose while its acknowledge was low and while the APB side is out
+of reset. It samples the staging register once, carries out the command and
+raises the acknowledge. A COMMIT writes the entry, waits for ``dw_done`` and
+then invalidates the lanes' kept copies. A FLUSH waits for the micro-TLB to
+report done.
+
+The staging register and the held command and entry flops have no reset and
+cannot be written while a command is in progress, so the core always samples a
+stable value, even if ``presetn`` falls meanwhile. A command whose APB side is
+reset finishes its core work without an acknowledge. A core reset during a
+command cancels it on the APB side, and STATUS then shows ABORTED. After a core
+reset the core's ready flag stays low until its echo from the ``pclk`` side has
+come back. A reset of a few ``clk`` cycles can fall between two ``pclk``
+edges, and without the echo the APB side would never see it and never cancel
+its command.
 
 Memories
 --------
@@ -421,8 +506,8 @@ Row ``{s, h}`` of banks 0 and 1 holds granule ``2h`` of the line in slot ``s``,
 and the same row of banks 2 and 3 holds granule ``2h+1``. The banks and the
 scoreboard macros are single-port, so each takes one read or one write in a
 cycle. The regfiles have one read and one bit-masked write port. In the slice
-the write port is shared by S3 and the drain clears, and the read port by S1
-and the fence search. The metadata row holds the record fields that come from
+the write port is shared by S3 and the drain clears, and the read port by S1,
+the fence search and an S2 beat that reads its slot again during a hold. The metadata row holds the record fields that come from
 the header (sequence number, resource, lane and length), and the status flags
 come from the entry flops. The descriptor row holds one descriptor.
 
@@ -569,6 +654,11 @@ with the core margins. The width is 1.6 times that, about 435 um, and the west
 column takes what the row leaves, about 93 um. No channel between partitions
 may be wider than 12 um. The flow computes this outline from the partitions'
 abstracts, so it follows the synthesized sizes.
+
+The partitions came out larger than estimated. In the first placement of the
+top (run ``place-1`` of ``osmanthus_dts``, ``SB_DEPTH`` 256) the slice is
+86.0 x 211.7 um and the scoreboard 146.9 x 74.5 um, which makes the top
+498.1 x 311.0 um (1.6:1) with a west column 115.6 um wide.
 
 .. list-table::
    :header-rows: 1
@@ -717,7 +807,39 @@ specification (lanes 355 ps, AXI 445 ps, refill and completion 400 ps, APB
 Placed timing at SS, with scan flops, clock gates, 5% OCV and 25 ps
 uncertainty, must be within about 5% of the period (WNS no worse than -44 ps)
 at every level before routing starts. SLVT cells may make up at most 35% of
-the cells, counted by the project's own script.
+the cells, counted by the project's own script. The table gives the placed
+results so far, with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - WNS (ps)
+     - Worst path
+   * - Scoreboard (``SB_DEPTH`` 256)
+     - ``place-2``
+     - +56.2
+     - ``cpl_ready`` to ``retire_seq``
+   * - Slice
+     - ``place-2``
+     - -90.6
+     - ``m_axi_awready`` to the fence log
+   * - Slice, AW skid and fence pass from a registered flag
+     - ``place-3``
+     - +0.2
+     - regfile read data to a lane queue's issue pointer
+   * - Top
+     - ``place-1``
+     - not a timing result
+     - partition views carried false clock insertion arcs
+
+The scoreboard met timing at its first placement, and the retire loop is not
+its critical path. The slice's -90.6 ps came from ``m_axi_awready``, which fed
+the fence log through the AW issue logic. The registered AW stage with its
+skid register, and the fence pass one cycle after an empty search, removed
+that path and the path from the search tree to the queue pointers. The top is
+being placed again on corrected partition views.
 
 Sizes and margins
 -----------------
@@ -752,7 +874,8 @@ The decoders hold only 8 credits, which is why the interface limits the path
 from acceptance to bank write to 9 cycles, and the data path above takes 8.
 The testbench cannot see the bank write, so it checks the port figure of the
 interface instead, the cycles from such a beat to the AWVALID of the line that
-it completes (``FIGURE line_to_aw_cycles``).
+it completes (``FIGURE line_to_aw_cycles``), which must be at most 10. The data
+path gives 8.
 
 Bank bandwidth
 ~~~~~~~~~~~~~~
@@ -772,11 +895,13 @@ Chunk start
 
 When the lane holds the descriptor, a header leaves the FIFO in the cycle that
 the previous chunk's fence goes out. The divide and the stepper load then take
-9 more cycles before the first data beat leaves L1. A chunk of ``n`` data beats
-therefore occupies its lane for ``n + 10`` cycles, and four lanes reach 3
-beats a cycle only for chunks of 30 beats (480 bytes) or more. The rule is
-stated with margin. Three beats a cycle hold for chunks of 1 KiB or more, and
-the workload uses 4 KiB chunks. A descriptor read adds about 6 cycles when the
+``d + 1`` more cycles before the first data beat leaves L1, where ``d`` is the
+divide time of at most 15 cycles (see `Lane front-end`_). A chunk of ``n``
+data beats therefore occupies its lane for at most ``n + 17`` cycles. The
+table gives the ceiling of four lanes at that worst case. Three beats a cycle
+hold for chunks of 1 KiB or more, and the workload uses 4 KiB chunks. Typical
+offsets and pitches let the divider skip most leading iterations, which brings
+the overhead closer to 8 cycles. A descriptor read adds about 6 cycles when the
 header reaches the lane port too late for the read to finish behind the
 previous chunk.
 
@@ -785,51 +910,70 @@ previous chunk.
 
    * - Chunk
      - Data beats
-     - Ceiling of four lanes (beats a cycle)
+     - Ceiling of four lanes, worst divide (beats a cycle)
    * - 256 B
      - 16
-     - 2.46
+     - 1.94
    * - 1 KiB
      - 64
-     - 3.46
+     - 3.16
    * - 4 KiB
      - 256
-     - 3.85
+     - 3.75
 
 Metadata macro rate
 ~~~~~~~~~~~~~~~~~~~
 
 The metadata macro takes one registration write and one prefetch read for every
-chunk, so it sustains half a chunk a cycle. A lane needs at least 11 cycles for
-a chunk of one beat, so the four lanes start at most 0.36 chunks a cycle and the
-macro never limits the rate. Bursts of four records come from the queue.
+chunk, so it sustains half a chunk a cycle. A divide that skips most of its
+iterations lets a lane finish a very short chunk in a few cycles, so four lanes
+of chunks under 8 data beats can register more than half a chunk a cycle. Each
+lane then waits for ``rg_done`` before its next registration, which costs rate
+but loses nothing. A chunk of 8 data beats or more occupies its lane for at
+least 12 cycles, so four such lanes start at most a third of a chunk a cycle
+and the macro does not limit them. Bursts of four records come from the
+queue.
 
 Scoreboard depth
 ~~~~~~~~~~~~~~~~
 
 ``SB_DEPTH`` must be a power of two. With any other depth the entry of a
 sequence number changes at the wrap from 65,535 to 0, and the retire pointer
-waits on an entry that is never filled. Only 128 and 256 are in range, and 256
-is planned. Each entry has 8 flops, so the choice moves the scoreboard by
-about 1,000 flops and halves the group select of the retire window.
+waits on an entry that is never filled. Only 128 and 256 are in range. It is
+set in the default of ``dts_pkg``, because hardened blocks are instantiated
+with no parameter override.
 
-The value is set once, after the first synthesis, to the one that brings the
-total of all levels nearest 112,000 cells. It is set in the default of
-``dts_pkg``, because hardened blocks are instantiated with no parameter
-override.
+The depth was chosen after the first synthesis (run ``synth-1``, at 256) as the
+one that brings the total nearest 112,000 cells, which is 128. At either depth
+the total is far above 112,000.
 
 .. list-table::
    :header-rows: 1
 
    * - ``SB_DEPTH``
-     - Scoreboard cells
+     - Slice
+     - Scoreboard
+     - Top's own cells
      - Total cells
    * - 256
-     - not yet synthesized
-     - not yet synthesized
+     - 4 x 32,362
+     - 24,972
+     - 49,823
+     - 204,243
    * - 128
-     - not yet synthesized
-     - not yet synthesized
+     - 4 x 32,362
+     - about 16,800
+     - 49,823
+     - about 196,000
+
+The scoreboard figure at 128 comes from a later synthesis of the scoreboard
+alone (16,819 cells), which has no record in ``runs/`` yet. The estimates were
+low in two places. The top's own logic holds 11,598 flops at ``synth-1``,
+mostly in the four lane front-ends with their FIFOs and dividers, the lane bus
+registers to four slices and the micro-TLB. The slice holds 9,267 flops, most
+of them in its input queues, 8 entries of 181 bits for each lane. The lane
+front-end is being reduced and retimed, and the counts above are those of
+``synth-1``.
 
 Verification
 ------------
@@ -850,13 +994,18 @@ runs are selected with ``+test=NAME``.
        beats_per_kcycle N``, the data beats accepted in a thousand cycles
        after warm-up, which must be at least 3,000.
    * - ``conflict``
-     - Latency to AW, forwarding across an unrelated beat, back-to-back
-       beats into one slot, a slot refilled during its eviction drain, the
-       same bytes from one and two lanes, partial bank words, a fence followed
-       by the next chunk into the same line, and a conflict storm.
+     - Latency to AW (prints ``FIGURE line_to_aw_cycles N``), row ends with
+       pitches that set and clear each pitch bit, a partial line in every slot
+       of every slice, beats alternating between two slots of one slice,
+       back-to-back beats into one slot, a slot refilled during its eviction
+       drain, the same bytes from one and two lanes, partial bank words, beats
+       without strobes, a fence followed by the next chunk into the same line,
+       and a conflict storm.
    * - ``axi``
      - One-line chunks against slow B responses, a fence behind an eviction
-       held by AWREADY, ready stretches, random ready, and write errors.
+       held by AWREADY, a full line refilled while its drain waits for
+       AWREADY, ready stretches, random ready, and write errors kept to the
+       chunks and lanes that they belong to.
    * - ``tlb``
      - A faulted page with its refill count, an invalid descriptor, a flush
        during a refill, a flush with translated beats pending and a remap, a
@@ -864,55 +1013,39 @@ runs are selected with ``+test=NAME``.
        than entries.
    * - ``retire``
      - The depth stall, a four-record hand-over after it, a backlog drained
-       four a cycle, and random ``cpl_ready``.
+       four a cycle, every status flag on every entry, hand-overs of four at
+       every alignment, and random ``cpl_ready``.
    * - ``wrap``
      - One-beat chunks through sequence 65,535 to 0, with the window checked
        across the wrap.
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic with the partners reset, the first
-       credit and STATUS read after it, and ``rst_n`` during a COMMIT.
+       credit and STATUS read after it, ``rst_n`` at five points of a
+       COMMIT, and a COMMAND write in the first ``pclk`` cycle after it.
    * - ``apb_reset``
      - ``presetn`` alone in mid-traffic, the first DESC and STATUS reads after
-       it, and ``presetn`` at many points of a COMMIT.
+       it, the edges of the register map, and ``presetn`` at ten points of a
+       COMMIT.
    * - ``random``
-     - Mixed traffic with random back-pressure, faults and flushes.
+     - Mixed traffic with random back-pressure, faults and flushes
+       (``+seed=1`` in the sign-off list).
+   * - ``short_reset``
+     - STATUS in the first ``pclk`` cycle after the shortest ``rst_n``, alone
+       and during a COMMIT. It is not yet in the sign-off run list.
 
 Protocol models
 ~~~~~~~~~~~~~~~
 
 The completion protocol and the slice's combine pipeline are model-checked in
-Murphi, at the smallest sizes at which requests collide. ``make model`` runs
-them outside CI, and each must finish within five minutes. Both check data by
-stamping every write of a byte in order, so a byte that is lost, comes from
-another line or is overwritten by older data fails a check. Both also check
-for deadlock.
+Murphi (``model/completion.m`` and ``model/combine.m``), and ``make model``
+runs them outside CI. *Protocol models* gives their sizes,
+properties, cuts and counterexamples. The rules that they fixed are part of
+`Staging slice`_ and `Drains`_ above. In the last runs, both with two threads,
+the completion model explored 8,006,379 states in 157 s and the combine model
+3,070,885 states in 54 s, both without error and with every cover hit.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 40 42
-
-   * - Model
-     - Size
-     - Checks
-   * - ``model/completion.m``
-     - 2 lanes, 2 slices of one slot, 3 lines of 2 granules, 5 chunks,
-       ``SB_DEPTH`` of 2, sequence numbers modulo 4, queues of 2, 2 writes
-       outstanding
-     - Credits, registration into a free entry inside the window, one
-       fence-done for each chunk and slice, records in sequence order, no
-       record before its chunk's data is in memory, retire only on hand-over,
-       final memory
-   * - ``model/combine.m``
-     - One slice cycle by cycle from S1 to S3, 2 lanes, 2 slots, 3 lines of 2
-       granules, 3 entries a lane, queues of 2, a drain queue of 2, 2 writes
-       outstanding
-     - A slot holds one line, entries pass S2 in order, older data never
-       overwrites newer, no fence done before its lane's data is in memory,
-       every line drains, no stall inside the slice
-
-Four rules that review findings added have a switch in their model, and
-``make -C model variants`` checks a copy with one switch off, which must fail.
-Each counterexample is also a testbench case.
+``make -C model variants`` checks four copies, each with one rule switched
+off, and each must fail. Each counterexample is also a testbench case.
 
 .. list-table::
    :header-rows: 1
@@ -922,34 +1055,27 @@ Each counterexample is also a testbench case.
      - Failing check
      - Finding
      - Run
-   * - completion, ticket from AW count
-     - record before its chunk's data is in memory
+   * - ``completion-no-ticket``
+     - completion before the chunk's data is in memory
      - C3
      - ``axi``
-   * - completion, retire on done
-     - every retired chunk was handed over
+   * - ``completion-no-retire``
+     - a chunk retired without its record being handed over
      - R10
      - ``retire``
-   * - combine, no last-write forwarding
-     - a slot holds one line
+   * - ``combine-no-last-write``
+     - S2 sees valid bytes without a tag
      - C4
      - ``conflict``
-   * - combine, no busy slots
+   * - ``combine-no-busy``
      - fence done before its lane's data is in memory
      - C2
      - ``conflict``
 
-In the last runs seen, ``completion.m`` explored 12.2 million states in 197 s
-and ``combine.m`` 3.35 million in 54 s, both without error, and each variant
-failed on the check above.
-
-The models leave out the following. ``completion.m`` decides a beat and reads
-a drained line in single steps, so the pipeline, the bank pairs and the
-forwarding are left to ``combine.m``. Neither model has descriptors,
-translation, flush fences, faults, write errors or resets, which the testbench
-covers. ``combine.m`` has whole-granule strobes, so the bank-word rule for
-partial beats is covered only by the ``conflict`` run, and its write stage
-always wins the bank pair, as in the base design.
+Neither model has descriptors, translation, flush fences, faults, write errors
+or resets, which the testbench covers. The combine model has whole-granule
+strobes, so the bank-word rule is covered only by the ``conflict`` run, and its
+write stage always wins the bank pair, as in the base design.
 
 Late change
 -----------
