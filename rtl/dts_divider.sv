@@ -49,14 +49,12 @@ module dts_divider #(
     logic [PARTIAL_BITS-1:0]  tap_restored;
 
     // Several iterations a cycle
-    // Iteration i adds or subtracts D by the sign of the partial remainder
-    // before it. Over t iterations from P these choices add up to an odd
-    // multiple m of D, so P_t = (2^t P + next t dividend bits) -/+ m D. Every
-    // sign outcome, that of P included, is formed at once from the registered
-    // P, and the signs then pick the path, so a cycle holds one adder and a
-    // short mux chain. The partial remainder stays within one divisor of
-    // zero, so the low PARTIAL_BITS of each sum are exact and the top bit is
-    // its sign.
+    // The recurrence is Algorithm 1 of A Suite of Division Algorithms for
+    // Posit Arithmetic. Over t iterations its add or subtract choices sum to
+    // an odd multiple m of D, so every outcome 2^t P + next bits -/+ m D is
+    // formed from the registered P and the signs pick the path. That leaves
+    // one adder and a short mux chain in the cycle. P stays within one
+    // divisor of zero, so the low PARTIAL_BITS of each sum are exact.
     assign step_partial[0] = partial;
 
     for (genvar t = 1; t <= STEPS; t++) begin : g_step

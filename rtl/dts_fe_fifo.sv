@@ -22,11 +22,16 @@ module dts_fe_fifo #(
     logic [COUNT_BITS-1:0]   count;
     logic                    full;
     logic                    write;
-    logic                    read;
+    logic [COUNT_BITS-1:0]   count_kept;
+    logic [COUNT_BITS-1:0]   count_drained;
 
+    // Prepare both counts
+    // The pop arrives late from the consumer's ready, so it only selects
+    // between counts formed ahead. The consumer never pops an empty FIFO.
     assign full = count == COUNT_BITS'(DEPTH);
     assign write = push && !full;
-    assign read = pop && head_valid;
+    assign count_kept = count + COUNT_BITS'(write);
+    assign count_drained = count_kept - 1'b1;
 
     // Pointers and count
     always_ff @(posedge clk) begin
@@ -38,10 +43,10 @@ module dts_fe_fifo #(
             if (write) begin
                 write_pointer <= write_pointer + 1'b1;
             end
-            if (read) begin
+            if (pop) begin
                 read_pointer <= read_pointer + 1'b1;
             end
-            count <= count + COUNT_BITS'(write) - COUNT_BITS'(read);
+            count <= pop ? count_drained : count_kept;
         end
     end
 

@@ -7,8 +7,9 @@ module dts_fe_stepper (
     input  logic [19:0] pitch,
     input  logic [3:0]  tile_w,
     input  logic [3:0]  tile_h,
-    input  logic        load,
+    input  logic [7:0]  tile_rows_mask,
     input  logic [27:0] start,
+    input  logic        load,
     input  logic [7:0]  quotient,
     input  logic [19:0] remainder,
     input  logic [19:0] tap_remainder,
@@ -20,7 +21,7 @@ module dts_fe_stepper (
     // log2 of the tile width in beats.
 
     // Chunk constants
-    logic [43:0] base_beats;
+    logic [43:0] base_start;
     logic [3:0]  width_shift;
     logic [3:0]  height_shift;
     logic [7:0]  width_mask;
@@ -47,24 +48,24 @@ module dts_fe_stepper (
     logic [27:0] tile_row;
 
     // Capture the descriptor at divide start
+    // The tap remainder is the start >> tile_h modulo the pitch, so the rows
+    // above the first beat's tile row span the start with its low tile_h
+    // bits cleared, less that remainder shifted back. Base and start are
+    // added here, and the remainder is taken off at load.
+    assign start_rows = start & ~28'(tile_rows_mask);
+
     always_ff @(posedge clk) begin
         if (setup) begin
-            base_beats <= base;
+            base_start <= base + 44'(start_rows);
             width_shift <= tile_w;
             height_shift <= tile_h;
             width_mask <= 8'((9'd1 << tile_w) - 1'b1);
-            height_mask <= 8'((9'd1 << tile_h) - 1'b1);
+            height_mask <= tile_rows_mask;
             column_last <= pitch - 1'b1;
             tile_row_step <= 28'(pitch) << tile_h;
         end
     end
 
-    // Offset of the first tile row
-    // The tap remainder is the dividend >> tile_h modulo the pitch, so the
-    // rows above the first beat's tile row span the dividend with its low
-    // tile_h bits cleared, less that remainder shifted back. Base, start and
-    // tap are summed in one three-input add.
-    assign start_rows = start & ~28'(height_mask);
     assign tap_rows = 28'(tap_remainder) << height_shift;
 
     // Step by one beat
@@ -85,7 +86,7 @@ module dts_fe_stepper (
 
     always_ff @(posedge clk) begin
         if (load) begin
-            row_base <= base_beats + 44'(start_rows) - 44'(tap_rows);
+            row_base <= base_start - 44'(tap_rows);
         end else if (advance && column_wrap && row_wrap) begin
             row_base <= row_base + 44'(tile_row_step);
         end

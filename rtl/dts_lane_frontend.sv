@@ -42,6 +42,7 @@ module dts_lane_frontend #(parameter int LANE = 0) (
     localparam int START_LSB = dts_pkg::HDR_OFFSET_LSB + 4;
     localparam int START_BITS = dts_pkg::HDR_OFFSET_BITS - 4;
     localparam int RESOURCE_LSB = dts_pkg::HDR_RESOURCE_LSB;
+    localparam int RESOURCE_BITS = dts_pkg::HDR_RESOURCE_BITS;
     localparam int PITCH_LSB = dts_pkg::DESC_PITCH_LSB + 4;
 
     typedef enum logic [2:0] {
@@ -63,6 +64,7 @@ module dts_lane_frontend #(parameter int LANE = 0) (
     logic                  pop;
     logic                  pop_header;
     logic                  pop_beat;
+    logic                  beat_ready;
 
     // Chunk in set-up or streaming
     chunk_state_t          state;
@@ -85,6 +87,7 @@ module dts_lane_frontend #(parameter int LANE = 0) (
     logic [19:0]           kept_pitch;
     logic [3:0]            kept_tile_w;
     logic [3:0]            kept_tile_h;
+    logic [7:0]            kept_tile_rows_mask;
     logic                  kept_valid;
     logic [3:0]            waiting_headers;
     logic                  lookup_started;
@@ -138,16 +141,17 @@ module dts_lane_frontend #(parameter int LANE = 0) (
     assign head_sop = fifo_head[144];
     assign head_strb = fifo_head[143:128];
     assign head_data = fifo_head[127:0];
-    assign head_resource = head_data[RESOURCE_LSB +: 6];
+    assign head_resource = head_data[RESOURCE_LSB +: RESOURCE_BITS];
 
     // Decide what leaves the FIFO
     assign out_load = !va_valid || va_ready;
     assign send_fence = fence_pending && out_load;
     assign stream_ok = !rg_pending && !fence_pending;
     assign streaming = state == STREAM || (state == READY && stream_ok);
-    assign pop_beat = streaming && fifo_valid && !head_sop && out_load;
+    assign beat_ready = streaming && fifo_valid && !head_sop;
+    assign pop_beat = beat_ready && out_load;
     assign pop_header = state == IDLE && fifo_valid && head_sop;
-    assign pop = pop_beat || pop_header;
+    assign pop = pop_header || (beat_ready && (!va_valid || va_ready));
 
     // Look up the descriptor
     // The oldest header that has not started its divide owns the kept copy.
@@ -155,7 +159,7 @@ module dts_lane_frontend #(parameter int LANE = 0) (
     // else when it leaves the FIFO.
     assign port_header = lane_valid && lane_sop;
     assign port_lookup = port_header && (waiting_headers == 4'd0 || (waiting_headers == 4'd1 && divide_start));
-    assign port_hit = kept_ok && kept_resource == lane_data[RESOURCE_LSB +: 6];
+    assign port_hit = kept_ok && kept_resource == lane_data[RESOURCE_LSB +: RESOURCE_BITS];
     assign head_lookup = pop_header && !lookup_started;
     assign head_hit = kept_ok && kept_resource == head_resource;
     assign read_issue = (port_lookup && !port_hit) || (head_lookup && !head_hit);
@@ -181,7 +185,7 @@ module dts_lane_frontend #(parameter int LANE = 0) (
             dr_valid <= read_issue;
 
             // Keep a response only if no commit to its entry was seen while
-            // it was in flight; the chunk that asked uses it either way.
+            // it was in flight. The chunk that asked uses it either way.
             if (read_issue) begin
                 read_invalidated <= 1'b0;
             end else if (read_pending && inv_match) begin
@@ -190,7 +194,7 @@ module dts_lane_frontend #(parameter int LANE = 0) (
 
             if (read_issue) begin
                 kept_ok <= 1'b0;
-                kept_resource <= port_lookup ? lane_data[RESOURCE_LSB +: 6] : head_resource;
+                kept_resource <= port_lookup ? lane_data[RESOURCE_LSB +: RESOURCE_BITS] : head_resource;
             end else if (read_accept) begin
                 kept_ok <= !read_invalidated && !inv_match;
             end else if (inv_match) begin
@@ -200,12 +204,15 @@ module dts_lane_frontend #(parameter int LANE = 0) (
     end
 
     // Store the descriptor
+    // Base and pitch are kept in beats and the tile width as log2 of beats.
+    // The row-in-tile mask is decoded here, off the set-up path.
     always_ff @(posedge clk) begin
         if (read_accept) begin
             kept_base <= dr_rsp_data[dts_pkg::DESC_BASE_LSB + 4 +: 44];
             kept_pitch <= dr_rsp_data[PITCH_LSB +: 20];
             kept_tile_w <= dr_rsp_data[dts_pkg::DESC_TILE_W_LSB +: 4] - 4'd4;
             kept_tile_h <= dr_rsp_data[dts_pkg::DESC_TILE_H_LSB +: 4];
+            kept_tile_rows_mask <= 8'((9'd1 << dr_rsp_data[dts_pkg::DESC_TILE_H_LSB +: 4]) - 1'b1);
             kept_valid <= dr_rsp_data[dts_pkg::DESC_VALID_BIT];
         end
     end
@@ -303,8 +310,8 @@ module dts_lane_frontend #(parameter int LANE = 0) (
     assign rg_length = header_length;
 
     // Divide the start offset by the pitch
-    // Start and pitch are multiples of 16, so the divide runs in beats:
-    // 28 bits by 20 bits in seven cycles.
+    // Start and pitch are multiples of 16, so the divide runs in beats, 28
+    // bits by 20 bits.
     dts_divider #(
         .DIVIDEND_BITS (START_BITS),
         .DIVISOR_BITS  (20),
@@ -324,22 +331,24 @@ module dts_lane_frontend #(parameter int LANE = 0) (
 
     // Step the tiled address
     dts_fe_stepper u_stepper (
-        .clk           (clk),
-        .setup         (divide_start),
-        .base          (kept_base),
-        .pitch         (kept_pitch),
-        .tile_w        (kept_tile_w),
-        .tile_h        (kept_tile_h),
-        .load          (divide_done),
-        .start         (header_start),
-        .quotient      (quotient[7:0]),
-        .remainder     (remainder),
-        .tap_remainder (tap_remainder),
-        .advance       (pop_beat),
-        .addr          (beat_addr)
+        .clk            (clk),
+        .setup          (divide_start),
+        .base           (kept_base),
+        .pitch          (kept_pitch),
+        .tile_w         (kept_tile_w),
+        .tile_h         (kept_tile_h),
+        .tile_rows_mask (kept_tile_rows_mask),
+        .start          (header_start),
+        .load           (divide_done),
+        .quotient       (quotient[7:0]),
+        .remainder      (remainder),
+        .tap_remainder  (tap_remainder),
+        .advance        (pop_beat),
+        .addr           (beat_addr)
     );
 
     // Drive the translation stage
+    // A fence never carries dfault, because translation drops dfault beats.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             va_valid <= 1'b0;
