@@ -34,7 +34,8 @@ route-%:
 final-%:
 	$(call orfs,$*) finish
 
-# The top reads each partition's placed abstract, one Liberty view a corner.
+# The top reads each partition's placed abstract, one Liberty view a corner. The
+# typical view serves the sign-off checks that read a typical corner.
 # ABSTRACT_FROM=2_floorplan writes it from the floorplan instead, which lets CI
 # synthesize the top without placing both partitions.
 ABSTRACT_FROM ?= 3_place
@@ -43,6 +44,7 @@ abstract-%:
 	$(MAKE) --no-print-directory $(abstract_stage)-$*
 	$(call orfs,$*) ABSTRACT_FROM=$(ABSTRACT_FROM) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl run
 	$(call orfs,$*) ABSTRACT_FROM=$(ABSTRACT_FROM) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl run
+	$(call orfs,$*) ABSTRACT_FROM=$(ABSTRACT_FROM) CORNERS=typical RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl run
 abstracts: $(foreach level,$(PARTITIONS),abstract-$(level))
 
 # KEEP_ABSTRACTS=1 builds the top on the views already written

@@ -29,7 +29,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 # Every partition pin but the completion port is registered on both sides, so each
 # budget is the share of the 888 ps cycle that the top spends between its own flop
 # and this pin.
-#   completion (cpl_*): passes straight to the top's west pins, so the top's 400 ps.
+#   completion (cpl_*): passes straight through the top to its west pins with no
+#     flop between, so the pin gets the top's 400 ps plus about 30 ps for the
+#     top-level wire from the scoreboard's west edge to the die edge, 430 ps.
 #   lane front-ends (rg_*, st_*, dr_*, retire_seq): the front-end flops spread over
 #     the north strip east of here, the farthest about 300 um away, so 50% (445 ps).
 #   fence done in (fd_*): the top registers each slice's report beside that slice
@@ -41,9 +43,9 @@ set outside [at_mean_arrival clk]
 
 set cpl_in [get_ports cpl_ready]
 set cpl_out [get_ports {cpl_valid* cpl_record*}]
-set_input_delay {*}$outside -max 400 $cpl_in
+set_input_delay {*}$outside -max 430 $cpl_in
 set_input_delay {*}$outside -min 0 $cpl_in
-set_output_delay {*}$outside -max 400 $cpl_out
+set_output_delay {*}$outside -max 430 $cpl_out
 set_output_delay {*}$outside -min 0 $cpl_out
 
 set lane_in [get_ports {rg_valid* rg_seq* rg_resource* rg_length* st_valid* st_seq* st_flags* dr_valid* dr_index*}]

@@ -31,7 +31,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 #   lane bus in (lb_*), credit out: an L3 flop in the north strip drives up to
 #     about 400 um of repeated wire into the north edge. That is about 57% of the
 #     cycle (505 ps), which leaves 358 ps for the queue write behind the pin.
-#   AXI master (m_axi_*): passes straight to the top's pins, so the top's 445 ps.
+#   AXI master (m_axi_*): passes straight through the top to its south pins with
+#     no flop between, so the pin gets the top's 445 ps plus about 30 ps for the
+#     top-level wire from the slice's south edge to the die edge, 475 ps.
 #   fence done (fd_*, fl_done): a top flop beside this slice captures them, but it
 #     feeds the scoreboard across the die, so the top keeps 40% (355 ps).
 #   reset (rst_n): a top flop beside the slice, 30% (265 ps).
@@ -46,9 +48,9 @@ set_output_delay {*}$outside -min 0 [get_ports lb_credit*]
 
 set axi_in [get_ports {m_axi_awready m_axi_wready m_axi_bvalid m_axi_bresp*}]
 set axi_out [get_ports {m_axi_awvalid m_axi_awaddr* m_axi_awlen* m_axi_awsize* m_axi_awburst* m_axi_wvalid m_axi_wdata* m_axi_wstrb* m_axi_wlast m_axi_bready}]
-set_input_delay {*}$outside -max 445 $axi_in
+set_input_delay {*}$outside -max 475 $axi_in
 set_input_delay {*}$outside -min 0 $axi_in
-set_output_delay {*}$outside -max 445 $axi_out
+set_output_delay {*}$outside -max 475 $axi_out
 set_output_delay {*}$outside -min 0 $axi_out
 
 set fence_out [get_ports {fd_valid fd_seq* fd_error fl_done*}]

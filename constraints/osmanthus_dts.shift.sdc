@@ -15,6 +15,61 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 # Every flop and clock gate shifts
 set_case_analysis 1 [get_ports scan_en]
 
+# Constant partition outputs
+# The slices tie AWLEN to 1, AWSIZE to 5, AWBURST to 1 and the line offset of AWADDR
+# to 0, and the scoreboard ties the reserved bits 27-31 and 49-63 of each record to
+# 0. A partition's timing view has no arc for a tied pin, so the top would list
+# these ports as unconstrained. Hold the pins at their tied values instead.
+set_case_analysis 1 [get_pins {
+  u_slice*/m_axi_awlen[0] u_slice*/m_axi_awsize[0] u_slice*/m_axi_awsize[2]
+  u_slice*/m_axi_awburst[0]
+}]
+set_case_analysis 0 [get_pins {
+  u_slice*/m_axi_awaddr[0] u_slice*/m_axi_awaddr[1] u_slice*/m_axi_awaddr[2]
+  u_slice*/m_axi_awaddr[3] u_slice*/m_axi_awaddr[4] u_slice*/m_axi_awaddr[5]
+  u_slice*/m_axi_awlen[1] u_slice*/m_axi_awlen[2] u_slice*/m_axi_awlen[3]
+  u_slice*/m_axi_awlen[4] u_slice*/m_axi_awlen[5] u_slice*/m_axi_awlen[6]
+  u_slice*/m_axi_awlen[7] u_slice*/m_axi_awsize[1] u_slice*/m_axi_awburst[1]
+}]
+set_case_analysis 0 [get_pins {
+  u_scoreboard/cpl_record[27] u_scoreboard/cpl_record[28] u_scoreboard/cpl_record[29]
+  u_scoreboard/cpl_record[30] u_scoreboard/cpl_record[31] u_scoreboard/cpl_record[49]
+  u_scoreboard/cpl_record[50] u_scoreboard/cpl_record[51] u_scoreboard/cpl_record[52]
+  u_scoreboard/cpl_record[53] u_scoreboard/cpl_record[54] u_scoreboard/cpl_record[55]
+  u_scoreboard/cpl_record[56] u_scoreboard/cpl_record[57] u_scoreboard/cpl_record[58]
+  u_scoreboard/cpl_record[59] u_scoreboard/cpl_record[60] u_scoreboard/cpl_record[61]
+  u_scoreboard/cpl_record[62] u_scoreboard/cpl_record[63] u_scoreboard/cpl_record[91]
+  u_scoreboard/cpl_record[92] u_scoreboard/cpl_record[93] u_scoreboard/cpl_record[94]
+  u_scoreboard/cpl_record[95] u_scoreboard/cpl_record[113]
+  u_scoreboard/cpl_record[114] u_scoreboard/cpl_record[115]
+  u_scoreboard/cpl_record[116] u_scoreboard/cpl_record[117]
+  u_scoreboard/cpl_record[118] u_scoreboard/cpl_record[119]
+  u_scoreboard/cpl_record[120] u_scoreboard/cpl_record[121]
+  u_scoreboard/cpl_record[122] u_scoreboard/cpl_record[123]
+  u_scoreboard/cpl_record[124] u_scoreboard/cpl_record[125]
+  u_scoreboard/cpl_record[126] u_scoreboard/cpl_record[127]
+  u_scoreboard/cpl_record[155] u_scoreboard/cpl_record[156]
+  u_scoreboard/cpl_record[157] u_scoreboard/cpl_record[158]
+  u_scoreboard/cpl_record[159] u_scoreboard/cpl_record[177]
+  u_scoreboard/cpl_record[178] u_scoreboard/cpl_record[179]
+  u_scoreboard/cpl_record[180] u_scoreboard/cpl_record[181]
+  u_scoreboard/cpl_record[182] u_scoreboard/cpl_record[183]
+  u_scoreboard/cpl_record[184] u_scoreboard/cpl_record[185]
+  u_scoreboard/cpl_record[186] u_scoreboard/cpl_record[187]
+  u_scoreboard/cpl_record[188] u_scoreboard/cpl_record[189]
+  u_scoreboard/cpl_record[190] u_scoreboard/cpl_record[191]
+  u_scoreboard/cpl_record[219] u_scoreboard/cpl_record[220]
+  u_scoreboard/cpl_record[221] u_scoreboard/cpl_record[222]
+  u_scoreboard/cpl_record[223] u_scoreboard/cpl_record[241]
+  u_scoreboard/cpl_record[242] u_scoreboard/cpl_record[243]
+  u_scoreboard/cpl_record[244] u_scoreboard/cpl_record[245]
+  u_scoreboard/cpl_record[246] u_scoreboard/cpl_record[247]
+  u_scoreboard/cpl_record[248] u_scoreboard/cpl_record[249]
+  u_scoreboard/cpl_record[250] u_scoreboard/cpl_record[251]
+  u_scoreboard/cpl_record[252] u_scoreboard/cpl_record[253]
+  u_scoreboard/cpl_record[254] u_scoreboard/cpl_record[255]
+}]
+
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]

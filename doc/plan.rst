@@ -166,7 +166,11 @@ computational algorithms*, section 3, were not chosen because the front-end
 has no multiplier and needs the exact remainder.
 
 Start and pitch are multiples of 16 bytes, so ``dts_divider`` works in beats
-and divides 28 bits by 20 bits. It does two iterations in a cycle. Each cycle
+and divides 28 bits by 20 bits. It does two iterations in a cycle, not the four
+that the architecture planned: four in series missed 888 ps at SS by 195 ps,
+and four with every outcome formed in parallel by 71 ps at over 6,000 cells a
+divider, both before placement. The chunk-start time lost is won back by the
+skip below, and the workload rate is measured with it. Each cycle
 forms every outcome of its two add-or-subtract choices from the registered
 partial remainder, with precomputed odd multiples of the pitch, and the signs
 then select one, which leaves one adder in the cycle. The leading iterations

@@ -26,6 +26,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BLOCK_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BLOCK_FAST_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BLOCK_TYPICAL_LIBS)
 
 # Synthesis
 export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
@@ -40,6 +41,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 888
 export CORE_MARGIN = 1.08
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
+# The macro placer checks fixed macros with its own halo, whose 10 um default
+# does not fit the scoreboard's 64.8 um core height
+export MACRO_PLACE_HALO = 2.16 2.16
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/macro_check.tcl
@@ -54,11 +58,12 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/placed_report.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/flow_checks.tcl
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_attach.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 

@@ -7,8 +7,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export DESIGN_NAME = dts_slice
 export SDC_FILE = $(FLOW_SDC)
 
-# Floorplan: a tall 1:2.5 rectangle at 52%
-export CORE_UTILIZATION = 51
+# Floorplan: a tall 1:2.5 rectangle at 52%. Placement adds about 0.6 points
+# (repair buffers), so the floorplan starts below the target.
+export CORE_UTILIZATION = 51.4
 export CORE_ASPECT_RATIO = 2.5
 export MAX_ROUTING_LAYER = M5
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_dts_slice.tcl

@@ -18,6 +18,7 @@ BLOCK_VIEWS = $(foreach block,$(SYNTH_BLACKBOXES),$(PROJECT_ROOT)/build/flow/$(b
 export BLOCK_LEFS = $(wildcard $(addsuffix .lef,$(BLOCK_VIEWS)))
 export BLOCK_SLOW_LIBS = $(wildcard $(addsuffix _slow.lib,$(BLOCK_VIEWS)))
 export BLOCK_FAST_LIBS = $(wildcard $(addsuffix _fast.lib,$(BLOCK_VIEWS)))
+export BLOCK_TYPICAL_LIBS = $(wildcard $(addsuffix _typical.lib,$(BLOCK_VIEWS)))
 
 # Floorplan: a 1.6:1 outline around the partitions' real sizes
 OUTLINE := $(shell tclsh $(PROJECT_ROOT)/flow/scripts/top_outline.tcl $(BLOCK_LEFS))

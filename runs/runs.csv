@@ -6,3 +6,13 @@ place-1,dts_scoreboard,placement,25957,,52.1,0.0,0.0,,,,placement-first.rst
 place-2,dts_scoreboard,placement,25967,,53.9,0.0,0.0,,,,placement-first.rst
 place-1,dts_slice,placement,35775,,,-166.4,-62824.2,,,,placement-first.rst
 place-2,dts_slice,placement,35085,,50.8,-90.6,-14534.6,,,,placement-first.rst
+place-1,osmanthus_dts,placement,64434,,60.6,-2758.2,-6746656.7,,,,placement-top.rst
+synth-2,dts_slice,synthesis,32218,8054,,,,,,,placement-sb128.rst
+synth-2,dts_scoreboard,synthesis,16819,4326,,,,,,,placement-sb128.rst
+place-3,dts_scoreboard,placement,17489,,,0.0,0.0,,,,placement-sb128.rst
+place-3,dts_slice,placement,34778,,51.6,0.0,0.0,,,,placement-sb128.rst
+place-4,dts_scoreboard,placement,17483,,53.8,0.0,0.0,,,,placement-sb128.rst
+place-4,dts_slice,placement,34796,,52.1,0.0,0.0,,,,placement-sb128.rst
+synth-2,osmanthus_dts,synthesis,52417,46800,,,,,,,placement-sb128.rst
+place-2,osmanthus_dts,placement,64840,,,-138.0,-8005.3,,,,placement-top-sb128.rst
+place-3,osmanthus_dts,placement,64858,,,-20.3,-40.6,,,,placement-top-sb128.rst

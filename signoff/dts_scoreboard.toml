@@ -21,8 +21,8 @@ load_ff = 4.0
 [[timing.port]]
 name = "cpl_*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.43]
+output_ns = [0.0, 0.43]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -114,6 +114,12 @@ model = ["sim/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
+
+# The bench runs the whole design with the scoreboard where it stands, so it
+# also needs the slices' regfile model
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
 
 # Scan flops, their chains and the clock-gate test enables are added after synthesis
 [[inserted]]

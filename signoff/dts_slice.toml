@@ -30,8 +30,8 @@ load_ff = 4.0
 [[timing.port]]
 name = "m_axi_*"
 modes = ["func"]
-input_ns = [0.0, 0.445]
-output_ns = [0.0, 0.445]
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.475]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -91,6 +91,12 @@ model = ["sim/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+
+# The bench runs the whole design with this slice where it stands, so it also
+# needs the scoreboard's descriptor macro model
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
 
 # Scan flops, their chains and the clock-gate test enables are added after synthesis
 [[inserted]]

@@ -45,8 +45,8 @@ load_ff = 4.0
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.444]
-output_ns = [0.0, 0.444]
+input_ns = [0.0, 0.089]
+output_ns = [0.0, 0.089]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -85,13 +85,13 @@ model = ["sim/fakeram7_64x256.sv"]
 name = "dts_slice"
 lef = "build/flow/dts_slice/results/asap7/dts_slice/base/dts_slice.lef"
 gds = "build/flow/dts_slice/results/asap7/dts_slice/base/6_final.gds"
-lib = { slow = "build/flow/dts_slice/results/asap7/dts_slice/base/dts_slice_slow.lib", fast = "build/flow/dts_slice/results/asap7/dts_slice/base/dts_slice_fast.lib" }
+lib = { slow = "build/flow/dts_slice/results/asap7/dts_slice/base/dts_slice_slow.lib", typical = "build/flow/dts_slice/results/asap7/dts_slice/base/dts_slice_typical.lib", fast = "build/flow/dts_slice/results/asap7/dts_slice/base/dts_slice_fast.lib" }
 
 [[macro]]
 name = "dts_scoreboard"
 lef = "build/flow/dts_scoreboard/results/asap7/dts_scoreboard/base/dts_scoreboard.lef"
 gds = "build/flow/dts_scoreboard/results/asap7/dts_scoreboard/base/6_final.gds"
-lib = { slow = "build/flow/dts_scoreboard/results/asap7/dts_scoreboard/base/dts_scoreboard_slow.lib", fast = "build/flow/dts_scoreboard/results/asap7/dts_scoreboard/base/dts_scoreboard_fast.lib" }
+lib = { slow = "build/flow/dts_scoreboard/results/asap7/dts_scoreboard/base/dts_scoreboard_slow.lib", typical = "build/flow/dts_scoreboard/results/asap7/dts_scoreboard/base/dts_scoreboard_typical.lib", fast = "build/flow/dts_scoreboard/results/asap7/dts_scoreboard/base/dts_scoreboard_fast.lib" }
 
 # Scan flops, their chains and the clock-gate test enables are added after synthesis
 [[inserted]]

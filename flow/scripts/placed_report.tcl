@@ -3,10 +3,20 @@
 set report $::env(REPORTS_DIR)/3_placed_timing.rpt
 puts "Placed timing: writing $report"
 
+# Note the scan enable tree, which only the flow constraints time
+set enable_paths [find_timing_paths -from [get_ports scan_en] -path_delay max]
+if {[llength $enable_paths]} {
+  set enable_slack [get_property [lindex $enable_paths 0] slack]
+  puts [format "Placed timing: scan_en tree (flow constraints only): worst slack %.1f ps" $enable_slack]
+}
+
+# Time the functional mode as signed off, with scan_en held low
+source $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME).func.sdc
+
 # Summary at the slow corner
 set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-set summary [format "placed setup at SS: WNS %.1f ps, TNS %.1f ps" [expr {min(0.0, $slack)}] $total]
+set summary [format "placed setup at SS, func mode: WNS %.1f ps, TNS %.1f ps" [expr {min(0.0, $slack)}] $total]
 puts "Placed timing: $summary"
 set channel [open $report w]
 puts $channel $summary
