@@ -17,7 +17,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(DONT_USE)"
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
-.PHONY: all synth floorplan place cts route final signoff abstracts model ci clean
+.PHONY: all synth floorplan place cts route final signoff abstracts model bench-wrap test ci clean
 all: place
 
 # Stages of each level, for example make place-dts_slice
@@ -73,6 +73,20 @@ slvt-%:
 
 model:
 	$(MAKE) -C model
+
+# The sequence-wrap run, too long for the sign-off bench's time budget
+bench-wrap:
+	scripts/bench_run.sh +test=wrap
+
+# Layout picture of a level's latest database, for example make picture-osmanthus_dts
+PICTURE_STAGE ?= 3_place
+picture-%:
+	QT_QPA_PLATFORM=offscreen DATABASE=$(call results,$*)/$(PICTURE_STAGE).odb PICTURE=runs/$*-$(PICTURE_STAGE).png \
+		openroad -no_init -exit scripts/layout_picture.tcl
+
+# The checks that CI runs
+test:
+	scripts/test.sh
 
 ci:
 	.ci/run
