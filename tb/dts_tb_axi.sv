@@ -73,7 +73,12 @@ module dts_tb_axi #(
     end
 
     // Pick the next ready level of one channel
-    function automatic bit next_ready(int mode, inout int stretch, inout bit level);
+    // Mode 3 raises ready only for a valid that already waits, which AXI allows a
+    // slave to do, so a master that waits for ready before valid deadlocks here.
+    function automatic bit next_ready(int mode, bit waiting, inout int stretch, inout bit level);
+        if (mode == 3) begin
+            return waiting && chance(60);
+        end
         if (mode == 1) begin
             return chance(ready_percent);
         end
@@ -150,6 +155,11 @@ module dts_tb_axi #(
                 end
                 aw_lines.push_back(awaddr[39:6]);
                 aw_count[MASTER]++;
+                if (aw_line_count.exists(awaddr[39:6])) begin
+                    aw_line_count[awaddr[39:6]]++;
+                end else begin
+                    aw_line_count[awaddr[39:6]] = 1;
+                end
                 if (aw_count[MASTER] - b_count[MASTER] > 64) begin
                     fail($sformatf("m%0d has more than 64 writes outstanding", MASTER));
                 end
@@ -189,14 +199,15 @@ module dts_tb_axi #(
                 last_activity = cycle;
             end
 
-            awready <= next_ready(aw_mode[MASTER], aw_stretch, aw_level) && !aw_hold[MASTER];
-            wready <= next_ready(w_mode[MASTER], w_stretch, w_level);
+            awready <= next_ready(aw_mode[MASTER], awvalid && !awready, aw_stretch, aw_level) && !aw_hold[MASTER];
+            wready <= next_ready(w_mode[MASTER], wvalid && !wready, w_stretch, w_level);
             if (responses.size() > 0 && responses[0].due <= cycle) begin
                 bvalid <= 1;
                 bresp <= responses[0].resp;
             end else begin
+                // Drive noise on bresp between responses, where it has no meaning
                 bvalid <= 0;
-                bresp <= 2'b00;
+                bresp <= 2'($urandom);
             end
         end
     end

@@ -101,7 +101,8 @@ module dts_tb_iommu (
                 rsp_fault <= fault;
             end else begin
                 rsp_valid <= 0;
-                rsp_fault <= 0;
+                rsp_ppn <= 24'($urandom);
+                rsp_fault <= 1'($urandom);
             end
         end
     end

@@ -37,7 +37,7 @@ package dts_tb_pkg;
     int credit_returns [4] = '{0, 0, 0, 0};
     longint first_credit [4] = '{-1, -1, -1, -1};
 
-    // AXI fabric, with ready mode 0 always, 1 random and 2 long stretches
+    // AXI fabric, with ready mode 0 always, 1 random, 2 long stretches and 3 only after valid
     int aw_mode [4] = '{0, 0, 0, 0};
     int w_mode [4] = '{0, 0, 0, 0};
     bit aw_hold [4] = '{0, 0, 0, 0};
@@ -46,6 +46,7 @@ package dts_tb_pkg;
     int b_latency_max = 4;
     longint aw_count [4] = '{0, 0, 0, 0};
     longint b_count [4] = '{0, 0, 0, 0};
+    int aw_line_count [bit [33:0]];
     bit forbidden_on = 0;
     bit [23:0] forbidden_ppn = '0;
 
@@ -126,6 +127,9 @@ package dts_tb_pkg;
     localparam int RES_REFILL = 32;
     localparam int RES_FLUSH = 33;
     localparam int RES_PROBE = 34;
+    localparam int RES_RACE = 35;
+    localparam int RES_ALIAS = 36;
+    localparam int RES_SHORT_FIRST = 40;
 
     // Register map
     localparam bit [11:0] REG_ID = 12'h000;

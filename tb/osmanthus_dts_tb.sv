@@ -363,6 +363,39 @@ module osmanthus_dts_tb;
         end
     endtask
 
+    // Release a held lane on a falling edge, so that its driver sends from the next rising edge
+    task automatic release_lane(int lane, int delay = 0);
+        repeat (delay + 1) @(negedge clk);
+        lane_pause[lane] = 0;
+    endtask
+
+    // Send the headers of chunks on idle lanes, let them set up, then hold the lanes
+    task automatic park_lanes(bit [3:0] lanes);
+        wait_cycles(40);
+        for (int lane = 0; lane < 4; lane++) begin
+            if (lanes[lane]) begin
+                lane_pause[lane] = 1;
+            end
+        end
+    endtask
+
+    // Collect offsets of lines of a surface that fall in one slice, each in a slot of its own
+    task automatic find_lines(input desc_t desc, input bit [31:0] from, input int slice, input int count,
+                              input bit [127:0] avoid, output bit [31:0] found [$]);
+        bit [39:0] pa;
+        bit [31:0] offset;
+        found.delete();
+        offset = from;
+        while (found.size() < count) begin
+            pa = stimulus::pa_of(desc, offset);
+            if (dts_pkg::slice_of(pa[39:6]) == 2'(slice) && !avoid[dts_pkg::slot_of(pa[39:6])]) begin
+                found.push_back(offset);
+                avoid[dts_pkg::slot_of(pa[39:6])] = 1;
+            end
+            offset += 64;
+        end
+    endtask
+
     task automatic reset_core(int hold = 12, bit now = 0);
         if (!now) begin
             @(posedge clk);
@@ -452,6 +485,45 @@ module osmanthus_dts_tb;
             fail($sformatf("workload rate %0d beats per kcycle, below 3000", rate));
         end
         wait_quiet("workload");
+        test_short_chunks();
+    endtask
+
+    // Record the rate of 256-byte chunks, each lane switching between two surfaces
+    task automatic test_short_chunks();
+        int chunks_per_lane;
+        longint start_cycle;
+        longint start_beats;
+        longint rate;
+        chunks_per_lane = 48;
+        for (int lane = 0; lane < 4; lane++) begin
+            for (int surface = 0; surface < 2; surface++) begin
+                commit(RES_SHORT_FIRST + 2 * lane + surface,
+                       reference::make_desc(WORK_BASE + 48'h400_0000 + 48'h100_0000 * 48'(2 * lane + surface)
+                                            + 48'h40 * 48'(lane), 24'd4096, 8, 2, 1));
+            end
+        end
+        start_beats = data_beats;
+        for (int k = 0; k < chunks_per_lane; k++) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                void'(stimulus::send_chunk(lane, RES_SHORT_FIRST + 2 * lane + k % 2, 32'(k) * 256 + 32'h1_0000, 16));
+            end
+        end
+        $display("[%0d] short chunks: %0d chunks of 256 B queued", cycle, 4 * chunks_per_lane);
+
+        // Measure after warm-up while every lane still has beats
+        while (data_beats < start_beats + 256) begin
+            @(posedge clk);
+        end
+        start_cycle = cycle;
+        start_beats = data_beats;
+        while (lane_queue[0].size() > 0 && lane_queue[1].size() > 0 && lane_queue[2].size() > 0
+               && lane_queue[3].size() > 0) begin
+            @(posedge clk);
+        end
+        rate = (data_beats - start_beats) * 1000 / (cycle - start_cycle);
+        $display("[%0d] short chunks: %0d data beats in %0d cycles", cycle, data_beats - start_beats, cycle - start_cycle);
+        $display("FIGURE short_chunk_beats_per_kcycle %0d", rate);
+        wait_quiet("short chunks");
     endtask
 
     // Combining, conflicts, partial beats and the same bytes
@@ -629,6 +701,220 @@ module osmanthus_dts_tb;
         wait_quiet("pitch sweep");
     endtask
 
+    // Conflict on the last beat of a chunk while the queues of its slice are full
+    task automatic test_last_beat_conflict();
+        desc_t desc;
+        bit [39:0] pa;
+        bit [31:0] lines [$];
+        int owner;
+        int id;
+        desc = reference::make_desc(stimulus::fresh_region(), 24'd4096, 12, 0, 1);
+        commit(RES_CONFLICT, desc);
+        for (int round = 0; round < 6; round++) begin
+            bit [31:0] x_offset;
+            bit [31:0] y_offset;
+            int slice;
+            x_offset = 32'(round) * 32'h2_0000 + 32'h1000 + 32'(round) * 64;
+            y_offset = x_offset ^ 32'h8140;
+            pa = stimulus::pa_of(desc, x_offset);
+            slice = int'(dts_pkg::slice_of(pa[39:6]));
+            find_lines(desc, x_offset + 32'h10_0000, slice, 24, 128'(1) << dts_pkg::slot_of(pa[39:6]), lines);
+
+            // Leave line X of lane 1 open in the slot
+            owner = stimulus::start_chunk(1, RES_CONFLICT, x_offset, 17'd64);
+            stimulus::push_beats(owner, 1, 0, 50);
+            wait_cycles(40);
+
+            // Fill every lane's queue of the slice, lane 0 ending on line Y of the same slot
+            for (int lane = 0; lane < 4; lane++) begin
+                lane_pause[lane] = 1;
+            end
+            for (int k = 0; k < 6; k++) begin
+                void'(stimulus::send_chunk(0, RES_CONFLICT, lines[k], 4, 20));
+                void'(stimulus::send_chunk(2, RES_CONFLICT, lines[6 + k], 4));
+                void'(stimulus::send_chunk(3, RES_CONFLICT, lines[12 + k], 4, 20));
+            end
+            id = stimulus::start_chunk(0, RES_CONFLICT, y_offset - 48, 17'd64);
+            stimulus::push_beats(id, 4, 1, round < 3 ? 0 : 60);
+            stimulus::push_beats(owner, 2, 1);
+            if (round % 2 == 1) begin
+                aw_hold[slice] = 1;
+            end
+            release_lane(0);
+            lane_pause[1] = 0;
+            lane_pause[2] = 0;
+            lane_pause[3] = 0;
+            wait_cycles(80);
+            aw_hold[slice] = 0;
+            wait_quiet($sformatf("conflict on a last beat, round %0d", round));
+        end
+    endtask
+
+    // Stream a line into a slot while the eviction of the slot's previous line clears
+    task automatic test_clear_collision();
+        desc_t desc;
+        bit [39:0] pa;
+        bit [31:0] lines [$];
+        int owner;
+        int id;
+        desc = reference::make_desc(stimulus::fresh_region(), 24'd4096, 12, 0, 1);
+        commit(RES_CONFLICT, desc);
+        for (int round = 0; round < 6; round++) begin
+            bit [31:0] x_offset;
+            bit [31:0] y_offset;
+            int slice;
+            int granules;
+            x_offset = 32'(round) * 32'h2_0000 + 32'h3000 + 32'(round) * 128;
+            y_offset = x_offset ^ 32'h8140;
+            pa = stimulus::pa_of(desc, x_offset);
+            slice = int'(dts_pkg::slice_of(pa[39:6]));
+            find_lines(desc, x_offset + 32'h10_0000, slice, 16, 128'(1) << dts_pkg::slot_of(pa[39:6]), lines);
+
+            // Write part of line X from lane 0 and keep its chunk open
+            granules = 1 + round % 3;
+            owner = stimulus::start_chunk(0, RES_CONFLICT, x_offset, 17'd64);
+            stimulus::push_beats(owner, granules, 0, 50);
+            wait_cycles(40);
+
+            // Keep S3 busy from two lanes while lane 1 streams line Y, which evicts X
+            for (int lane = 1; lane < 4; lane++) begin
+                lane_pause[lane] = 1;
+            end
+            for (int k = 0; k < 8; k++) begin
+                void'(stimulus::send_chunk(2, RES_CONFLICT, lines[k], 4, 30));
+                void'(stimulus::send_chunk(3, RES_CONFLICT, lines[8 + k], 4));
+            end
+            id = stimulus::start_chunk(1, RES_CONFLICT, y_offset, 17'd128);
+            stimulus::push_beats(id, 8, 1, round < 3 ? 0 : 40);
+            lane_pause[2] = 0;
+            lane_pause[3] = 0;
+            release_lane(1, 4 + round);
+            wait_cycles(30);
+            stimulus::push_beats(owner, 4 - granules, 1);
+            wait_quiet($sformatf("line streamed over a clearing eviction, round %0d", round));
+        end
+    endtask
+
+    // Counterexamples of the protocol models as directed cases
+    task automatic test_model_cases();
+        desc_t desc;
+        desc_t alias_desc;
+        bit [47:0] base;
+        bit [39:0] pa;
+        bit [31:0] vpn;
+        bit [23:0] ppn;
+        bit fault;
+        bit [33:0] y_line;
+        int master;
+        int id;
+        int other;
+        int third;
+        int earlier;
+
+        base = stimulus::fresh_region();
+        desc = reference::make_desc(base, 24'd4096, 12, 0, 1);
+        commit(RES_CONFLICT, desc);
+        pa = stimulus::pa_of(desc, 32'h1000);
+        master = int'(dts_pkg::slice_of(pa[39:6]));
+
+        // Fence behind a full-line drain that waits for awready (completion-no-ticket)
+        b_latency_min = 30;
+        b_latency_max = 30;
+        for (int variant = 0; variant < 5; variant++) begin
+            bit [31:0] x_offset;
+            x_offset = 32'h1000 + 32'(variant) * 32'h1_0000;
+            lane_pause[0] = 1;
+            lane_pause[1] = 1;
+            if (variant == 0) begin
+                id = stimulus::start_chunk(0, RES_CONFLICT, x_offset, 17'd64);
+                stimulus::push_beats(id, 4, 1);
+                aw_hold[master] = 1;
+                release_lane(0);
+            end else begin
+                id = stimulus::start_chunk(0, RES_CONFLICT, x_offset, 17'd16);
+                other = stimulus::start_chunk(1, RES_CONFLICT, x_offset + 16, 17'd48);
+                release_lane(0);
+                lane_pause[1] = 0;
+                park_lanes(4'b0011);
+                void'(stimulus::push_beat(id, stimulus::next_pattern(), 16'hffff, 1));
+                stimulus::push_beats(other, 3, 1);
+                aw_hold[master] = 1;
+                release_lane(1);
+                release_lane(0, variant);
+            end
+            while (chunks[id].last_accept < 0) begin
+                @(posedge clk);
+            end
+            wait_cycles(50);
+            aw_hold[master] = 0;
+            wait_quiet($sformatf("fence behind a held full-line drain, case %0d", variant));
+        end
+        b_latency_min = 2;
+        b_latency_max = 4;
+
+        // Three beats into one granule on consecutive cycles after the slot held Y (combine-no-last-write)
+        for (int spacing = 0; spacing < 3; spacing++) begin
+            bit [31:0] x_offset;
+            bit [31:0] y_offset;
+            x_offset = 32'h2_0000 + 32'(spacing) * 32'h1_0000 + 32'h1000;
+            y_offset = x_offset ^ 32'h8140;
+            pa = stimulus::pa_of(desc, y_offset);
+            y_line = pa[39:6];
+            void'(stimulus::send_chunk(1, RES_CONFLICT, y_offset + 16, 1));
+            wait_quiet("line Y drained");
+            earlier = aw_line_count[y_line];
+            id = stimulus::start_chunk(0, RES_CONFLICT, x_offset + 16, 17'd16);
+            other = stimulus::start_chunk(1, RES_CONFLICT, x_offset + 16, 17'd16);
+            third = stimulus::start_chunk(2, RES_CONFLICT, x_offset + 16, 17'd16);
+            park_lanes(4'b0111);
+            void'(stimulus::push_beat(id, stimulus::next_pattern(), 16'hffff, 1));
+            void'(stimulus::push_beat(other, stimulus::next_pattern(), 16'hffff, 1));
+            void'(stimulus::push_beat(third, stimulus::next_pattern(), 16'h0ff0, 1));
+            release_lane(0);
+            release_lane(1, spacing);
+            release_lane(2, spacing);
+            wait_quiet($sformatf("three beats on one granule, spacing %0d", spacing));
+            if (aw_line_count[y_line] != earlier) begin
+                fail($sformatf("line Y written %0d more times after its drain", aw_line_count[y_line] - earlier));
+            end
+
+            // Follow with a beat to Y two cycles after a beat to X
+            id = stimulus::start_chunk(0, RES_CONFLICT, x_offset + 16, 17'd16);
+            other = stimulus::start_chunk(1, RES_CONFLICT, y_offset + 16, 17'd16);
+            park_lanes(4'b0011);
+            void'(stimulus::push_beat(id, stimulus::next_pattern(), 16'hffff, 1));
+            void'(stimulus::push_beat(other, stimulus::next_pattern(), 16'hffff, 1));
+            release_lane(0);
+            release_lane(1, 1 + spacing);
+            wait_quiet($sformatf("beats to X and Y, spacing %0d", spacing));
+        end
+
+        // Rewrite a granule of a full line while its drain reads (combine-no-busy)
+        // Pages vpn and vpn + 1 map to one physical page, so beats 0 and 16 of a
+        // chunk on this surface write the same granule.
+        base = stimulus::fresh_region();
+        alias_desc = reference::make_desc(base, 24'd4096, 4, 8, 1);
+        desc = reference::make_desc(base, 24'd4096, 12, 0, 1);
+        vpn = 32'(base >> 16);
+        reference::lookup(vpn, ppn, fault);
+        page_map[vpn + 1] = ppn;
+        commit(RES_ALIAS, alias_desc);
+        commit(RES_CONFLICT, desc);
+        for (int delay = 0; delay < 4; delay++) begin
+            bit [31:0] start;
+            start = 32'(delay) * 64;
+            id = stimulus::start_chunk(0, RES_ALIAS, start, 17'd272);
+            stimulus::push_beats(id, 16, 0);
+            other = stimulus::start_chunk(1, RES_CONFLICT, 32'(delay) * 32'h4000 + 16, 17'd48);
+            park_lanes(4'b0011);
+            stimulus::push_beats(other, 3, 1);
+            stimulus::push_beats(id, 1, 1);
+            release_lane(1);
+            release_lane(0, 2 + delay);
+            wait_quiet($sformatf("granule rewritten behind a full-line drain, delay %0d", delay));
+        end
+    endtask
+
     task automatic test_conflict();
         test_latency();
         test_pitch_sweep();
@@ -636,6 +922,9 @@ module osmanthus_dts_tb;
         test_bypass();
         test_evict_refill();
         test_same_bytes();
+        test_last_beat_conflict();
+        test_clear_collision();
+        test_model_cases();
         setup_mix(stimulus::fresh_region());
         $display("[%0d] conflict storm", cycle);
         run_random(400, 12, 30, 0);
@@ -721,6 +1010,13 @@ module osmanthus_dts_tb;
         $display("[%0d] axi: random ready", cycle);
         run_random(150, 12, 20, 0);
         wait_quiet("random ready");
+        for (int master = 0; master < 4; master++) begin
+            aw_mode[master] = 3;
+            w_mode[master] = 3;
+        end
+        $display("[%0d] axi: ready only after valid", cycle);
+        run_random(100, 12, 20, 0);
+        wait_quiet("ready after valid");
         for (int master = 0; master < 4; master++) begin
             aw_mode[master] = 0;
             w_mode[master] = 0;
@@ -912,6 +1208,7 @@ module osmanthus_dts_tb;
         void'(stimulus::send_chunk(0, RES_REWRITE, 0, 8));
         void'(stimulus::send_chunk(1, RES_REWRITE, 256, 8));
         wait_quiet("descriptor after rewrite");
+        test_commit_race();
 
         // Slow the IOMMU and touch more pages than the TLB holds, some of them faulted
         setup_mix(stimulus::fresh_region());
@@ -941,6 +1238,58 @@ module osmanthus_dts_tb;
             end
         end
         wait_quiet("slow IOMMU");
+    endtask
+
+    // Read a descriptor on lane 3 at each point of a COMMIT to the same entry, behind reads of lanes 1 and 2
+    // that delay the write, then use the entry on lane 3 after BUSY falls
+    task automatic test_commit_race();
+        desc_t old_desc;
+        desc_t new_desc;
+        desc_t other;
+        int id;
+        other = reference::make_desc(stimulus::fresh_region(), 24'd4096, 12, 0, 1);
+        commit(RES_LINEAR, other);
+        commit(RES_REWRITE, other);
+        for (int trial = 0; trial < 36; trial++) begin
+            int delay;
+            int gap;
+            int kept;
+            delay = 18 + trial / 3;
+            gap = 1 + trial % 3;
+            kept = trial % 2 == 0 ? RES_LINEAR : RES_REWRITE;
+            old_desc = reference::make_desc(stimulus::fresh_region(), 24'd1024, 6, 1, 1);
+            new_desc = reference::make_desc(stimulus::fresh_region(), 24'd2048, 7, 2, 1);
+            commit(RES_RACE, old_desc);
+
+            // Leave lanes 1 to 3 on other entries, with lane 0 as the last reader
+            for (int lane = 1; lane < 4; lane++) begin
+                void'(stimulus::send_chunk(lane, kept, 32'(trial) * 256 + 32'(lane) * 16, 1));
+            end
+            wait_quiet("lanes on other entries");
+            void'(stimulus::send_chunk(0, trial % 4 < 2 ? RES_LINEAR : RES_REWRITE, 32'(trial) * 256 + 64, 1));
+            wait_quiet("lane 0 read");
+
+            stimulus::stage_desc(new_desc);
+            for (int lane = 1; lane < 4; lane++) begin
+                lane_pause[lane] = 1;
+            end
+            void'(stimulus::send_chunk(1, RES_LINEAR + RES_REWRITE - kept, 32'(trial) * 256 + 128, 1));
+            void'(stimulus::send_chunk(2, RES_LINEAR + RES_REWRITE - kept, 32'(trial) * 256 + 144, 1));
+            id = stimulus::start_either_chunk(3, RES_RACE, 32'd2048 + 32'd192, 17'd64, old_desc, new_desc);
+            stimulus::push_beats(id, 4, 1);
+            void'(stimulus::apb_post(1, REG_COMMAND, {18'd0, 6'(RES_RACE), 8'h01}, 0));
+            while (!(apb_psel && apb_paddr == REG_COMMAND)) begin
+                @(posedge clk);
+            end
+            repeat (delay) @(negedge clk);
+            lane_pause[1] = 0;
+            lane_pause[2] = 0;
+            release_lane(3, gap - 1);
+            wait_not_busy("COMMIT against descriptor reads");
+            desc_table[RES_RACE] = new_desc;
+            void'(stimulus::send_chunk(3, RES_RACE, 32'd4096, 4));
+            wait_quiet($sformatf("lane 3 header %0d cycles into a COMMIT of its entry", delay + gap));
+        end
     endtask
 
     // Retirement against cpl_ready and the depth stall
@@ -1390,6 +1739,24 @@ module osmanthus_dts_tb;
             desc_table[RES_PROBE] = writes[chunk_writes[id][0]].discarded ? new_desc : old_desc;
             $display("[%0d] presetn %0d ns into COMMIT: entry whole", cycle, 1 + 7 * offset);
         end
+
+        // Pulse presetn while a FLUSH waits for slow write responses
+        b_latency_min = 150;
+        b_latency_max = 300;
+        for (int offset = 0; offset < 4; offset++) begin
+            wait_cycles(400);
+            apb_write(REG_COMMAND, 32'h2);
+            pulse_presetn(5.3 + 20.0 * offset);
+            release_presetn_and_read(REG_STATUS, status);
+            if (status[0]) begin
+                fail($sformatf("STATUS %h after presetn during FLUSH, expected BUSY low", status));
+            end
+            wait_core_ready();
+            $display("[%0d] presetn %0d ns into FLUSH: STATUS %h", cycle, 5 + 20 * offset, status);
+        end
+        b_latency_min = 4;
+        b_latency_max = 40;
+        flush_tlb();
         generate_on = 0;
         wait_quiet("traffic through presetn");
     endtask
@@ -1431,8 +1798,8 @@ module osmanthus_dts_tb;
                 page_fault[32'((base + 48'h140_0000) >> 16)] = 1;
             end
             for (int master = 0; master < 4; master++) begin
-                aw_mode[master] = rand_range(0, 2);
-                w_mode[master] = rand_range(0, 2);
+                aw_mode[master] = rand_range(0, 3);
+                w_mode[master] = rand_range(0, 3);
             end
             ready_percent = rand_range(30, 90);
             b_latency_min = rand_range(1, 10);
