@@ -80,9 +80,11 @@ bench-wrap:
 
 # Layout picture of a level's latest database, for example make picture-osmanthus_dts
 PICTURE_STAGE ?= 3_place
+# Drawn large, so that every cell shows, and scaled down with ImageMagick.
 picture-%:
-	QT_QPA_PLATFORM=offscreen DATABASE=$(call results,$*)/$(PICTURE_STAGE).odb PICTURE=runs/$*-$(PICTURE_STAGE).png \
-		openroad -no_init -exit scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DATABASE=$(call results,$*)/$(PICTURE_STAGE).odb PICTURE=$(BUILD)/$*-$(PICTURE_STAGE).png \
+		PICTURE_PIXELS=2400 openroad -no_init -exit scripts/layout_picture.tcl
+	magick $(BUILD)/$*-$(PICTURE_STAGE).png -resize 720x runs/$*-$(PICTURE_STAGE).png
 
 # The checks that CI runs
 test:

@@ -76,8 +76,8 @@ row whose test does not exist yet says so.
      - An entry is freed, and its credit returned, only when its beat or fence
        passes S2 unsquashed. Fences are squashed like beats. The queue of 8
        covers the credit loop of 6 cycles.
-     - ``conflict`` (conflict storm), ``random``. A directed conflict on a
-       chunk's last beat does not exist yet.
+     - ``conflict`` (conflict storm, and a conflict on a chunk's last beat
+       while all four lanes fill the queues, six rounds), ``random``.
    * - R6
      - With 192 entries, 65,536 is not a multiple of the depth. After the wrap
        sequence 0 maps to entry 0 while 65,472 still holds it, and the retire
@@ -85,7 +85,8 @@ row whose test does not exist yet says so.
      - serious
      - ``SB_DEPTH`` is 128 or 256, and sequence numbers index it by their low
        bits.
-     - ``wrap``.
+     - ``wrap`` (65,936 chunks across the wrap), run by ``make bench-wrap``
+       in CI because it is too long for the sign-off bench's time budget.
    * - R7
      - With a toggle handshake and request and acknowledge both high,
        ``presetn`` clears the request, and the core writes the cleared staging
@@ -140,8 +141,9 @@ row whose test does not exist yet says so.
        the header decoded at L0. The plan states that 3 beats a cycle hold for
        chunks of 1 KiB or more even at the longest divide, and the workload
        uses 4 KiB.
-     - ``workload``. A short-chunk run that records its own rate does not
-       exist yet.
+     - ``workload``, which also runs 256 B chunks that each need a
+       descriptor read and a divide and records
+       ``short_chunk_beats_per_kcycle`` (1,819, no bound).
    * - R12
      - The single-port metadata macro takes a write and a read for every
        chunk, which limits retire to half a chunk a cycle, and the plan did
@@ -180,10 +182,11 @@ row whose test does not exist yet says so.
      - serious
      - S3 can hold its beat in the base design, where a drain clear taking the
        regfile write port uses the hold. The late change reuses it.
-     - ``model/combine.m`` (cover for S3 held by a drain clear). No directed
-       bench case exists yet. Clears that meet an S3 beat occur in
-       ``conflict`` and ``workload`` traffic, but no run counts them. The ECO
-       revision's testbench does not exist yet.
+     - ``model/combine.m`` (cover for S3 held by a drain clear).
+       ``conflict`` streams a line into a slot while the slot's previous line
+       is evicted and other lanes keep S3 busy, and checks the data; whether
+       the clear held S3 is not visible at the ports. The late change's bench
+       does not exist yet.
    * - M1
      - A chunk on an unmapped 64 KiB page issues up to 4,096 refills in
        series and holds up every other lane's misses.

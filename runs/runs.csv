@@ -16,3 +16,5 @@ place-4,dts_slice,placement,34796,,52.1,0.0,0.0,,,,placement-sb128.rst
 synth-2,osmanthus_dts,synthesis,52417,46800,,,,,,,placement-sb128.rst
 place-2,osmanthus_dts,placement,64840,,,-138.0,-8005.3,,,,placement-top-sb128.rst
 place-3,osmanthus_dts,placement,64858,,,-20.3,-40.6,,,,placement-top-sb128.rst
+synth-3,osmanthus_dts,synthesis,51958,46808,,,,,,,placement-top-4.rst
+place-4,osmanthus_dts,placement,64558,,62.0,-12.6,-36.7,,,,placement-top-4.rst
