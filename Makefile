@@ -17,7 +17,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(DONT_USE)"
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
-.PHONY: all synth floorplan place cts route final signoff abstracts model bench-wrap test ci clean
+.PHONY: all synth floorplan place cts route final signoff abstracts model bench-wrap fourstate test ci clean
 all: place
 
 # Stages of each level, for example make place-dts_slice
@@ -85,6 +85,12 @@ picture-%:
 	QT_QPA_PLATFORM=offscreen DATABASE=$(call results,$*)/$(PICTURE_STAGE).odb PICTURE=$(BUILD)/$*-$(PICTURE_STAGE).png \
 		PICTURE_PIXELS=2400 openroad -no_init -exit scripts/layout_picture.tcl
 	magick $(BUILD)/$*-$(PICTURE_STAGE).png -resize 720x runs/$*-$(PICTURE_STAGE).png
+
+# Scan shift through every chain of a placed level, and the four-state reset check
+scan-shift-%:
+	scripts/scan_shift_sim.sh $* $(call results,$*)/3_place.odb
+fourstate:
+	scripts/fourstate_sim.sh
 
 # The checks that CI runs
 test:

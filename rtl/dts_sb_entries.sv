@@ -104,9 +104,7 @@ module dts_sb_entries
         end else begin
             for (int i = 0; i < SB_DEPTH; i++) begin
                 registered[i] <= register_hit[i] | (registered[i] & ~clear[i]);
-                for (int s = 0; s < SLICES; s++) begin
-                    fence_done[i][s] <= fence_hit[s][i] | (fence_done[i][s] & ~clear[i]);
-                end
+                fence_done[i] <= {fence_hit[3][i], fence_hit[2][i], fence_hit[1][i], fence_hit[0][i]} | (fence_done[i] & ~{SLICES{clear[i]}});
                 tfault[i] <= tfault_hit[0][i] | tfault_hit[1][i] | tfault_hit[2][i] | tfault_hit[3][i] | (tfault[i] & ~clear[i]);
                 dfault[i] <= dfault_hit[0][i] | dfault_hit[1][i] | dfault_hit[2][i] | dfault_hit[3][i] | (dfault[i] & ~clear[i]);
                 werror[i] <= (fence_hit[0][i] & fence_error[0])
@@ -122,14 +120,12 @@ module dts_sb_entries
     logic [GROUPS-1:0][63:0] group_word;
     logic [GROUPS-1:0][63:0] next_group_word;
 
-    always_comb begin
-        for (int g = 0; g < GROUPS; g++) begin
-            for (int k = 0; k < 16; k++) begin
-                group_word[g][4*k] = registered[16*g+k] & (&fence_done[16*g+k]);
-                group_word[g][4*k+1] = tfault[16*g+k];
-                group_word[g][4*k+2] = dfault[16*g+k];
-                group_word[g][4*k+3] = werror[16*g+k];
-            end
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        for (genvar k = 0; k < 16; k++) begin : g_entry
+            assign group_word[g][4*k] = registered[16*g+k] & (&fence_done[16*g+k]);
+            assign group_word[g][4*k+1] = tfault[16*g+k];
+            assign group_word[g][4*k+2] = dfault[16*g+k];
+            assign group_word[g][4*k+3] = werror[16*g+k];
         end
     end
 

@@ -302,15 +302,15 @@ module dts_sb_retire
     always_ff @(posedge clk) begin
         read_slot <= prefetch_pointer[2:0];
         if (read_pending) begin
-            queue[read_slot].seq <= meta_rdata[REC_SEQ_LSB +: SEQ_BITS];
-            queue[read_slot].resource <= meta_rdata[REC_RESOURCE_LSB +: HDR_RESOURCE_BITS];
-            queue[read_slot].lane <= meta_rdata[REC_LANE_LSB +: 2];
-            queue[read_slot].length <= meta_rdata[REC_LENGTH_LSB +: HDR_LENGTH_BITS];
+            queue[read_slot] <= {meta_rdata[REC_LENGTH_LSB +: HDR_LENGTH_BITS], meta_rdata[REC_LANE_LSB +: 2], meta_rdata[REC_RESOURCE_LSB +: HDR_RESOURCE_BITS], meta_rdata[REC_SEQ_LSB +: SEQ_BITS]};
         end
     end
 
     // Drive the completion port
+    logic [11:0]              record_status;
+
     assign cpl_valid = slot_valid;
+    assign record_status = slot_status;
 
     always_comb begin
         cpl_record = '0;
@@ -318,9 +318,9 @@ module dts_sb_retire
             cpl_record[64*k + REC_SEQ_LSB +: SEQ_BITS] = slot_meta[k].seq;
             cpl_record[64*k + REC_RESOURCE_LSB +: HDR_RESOURCE_BITS] = slot_meta[k].resource;
             cpl_record[64*k + REC_LANE_LSB +: 2] = slot_meta[k].lane;
-            cpl_record[64*k + REC_TFAULT_BIT] = slot_status[k][0];
-            cpl_record[64*k + REC_DFAULT_BIT] = slot_status[k][1];
-            cpl_record[64*k + REC_WERROR_BIT] = slot_status[k][2];
+            cpl_record[64*k + REC_TFAULT_BIT] = record_status[3*k];
+            cpl_record[64*k + REC_DFAULT_BIT] = record_status[3*k+1];
+            cpl_record[64*k + REC_WERROR_BIT] = record_status[3*k+2];
             cpl_record[64*k + REC_LENGTH_LSB +: HDR_LENGTH_BITS] = slot_meta[k].length;
         end
     end

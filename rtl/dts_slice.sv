@@ -116,7 +116,7 @@ module dts_slice
     logic                       busy_set;
     logic [SLOT_BITS-1:0]       busy_set_slot;
     logic [SLOTS-1:0]           slot_written;
-    logic [LANES-1:0][SLOTS-1:0] slot_mark;
+    logic [LANES*SLOTS-1:0]     slot_mark;
 
     logic                       hold;
 
@@ -330,7 +330,7 @@ module dts_slice
     logic [SLOT_BITS-1:0]       scan_pending_slot;
     logic [7:0]                 drain_count;
 
-    assign scan_vector = slot_mark[s2_lane] & ~slot_busy & ~(SLOTS'(busy_set) << busy_set_slot);
+    assign scan_vector = slot_mark[s2_lane*SLOTS +: SLOTS] & ~slot_busy & ~(SLOTS'(busy_set) << busy_set_slot);
 
     // Find the lowest marked slot with a balanced tree
     always_comb begin
@@ -498,9 +498,9 @@ module dts_slice
                 end
                 for (int lane = 0; lane < LANES; lane++) begin
                     if ((s3_write && s3_drain && (s3_slot == SLOT_BITS'(slot))) || (clear_grant && (clear_slot == SLOT_BITS'(slot)))) begin
-                        slot_mark[lane][slot] <= 1'b0;
+                        slot_mark[lane*SLOTS+slot] <= 1'b0;
                     end else if (s3_write && (s3_slot == SLOT_BITS'(slot)) && (s3_lane == 2'(lane))) begin
-                        slot_mark[lane][slot] <= 1'b1;
+                        slot_mark[lane*SLOTS+slot] <= 1'b1;
                     end
                 end
             end

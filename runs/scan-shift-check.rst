@@ -9,9 +9,10 @@ runs three tools:
    ``scan_out[k]`` through SDFH flops, buffers and inverters to ``scan_in[k]``,
    and writes the length and inversion parity of each chain. Every SDFH flop
    drives QN only, so it inverts, and a chain of odd length has parity 1.
-   It fails on a chain that is open, ends on another port or passes through any
-   other cell, and on a scan flop that no chain reaches. It then writes the
-   netlist without the physical-only cells.
+   It fails on a chain that is open, ends on another port, passes through any
+   other cell or holds flops of more than one clock port, and on a scan flop
+   that no chain reaches. It then writes the netlist without the physical-only
+   cells.
 #. Yosys builds the cell models from the TT Liberty files of the LVT, RVT and
    SLVT libraries. The clock gate has only a state table in Liberty, so its
    model is in ``tests/cases/icg_asap7.v``. The SRAM macros, and the
@@ -67,27 +68,27 @@ The partitions were run on their placed databases of 18:17 (scoreboard) and
    * - osmanthus_dts
      - 20, 21, 22
      - clk
-     - TOP_A
-     - TOP_PA
-     - TOP_A clocks
+     - 2,782
+     - 0
+     - 2,782 clocks
      - PASS
    * - osmanthus_dts
      - 23
      - clk
-     - TOP_B
-     - TOP_PB
-     - TOP_B clocks
+     - 2,779
+     - 1
+     - 2,779 clocks
      - PASS
    * - osmanthus_dts
      - 24
      - pclk
-     - TOP_C
-     - TOP_PC
-     - TOP_C clocks
+     - 318
+     - 0
+     - 318 clocks
      - PASS
 
 Every scan flop is on a chain: 9,305 in the slice, 2,444 in the scoreboard and
-TOP_FLOPS in the top. The run takes about 25 s for the scoreboard, 2.5 minutes
+11,443 in the top. The run takes about 25 s for the scoreboard, 2.5 minutes
 for the slice and 5 minutes for the top, nearly all of it in Icarus.
 
 Broken chains
@@ -114,8 +115,8 @@ feeds it from the SI net of the flop before, which drops one flop from the chain
      - chain 2 first bit out after 610 clocks
      - 1
    * - ``FAULT_CHAIN=24 scripts/scan_shift_sim.sh osmanthus_dts``
-     - SI of ``u_apb_bridge/staging[208]`` open
-     - TOP_FAULT
+     - SI of ``u_apb_bridge/staging[98]`` open
+     - chain 24 unknown for all 2,910 clocks, chains 20 to 23 pass
      - 1
 
 The open SI, on the scoreboard::
@@ -137,8 +138,9 @@ Limits
 
 The simulation has zero delay, so it shows the connection and the order of each
 chain but not hold on the shift paths, which the ``shift`` mode timing covers.
-The clock gates are modelled from their state table, and both clocks at the top
-come from one source, so a chain that mixed ``clk`` and ``pclk`` flops would
-still shift here. The placed databases contain no clock tree or hold buffers.
-The trace accepts buffers, hold cells and inverters on a chain, so the same
-command can be run on a routed database once it exists.
+Both clocks of the top are driven from one source in the testbench, so only the
+trace keeps ``clk`` and ``pclk`` flops apart. Its clock and port checks found
+no fault here, and they have not been seen to fail on a damaged database. The
+placed databases contain no clock tree or hold buffers. The trace accepts
+buffers, hold cells and inverters on a chain, so the same command can be run on
+a routed database once it exists.

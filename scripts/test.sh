@@ -29,6 +29,10 @@ for level in $LEVELS; do
     signoff run "signoff/$level.toml" --only lock,design,bench --out "$OUT/signoff/$level"
 done
 
+step "four-state reset simulation (Icarus)"
+make fourstate > "$OUT/fourstate.log" 2>&1 || show_tail "$OUT/fourstate.log"
+tail -2 "$OUT/fourstate.log"
+
 # The sequence-wrap run is too long for the sign-off bench's 40 s, so it runs here
 step "bench run +test=wrap (background)"
 make bench-wrap > "$OUT/bench-wrap.log" 2>&1 &
@@ -84,6 +88,10 @@ make check-floorplan-dts_slice
 
 step "SLVT share: dts_slice"
 make slvt-dts_slice
+
+step "scan shift through every chain: dts_slice"
+make scan-shift-dts_slice > "$OUT/scan-shift-dts_slice.log" 2>&1 || show_tail "$OUT/scan-shift-dts_slice.log"
+grep -E "chain|PASS|FAIL" "$OUT/scan-shift-dts_slice.log" | tail -6
 
 step "signoff --early: dts_slice on its placed database"
 signoff run signoff/dts_slice.toml --early "$RESULTS/dts_slice/results/asap7/dts_slice/base/3_place.odb" \

@@ -76,12 +76,14 @@ signed off. `make model` also needs Rumur (`apt-get install rumur`).
 
 | Command | What it does |
 |---|---|
-| `make test` | The checks that CI runs (`.ci/run` installs what they need and calls this): `signoff run --only lock,design,bench` and mutants at every level, the sequence-wrap run, the slice's flow through placement with its gates, the floorplan and scan target script, the SLVT count, and `signoff run --early` at every level. About 30 minutes. |
+| `make test` | The checks that CI runs (`.ci/run` installs what they need and calls this): `signoff run --only lock,design,bench` and mutants at every level, the sequence-wrap run, the four-state run, the slice's flow through placement with its gates, the floorplan and scan target script, the SLVT count, the scan shift through the slice's chains, and `signoff run --early` at every level. About 30 minutes. |
 | `make synth-LEVEL`, `floorplan-`, `place-`, `cts-`, `route-`, `final-` | One stage of one level (`dts_slice`, `dts_scoreboard`, `osmanthus_dts`), in `build/flow/LEVEL`. The top reads the partitions' abstracts (`make abstracts`). |
 | `make signoff` | Every level to GDS and a whole `signoff run`, partitions first. |
 | `make model` | Both Murphi models, about five minutes. |
 | `make bench-wrap` | The sequence-wrap bench run alone. |
 | `make check-floorplan-LEVEL`, `slvt-LEVEL`, `picture-LEVEL` | The floorplan and scan targets, the SLVT share, and a layout picture. |
+| `make scan-shift-LEVEL` | Traces every scan chain of the placed level and shifts a stream through it in Icarus (`runs/scan-shift-check.rst`). |
+| `make fourstate` | A four-state Icarus run of the top RTL in which no control output may be unknown after reset (`runs/fourstate-check.rst`). |
 
 `build/` may be a link to a folder outside the checkout. Every result can be
 rebuilt from the committed files.
