@@ -20,7 +20,8 @@ the whole `signoff` runs are the next work.
 ## Targets and measured results
 
 Figures come from the runs named in `runs/runs.csv`, on the RTL of commit
-894ba92 unless the row says otherwise. Timing at placement uses ideal clocks,
+894ba92. The only later RTL change (7c86e0f) rewrote constructs that Icarus
+rejects, and each edited module was proved equal to its earlier form. Timing at placement uses ideal clocks,
 and every figure that involves the SRAM macros rests on their typical-only
 Liberty views, so it is an estimate.
 
