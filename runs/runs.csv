@@ -18,3 +18,7 @@ place-2,osmanthus_dts,placement,64840,,,-138.0,-8005.3,,,,placement-top-sb128.rs
 place-3,osmanthus_dts,placement,64858,,,-20.3,-40.6,,,,placement-top-sb128.rst
 synth-3,osmanthus_dts,synthesis,51958,46808,,,,,,,placement-top-4.rst
 place-4,osmanthus_dts,placement,64558,,62.0,-12.6,-36.7,,,,placement-top-4.rst
+cts-2,dts_scoreboard,clock tree,,,,15.1,0.0,9.8,,,cts-route-dts_scoreboard.rst
+grt-1,dts_scoreboard,global route,,,,-3.9,-23.0,8.9,0,,cts-route-dts_scoreboard.rst
+cts-2,dts_slice,clock tree,,,,-1.1,-1.6,-23.4,,,cts-route-dts_slice.rst
+grt-1,dts_slice,global route (stopped),,,,,,,not converged,,cts-route-dts_slice.rst
