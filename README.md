@@ -14,8 +14,9 @@ hardened `dts_scoreboard` and the top `osmanthus_dts`, and 26 SRAM macros.
 ![Placed top: the scoreboard in the north-west corner, the four slices along the south edge, and the lane front-ends and TLB in the north strip](runs/osmanthus_dts-3_place.png)
 
 The design is **not signed off**. It is placed at every level, within the
-placed timing target, and its bench passes in CI. Clock trees, routing, GDS and
-the whole `signoff` runs are the next work.
+placed timing target, and its bench passes in CI. Both partitions have a first
+clock tree, and the scoreboard is globally routed with no overflow; routing,
+GDS and the whole `signoff` runs are the next work.
 
 ## Targets and measured results
 
@@ -37,7 +38,8 @@ Liberty views, so it is an estimate.
 | Outline | slice 1:2.5, scoreboard 2:1, top 1.6:1 | 84.9 x 209.1 um, 131.8 x 67.0 um, 480.4 x 300.2 um | place-4 |
 | Retire pointer loop | one cycle | +81.2 ps | place-4 (`runs/named-paths.rst`) |
 | Bank-pair arbiter to the macro pins | one cycle | +367.7 ps (estimate) | place-4 (`runs/named-paths.rst`) |
-| Hold at FF, IR drop, DRC, LVS, channel widths | see `doc/plan.rst` | not yet run | |
+| Hold at FF after the clock tree | no negative slack | scoreboard +9.8 ps, slice -23.4 ps | cts-2 |
+| IR drop, DRC, LVS, channel widths | see `doc/plan.rst` | not yet run | |
 
 ## What is closed and what is open
 
@@ -51,8 +53,13 @@ level.
 
 Open, each with its reason in `signoff/pending`:
 
-- Clock trees, routing, fill and GDS at every level, and with them every
-  check that needs a final netlist or layout.
+- Routing, fill and GDS at every level, and with them every check that
+  needs a final netlist or layout. The scoreboard reached global route at
+  -3.9 ps setup (the `cpl_ready` budget into the record flops) and +8.9 ps
+  hold, with no overflow. The slice's clock tree leaves -23.4 ps of hold, and
+  its global route did not converge under the lane pins of its north edge,
+  which need a wider pin zone or a placement blockage
+  (`runs/cts-route-dts_slice.rst`). The top has no clock tree yet.
 - The top's size check: its own logic is 51,958 cells at synthesis (about
   44,000 without buffers and ties), above 1.5 times the 28,000 of its limits
   file. Every level came out above the plan's
