@@ -548,14 +548,24 @@ Clock gates are inserted by synthesis. Yosys ``clockgate`` maps register
 enables onto ``ICGx1_ASAP7_75t_R``, with its test enable on ``scan_en``. The
 RTL instantiates no clock gate.
 
-Clock trees are built by the project's own script at each level, with wire RC
-set from the layer that the tree uses.
+Clock trees are built by the project's own hooks at each level
+(``flow/scripts/cts_prepare.tcl`` before the tree, ``cts_attach.tcl`` after
+it), with the clock wire RC taken from M5, the layer that the tree uses. The
+platform's default of 51 ohm/um overstates M5 by more than twice.
 
 - Each partition's tree is balanced to its own clock pin.
 - SRAM clock pins are disconnected before the tree is built and hung on the
-  register tree afterwards. Left on a separate macro tree, the macros would
-  be clocked well ahead of their flops, and hold repair would run out of
-  buffers.
+  register tree afterwards, on the nearest leaf, or on a buffer of their own
+  beside that leaf when its driver is more than 20 um away. Left on a
+  separate macro tree, the macros would be clocked well ahead of their flops,
+  and hold repair would run out of buffers.
+- After the tree the constraints are read again with the tree built, so that
+  the port budgets count from the mean clock arrival, and setup and hold are
+  repaired at both corners. ``scan_en`` is timed from the mean arrival too,
+  and the HB delay cells are allowed for hold repair. Timed from the ideal
+  edge, every scan-enable pin asked for the whole insertion delay as hold,
+  and the first scoreboard tree ran out of hold buffers
+  (*Clock tree and routing of dts_scoreboard*).
 - The top's tree drives its own flops and the five partition clock pins. The
   partitions' insertion delays come from their timing views, and the top
   balances the pins so that the partition registers arrive with the top's
