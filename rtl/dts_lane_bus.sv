@@ -9,6 +9,7 @@ module dts_lane_bus (
     output logic         pa_ready,
     input  logic         pa_fence,
     input  logic [39:4]  pa_addr,
+    input  logic [1:0]   pa_slice,
     input  logic [15:0]  pa_strb,
     input  logic [127:0] pa_data,
 
@@ -31,9 +32,10 @@ module dts_lane_bus (
     logic            send;
 
     // Select the slice and check its credit
-    // The slice hash uses PA[13:6], which lies inside the page offset, so it
-    // does not wait for the TLB.
-    assign slice = dts_pkg::slice_of(pa_addr[39:6]);
+    // The slice hash uses PA[13:6], which lies inside the page offset, so L2
+    // registers it from the virtual address and the credit check starts at a
+    // flop.
+    assign slice = pa_slice;
 
     always_comb begin
         for (int index = 0; index < 4; index++) begin

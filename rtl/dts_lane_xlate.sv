@@ -34,6 +34,7 @@ module dts_lane_xlate (
     input  logic         pa_ready,
     output logic         pa_fence,
     output logic [39:4]  pa_addr,
+    output logic [1:0]   pa_slice,
     output logic [15:0]  pa_strb,
     output logic [127:0] pa_data,
 
@@ -49,6 +50,7 @@ module dts_lane_xlate (
     logic         stage_miss;
     logic [31:0]  stage_vpn;
     logic [11:0]  stage_offset;
+    logic [1:0]   stage_slice;
     logic [23:0]  stage_ppn;
     logic [15:0]  stage_strb;
     logic [127:0] stage_data;
@@ -82,6 +84,7 @@ module dts_lane_xlate (
     assign pa_valid = flush_send || (stage_valid && !stage_miss);
     assign pa_fence = flush_send || stage_fence;
     assign pa_addr = {stage_ppn, stage_offset};
+    assign pa_slice = stage_slice;
     assign pa_strb = stage_strb;
     assign pa_data[127:17] = stage_data[127:17];
     assign pa_data[16] = flush_send || stage_data[16];
@@ -120,6 +123,7 @@ module dts_lane_xlate (
             stage_fence <= va_fence;
             stage_vpn <= va_addr[47:16];
             stage_offset <= va_addr[15:4];
+            stage_slice <= dts_pkg::slice_of({26'd0, va_addr[13:6]});
             stage_ppn <= lookup_ppn;
             stage_strb <= va_strb;
             stage_data[127:17] <= va_data[127:17];

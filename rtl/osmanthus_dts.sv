@@ -180,6 +180,7 @@ module osmanthus_dts (
     logic [3:0]           pa_ready;
     logic [3:0]           pa_fence;
     logic [3:0][39:4]     pa_addr;
+    logic [3:0][1:0]      pa_slice;
     logic [3:0][15:0]     pa_strb;
     logic [3:0][127:0]    pa_data;
 
@@ -336,6 +337,7 @@ module osmanthus_dts (
             .pa_ready     (pa_ready[lane]),
             .pa_fence     (pa_fence[lane]),
             .pa_addr      (pa_addr[lane]),
+            .pa_slice     (pa_slice[lane]),
             .pa_strb      (pa_strb[lane]),
             .pa_data      (pa_data[lane]),
             .st_valid     (st_valid[lane]),
@@ -355,6 +357,7 @@ module osmanthus_dts (
             .pa_ready      (pa_ready[lane]),
             .pa_fence      (pa_fence[lane]),
             .pa_addr       (pa_addr[lane]),
+            .pa_slice      (pa_slice[lane]),
             .pa_strb       (pa_strb[lane]),
             .pa_data       (pa_data[lane]),
             .credit_return (credit_return[lane]),
