@@ -46,3 +46,33 @@ credit check of L3 no longer reaches the FIFO in the same cycle. It is left for
 the next RTL change. The floorplan and scan target script passed on this
 database (utilization 62.0%, chains 20 to 23 of 2,779 to 2,782 clk flops and
 chain 24 of 318 pclk flops), and the SLVT count gave 24.5% of 53,783 cells.
+
+Slice select registered at L2 (place-5)
+---------------------------------------
+
+The slice hash uses PA[13:6], which lies in the page offset, so L2 now
+registers the slice from the virtual address when it takes a beat, and the
+credit check of L3 starts at that flop (commit 46e17ef). The top was
+synthesized and placed again the same way::
+
+   Placed timing: placed setup at SS, func mode: WNS -21.9 ps, TNS -88.9 ps
+   Placed timing: 64646 cells, LVT 49.9%, RVT 29.7%, SLVT 20.4%
+   Gate: PASS
+
+The hash left the path, but the worst slack did not improve. The worst path now
+starts at L2's valid flop and runs through the flush-fence select and the
+credit check (340 ps), L2's stall (423 ps) and the front-end's pop logic into
+the FIFO count (856 ps against 834 ps required)::
+
+   g_lane[1].u_xlate/stage_valid$_SDFFE_PN0P_/QN (SDFHx1_ASAP7_75t_L)        86.3
+   g_lane[1].u_lane_bus/_388_/Y (AOI21x1_ASAP7_75t_SL)                       297.0
+   g_lane[1].u_xlate/_0876_/Y (AND2x2_ASAP7_75t_R)                           422.9
+   g_lane[1].u_frontend/_1424_/Y (INVx1_ASAP7_75t_R)                         705.2
+   g_lane[1].u_frontend/u_fifo/_5979_/Y (AND2x2_ASAP7_75t_R)                 856.2
+                                                                   -21.9   slack (VIOLATED)
+
+The difference from place-4 lies within the spread of placement, and both runs
+are inside the -44 ps target. Half the cycle is spent after ``va_ready`` in the
+front-end, so the change that the path asks for is a skid entry at L2, which
+makes ``va_ready`` a flop. The floorplan and scan targets passed again, and the
+SLVT count gave 24.4%.

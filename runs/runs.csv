@@ -22,3 +22,4 @@ cts-2,dts_scoreboard,clock tree,,,,15.1,0.0,9.8,,,cts-route-dts_scoreboard.rst
 grt-1,dts_scoreboard,global route,,,,-3.9,-23.0,8.9,0,,cts-route-dts_scoreboard.rst
 cts-2,dts_slice,clock tree,,,,-1.1,-1.6,-23.4,,,cts-route-dts_slice.rst
 grt-1,dts_slice,global route (stopped),,,,,,,not converged,,cts-route-dts_slice.rst
+place-5,osmanthus_dts,placement,64646,,62.0,-21.9,-88.9,,,,placement-top-4.rst

@@ -20,20 +20,22 @@ GDS and the whole `signoff` runs are the next work.
 
 ## Targets and measured results
 
-Figures come from the runs named in `runs/runs.csv`, on the RTL of commit
-894ba92. The only later RTL change (7c86e0f) rewrote constructs that Icarus
-rejects, and each edited module was proved equal to its earlier form. Timing at placement uses ideal clocks,
+Figures come from the runs named in `runs/runs.csv`. The partitions' runs are
+on the RTL of commit 894ba92, and the top's place-5 and the bench figures on
+that of 46e17ef. Between them, 7c86e0f rewrote constructs that Icarus rejects
+(each edited module was proved equal to its earlier form), and 46e17ef
+registers the slice select at L2. Timing at placement uses ideal clocks,
 and every figure that involves the SRAM macros rests on their typical-only
 Liberty views, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 25 ps uncertainty | 888 ps, placed WNS no worse than -44 ps | scoreboard +38.5 ps, slice +14.0 ps, top -12.6 ps | place-4 of each level |
+| Core clock at SS, 5% OCV, 25 ps uncertainty | 888 ps, placed WNS no worse than -44 ps | scoreboard +38.5 ps, slice +14.0 ps, top -21.9 ps | place-4, place-4, place-5 |
 | Sustained rate, four lanes, 4 KiB chunks | 3,000 beats a kcycle or more | 3,320 | bench `+test=workload` |
 | Beat to bank write, no contention | 9 cycles at most | 8 cycles to AWVALID at the ports, which bounds the bank write at 7 | bench `+test=conflict` (line_to_aw_cycles) |
 | Cells in all | about 112,000 | 197,649 at synthesis (slice 32,218 x 4, scoreboard 16,819, top 51,958) | synth-2, synth-3 of the top |
 | SB_DEPTH | 128 or 256, nearest 112,000 cells | 128 | synth-1, synth-2 |
-| SLVT share | 35% of cells at most | slice 14.3%, scoreboard 37.9% (over), top 24.5% | `make slvt-LEVEL` on place-4 |
+| SLVT share | 35% of cells at most | slice 14.3%, scoreboard 37.9% (over), top 24.4% | `make slvt-LEVEL` on place-4, place-4, place-5 |
 | Utilization | slice 52%, scoreboard 54% | 52.1%, 53.8% (top 62.0%) | place-4 |
 | Outline | slice 1:2.5, scoreboard 2:1, top 1.6:1 | 84.9 x 209.1 um, 131.8 x 67.0 um, 480.4 x 300.2 um | place-4 |
 | Retire pointer loop | one cycle | +81.2 ps | place-4 (`runs/named-paths.rst`) |
@@ -69,9 +71,10 @@ Open, each with its reason in `signoff/pending`:
   which missed 888 ps at SS. It skips the leading iterations that the operand
   lengths rule out, and the workload rate is met with it.
 - The scoreboard's SLVT share is 37.9% at placement, over the 35% limit.
-- The top's worst placed path (-12.6 ps) runs from the slice credit check of
-  L3 back through L2 to the lane FIFO in one cycle; a registered stall at L2
-  is the planned fix.
+- The top's worst placed path (-21.9 ps in place-5, -12.6 ps in place-4)
+  runs from L2 through the credit check of L3 and L2's stall into the lane
+  FIFO in one cycle; a skid entry at L2, which makes `va_ready` a flop, is the
+  planned fix.
 - RTL freeze has not been declared. Coverage already reaches 99.8% of lines
   and 99.6% of branches, but CI holds it only from the freeze on.
 
