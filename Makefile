@@ -34,12 +34,12 @@ route-%:
 final-%:
 	$(call orfs,$*) finish
 
-# The top reads each partition's placed abstract, one Liberty view a corner. The
-# typical view serves the sign-off checks that read a typical corner.
-# ABSTRACT_FROM=2_floorplan writes it from the floorplan instead, which lets CI
-# synthesize the top without placing both partitions.
-ABSTRACT_FROM ?= 3_place
-abstract_stage = $(if $(filter 2_floorplan,$(ABSTRACT_FROM)),floorplan,place)
+# The top reads each partition's abstract, one Liberty view a corner, each written
+# in a session of its own. The typical view serves the sign-off checks that read a
+# typical corner. ABSTRACT_FROM picks the partition's stage: 6_final for sign-off,
+# 4_cts to start the top before the partitions are routed, 2_floorplan in CI.
+ABSTRACT_FROM ?= 6_final
+abstract_stage = $(patsubst 2_floorplan,floorplan,$(patsubst 3_place,place,$(patsubst 4_cts,cts,$(patsubst 6_final,final,$(ABSTRACT_FROM)))))
 abstract-%:
 	$(MAKE) --no-print-directory $(abstract_stage)-$*
 	$(call orfs,$*) ABSTRACT_FROM=$(ABSTRACT_FROM) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl run

@@ -48,8 +48,10 @@ export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/macro_check.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_block.tcl
-# The share of a slice's north edge east of the scoreboard's shadow, for lane pins
-export LANE_PIN_SHARE = 0.35
+# The share of a slice's north edge east of the scoreboard's shadow, for lane pins.
+# At 0.35 (29 um for 732 pins) global routing of the slice did not converge: every
+# overflowing edge lay within 10 um of the north edge under the pin zone.
+export LANE_PIN_SHARE = 0.6
 export IO_PLACER_H = M4
 export IO_PLACER_V = M3 M5
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks

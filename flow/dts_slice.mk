@@ -16,3 +16,4 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_dts_slice.tcl
 
 export SCAN_CHAINS = 0:clk 1:clk 2:clk 3:clk
 export PLACED_PATHS = bank_address */u_macro/addr_in*
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/release_blockages.tcl

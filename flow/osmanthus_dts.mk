@@ -12,13 +12,14 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export DESIGN_NAME = osmanthus_dts
 export SDC_FILE = $(FLOW_SDC)
 
-# Partitions as black boxes with their placed abstracts, where built
+# Partitions as black boxes with their abstracts and GDS, where built
 export SYNTH_BLACKBOXES = dts_slice dts_scoreboard
 BLOCK_VIEWS = $(foreach block,$(SYNTH_BLACKBOXES),$(PROJECT_ROOT)/build/flow/$(block)/results/asap7/$(block)/base/$(block))
 export BLOCK_LEFS = $(wildcard $(addsuffix .lef,$(BLOCK_VIEWS)))
 export BLOCK_SLOW_LIBS = $(wildcard $(addsuffix _slow.lib,$(BLOCK_VIEWS)))
 export BLOCK_FAST_LIBS = $(wildcard $(addsuffix _fast.lib,$(BLOCK_VIEWS)))
 export BLOCK_TYPICAL_LIBS = $(wildcard $(addsuffix _typical.lib,$(BLOCK_VIEWS)))
+export ADDITIONAL_GDS = $(wildcard $(addsuffix 6_final.gds,$(dir $(BLOCK_VIEWS))))
 
 # Floorplan: a 1.6:1 outline around the partitions' real sizes
 OUTLINE := $(shell tclsh $(PROJECT_ROOT)/flow/scripts/top_outline.tcl $(BLOCK_LEFS))

@@ -6,10 +6,12 @@ set_wire_rc -clock -layer M5
 
 # Take the SRAM clock pins off their nets. Left on, they get a macro tree of
 # their own that is clocked well ahead of the registers, and hold repair then
-# runs out of buffers. cts_attach.tcl hangs them on the register tree.
+# runs out of buffers. cts_attach.tcl hangs them on the register tree. The top's
+# partitions stay on the macro tree, which allows for the insertion delay that
+# their views give.
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {![string match fake* [[$inst getMaster] getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue

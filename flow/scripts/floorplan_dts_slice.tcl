@@ -65,3 +65,12 @@ set_io_pin_constraint -region top:[format %.3f $lane_start]-[format %.3f $width]
 set_io_pin_constraint -region top:0-[format %.3f $lane_start] \
   -pin_names {clk rst_n fd_valid fd_seq* fd_error fl_done* scan_en scan_in* scan_out*}
 set_io_pin_constraint -region bottom:* -pin_names {m_axi_*}
+
+# Keep cell density low in a band under the lane pins, so that the pins' nets can
+# fan out sideways on M2 and M4 before they meet the queues' logic. Horizontal
+# overflow in the first global route gathered in this band.
+set band 8.64
+set blockage [odb::dbBlockage_create $block [expr {round($lane_start * $dbu)}] \
+  [expr {round(($core_top - $band) * $dbu)}] [$core xMax] [$core yMax]]
+$blockage setMaxDensity 50
+puts [format "Floorplan: density limit of 50%% in the top %.2f um from x %.1f um" $band $lane_start]
