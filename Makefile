@@ -59,11 +59,20 @@ cts: $(foreach level,$(LEVELS),cts-$(level))
 route: $(foreach level,$(LEVELS),route-$(level))
 final: $(foreach level,$(LEVELS),final-$(level))
 
-# Sign-off, partitions first
+# Sign-off, partitions first, then the project's own checks on the final databases
 signoff-%: final-%
 	signoff run signoff/$*.toml
-signoff-osmanthus_dts: signoff-dts_slice signoff-dts_scoreboard
+signoff-osmanthus_dts: signoff-dts_slice signoff-dts_scoreboard abstracts
 signoff: $(foreach level,$(LEVELS),signoff-$(level))
+	scripts/project_checks.sh
+
+# Single project checks
+targets-%:
+	scripts/targets.sh $*
+flat-timing:
+	scripts/flat_sta.sh
+ir-budget:
+	python3 scripts/ir_budget.py
 
 # Project checks on a placed database
 check-floorplan-%:
@@ -86,9 +95,10 @@ picture-%:
 		PICTURE_PIXELS=2400 openroad -no_init -exit scripts/layout_picture.tcl
 	magick $(BUILD)/$*-$(PICTURE_STAGE).png -resize 720x runs/$*-$(PICTURE_STAGE).png
 
-# Scan shift through every chain of a placed level, and the four-state reset check
+# Scan shift through every chain of a level, and the four-state reset check
+SCAN_STAGE ?= 6_final
 scan-shift-%:
-	scripts/scan_shift_sim.sh $* $(call results,$*)/3_place.odb
+	scripts/scan_shift_sim.sh $* $(call results,$*)/$(SCAN_STAGE).odb
 fourstate:
 	scripts/fourstate_sim.sh
 

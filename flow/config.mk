@@ -72,3 +72,9 @@ export SETUP_SLACK_MARGIN = 0
 # Routing
 export MIN_ROUTING_LAYER = M2
 export SKIP_REPORT_METRICS = 1
+
+# Closure on the routed database, ahead of the final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/eco_close.tcl
+export ECO_HOLD_MARGIN = 10
+export ECO_VT_MARGIN = 20
+export ECO_SLVT_TARGET = 33

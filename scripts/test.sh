@@ -90,7 +90,7 @@ step "SLVT share: dts_slice"
 make slvt-dts_slice
 
 step "scan shift through every chain: dts_slice"
-make scan-shift-dts_slice > "$OUT/scan-shift-dts_slice.log" 2>&1 || show_tail "$OUT/scan-shift-dts_slice.log"
+make scan-shift-dts_slice SCAN_STAGE=3_place > "$OUT/scan-shift-dts_slice.log" 2>&1 || show_tail "$OUT/scan-shift-dts_slice.log"
 grep -E "chain|PASS|FAIL" "$OUT/scan-shift-dts_slice.log" | tail -6
 
 step "signoff --early: dts_slice on its placed database"

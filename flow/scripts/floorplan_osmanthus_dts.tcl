@@ -28,9 +28,12 @@ set board_height [expr {[[$scoreboard getMaster] getHeight] / double($dbu)}]
 
 # Stand the slices in a row along the south edge, slice 3 against the east edge,
 # 12 um apart; the west column takes the rest of the width
+# Step by a whole number of sites, so that no channel grows past 12 um by rounding
+set step [expr {floor(($slice_width + $channel) / 0.432) * 0.432}]
+set east_x [expr {floor(($core_right - $slice_width) / 0.432) * 0.432}]
 set slice_x {}
 foreach slice $slices index {0 1 2 3} {
-  set x [expr {floor(($core_right - (4 - $index) * $slice_width - (3 - $index) * $channel) / 0.432) * 0.432}]
+  set x [expr {$east_x - (3 - $index) * $step}]
   place_macro -macro_name [$slice getName] -location [list $x $south_strip] -orientation R0
   lappend slice_x $x
   puts "Floorplan: [$slice getName] at [format {%.3f %.3f} $x $south_strip]"

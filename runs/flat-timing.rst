@@ -1,0 +1,94 @@
+Flat timing across the hierarchy
+================================
+
+Sign-off times the top with the partitions' Liberty views, so it does not see
+a path from a top flop through the top-level wire into a partition's flop with
+both clock trees in it. ``scripts/flat_sta.sh`` links the top's netlist with
+the two partitions' own netlists in OpenSTA, reads each level's SPEF (the slice
+SPEF once for each of ``u_slice0`` to ``u_slice3`` with ``read_spef -path``),
+reads ``constraints/osmanthus_dts.func.sdc`` as after the clock tree and
+propagates the clocks. Setup is timed at SS and hold at FF, one corner a
+session, and both sessions run side by side.
+
+By default the script reads ``6_final.v`` and ``6_final.spef`` of every level
+under ``build/flow`` and fails if any of them is missing. With ``--estimate``
+it writes each level's netlist and placement-estimated SPEF from the databases
+named by ``SLICE_DATABASE``, ``SCOREBOARD_DATABASE`` and ``TOP_DATABASE``
+first, which serves only to try the script. Reports go to
+``build/targets/flat/``: ``setup-slow.rpt`` and ``hold-fast.rpt`` with the
+worst paths of each group, and the annotation summaries.
+
+Before the run
+--------------
+
+Two points were settled before the first run.
+
+- The three netlists must not define a module twice, or the later definition
+  would replace the earlier one without an error. The flow writes each level
+  flat from its database, so the files define only ``dts_slice``,
+  ``dts_scoreboard`` and ``osmanthus_dts``. The script stops when a name
+  repeats, which was seen by giving it the slice netlist twice
+  (``FLAT TIMING FAIL: module names clash``).
+- The top's constraints derate only the top's own cells, because the top holds
+  no macro. Flat, the 24 slice macros and 2 scoreboard macros need the 10%
+  derate of their typical-only views, which the script adds after the SDC, as
+  the partitions' constraints do.
+
+The functional SDC reads cleanly in the flat design. Its case analysis on
+``u_slice*/m_axi_*`` and ``u_scoreboard/cpl_record[*]`` matches the
+hierarchical pins, and no warning other than the Liberty's own was printed.
+
+Trial on the clock-tree databases
+---------------------------------
+
+The script was tried on the slice and scoreboard clock-tree databases and on a
+copy of the top's placed database with a tree built in a bare OpenROAD session,
+all with parasitics estimated from placement. That top tree is far from a real
+one. On the worst setup path the top's lane bus flop is clocked 4,339 ps after
+the ``clk`` port and the slice's queue flop 921 ps after it. The slacks below
+therefore show only that the run, the counts and the crossing analysis work,
+and they are not timing results::
+
+   flat_sta: SS linked 244601 leaf cells (16 s)
+   flat_sta: SS 0 drivers without parasitics, 2868 driving no load (228 s)
+   flat_sta: SS setup path 1 slack -3369.3 ps, crosses top -> u_slice3, g_lane[1].u_lane_bus/lb_data[64]$_DFFE_PP_/CLK to u_slice3/g_lane[1].u_queue/entry_data[2][64]$_DFFE_PP_/D
+   FLAT SS setup WNS -3369.3 ps TNS -24625693.2 ps violators 20868 unannotated 0
+   flat_sta: FF hold path 1 slack -1694.9 ps, crosses u_slice3 -> top, u_slice3/u_fence/fd_seq[5]$_SDFFE_PN0P_/CLK to fd_seq_q[53]$_DFF_P_/D
+   FLAT FF hold WNS -1694.9 ps TNS -6377401.0 ps violators 19774 unannotated 0
+
+Each corner took about 5.5 minutes at 245,000 cells, most of it in the first
+timing update that the SDC's mean-arrival budgets start. The drivers without a
+load are the clock tree's dummy loads and unused macro outputs, which the
+script leaves out of the annotation count.
+
+Two faults of the first version were found in this trial. The launch and
+capture points came out reversed, because the pin list of an OpenSTA path
+starts at its end and holds the launch clock path. The next version, which
+read ``is_clock`` on every pin of the path to skip that clock path, crashed
+OpenSTA (segmentation fault) in both sessions after the counts. The cause was
+not isolated further. The script now takes the ten worst paths from its own
+report, whose data path starts at the launching pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - First setup path as printed
+     - Exit
+   * - First
+     - ``crosses u_slice3 -> top``, from the endpoint's D pin to itself
+     - 1 (timing)
+   * - Reading ``is_clock`` on path pins
+     - none, OpenSTA crashed after the counts
+     - 1 (crash)
+   * - From the report
+     - ``crosses top -> u_slice3``, from the lane bus flop to the slice's queue
+     - 1 (timing)
+
+Not run
+-------
+
+No level has a final netlist and SPEF yet, so no flat figure here is a timing
+result. Run the script without ``--estimate`` once every level is routed and
+extracted, and compare hold inside each partition with that partition's own
+sign-off figure.
