@@ -17,6 +17,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_dts_slice.tcl
 export SCAN_CHAINS = 0:clk 1:clk 2:clk 3:clk
 export PLACED_PATHS = bank_address */u_macro/addr_in*
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/release_blockages.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_lane_edge.tcl
-# A few overflowing edges may be left at the lane pins for the detailed router
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Spread the lane pins over their whole zone. At one track apart the pin placer
+# put 243 of them within 5 um at the zone's west end, where global routing
+# overflowed, and none in its east 20 um.
+export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks

@@ -32,7 +32,8 @@ module dts_lane_frontend #(parameter int LANE = 0) (
     input  logic         va_ready,
     output logic         va_fence,
     output logic [15:0]  va_seq,
-    output logic [47:4]  va_addr,
+    output logic [15:4]  va_offset,
+    output logic [31:0]  va_vpn_next,
     output logic [15:0]  va_strb,
     output logic [127:0] va_data,
     output logic         va_dfault
@@ -120,6 +121,7 @@ module dts_lane_frontend #(parameter int LANE = 0) (
     logic [19:0]           remainder;
     logic [19:0]           tap_remainder;
     logic [43:0]           beat_addr;
+    logic [31:0]           va_vpn;
 
     // Capture the port into the FIFO
     // A header has no byte enables, so its sequence number is stored in
@@ -361,10 +363,14 @@ module dts_lane_frontend #(parameter int LANE = 0) (
         end
     end
 
+    // Show the next page number, for the copy that L2 keeps for its lookup
+    assign va_vpn_next = (send_fence || pop_beat) ? beat_addr[43:12] : va_vpn;
+
     always_ff @(posedge clk) begin
         if (send_fence || pop_beat) begin
             va_seq <= send_fence ? fence_seq : header_seq;
-            va_addr <= beat_addr;
+            va_vpn <= beat_addr[43:12];
+            va_offset <= beat_addr[11:0];
             va_strb <= head_strb;
             va_data <= head_data;
         end

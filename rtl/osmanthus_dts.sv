@@ -158,7 +158,8 @@ module osmanthus_dts (
     logic [3:0]           va_ready;
     logic [3:0]           va_fence;
     logic [3:0][15:0]     va_seq;
-    logic [3:0][47:4]     va_addr;
+    logic [3:0][15:4]     va_offset;
+    logic [3:0][31:0]     va_vpn_next;
     logic [3:0][15:0]     va_strb;
     logic [3:0][127:0]    va_data;
     logic [3:0]           va_dfault;
@@ -307,7 +308,8 @@ module osmanthus_dts (
             .va_ready     (va_ready[lane]),
             .va_fence     (va_fence[lane]),
             .va_seq       (va_seq[lane]),
-            .va_addr      (va_addr[lane]),
+            .va_offset    (va_offset[lane]),
+            .va_vpn_next  (va_vpn_next[lane]),
             .va_strb      (va_strb[lane]),
             .va_data      (va_data[lane]),
             .va_dfault    (va_dfault[lane])
@@ -320,7 +322,8 @@ module osmanthus_dts (
             .va_ready     (va_ready[lane]),
             .va_fence     (va_fence[lane]),
             .va_seq       (va_seq[lane]),
-            .va_addr      (va_addr[lane]),
+            .va_offset    (va_offset[lane]),
+            .va_vpn_next  (va_vpn_next[lane]),
             .va_strb      (va_strb[lane]),
             .va_data      (va_data[lane]),
             .va_dfault    (va_dfault[lane]),
