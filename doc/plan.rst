@@ -196,9 +196,14 @@ address of the interface is the band base plus the tile column, the row in the
 tile and the column in the tile, which occupy separate bits and are merged
 without an adder.
 
-L2 is the flop stage behind the micro-TLB lookup and holds one beat. Its
-``va_ready`` depends only on flops and on the lane's slice credits, never on
-the lookup result. A beat whose page misses waits in L2 for its refill. A
+L2 is the flop stage behind the micro-TLB lookup and holds one beat, with a
+one-beat skid entry ahead of it. ``va_ready`` is the skid entry's free flag, a
+flop, so the L3 credit check and L2's stall never reach the front-end FIFO in
+the same cycle. A beat passes straight into an open stage and waits in the
+skid entry only when the stage is held, so the unstalled latency is unchanged.
+The lookup and the faulted-page check are made as a beat enters the stage, and
+the front-end hands over the next beat's page number from the input of its
+output register, so the lookup starts at a flop. A beat whose page misses waits in L2 for its refill. A
 faulted page is held in the lane's faulted-page register until the chunk's
 fence arrives, and a beat to that page, or a beat of a chunk whose descriptor
 is not valid, is dropped as it is taken into L2. When the fence of a chunk with
@@ -674,6 +679,39 @@ top (run ``place-1`` of ``osmanthus_dts``, ``SB_DEPTH`` 256) the slice is
 86.0 x 211.7 um and the scoreboard 146.9 x 74.5 um, which makes the top
 498.1 x 311.0 um (1.6:1) with a west column 115.6 um wide.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline below is fixed at RTL freeze. It follows from the partitions'
+floorplans at their utilization targets (slice 51.4% at the floorplan and 52.1%
+placed, scoreboard 54%), with ``SB_DEPTH`` 128, and the flow derives it again
+from the partitions' abstracts (``flow/scripts/top_outline.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Area
+     - Aspect (width to height)
+   * - Slice
+     - 84.941 x 209.113 um
+     - 17,762 um2
+     - 1:2.46
+   * - Scoreboard
+     - 131.704 x 66.932 um
+     - 8,815 um2
+     - 1.97:1
+   * - Top
+     - 480.384 x 300.240 um
+     - 144,230 um2
+     - 1.60:1
+
+At the top the slices stand 96.768 um apart (224 sites), which leaves
+channels of 11.827 um. Slice 0 starts at x = 103.680 um, so the west column is
+102.6 um wide, and the scoreboard ends at x = 133.0 um, west of slice 0's lane
+pins, which start at 137.7 um.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 75
@@ -708,12 +746,18 @@ the lane front-end ports on the east edge, and the fence completions,
 descriptor writes, clock, reset and scan pins on the south edge.
 
 The scoreboard stands above the west part of slice 0, so the lane pins of every
-slice are placed in the east 35% of its north edge, about 26 um, and the few
-other north pins west of them. That zone offers about 720 M3 and 540 M5 tracks
-for the 732 lane-bus pins (728 inputs and 4 credits), so about 60% of the
-tracks carry pins. All four slices use the same zone, because they are one
-hardened block. The top's floorplan script stops if slice 0's zone does not
-clear the scoreboard.
+slice are placed in the east 60% of its north edge, about 51 um, and the few
+other north pins west of them. The pins stand at least three tracks apart,
+which leaves 472 M3 and 354 M5 places for the 732 lane-bus pins (728 inputs and
+4 credits), so the pin placer must spread them over the whole zone. All four
+slices use the same zone, because they are one hardened block. The top's
+floorplan script stops if slice 0's zone does not clear the scoreboard.
+
+The zone was first the east 35% of the edge with pins one track apart. Global
+routing then overflowed within 10 um of the north edge and did not converge,
+because the pin placer had put 243 pins within 5 um at the zone's west end
+(runs/route-dts_slice.rst). A density limit of 50% in the top 8.64 um under
+the zone keeps room there for the pins' nets during global placement.
 
 Routing layers
 ~~~~~~~~~~~~~~

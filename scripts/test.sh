@@ -29,6 +29,12 @@ for level in $LEVELS; do
     signoff run "signoff/$level.toml" --only lock,design,bench --out "$OUT/signoff/$level"
 done
 
+# Coverage of the RTL at every level, held since RTL freeze
+for level in $LEVELS; do
+    step "signoff coverage: $level"
+    signoff run "signoff/$level.toml" --only coverage --out "$OUT/coverage/$level"
+done
+
 step "four-state reset simulation (Icarus)"
 make fourstate > "$OUT/fourstate.log" 2>&1 || show_tail "$OUT/fourstate.log"
 tail -2 "$OUT/fourstate.log"
