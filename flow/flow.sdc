@@ -6,3 +6,11 @@ source $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME).func.sdc
 # input delay is zero because the shift clock leaves the enable tree ten times longer.
 unset_case_analysis [get_ports scan_en]
 set_input_delay -clock clk 0 [get_ports scan_en]
+
+# The enable's clk-referenced delay would fall under the top's one-cycle bound
+# from clk to pclk at the bridge's pclk flops. In the functional mode the enable is
+# held low, and the shift mode times it against the 10 ns shift clock, so that
+# setup check exists in no mode.
+if {[llength [get_clocks -quiet pclk]]} {
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks pclk]
+}

@@ -86,6 +86,16 @@ foreach entry $::sram_clock_pins {
     $inst_name $pin_name $sibling [$parent getName] [expr {double($best_distance) / $dbu}]]
 }
 
+# Take the tree's double-spacing rule off the clock port's own net. The pins
+# placed beside the clock pin are one track away and cannot meet it.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    puts "cts_attach: no spacing rule on port net [$net getName]"
+  }
+}
+
 # Legalize the new buffers before timing
 detailed_placement
 

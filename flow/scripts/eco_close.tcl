@@ -35,6 +35,26 @@ proc vt_counts {} {
   return $counts
 }
 
+# Find the worst setup slack on a cell's pins, empty if one is untimed
+proc worst_pin_slack {name} {
+  set worst ""
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} { return "" }
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# Tell whether a cell touches a clock net, whose delay it must keep
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+
 # Swap SLVT cells back to LVT, those with the most slack first, until the share
 # is at the target. The variants share footprint and pins, so the routing stays
 # as it is. A swap is kept only if the cell's pins keep the margin.
@@ -48,12 +68,11 @@ set candidates {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*)_ASAP7_75t_SL$} $name -> base]} continue
-  set pin_slack 1e9
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-    set slack [get_property $pin slack_max]
-    if {$slack ne "" && $slack ne "INF" && $slack < $pin_slack} { set pin_slack $slack }
+  if {[on_clock_net $inst]} continue
+  set pin_slack [worst_pin_slack [$inst getName]]
+  if {$pin_slack ne "" && $pin_slack > 2 * $vt_margin} {
+    lappend candidates [list [$inst getName] $base $pin_slack]
   }
-  if {$pin_slack > 2 * $vt_margin} { lappend candidates [list [$inst getName] $base $pin_slack] }
 }
 set db [ord::get_db]
 set swapped 0
@@ -65,12 +84,8 @@ foreach candidate [lsort -real -decreasing -index 2 $candidates] {
   set new [$db findMaster ${base}_ASAP7_75t_L]
   if {$new eq "NULL"} continue
   $inst swapMaster $new
-  set worst 1e9
-  foreach pin [get_pins -of_objects [get_cells $inst_name]] {
-    set slack [get_property $pin slack_max]
-    if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
-  }
-  if {$worst < $vt_margin} {
+  set worst [worst_pin_slack $inst_name]
+  if {$worst eq "" || $worst < $vt_margin} {
     $inst swapMaster $old
   } else {
     incr swapped
@@ -81,62 +96,34 @@ puts [format "eco_close: %d SLVT cells swapped to LVT, now LVT %d, RVT %d, SLVT 
   [dict get $counts L] [dict get $counts R] [dict get $counts SL]]
 report_slack "after the threshold swap"
 
-# Open the routing for new and moved cells
-remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-set masters_before {}
-foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
-set nets_before {}
-foreach net [$block getNets] { dict set nets_before [$net getName] 1 }
-
-# Repair the hold misses that the extracted parasitics show, with delay cells
-# allowed, then any setup miss by sizing alone
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -verbose
-report_slack "after repair"
-
-# Move only the new and resized cells
-set changed {}
+# Slow down the cells of each hold-critical path that has setup margin to spare,
+# by swapping them to a higher threshold of the same footprint
+set hold_margin [expr {$::env(ECO_HOLD_MARGIN)}]
+set hold_swaps 0
 foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt] || [on_clock_net $inst]} continue
   set name [$inst getName]
-  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-    dict set changed $name 1
+  set hold ""
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && ($hold eq "" || $slack < $hold)} { set hold $slack }
+  }
+  if {$hold eq "" || $hold >= $hold_margin} continue
+  set setup [worst_pin_slack $name]
+  if {$setup eq "" || $setup < 2 * $vt_margin} continue
+  $inst swapMaster [$db findMaster ${base}_ASAP7_75t_[dict get {SL L L R} $vt]]
+  set after [worst_pin_slack $name]
+  if {$after eq "" || $after < $vt_margin} {
+    $inst swapMaster [$db findMaster $master]
+  } else {
+    incr hold_swaps
   }
 }
-puts "eco_close: [dict size $changed] cells added or resized"
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+puts "eco_close: $hold_swaps cells swapped to a higher threshold on hold paths"
+report_slack "after the hold swaps"
+set counts [vt_counts]
+puts [format "eco_close: final LVT %d, RVT %d, SLVT %d" [dict get $counts L] [dict get $counts R] [dict get $counts SL]]
 
-# Reroute the nets whose pins changed
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set fresh [expr {![dict exists $nets_before [$net getName]]}]
-  set moved 0
-  foreach iterm [$net getITerms] {
-    if {[dict exists $changed [[$iterm getInst] getName]]} { set moved 1 }
-  }
-  if {($fresh || $moved) && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "eco_close: $rerouted nets rerouted"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-
-# Fill and connect supplies again
-filler_placement $::env(FILL_CELLS)
-global_connect
+# Every change here keeps footprints and pins, so placement and routing stand as
+# they are. Buffers for hold would need an incremental route of their nets.
