@@ -17,7 +17,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(DONT_USE)"
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
-.PHONY: all synth floorplan place cts route final signoff abstracts model bench-wrap fourstate test ci clean
+.PHONY: all synth floorplan place cts route final signoff abstracts views model bench-wrap fourstate test ci clean
 all: place
 
 # Stages of each level, for example make place-dts_slice
@@ -50,6 +50,25 @@ abstracts: $(foreach level,$(PARTITIONS),abstract-$(level))
 # KEEP_ABSTRACTS=1 builds the top on the views already written
 synth-osmanthus_dts: $(if $(KEEP_ABSTRACTS),,abstracts)
 place-osmanthus_dts: $(if $(KEEP_ABSTRACTS),,abstracts)
+
+# Bump feed points of the top for the IR-drop check, from its power grid
+bumps:
+	DATABASE=$(call results,osmanthus_dts)/2_floorplan.odb OUTPUT=signoff/osmanthus_dts.bumps.toml \
+		openroad -no_init -exit -threads 1 scripts/bump_sources.tcl
+
+# Hand-off views of the top: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+VIEWS := $(CURDIR)/build/views
+views: final-osmanthus_dts
+	$(call orfs,osmanthus_dts) ABSTRACT_FROM=6_final CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl run
+	$(call orfs,osmanthus_dts) ABSTRACT_FROM=6_final CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl run
+	$(call orfs,osmanthus_dts) ABSTRACT_FROM=6_final CORNERS=typical RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl run
+	mkdir -p $(VIEWS)
+	cp $(call results,osmanthus_dts)/6_final.gds $(VIEWS)/osmanthus_dts.gds
+	cp $(call results,osmanthus_dts)/osmanthus_dts.lef $(call results,osmanthus_dts)/osmanthus_dts_*.lib $(VIEWS)/
+	cp $(call results,osmanthus_dts)/6_final.v $(VIEWS)/osmanthus_dts.v
+	cp $(call results,osmanthus_dts)/6_final.spef $(VIEWS)/osmanthus_dts.spef
+	cp constraints/osmanthus_dts.func.sdc constraints/osmanthus_dts.shift.sdc $(VIEWS)/
+	ls -l $(VIEWS)
 
 # Every level to a stage
 synth: $(foreach level,$(LEVELS),synth-$(level))

@@ -1,6 +1,6 @@
 # osmanthus_dts sign-off configuration
 
-include = "signoff/osmanthus_dts.limits.toml"
+include = ["signoff/osmanthus_dts.limits.toml", "signoff/osmanthus_dts.bumps.toml"]
 design = "design.json"
 
 [files]

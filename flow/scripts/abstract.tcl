@@ -14,8 +14,8 @@ if {$stage eq "6_final"} {
 if {$built} { set_propagated_clock [all_clocks] }
 
 # Time the views from the clock pin itself. A driving cell on clk would be counted
-# into every arc of the model (25 ps here), and the top has its own tree driver.
-set_drive 0 [get_ports clk]
+# into every arc of the model (25 ps here), and the parent has its own tree driver.
+set_drive 0 [get_ports -quiet {clk pclk}]
 set_clock_latency -source 0 [all_clocks]
 
 set corner [lindex $::env(CORNERS) 0]
@@ -51,4 +51,10 @@ if {!$built} {
   close $channel
 }
 
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+# Obstruct whole layers in a partition. The top keeps its shapes, so that the
+# reserved M7 bands stay open to chip routes.
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  write_abstract_lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+} else {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+}

@@ -1,0 +1,77 @@
+Global route of dts_slice
+=========================
+
+The slice's first global route (grt-1, on place-4) did not converge: every
+overflowing edge lay within 10 um of the north edge, under the 732 lane-bus
+pins. This record follows the pin zone through three more placements.
+
+Lane pin zone of 35%
+--------------------
+
+With ``LANE_PIN_SHARE`` at 0.35 the lane pins had 29 um of the north edge,
+one track apart. Global routing ran its 30 extra iterations twice (the second
+time without the clock's spacing rule) and was stopped. The congestion report
+of iteration 25 put all 301 overflowing edges at y 200 to 209 um and x 50 to
+75 um, horizontal congestion on M2 and M4 among ``lb_data`` nets.
+
+Lane pin zone of 60%
+--------------------
+
+The zone was widened to the east 60% of the edge (51 um), which still clears
+the scoreboard at the top (slice 0's zone starts at 137.7 um, the scoreboard
+ends at 133.0 um). A placement blockage with a density limit of 50% covers the
+top 8.64 um under the zone during global placement. The detailed placer then
+stopped on its own row check, which counted the tap and edge cells under the
+blockage::
+
+   [WARNING DPL-0004] Placed in rows check failed (65).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+``release_blockages.tcl`` now removes the partial blockage ahead of detailed
+placement. The clock tree (cts-3) left hold at -4.6 ps before global routing.
+Global routing (grt-2) then ended with 63 overflowing edges and failed::
+
+   M3              495506        230355           46.49%             0 /  4 / 28
+   M5              364519         55288           15.17%             0 /  3 / 33
+   Total          1584443        451654           28.51%             2 /  7 / 63
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The slice as a whole used 29% of its tracks, and the overflow sat at x 30 to
+40 um, the west end of the zone. A third route (grt-3) lowered the layer
+adjustment in a 13 um band under the north edge. It made the overflow worse
+(357 at iteration 20 against 62), because a region adjustment reduces capacity
+on top of the layer's, and was stopped.
+
+Pins three tracks apart
+-----------------------
+
+A count of the lane pins of the placed database in 5 um bins showed the cause:
+the pin placer had put 243 of them between x 35 and 40 um and none east of
+65 um, next to the queue logic that they feed. With a minimum distance of three
+tracks (``PLACE_PINS_ARGS`` of the slice) the zone holds 472 M3 and 354 M5
+places for 732 pins, and the placer spread them evenly, 80 or 81 pins in each
+5 um bin from 35 to 80 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lane pins
+     - Overflow at the end
+     - Result
+   * - grt-1 (place-4)
+     - 35%, one track
+     - not converged
+     - stopped
+   * - grt-2 (place-6)
+     - 60%, one track
+     - 63 edges (M3 28, M4 2, M5 33)
+     - failed
+   * - grt-3 (place-6)
+     - 60%, one track, lower capacity under the edge
+     - 357 at iteration 20
+     - stopped
+   * - grt-4 (place-7)
+     - 60%, three tracks
+     - 0, 29.0% of tracks used
+     - passed, setup +0.009 ps at SS after repair
