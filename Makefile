@@ -70,6 +70,11 @@ views: final-osmanthus_dts
 	cp constraints/osmanthus_dts.func.sdc constraints/osmanthus_dts.shift.sdc $(VIEWS)/
 	ls -l $(VIEWS)
 
+# The final report with its closure stage, and the GDS, again on the routed
+# database, without remaking earlier stages
+report-%:
+	$(call orfs,$*) do-6_report do-gds
+
 # Every level to a stage
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))

@@ -75,3 +75,28 @@ places for 732 pins, and the placer spread them evenly, 80 or 81 pins in each
      - 60%, three tracks
      - 0, 29.0% of tracks used
      - passed, setup +0.009 ps at SS after repair
+
+Clock tree, detailed route and closure
+--------------------------------------
+
+The slice was then taken to GDS from place-7 (run final-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Clock tree (cts-4)
+     - 13,308 hold endpoints repaired (+8.8% area), setup +0.2 ps, hold +0.85 ps
+   * - Global route (grt-4)
+     - no overflow, 29.0% of tracks, setup +0.009 ps, hold +10.0 ps after 363 buffers
+   * - Detailed route (route-1)
+     - 12,334 markers after the first pass, 1,488 after the second, none after the
+       last, 144 minutes on 7 threads beside two other runs
+   * - Closure, extracted (final-1)
+     - start: setup -0.5 ps, hold -1.6 ps; SLVT 4,688 of 42,743 cells (11.0%), so
+       no swap; 103 cells one threshold up on hold paths; end: setup -0.5 ps,
+       hold 0.0 ps
+
+The slice's clock tree ran before ``cts_attach.tcl`` took the spacing rule off
+the clock port's net, and its detailed route still ended without a marker.

@@ -11,11 +11,18 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extract and read the parasitics at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extract the routed block in a session of its own and read the parasitics at
+# both corners. Extraction drops the router's patches from the database, and
+# this session's database becomes 6_final.
 set spef $::env(RESULTS_DIR)/6_0_routed.spef
-write_spef $spef
+set extract $::env(OBJECTS_DIR)/6_0_extract.tcl
+set channel [open $extract w]
+puts $channel "read_db $::env(RESULTS_DIR)/6_1_fill.odb"
+puts $channel "define_process_corner -ext_model_index 0 X"
+puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $channel "write_spef $spef"
+close $channel
+exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $extract >@ stdout 2>@ stderr
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
