@@ -162,9 +162,13 @@ row whose test does not exist yet says so.
      - The APB bridge and refill registers sit in a west column, and the lane
        pins of every slice lie clear of the scoreboard, so no such net
        crosses it. Every band stays under 70% at global route.
-     - Top-level global-route congestion report, not yet run. The top is
-       placed only once so far, and ``scripts/check_floorplan.tcl`` passed
-       on it, with every pin on its edge.
+     - Top-level global-route congestion report. The first global route of
+       the frozen top (grt-1) overflowed at the scoreboard's south-west
+       corner, where the completion ports' buffers had been placed under the
+       scoreboard, not over it (``runs/route-osmanthus_dts.rst``). The
+       congestion report of the next route, with rows beside the scoreboard,
+       is not yet made. ``scripts/check_floorplan.tcl`` passed on every
+       placement, with every pin on its edge.
    * - R14
      - The slice aspect was relaxed on wrong arithmetic. Four slices of 1:2.5
        with 12 um channels make a row of about 1.8:1, not 1.6:1.
@@ -174,7 +178,9 @@ row whose test does not exist yet says so.
        498.1 x 311.0 um at the first placement of the top.
      - ``scripts/check_floorplan.tcl`` (outline aspect of every level), passed
        on the placed slice and on the first placed top (``place-1``), and seen
-       to fail on a damaged slice.
+       to fail on a damaged slice. ``scripts/targets.sh`` on the routed
+       partitions (final-1): slice 2.462, scoreboard 0.508, both within 10% of
+       the target; the frozen top is 480.384 x 300.240 um (1.60:1).
    * - R15
      - After the late change a write can lose its bank pair to a drain, but
        in the base design S3 always wins. The beat has already updated its

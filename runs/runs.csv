@@ -23,3 +23,27 @@ grt-1,dts_scoreboard,global route,,,,-3.9,-23.0,8.9,0,,cts-route-dts_scoreboard.
 cts-2,dts_slice,clock tree,,,,-1.1,-1.6,-23.4,,,cts-route-dts_slice.rst
 grt-1,dts_slice,global route (stopped),,,,,,,not converged,,cts-route-dts_slice.rst
 place-5,osmanthus_dts,placement,64646,,62.0,-21.9,-88.9,,,,placement-top-4.rst
+synth-3,dts_slice,synthesis,32311,8059,,,,,,,route-dts_slice.rst
+synth-3,dts_scoreboard,synthesis,16746,4324,,,,,,,route-dts_scoreboard.rst
+place-5,dts_slice,placement (failed DPL-0033),,,,,,,,,route-dts_slice.rst
+place-6,dts_slice,placement,,,,,,,,,route-dts_slice.rst
+cts-3,dts_slice,clock tree,,,,,,-4.6,,,route-dts_slice.rst
+grt-2,dts_slice,global route (failed GRT-0116),,,,,,,63,,route-dts_slice.rst
+grt-3,dts_slice,global route (stopped),,,,,,,357 at iteration 20,,route-dts_slice.rst
+place-7,dts_slice,placement,,,52.1,0.0,0.0,,,,route-dts_slice.rst
+cts-4,dts_slice,clock tree,,,,0.2,,0.8,,,route-dts_slice.rst
+grt-4,dts_slice,global route,,,,0.0,,10.0,0,,route-dts_slice.rst
+route-1,dts_slice,detailed route,,,,,,,,0,route-dts_slice.rst
+final-1,dts_slice,sign-off (whole run),42743,,52.1,-5.1,-5.6,-0.015,,0,route-dts_slice.rst
+place-5,dts_scoreboard,placement,,,54.1,,,,,,route-dts_scoreboard.rst
+cts-3,dts_scoreboard,clock tree,,,,,,8.4,,,route-dts_scoreboard.rst
+route-1,dts_scoreboard,detailed route,,,,,,,,2,route-dts_scoreboard.rst
+cts-4,dts_scoreboard,clock tree,,,,,,8.4,,,route-dts_scoreboard.rst
+grt-3,dts_scoreboard,global route,,,,0.9,,10.0,0,,route-dts_scoreboard.rst
+route-2,dts_scoreboard,detailed route,,,,,,,,0,route-dts_scoreboard.rst
+final-1,dts_scoreboard,sign-off (whole run),18297,,54.1,8.7,0.0,4.0,,0,route-dts_scoreboard.rst
+synth-4,osmanthus_dts,synthesis,54661,52853,,,,,,,rtl-freeze.rst
+place-6,osmanthus_dts,placement (partition views from their trees),,,,,,,,,route-osmanthus_dts.rst
+cts-1,osmanthus_dts,clock tree,,,,-109.1,-828.5,-104.0,,,route-osmanthus_dts.rst
+grt-1,osmanthus_dts,global route (stopped),,,,,,,858 at iteration 20,,route-osmanthus_dts.rst
+place-7,osmanthus_dts,placement,67442,,,0.0,0.0,,,,route-osmanthus_dts.rst

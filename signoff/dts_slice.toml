@@ -110,3 +110,15 @@ reason = "the scan step swaps flops for SDFH twins, stitches the chains and move
 what = "constant_output"
 names = ["m_axi_awlen*", "m_axi_awsize*", "m_axi_awburst*"]
 reason = "every burst is two 32-byte INCR beats, so AWLEN is 1, AWSIZE 5 and AWBURST 1 by the interface contract"
+
+# Line-aligned burst address
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]"]
+reason = "every burst writes one whole 64-byte line, so AWADDR bits 0 to 5 are 0 by the interface contract"
+
+# Write response
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bresp[0]"]
+reason = "SLVERR and DECERR both set BRESP bit 1, and OKAY and EXOKAY are both taken as success, so bit 0 is not read"

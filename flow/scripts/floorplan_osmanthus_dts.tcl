@@ -40,9 +40,13 @@ foreach slice $slices index {0 1 2 3} {
 }
 puts [format "Floorplan: west column %.1f um wide" [expr {[lindex $slice_x 0] - $core_left}]]
 
-# Put the scoreboard in the north-west corner against the west edge
+# Put the scoreboard in the north-west corner, with a strip of rows between it and
+# the west edge for the completion ports' buffers. Flush with the edge, the
+# buffers of its 262 completion nets went under it, and the nets' detours
+# overflowed global routing at its south-west corner.
+set port_strip 4.32
 set board_y [expr {floor(($core_top - $board_height) / 2.16) * 2.16}]
-set board_x [expr {ceil($core_left / 0.432) * 0.432}]
+set board_x [expr {ceil(($core_left + $port_strip) / 0.432) * 0.432}]
 place_macro -macro_name [$scoreboard getName] -location [list $board_x $board_y] -orientation R0
 set board_right [expr {$board_x + $board_width}]
 puts [format "Floorplan: [$scoreboard getName] at %.3f %.3f" $board_x $board_y]

@@ -1,0 +1,17 @@
+name,figure,value
+dts_scoreboard,bench_beats_per_kcycle,3264
+dts_scoreboard,bench_cycles,13386
+dts_scoreboard,bench_line_to_aw_cycles,8
+dts_scoreboard,bench_short_chunk_beats_per_kcycle,1878
+dts_scoreboard,cell_area_um2,2504.52
+dts_scoreboard,core_area_um2,8356.12
+dts_scoreboard,die_area_um2,8815.21
+dts_scoreboard,excepted_endpoints,0
+dts_scoreboard,exceptions,2
+dts_scoreboard,hold_slack_ns,0.003995
+dts_scoreboard,period_ns,0.888
+dts_scoreboard,power_mw,14.462
+dts_scoreboard,setup_slack_ns,0.008726
+dts_scoreboard,synth_cells,16744
+dts_scoreboard,timed_endpoints,11362
+dts_scoreboard,wire_length_um,125991

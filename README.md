@@ -11,72 +11,77 @@ Software programs the surface descriptors over APB. The design is built in
 ASAP7 for 1.125 GHz (888 ps), with four hardened `dts_slice` partitions, one
 hardened `dts_scoreboard` and the top `osmanthus_dts`, and 26 SRAM macros.
 
-![Placed top: the scoreboard in the north-west corner, the four slices along the south edge, and the lane front-ends and TLB in the north strip](runs/osmanthus_dts-3_place.png)
+![Placed top on the frozen outline: the scoreboard in the north-west corner, the four slices along the south edge, and the lane front-ends and TLB in the north strip](runs/osmanthus_dts-3_place.png)
 
-The design is **not signed off**. It is placed at every level, within the
-placed timing target, and its bench passes in CI. Both partitions have a first
-clock tree, and the scoreboard is globally routed with no overflow; routing,
-GDS and the whole `signoff` runs are the next work.
+The routed partitions are drawn in `runs/dts_slice-6_final.png` and
+`runs/dts_scoreboard-6_final.png`.
+
+The design is **not signed off**. The RTL is frozen at commit a555cec
+(`runs/rtl-freeze.rst`). Both partitions are routed to GDS with no router
+marker and have had a whole `signoff run` in both modes, whose remaining misses
+stand in `signoff/pending`. The top is placed on the final outline and is in
+its clock tree and routing; it has no GDS and no whole sign-off run yet.
 
 ## Targets and measured results
 
-Figures come from the runs named in `runs/runs.csv`. The partitions' runs are
-on the RTL of commit 894ba92, and the top's place-5 and the bench figures on
-that of 46e17ef. Between them, 7c86e0f rewrote constructs that Icarus rejects
-(each edited module was proved equal to its earlier form), and 46e17ef
-registers the slice select at L2. Timing at placement uses ideal clocks,
-and every figure that involves the SRAM macros rests on their typical-only
-Liberty views, so it is an estimate.
+Figures come from the runs named in `runs/runs.csv` and from the whole sign-off
+runs recorded in `runs/signoff.csv`, all on the frozen RTL (commit a555cec)
+and the flow of commit 6cc8c02 unless the row says otherwise. Every figure that
+involves the SRAM macros rests on their typical-only Liberty views, so it is an
+estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 25 ps uncertainty | 888 ps, placed WNS no worse than -44 ps | scoreboard +38.5 ps, slice +14.0 ps, top -21.9 ps | place-4, place-4, place-5 |
-| Sustained rate, four lanes, 4 KiB chunks | 3,000 beats a kcycle or more | 3,320 | bench `+test=workload` |
+| Core clock at SS, 5% OCV, 25 ps uncertainty | 888 ps, no negative slack | scoreboard: setup +8.7 ps at SS, hold +4.0 ps at FF, both modes; slice: setup -5.1 ps at SS (2 of 19,228 endpoints), hold -0.015 ps at FF (1 endpoint); top: placed at WNS 0.0 ps, not routed | signoff `slack` on final-1; place-7 of the top |
+| Sustained rate, four lanes, 4 KiB chunks | 3,000 beats a kcycle or more | 3,264 | bench `+test=workload` on a555cec |
 | Beat to bank write, no contention | 9 cycles at most | 8 cycles to AWVALID at the ports, which bounds the bank write at 7 | bench `+test=conflict` (line_to_aw_cycles) |
-| Cells in all | about 112,000 | 197,649 at synthesis (slice 32,218 x 4, scoreboard 16,819, top 51,958) | synth-2, synth-3 of the top |
+| Cells in all | about 112,000 | 200,651 at synthesis (slice 32,311 x 4, scoreboard 16,746, top 54,661) | synth-3, synth-3, synth-4 |
 | SB_DEPTH | 128 or 256, nearest 112,000 cells | 128 | synth-1, synth-2 |
-| SLVT share | 35% of cells at most | slice 14.3%, scoreboard 37.9% (over), top 24.4% | `make slvt-LEVEL` on place-4, place-4, place-5 |
-| Utilization | slice 52%, scoreboard 54% | 52.1%, 53.8% (top 62.0%) | place-4 |
-| Outline | slice 1:2.5, scoreboard 2:1, top 1.6:1 | 84.9 x 209.1 um, 131.8 x 67.0 um, 480.4 x 300.2 um | place-4 |
+| SLVT share | 35% of cells at most | slice 10.9%, scoreboard 33.0% (after the closure stage's swaps) | final-1 (`flow/scripts/eco_close.tcl`) |
+| Utilization | slice 52%, scoreboard 54% | 52.1%, 54.1% placed | place-7, place-5 (`scripts/targets.sh`) |
+| Outline | slice 1:2.5, scoreboard 2:1, top 1.6:1 | 84.941 x 209.113 um, 131.704 x 66.932 um, 480.384 x 300.240 um | `runs/rtl-freeze.rst` |
+| Channels between partitions | 12 um at most | 11.827 um | top floorplan of a555cec |
 | Retire pointer loop | one cycle | +81.2 ps | place-4 (`runs/named-paths.rst`) |
 | Bank-pair arbiter to the macro pins | one cycle | +367.7 ps (estimate) | place-4 (`runs/named-paths.rst`) |
-| Hold at FF after the clock tree | no negative slack | scoreboard +9.8 ps, slice -23.4 ps | cts-2 |
-| IR drop, DRC, LVS, channel widths | see `doc/plan.rst` | not yet run | |
+| Clock insertion and skew at the registers, routed | no target in the plan | slice 350.8 ps mean, 54.4 ps skew at SS (211.4 and 47.5 ps at FF); scoreboard 333.5 and 48.4 ps at SS (195.8 and 43.6 ps at FF) | `scripts/targets.sh` on final-1 |
+| Coverage | 90% of lines and branches | 99.83% and 99.59% at the top | signoff `coverage`, also in CI |
+| Router markers | none | scoreboard 0, slice 0 | route-2, route-1 |
+| IR drop | partition 1%, top 2%, 3% per rail in all | scoreboard 0.50% (3.5 mV) at 14.5 mW on the workload; slice and top: see `signoff/pending` | signoff `ir` on final-1 |
+| DRC, LVS, antennas | no error beyond a stock block's | scoreboard: DRC 0 judged markers (10,531 in rules that stock blocks break too), LVS and antennas pass | signoff on final-1 |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
-table (`doc/design_review.rst`), both Murphi models (`doc/models.rst`), the full
-RTL, the self-checking bench with its reference model (ten runs in the sign-off
-list and the sequence-wrap run beside it), mutants at every level above the
-bars, constraints for both modes at every level, scan swap and stitch,
-floorplans and power grids, and placement within the timing target at every
-level.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the
+integration notes (`doc/integration.rst`), the review table
+(`doc/design_review.rst`), both Murphi models (`doc/models.rst`), the full
+frozen RTL, the self-checking bench with its reference model, coverage and
+mutants above the bars, constraints for both modes at every level, scan swap
+and stitch, floorplans and power grids, placement at every level, and both
+partitions routed to GDS with their views written from the routed databases.
 
-Open, each with its reason in `signoff/pending`:
+Open, each with its reason and figure in `signoff/pending`:
 
-- Routing, fill and GDS at every level, and with them every check that
-  needs a final netlist or layout. The scoreboard reached global route at
-  -3.9 ps setup (the `cpl_ready` budget into the record flops) and +8.9 ps
-  hold, with no overflow. The slice's clock tree leaves -23.4 ps of hold, and
-  its global route did not converge under the lane pins of its north edge,
-  which need a wider pin zone or a placement blockage
-  (`runs/cts-route-dts_slice.rst`). The top has no clock tree yet.
-- The top's size check: its own logic is 51,958 cells at synthesis (about
-  44,000 without buffers and ties), above 1.5 times the 28,000 of its limits
-  file. Every level came out above the plan's
+- The top: the first clock tree and global route of the frozen top
+  (`build/flow/top-attempt1`) overflowed at the scoreboard's south-west
+  corner, because the completion ports' buffers had no rows beside the
+  scoreboard and went under it (`runs/route-osmanthus_dts.rst`). The floorplan
+  now leaves a 4.32 um strip of rows there, and the top is being built again.
+  Its routing, GDS, whole sign-off run and flat timing are not done.
+- The partitions' remaining misses: the gate-level bench fails from random
+  and all-ones starting states at cycle 4 (a slice's AXI valids during reset),
+  32 pins of the scoreboard are above the 320 ps slew limit, the slice misses
+  setup by 5.1 ps on two lane-input paths and hold by 0.015 ps on one scan
+  input, and its scan outputs have no port buffer. Each has its figure in
+  `signoff/pending`.
+- The top's size check: its own logic is 54,661 cells at synthesis, above 1.5
+  times the 28,000 of its limits file. Every level came out above the plan's
   estimates, mostly in the lane FIFOs and pipeline registers of the four lane
   front-ends and in the slices' input queues.
 - The divider does two non-restoring iterations a cycle, not the planned four,
   which missed 888 ps at SS. It skips the leading iterations that the operand
   lengths rule out, and the workload rate is met with it.
-- The scoreboard's SLVT share is 37.9% at placement, over the 35% limit.
-- The top's worst placed path (-21.9 ps in place-5, -12.6 ps in place-4)
-  runs from L2 through the credit check of L3 and L2's stall into the lane
-  FIFO in one cycle; a skid entry at L2, which makes `va_ready` a flop, is the
-  planned fix.
-- RTL freeze has not been declared. Coverage already reaches 99.8% of lines
-  and 99.6% of branches, but CI holds it only from the freeze on.
+- The fakeram macros have no layout, so DRC and LVS see them as their LEF
+  pins only.
 
 ## Using the repository
 
@@ -87,14 +92,15 @@ signed off. `make model` also needs Rumur (`apt-get install rumur`).
 
 | Command | What it does |
 |---|---|
-| `make test` | The checks that CI runs (`.ci/run` installs what they need and calls this): `signoff run --only lock,design,bench` and mutants at every level, the sequence-wrap run, the four-state run, the slice's flow through placement with its gates, the floorplan and scan target script, the SLVT count, the scan shift through the slice's chains, and `signoff run --early` at every level. About 20 minutes on 15 cores. |
+| `make test` | The checks that CI runs (`.ci/run` installs what they need and calls this): `signoff run --only lock,design,bench`, coverage and mutants at every level, the sequence-wrap run, the four-state run, the slice's flow through placement with its gates, the floorplan and scan target script, the SLVT count, the scan shift through the slice's chains, and `signoff run --early` at every level. About 20 minutes on 15 idle cores. |
 | `make synth-LEVEL`, `floorplan-`, `place-`, `cts-`, `route-`, `final-` | One stage of one level (`dts_slice`, `dts_scoreboard`, `osmanthus_dts`), in `build/flow/LEVEL`. The top reads the partitions' abstracts (`make abstracts`). |
-| `make signoff` | Every level to GDS and a whole `signoff run`, partitions first. |
+| `make report-LEVEL` | The final report with its closure stage and the GDS again, on the routed database. |
+| `make signoff` | Every level to GDS and a whole `signoff run`, partitions first, then the project's own checks (`scripts/project_checks.sh`): outline and clock targets, SLVT share, scan shift through every chain, the four-state run, flat timing and the shared IR-drop budget. |
+| `make views` | The top's hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/views`. |
 | `make model` | Both Murphi models, about five minutes. |
 | `make bench-wrap` | The sequence-wrap bench run alone. |
-| `make check-floorplan-LEVEL`, `slvt-LEVEL`, `picture-LEVEL` | The floorplan and scan targets, the SLVT share, and a layout picture. |
-| `make scan-shift-LEVEL` | Traces every scan chain of the placed level and shifts a stream through it in Icarus (`runs/scan-shift-check.rst`). |
-| `make fourstate` | A four-state Icarus run of the top RTL in which no control output may be unknown after reset (`runs/fourstate-check.rst`). |
+| `make targets-LEVEL`, `flat-timing`, `ir-budget`, `scan-shift-LEVEL`, `fourstate` | Single project checks (`runs/targets-check.rst`, `runs/flat-timing.rst`, `runs/scan-shift-check.rst`, `runs/fourstate-check.rst`). |
+| `make check-floorplan-LEVEL`, `slvt-LEVEL`, `picture-LEVEL`, `bumps` | The floorplan and scan targets, the SLVT share, a layout picture, and the top's bump feed points. |
 
 `build/` may be a link to a folder outside the checkout. Every result can be
 rebuilt from the committed files.
@@ -108,8 +114,9 @@ rebuilt from the committed files.
 | `tb/` | The self-checking bench and its reference model (`dts_ref_pkg`). |
 | `model/` | The Murphi models of the completion protocol and the slice's combine pipeline. |
 | `constraints/` | SDC for each level, `func` and `shift`. |
-| `flow/` | OpenROAD-flow-scripts configurations and the project's hooks: synthesis, floorplan, power grid, scan, placement gates, views. |
+| `flow/` | OpenROAD-flow-scripts configurations and the project's hooks: synthesis, floorplan, power grid, scan, placement gates, clock tree, closure, views. |
 | `scripts/` | The project's own checks and the CI steps. |
-| `signoff/` | Sign-off configuration for each level, the locked limits, and `pending`. |
-| `doc/` | Specification, interface, review table and model record. |
+| `signoff/` | Sign-off configuration for each level, the locked limits, the top's bump points and `pending`. |
+| `tests/` | Inputs and benches of the project's own checks. |
+| `doc/` | Specification, interface, integration notes, review table and model record. |
 | `runs/` | The runs table and a record of each run that decided something. |
