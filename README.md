@@ -46,8 +46,8 @@ estimate.
 | Clock insertion and skew at the registers, routed | no target in the plan | slice 350.8 ps mean, 54.4 ps skew at SS (211.4 and 47.5 ps at FF); scoreboard 333.5 and 48.4 ps at SS (195.8 and 43.6 ps at FF) | `scripts/targets.sh` on final-1 |
 | Coverage | 90% of lines and branches | 99.83% and 99.59% at the top | signoff `coverage`, also in CI |
 | Router markers | none | scoreboard 0, slice 0 | route-2, route-1 |
-| IR drop | partition 1%, top 2%, 3% per rail in all | scoreboard 0.50% (3.5 mV) at 14.5 mW on the workload; slice and top: see `signoff/pending` | signoff `ir` on final-1 |
-| DRC, LVS, antennas | no error beyond a stock block's | scoreboard: DRC 0 judged markers (10,531 in rules that stock blocks break too), LVS and antennas pass | signoff on final-1 |
+| IR drop | partition 1%, top 2%, 3% per rail in all | scoreboard 0.50% (3.5 mV) at 14.5 mW, slice 0.57% (4.0 mV) at 47.9 mW, on the workload; top: not yet run | signoff `ir` on final-1 |
+| DRC, LVS, antennas | no error beyond a stock block's | both partitions: DRC 0 judged markers (10,531 and 14,328 in rules that stock blocks break too, not judged), LVS and antennas pass; the fakerams are LEF pins only | signoff on final-1 |
 
 ## What is closed and what is open
 
