@@ -572,9 +572,32 @@ platform's default of 51 ohm/um overstates M5 by more than twice.
   and the first scoreboard tree ran out of hold buffers
   (*Clock tree and routing of dts_scoreboard*).
 - The top's tree drives its own flops and the five partition clock pins. The
-  partitions' insertion delays come from their timing views, and the top
-  balances the pins so that the partition registers arrive with the top's
-  own.
+  partitions' insertion delays come from their timing views, which keep
+  their clock-tree arcs once the partition has a tree, and the tree builder
+  clocks the partition pins that much earlier than the top's own registers
+  (about 250 ps at FF in the top's first tree, *Clock tree and global route
+  of osmanthus_dts*). The tree's double-spacing rule is taken off each
+  clock port's own net, because the pins beside a clock pin stand one track
+  away.
+
+Closure on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final report of each level sources ``flow/scripts/eco_close.tcl`` on the
+routed and filled database before it writes ``6_final``. It extracts the block
+in a session of its own, because extraction drops the router's patches, and
+reads the parasitics at SS and FF. It then changes only threshold voltages,
+which keep footprints and pins, so placement and routing stand as they are.
+
+- SLVT cells whose pins keep 40 ps of setup slack go to LVT, those with the
+  most slack first, until SLVT is at 33% of the cells.
+- Cells on hold paths under 10 ps go one threshold up (SLVT to LVT, LVT to
+  RVT) where their setup slack stays above 20 ps.
+- Cells on clock nets are never swapped.
+
+An incremental route of new hold buffers inside the same session began the
+detailed route again from scratch and was dropped. Hold buffers are placed by
+the repair after the tree and after global routing.
 
 Resets
 ------
