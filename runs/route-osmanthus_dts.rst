@@ -63,7 +63,12 @@ the bridge's SE pins).
      - flush with the west edge
      - under the scoreboard, y 223 to 229 um
      - 858 overflow at iteration 20, stopped
-   * - place-7
+   * - place-7, cts-2, grt-2
      - 4.32 um strip of rows to the west
      - beside it, y 231 to 278 um
-     - in progress
+     - no overflow, 14.0% of tracks (M7 2.8%)
+
+The second tree (cts-2) again left setup at the scoreboard's ``cpl_ready`` pin
+(-73.7 ps, nine endpoints) and hold on scan inputs of top flops (-66.4 ps,
+``g_lane[1].u_lane_bus/lb_data[48]``, SI pin) after repair. Its detailed
+route, GDS and whole sign-off run are not yet done.

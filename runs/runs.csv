@@ -47,3 +47,5 @@ place-6,osmanthus_dts,placement (partition views from their trees),,,,,,,,,route
 cts-1,osmanthus_dts,clock tree,,,,-109.1,-828.5,-104.0,,,route-osmanthus_dts.rst
 grt-1,osmanthus_dts,global route (stopped),,,,,,,858 at iteration 20,,route-osmanthus_dts.rst
 place-7,osmanthus_dts,placement,67442,,,0.0,0.0,,,,route-osmanthus_dts.rst
+cts-2,osmanthus_dts,clock tree,,,,-73.7,-446.8,-66.4,,,route-osmanthus_dts.rst
+grt-2,osmanthus_dts,global route,,,,,,,0,,route-osmanthus_dts.rst

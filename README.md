@@ -19,8 +19,9 @@ The routed partitions are drawn in `runs/dts_slice-6_final.png` and
 The design is **not signed off**. The RTL is frozen at commit a555cec
 (`runs/rtl-freeze.rst`). Both partitions are routed to GDS with no router
 marker and have had a whole `signoff run` in both modes, whose remaining misses
-stand in `signoff/pending`. The top is placed on the final outline and is in
-its clock tree and routing; it has no GDS and no whole sign-off run yet.
+stand in `signoff/pending`. The top is placed on the final outline and has
+its clock tree and a global route without overflow; its detailed route, GDS
+and whole sign-off run are not done.
 
 ## Targets and measured results
 
@@ -61,12 +62,14 @@ partitions routed to GDS with their views written from the routed databases.
 
 Open, each with its reason and figure in `signoff/pending`:
 
-- The top: the first clock tree and global route of the frozen top
-  (`build/flow/top-attempt1`) overflowed at the scoreboard's south-west
-  corner, because the completion ports' buffers had no rows beside the
-  scoreboard and went under it (`runs/route-osmanthus_dts.rst`). The floorplan
-  now leaves a 4.32 um strip of rows there, and the top is being built again.
-  Its routing, GDS, whole sign-off run and flat timing are not done.
+- The top: the first global route of the frozen top overflowed at the
+  scoreboard's south-west corner, because the completion ports' buffers had
+  no rows beside the scoreboard and went under it
+  (`runs/route-osmanthus_dts.rst`). With a 4.32 um strip of rows there, the
+  second global route (grt-2) has no overflow. After its tree, setup misses
+  by 73.7 ps at the scoreboard's `cpl_ready` pin and hold by 66.4 ps on scan
+  inputs of top flops. Its detailed route, GDS, whole sign-off run, flat
+  timing and IR budget sum are not done.
 - The partitions' remaining misses: the gate-level bench fails from random
   and all-ones starting states at cycle 4 (a slice's AXI valids during reset),
   32 pins of the scoreboard are above the 320 ps slew limit, the slice misses
