@@ -30,7 +30,7 @@ runs recorded in `runs/signoff.csv`, all on the frozen RTL (commit a555cec).
 The partitions' builds (final-1) ran stage by stage on the flow as it was
 committed from 200ad2f to 6cc8c02, as the run records describe; their final
 reports and sign-off runs are on 6cc8c02. The top's place-7 and grt-2 are on
-8ac36fa's flow with the floorplan of acc8efb. Every figure that
+the flow of acc8efb. Every figure that
 involves the SRAM macros rests on their typical-only Liberty views, so it is an
 estimate.
 
