@@ -31,3 +31,14 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export SCAN_CHAINS = 20:clk 21:clk 22:clk 23:clk 24:pclk
+
+# Clock tree: the clock gates form the tree's macro level here, and with the
+# builder's own clustering (four gates within 418 um) their leaf wires averaged
+# 345 um
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 8 -macro_clustering_max_diameter 50
+
+# Global route: no repair on its estimates. At the top they read a 24 um net
+# behind a placement buffer as 515 ps and put 1,384 endpoints in setup misses
+# that the tree stage had met. The tree stage repairs on placement estimates,
+# and the closure stage on extracted parasitics.
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -86,6 +86,148 @@ foreach entry $::sram_clock_pins {
     $inst_name $pin_name $sibling [$parent getName] [expr {double($best_distance) / $dbu}]]
 }
 
+# Partition clock branch
+#
+# The partitions' registers sit a whole internal tree behind their clock pins,
+# so each pin gets a branch of its own from the clock port, and delay buffers
+# then line up, at SS, the partitions' mean insertion with the mean clock
+# arrival at the top's registers. The insertion comes from each partition's
+# timing view, midway between its min and max clock-tree arcs.
+proc view_insertion {master corner} {
+  foreach view $::env(BLOCK_[string toupper $corner]_LIBS) {
+    if {[file tail $view] ne "${master}_$corner.lib"} continue
+    set channel [open $view]
+    set text [read $channel]
+    close $channel
+    set times {}
+    foreach type {min max} {
+      set pattern [format {timing_type\s*:\s*%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $type]
+      regexp $pattern $text -> time
+      lappend times $time
+    }
+    return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+  }
+  error "cts_attach: no $corner view of $master"
+}
+
+proc pin_arrival {pin corner} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set found [::clock_arrival::at_vertex $vertex rise]
+  return [sta::time_sta_ui [dict get $found clk $corner]]
+}
+
+# Put a chain of delay buffers ahead of some loads of a net
+proc delay_chain {net loads count name x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  set input $net
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master ${name}_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net_$index]
+    $output setSigType CLOCK
+    foreach term [$buffer getITerms] {
+      if {[$term isInputSignal]} { $term connect $input }
+      if {[$term isOutputSignal]} { $term connect $output }
+    }
+    set input $output
+  }
+  foreach load $loads { $load connect $input }
+}
+
+if {[llength $::block_clock_pins]} {
+  source /opt/signoff/sdc.tcl
+  set root [$block findNet [lindex $::block_clock_pins 0 2]]
+  set port [lindex [$root getBTerms] 0]
+  set port_box [$port getBBox]
+  set core [$block getCoreArea]
+  set root_x [expr {[$core xMin] + 2 * $dbu}]
+  set root_y [$port_box yMin]
+
+  # Run a buffered trunk along the port's row, east through the channel above
+  # the slices, with a buffer every 100 um at most and one above each pin. A
+  # pin within 40 um of the trunk's last buffer hangs on that buffer's net. At
+  # 60 um the trunk took 40 ps a stage, and the register tree then needed 13
+  # delay buffers to wait for the last slice.
+  set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  set pins {}
+  foreach entry $::block_clock_pins {
+    lassign $entry inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [$iterm getAvgXY] found x y
+    lappend pins [list $x $iterm]
+  }
+  set trunk_x $root_x
+  set trunk_net $root
+  set stage 0
+  foreach pin [lsort -integer -index 0 $pins] {
+    lassign $pin x iterm
+    set span [expr {$x - $trunk_x}]
+    if {$stage > 0 && $span < 40 * $dbu} {
+      $iterm connect $trunk_net
+      continue
+    }
+    set count [expr {max(1, int(ceil(double($span) / (100 * $dbu))))}]
+    for {set index 1} {$index <= $count} {incr index} {
+      set buffer [odb::dbInst_create $block $master clkbuf_blocks_$stage]
+      set at_x [expr {$stage == 0 ? $root_x : $trunk_x + $span * $index / $count}]
+      $buffer setLocation $at_x $root_y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block clk_blocks_$stage]
+      $net setSigType CLOCK
+      foreach term [$buffer getITerms] {
+        if {[$term isInputSignal]} { $term connect $trunk_net }
+        if {[$term isOutputSignal]} { $term connect $net }
+      }
+      if {$stage == 0} { set branch_buffer $buffer }
+      set trunk_net $net
+      incr stage
+    }
+    set trunk_x [expr {$stage == 1 ? $root_x : $x}]
+    $iterm connect $trunk_net
+  }
+  puts "cts_attach: partition clock trunk of $stage buffers"
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  # Line up the partitions and the registers at SS, by whole buffers
+  set step 25.0
+  for {set round 1} {$round <= 2} {incr round} {
+    set registers [mean_clock_arrival clk slow]
+    set target $registers
+    set internal {}
+    foreach entry $::block_clock_pins {
+      lassign $entry inst_name pin_name
+      set master [[[$block findInst $inst_name] getMaster] getName]
+      set time [expr {[pin_arrival $inst_name/$pin_name slow] + [view_insertion $master slow]}]
+      dict set internal $inst_name $time
+      set target [expr {max($target, $time)}]
+      puts [format "cts_attach: round %d, %s registers at %.1f ps at SS" $round $inst_name $time]
+    }
+    puts [format "cts_attach: round %d, top registers at %.1f ps at SS, target %.1f ps" $round $registers $target]
+    set count [expr {round(($target - $registers) / $step)}]
+    if {$count > 0} {
+      set loads {}
+      foreach term [$root getITerms] {
+        if {[$term isInputSignal] && [$term getInst] ne $branch_buffer} { lappend loads $term }
+      }
+      delay_chain $root $loads $count clkbuf_registers_delay_$round $root_x $root_y
+      puts "cts_attach: round $round, $count delay buffers ahead of the register tree"
+    }
+    dict for {inst_name time} $internal {
+      set count [expr {round(($target - $time) / $step)}]
+      if {$count <= 0} continue
+      set iterm [[$block findInst $inst_name] findITerm clk]
+      lassign [$iterm getAvgXY] found x y
+      delay_chain [$iterm getNet] [list $iterm] $count clkbuf_${inst_name}_delay_$round $x $y
+      puts "cts_attach: round $round, $count delay buffers ahead of $inst_name"
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
 # Take the tree's double-spacing rule off the clock port's own net. The pins
 # placed beside the clock pin are one track away and cannot meet it.
 foreach bterm [$block getBTerms] {
