@@ -571,14 +571,23 @@ platform's default of 51 ohm/um overstates M5 by more than twice.
   edge, every scan-enable pin asked for the whole insertion delay as hold,
   and the first scoreboard tree ran out of hold buffers
   (*Clock tree and routing of dts_scoreboard*).
-- The top's tree drives its own flops and the five partition clock pins. The
-  partitions' insertion delays come from their timing views, which keep
-  their clock-tree arcs once the partition has a tree, and the tree builder
-  clocks the partition pins that much earlier than the top's own registers
-  (about 250 ps at FF in the top's first tree, *Clock tree and global route
-  of osmanthus_dts*). The tree's double-spacing rule is taken off each
-  clock port's own net, because the pins beside a clock pin stand one track
-  away.
+- The top's tree is built for its own registers and clock gates. The clock
+  gates form the tree's macro level and are clustered eight at a time within
+  50 um. With the builder's own clustering (four within 418 um) the macro
+  level's average sink wire was 365 um, and 317 um with this one.
+- The five partition clock pins are taken off before the tree is built. They
+  get a trunk of their own from a buffer beside the clk port, east along the
+  port's row through the channel above the slices, with a buffer every 100 um
+  at most and one above each slice pin. Each partition's registers sit its
+  view's insertion delay behind the pin, taken midway between the view's min
+  and max clock-tree arcs (335 ps for a slice at SS). Delay buffers then line
+  up these insertions with the mean clock arrival at the top's registers at
+  SS, ahead of the register tree for the latest partition and ahead of each
+  earlier partition pin. In the tree of *Clock tree and global route of
+  osmanthus_dts* (cts-3), the top's registers arrive at 698 ps mean at SS and
+  the partitions' registers at 686 to 707 ps.
+- The tree's double-spacing rule is taken off each clock port's own net,
+  because the pins beside a clock pin stand one track away.
 
 Closure on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

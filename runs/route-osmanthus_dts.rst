@@ -70,5 +70,71 @@ the bridge's SE pins).
 
 The second tree (cts-2) again left setup at the scoreboard's ``cpl_ready`` pin
 (-73.7 ps, nine endpoints) and hold on scan inputs of top flops (-66.4 ps,
-``g_lane[1].u_lane_bus/lb_data[48]``, SI pin) after repair. Its detailed
-route, GDS and whole sign-off run are not yet done.
+``g_lane[1].u_lane_bus/lb_data[48]``, SI pin) after repair.
+
+The third tree
+--------------
+
+The second tree's registers spread from 392 to 557 ps at FF. The tree builder
+had put the clock gates and the partition pins on one macro tree, clustered
+four within 418 um (sink wires of 365 um on average), and matched the
+partitions' insertion with 18 BUFx24 delay buffers ahead of the register
+branch::
+
+   [INFO CTS-0011]  Clock net "clk" for macros has 125 sinks.
+   [INFO CTS-0101]  Average sink wire length 364.81 um
+
+Global routing of that tree (grt-2) then read setup at -416.7 ps on 1,384
+endpoints, on paths that met after the tree. One of them runs through a
+placement buffer whose net spans 24 um and reads as 515 ps::
+
+   24   22.4   91.8  515.3 2123.9 v g_lane[2].u_xlate/place9965/Y (BUFx5_ASAP7_75t_L)
+
+Timing repair on those estimates went from -416.7 to -286.7 ps in its first 70
+iterations. It was stopped there.
+
+The third tree (cts-3, commit c488041) takes the partition pins off before the
+tree is built, clusters the clock gates eight within 50 um, and gives the
+partitions a buffered trunk of their own from the clk port. Delay buffers line
+up each partition's mean insertion from its view with the registers' mean
+arrival at SS::
+
+   cts_attach: round 2, u_scoreboard registers at 688.4 ps at SS
+   cts_attach: round 2, u_slice3 registers at 634.2 ps at SS
+   cts_attach: round 2, top registers at 698.4 ps at SS, target 698.4 ps
+   cts_attach: round 2, 3 delay buffers ahead of u_slice3
+
+Global routing no longer repairs on its own estimates
+(``SKIP_INCREMENTAL_REPAIR``). The closure stage works on extracted
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (after the tree's repair)
+     - cts-2
+     - cts-3
+   * - Top registers at SS, min / mean / max
+     - not measured
+     - 644 / 698 / 752 ps
+   * - Top registers at FF, min / max
+     - 392 / 557 ps
+     - 404 / 493 ps
+   * - Partition registers at SS (pin plus view insertion)
+     - not measured
+     - 686 to 707 ps
+   * - Setup at SS after repair
+     - -73.7 ps, 9 endpoints
+     - -19.8 ps, 5 endpoints (all at ``u_scoreboard/cpl_ready``)
+   * - Hold endpoints before repair, worst
+     - 15,586, -125.9 ps
+     - 13,451, -111.7 ps
+   * - Hold at FF after repair
+     - -66.4 ps
+     - -54.6 ps on scan inputs, TNS -2,153.8 ps
+
+The hold misses left after repair are scan-input hops from a flop on the
+register branch to a flop behind a clock gate, about 95 ps later at FF
+(``g_lane[1].u_xlate/lookup_vpn[14]`` at 396 ps to
+``g_lane[3].u_xlate/st_seq[11]`` at 492 ps). Hold repair stops there with
+RSZ-0064.
