@@ -259,4 +259,9 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 # Repair setup and hold at both corners
 estimate_parasitics -placement
 repair_timing_helper
+
+# Mend the hold misses that repair leaves, with the flow's hold margin and
+# 120 ps of setup slack kept for the delay cells and routing
+source $::env(FLOW_SCRIPTS)/hold_mend.tcl
+hold_mend $::env(HOLD_SLACK_MARGIN) 120
 detailed_placement
