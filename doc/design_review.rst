@@ -8,7 +8,8 @@ with a failing case. The plan was then fixed. Rows R1 to R15 and M1 come from
 that review, and rows C1 to C6 from a second review of the plan made in the
 same way. *osmanthus-dts design plan* and *osmanthus-dts interface* carry
 every fix below. Every later change to the architecture gets the same review,
-and its findings are added here.
+and its findings are added here. Rows V1 and on are faults found later, in
+verification, and stand open until their fix and test exist.
 
 The last column names what shows that the fix holds: a run of the top-level
 testbench (``tb/osmanthus_dts_tb.sv``, by its ``+test`` name in the sign-off
@@ -267,3 +268,17 @@ row whose test does not exist yet says so.
        received their B responses.
      - ``tlb`` (flush with three translated beats in a partly filled line,
        then a remap with the old page forbidden).
+   * - V1
+     - A header on entry E waits in a lane's header queue behind a header
+       whose descriptor has not been read yet, and a COMMIT to E finishes in
+       the meantime. The waiting header takes the lane's descriptor when it
+       leaves the queue, so its chunk gets the new descriptor although the
+       header was accepted before BUSY rose. The interface gives such a chunk
+       the descriptor that its lane held at its header. Found while adding
+       bench cases after RTL freeze.
+     - moderate
+     - None yet. Either the lane keeps the descriptor from the header's
+       acceptance, or the interface lets headers that are queued when BUSY
+       rises see either descriptor.
+     - Not yet tested in the bench. A bench copy with this case fails on the
+       frozen RTL.

@@ -117,7 +117,13 @@ been read against the bench yet and stand as possible gaps in it.
        slice gives the same writes at the ports. Performance only.
    * - slice
      - ``u_bank_arb.write_valid`` inverted in ``clear_grant``
-     - Not analysed.
+     - A waiting drain clear then takes the regfile write port only while S3
+       holds a beat, or once ``clear_urgent`` rises after two cycles. Every
+       clear still happens, at most two cycles later, so data, strobes, burst
+       order and fence completion are unchanged and a slot only stays busy a
+       little longer. The contract bounds none of these times, and the
+       10-cycle bound on AWVALID involves no clear, because a full line is
+       cleared by its own last beat. Read from the RTL.
    * - scoreboard
      - Arbiter masks stuck (``|masked`` at 0, ``advance && |request`` at 1,
        ``|request`` inverted), ``prefetch_urgent`` at 0, ``handed_onehot[2]``
@@ -125,19 +131,129 @@ been read against the bench yet and stand as possible gaps in it.
      - Grant order, prefetch timing and RAM power; the ports cannot show them
        within the contract's bounds. Not analysed one by one.
    * - scoreboard
-     - ``rg_valid[2]``, ``dw_valid`` and ``dr_valid[0]`` stuck at 1 as load
-       enables, ``clear_count > 3`` constant changed
-     - Not analysed; a register loaded without its valid would need a bench
-       case that reads it before the next valid load.
+     - ``rg_valid[2]`` stuck at 1 as the load enable of ``hold_resource``
+     - A lane takes its next header while its last registration can still
+       wait behind prefetch reads, and the held resource then follows the new
+       header. The retire run now releases a backlog of chunks that alternate
+       resource and length on every lane. A hand-edited copy of the RTL with
+       this change fails that run on the record's resource field.
+   * - scoreboard
+     - ``dw_valid`` stuck at 1 as the load enable of ``desc_write_index``
+     - The index register then follows ``dw_index`` in every cycle. The APB
+       bridge loads ``dw_index`` in the cycle that it raises ``dw_valid`` and
+       takes no other command before ``dw_done``, so the register holds the
+       right index whenever the pending write can use it. Only a driver that
+       changes ``dw_index`` before ``dw_done`` could show it, and the top has
+       none. Read from the RTL.
+   * - scoreboard
+     - ``dr_valid[0]`` stuck at 1 as the load enable of ``desc_read_index``
+     - The same holds for lane 0's read index. The lane front-end drives
+       ``dr_index`` from its kept resource, which changes only when it issues
+       a read, and it issues the next read only after the response. Read from
+       the RTL.
+   * - scoreboard
+     - A constant of ``clear_count > 3'(c)`` changed
+     - The constant belongs to the clear of one entry. When exactly three
+       records are handed over, that entry is either left set as the third
+       record or cleared early as the fourth. The retire run now hands over
+       groups of three at every alignment, with the fourth chunk registered
+       and held and the third chunk on an invalid descriptor. Hand-edited
+       copies with each form (entries 37 and 90) fail that run.
    * - top
      - ``u_slice2.u_drain.push_cleared`` stuck at 0
      - A full-line drain then clears the regfile once more; the slot stays
        busy until the clear, so the ports see only rare S3 stalls.
    * - top
-     - ``u_apb_bridge.u_echo_sync.q`` stuck at 0, ``waiting_headers`` reset
-       value changed in lane 3
-     - Not analysed.
+     - ``u_apb_bridge.u_echo_sync.q`` stuck at 0
+     - CORE_READY then rises after a core reset without waiting for the APB
+       side to have seen it low. The echo matters only for an ``rst_n`` pulse
+       short enough to fall between two ``pclk`` edges. With the contract's
+       shortest reset of 2 ``pclk`` cycles the core side stays not ready for
+       more than 20 ns, so the APB side always sees it and cancels its
+       command as before, and CORE_READY still rises within 4 cycles. A
+       shorter reset is outside the contract, so no test is added. Read from
+       the RTL.
+   * - top
+     - ``waiting_headers`` reset value changed in lane 3
+     - Lane 3 then looks up the descriptor of a header when it leaves the
+       FIFO instead of when it arrives. A header that arrives behind a
+       stalled chunk and before a COMMIT of its entry then takes the new
+       descriptor. The tlb run now stalls every lane on a slow refill, sends
+       each lane's next header, commits that entry and expects the old
+       descriptor. A hand-edited copy with this change fails that run.
    * - top
      - ``u_apb_bridge.access_valid`` stuck at 1 in the ``apb_pslverr`` logic
-     - Not analysed; it points at a bench gap, PSLVERR outside an access
-       phase is not checked.
+     - PSLVERR then also follows the last decoded access in idle and setup
+       cycles. An access phase always follows a setup cycle, where
+       ``access_valid`` is already high, so PSLVERR at the completion of every
+       transfer is unchanged, and the bench checks it there on every access.
+       The contract defines PSLVERR only at completion, as APB does, so no
+       check is added outside the access phase. Read from the RTL.
+
+Bench changes on the frozen RTL
+-------------------------------
+
+``signoff run signoff/NAME.toml --only design,bench,mutants`` ran at every
+level on commit 636c1cd, with the bench changes not yet committed. The RTL is
+that of the frozen commit, and the draw is the same as in CI on it. The bench now lets both resets fall a
+quarter of a ``clk`` period after time zero, and it adds four cases. The tlb
+run commits the entry of a header that waits behind a chunk stalled on a slow
+refill. The retire run releases a backlog of chunks that alternate resource and
+length, hands over groups of three at every alignment, and mixes dfault and
+clean chunks by the parity of the entry's group bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All
+     - Control
+     - Time
+   * - dts_slice
+     - 29 of 30
+     - 19 of 20
+     - 329 s
+   * - dts_scoreboard
+     - 27 of 30
+     - 15 of 20
+     - 319 s
+   * - osmanthus_dts
+     - 28 of 30 (one set aside)
+     - 19 of 20
+     - 733 s
+
+The scoreboard's ``rg_valid[2]`` and ``clear_count`` mutants and lane 3's
+``waiting_headers`` mutant are now caught, by the retire and tlb runs. A first
+run with the backlog and groups of three alone lost the lane 2 dfault decoder
+mutant (``index[5]`` stuck at 1 in one group compare), which the retire run had
+caught by chance before. It sets dfault on a second entry 32 away, and the
+status sweep reports dfault only for chunks that are dfault anyway. The parity
+mix gives every such pair one dfault and one clean chunk, and the mutant is
+caught again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Survivors
+     - Reading
+   * - slice
+     - ``s1_slot[5]`` inverted, ``u_bank_arb.write_valid`` inverted in
+       ``clear_grant``
+     - As in the table above.
+   * - scoreboard
+     - Arbiter terms (``|masked`` at 0, ``advance && |request`` at 1,
+       ``|request`` inverted), ``prefetch_urgent`` at 0, ``handed_onehot[2]``
+       at 0, ``ce`` of the metadata RAM at 1
+     - As in the table above, not analysed one by one.
+   * - scoreboard
+     - ``dw_valid`` and ``dr_valid[0]`` stuck at 1 as load enables
+     - As in the table above. The top holds ``dw_index`` and ``dr_index``
+       until the request is served.
+   * - top
+     - ``u_apb_bridge.u_echo_sync.q`` stuck at 0, ``access_valid`` stuck at 1
+       in ``apb_pslverr``
+     - As in the table above. Neither changes what the contract defines.
+   * - top
+     - ``u_slice2.u_drain.push_cleared`` stuck at 0
+     - As in the table above.

@@ -8,8 +8,8 @@ module osmanthus_dts_tb;
     // Clocks, resets and run selection
     logic clk = 0;
     logic pclk = 0;
-    logic rst_n = 0;
-    logic presetn = 0;
+    logic rst_n = 1;
+    logic presetn = 1;
     real period_ns = 0.8888;
     string test_name = "workload";
     longint max_cycles = 400000;
@@ -21,6 +21,18 @@ module osmanthus_dts_tb;
         if (!$value$plusargs("period_ns=%f", period_ns)) begin
             period_ns = 0.8888;
         end
+
+        // Drop both resets a quarter period in, before the first clk edge
+        // A reset held low from time zero has no falling edge, so a two-state gate
+        // simulation would clear the reset synchronizers only at the first clk edge,
+        // one edge later than the partners' idle count allows.
+        fork
+            begin
+                #(period_ns / 4.0);
+                rst_n = 0;
+                presetn = 0;
+            end
+        join_none
         forever #(period_ns / 2.0) clk = ~clk;
     end
 
@@ -1209,6 +1221,7 @@ module osmanthus_dts_tb;
         void'(stimulus::send_chunk(1, RES_REWRITE, 256, 8));
         wait_quiet("descriptor after rewrite");
         test_commit_race();
+        test_commit_behind_stall();
 
         // Slow the IOMMU and touch more pages than the TLB holds, some of them faulted
         setup_mix(stimulus::fresh_region());
@@ -1238,6 +1251,52 @@ module osmanthus_dts_tb;
             end
         end
         wait_quiet("slow IOMMU");
+    endtask
+
+    // Commit the entry of a header that each lane took while the chunk ahead of it waits for a refill
+    // The headers are accepted before the COMMIT starts, so their chunks must keep the old descriptor.
+    task automatic test_commit_behind_stall();
+        desc_t ahead;
+        desc_t old_desc;
+        desc_t new_desc;
+        bit [31:0] vpn;
+        longint request_cycle;
+        ahead = reference::make_desc(stimulus::fresh_region(), 24'd4096, 12, 0, 1);
+        old_desc = reference::make_desc(stimulus::fresh_region(), 24'd1024, 6, 1, 1);
+        new_desc = reference::make_desc(stimulus::fresh_region(), 24'd2048, 7, 2, 1);
+        commit(RES_LINEAR, ahead);
+        commit(RES_PROBE, old_desc);
+        stimulus::stage_desc(new_desc);
+        wait_apb_idle();
+
+        // Stall every lane on one fresh page behind a slow refill
+        iommu_latency_min = 600;
+        iommu_latency_max = 600;
+        for (int lane = 0; lane < 4; lane++) begin
+            void'(stimulus::send_chunk(lane, RES_LINEAR, 32'(lane) * 256, 4));
+        end
+        vpn = 32'(ahead.base >> 16);
+        while (!tlb_vpn_requests.exists(vpn)) begin
+            @(posedge clk);
+        end
+        request_cycle = tlb_request_cycle;
+        wait_cycles(30);
+
+        // Send the next headers once the stalled chunks have started their divides
+        for (int lane = 0; lane < 4; lane++) begin
+            void'(stimulus::send_chunk(lane, RES_PROBE, 32'h1000 + 32'(lane) * 64, 4));
+        end
+        wait_cycles(20);
+        apb_write(REG_COMMAND, {18'd0, 6'(RES_PROBE), 8'h01});
+        wait_not_busy("COMMIT behind a stalled chunk");
+        if (tlb_request_cycle != request_cycle || tlb_response_cycle >= request_cycle) begin
+            fail("commit behind a stall: the refill was answered before BUSY fell");
+        end
+        $display("[%0d] COMMIT done %0d cycles after the stalling refill was requested", cycle, cycle - request_cycle);
+        iommu_latency_min = 2;
+        iommu_latency_max = 6;
+        desc_table[RES_PROBE] = new_desc;
+        wait_quiet("headers taken before a COMMIT of their entry");
     endtask
 
     // Read a descriptor on lane 3 at each point of a COMMIT to the same entry, behind reads of lanes 1 and 2
@@ -1350,6 +1409,21 @@ module osmanthus_dts_tb;
             fail("retire: never handed over four records in one cycle");
         end
 
+        // Release a backlog of chunks that alternate resource and length on every lane
+        // Prefetch reads hold registrations back while the lanes already take their next headers.
+        commit(RES_REWRITE, reference::make_desc(stimulus::fresh_region(), 24'd65536, 12, 0, 1));
+        cpl_mode = 2;
+        for (int k = 0; k < 200; k++) begin
+            int id;
+            id = stimulus::start_chunk(k % 4, (k / 4) % 2 == 0 ? RES_LINEAR : RES_REWRITE, 32'h2_0000 + 32'(k) * 16,
+                                       17'(16 * (1 + k % 5)));
+            stimulus::push_beats(id, 1, 1);
+        end
+        wait_cycles(200);
+        wait_still(2000);
+        cpl_mode = 0;
+        wait_quiet("registrations behind prefetch reads");
+
         // Give every scoreboard entry each status flag from every lane and slice, with late write errors
         test_status_sweep();
 
@@ -1375,6 +1449,7 @@ module osmanthus_dts_tb;
         end
         b_latency_min = 2;
         b_latency_max = 4;
+        test_groups_of_three();
 
         // Apply random back-pressure under mixed traffic
         setup_mix(stimulus::fresh_region());
@@ -1383,6 +1458,55 @@ module osmanthus_dts_tb;
         run_random(300, 6, 20, 5);
         wait_quiet("random cpl_ready");
         cpl_mode = 0;
+    endtask
+
+    // Hand over groups of three at every alignment, with the fourth chunk registered and held
+    // Every entry then retires as the third record of a hand-over and waits as the fourth
+    // behind one. The third chunk of a group has an invalid descriptor, so a missed clear
+    // leaves its dfault flag on the entry for the chunk of the next lap.
+    task automatic test_groups_of_three();
+        int held;
+        int earlier;
+        longint start;
+        commit(RES_INVALID, reference::make_desc(stimulus::fresh_region(), 24'd4096, 12, 0, 0));
+        for (int align = 0; align < 4; align++) begin
+            cpl_mode = 0;
+            void'(stimulus::send_chunk(2, RES_LINEAR, 32'h3_0000 + 32'(align) * 16, 1));
+            wait_quiet("align groups of three");
+            for (int group = 0; group < dts_pkg::SB_DEPTH / 4; group++) begin
+                cpl_mode = 2;
+                void'(stimulus::send_chunk(0, RES_LINEAR, 32'h3_1000 + 32'(group) * 32, 1));
+                void'(stimulus::send_chunk(2, RES_LINEAR, 32'h3_1000 + 32'(group) * 32 + 16, 1));
+                void'(stimulus::send_chunk(3, RES_INVALID, 32'h3_1000 + 32'(group) * 32, 1));
+                held = stimulus::start_chunk(1, RES_LINEAR, 32'h3_8000 + 32'(group) * 16, 17'd16);
+                start = cycle;
+                while (cpl_valid != 4'b0111 && cycle - start < 2000) begin
+                    @(posedge clk);
+                end
+                if (cpl_valid != 4'b0111) begin
+                    fail($sformatf("groups of three: cpl_valid %b with three chunks complete and one held", cpl_valid));
+                end
+
+                // Hand over the three and then let the held chunk finish
+                earlier = retired;
+                cpl_mode = 0;
+                while (retired == earlier && cycle - start < 4000) begin
+                    @(posedge clk);
+                end
+                if (retired - earlier != 3) begin
+                    fail($sformatf("groups of three: %0d records handed over, expected 3", retired - earlier));
+                end
+                stimulus::push_beats(held, 1, 1);
+                while (retire_order.size() > 0 && cycle - start < 6000) begin
+                    @(posedge clk);
+                end
+                if (retire_order.size() > 0) begin
+                    fail($sformatf("groups of three: held chunk of group %0d at alignment %0d never retired", group,
+                                   align));
+                end
+            end
+            $display("[%0d] retire: groups of three at alignment %0d, %0d retired", cycle, align, retired);
+        end
     endtask
 
     // Cycle tfault, dfault, werror and clean chunks over 1024 sequence numbers
@@ -1424,6 +1548,25 @@ module osmanthus_dts_tb;
             end
         end
         wait_quiet("status sweep");
+
+        // Mix dfault and clean chunks by the parity of the entry's group bits, both ways round
+        // Entries whose group numbers differ in one bit then always differ in dfault, so a
+        // report that also lands on another group shows in that entry's record. Each group
+        // of eight entries takes every lane twice in a lap.
+        cpl_mode = 0;
+        for (int k = 0; k < 2 * dts_pkg::SB_DEPTH; k++) begin
+            int lane;
+            lane = int'(next_seq) % 4;
+            while (lane_queue[lane].size() > 16) begin
+                @(posedge clk);
+            end
+            if ((^(next_seq & 16'(dts_pkg::SB_DEPTH - 8))) != (k >= dts_pkg::SB_DEPTH)) begin
+                void'(stimulus::send_chunk(lane, RES_INVALID, 32'(k) * 16, 1));
+            end else begin
+                void'(stimulus::send_chunk(lane, RES_REWRITE, 32'h4_0000 + 32'(k) * 16, 1));
+            end
+        end
+        wait_quiet("dfault by group parity");
         b_latency_min = 2;
         b_latency_max = 4;
     endtask
@@ -1833,8 +1976,7 @@ module osmanthus_dts_tb;
             default: max_cycles = 400000;
         endcase
         $display("[0] test %s, clk %0.4f ns", test_name, period_ns);
-        rst_n = 0;
-        presetn = 0;
+        wait (!rst_n && !presetn);
         repeat (3) @(posedge pclk);
         @(negedge pclk);
         presetn = 1;
