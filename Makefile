@@ -75,6 +75,22 @@ views: final-osmanthus_dts
 report-%:
 	$(call orfs,$*) do-6_report do-gds
 
+# ECO round on a routed partition, for example make eco-dts_slice. It reads the
+# base variant's final database and writes the variant eco beside it, then runs
+# the final report and the GDS step there without remaking earlier stages.
+ECO_FROM ?= base
+ECO_PORT_BUFFER ?= BUFx2_ASAP7_75t_R
+ECO_SLEW_MARGIN ?= 10
+ECO_SETUP_MARGIN ?= 15
+ECO_HOLD_REPAIR_MARGIN ?= 5
+eco-%: override NUM_CORES = 4
+eco-%:
+	$(call orfs,$*) FLOW_VARIANT=eco ECO_FROM=$(ECO_FROM) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
+		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+		ECO_HOLD_REPAIR_MARGIN=$(ECO_HOLD_REPAIR_MARGIN) \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
+	$(call orfs,$*) FLOW_VARIANT=eco do-6_report do-gds
+
 # Every level to a stage
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))

@@ -138,3 +138,27 @@ register branch to a flop behind a clock gate, about 95 ps later at FF
 (``g_lane[1].u_xlate/lookup_vpn[14]`` at 396 ps to
 ``g_lane[3].u_xlate/st_seq[11]`` at 492 ps). Hold repair stops there with
 RSZ-0064.
+
+Global and detailed route of the third tree
+-------------------------------------------
+
+Global routing of cts-3 (grt-3) ended without overflow, with 13.9% of the
+tracks used and 1,034,725 um of wire::
+
+   Total         10782536       1493925           13.86%             0 /  0 /  0
+
+The layout of the tree stage (``runs/osmanthus_dts-4_cts.png``) shows why the
+top routes slowly. Its cells sit in the north strip between the scoreboard and
+x = 370 um and in a band along the slices' north edges, where every lane pin
+of the slices and the scoreboard's ports land. The west column below the
+scoreboard and the strip's east end hold almost nothing.
+
+Detailed routing (route-3, 8 threads) began with 36,254 violations after its
+first iteration, which took 80 minutes beside CI, mostly M2 end-of-line
+keep-out, shorts and spacing on M2 to M4::
+
+   [INFO DRT-0199]   Number of violations = 36254.
+   eolKeepOut           0   7429      0   1717      0   2066      0    195      0    237      0      0
+   Short                0   3511    161   1189     20   1101     34    206     15    179      0    199
+
+Its second iteration was at 13,070 violations after 88 minutes.

@@ -49,3 +49,7 @@ grt-1,osmanthus_dts,global route (stopped),,,,,,,858 at iteration 20,,route-osma
 place-7,osmanthus_dts,placement,67442,,,0.0,0.0,,,,route-osmanthus_dts.rst
 cts-2,osmanthus_dts,clock tree,,,,-73.7,-446.8,-66.4,,,route-osmanthus_dts.rst
 grt-2,osmanthus_dts,global route,,,,,,,0,,route-osmanthus_dts.rst
+cts-3,osmanthus_dts,clock tree,,,,-19.8,-44.2,-54.6,,,route-osmanthus_dts.rst
+grt-3,osmanthus_dts,global route,,,,,,,0,,route-osmanthus_dts.rst
+eco-5,dts_scoreboard,ECO round (eco variant),18300,,,10.7,,8.6,,64 (M2.S.6 and M3.S.6),eco-dts_scoreboard.rst
+eco-4,dts_slice,ECO round (eco variant),,,,-4.6,,5.6,,2 router markers,eco-dts_slice.rst
