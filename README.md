@@ -19,9 +19,9 @@ The routed partitions are drawn in `runs/dts_slice-6_final.png` and
 The design is **not signed off**. The RTL is frozen at commit a555cec
 (`runs/rtl-freeze.rst`). Both partitions are routed to GDS with no router
 marker and have had a whole `signoff run` in both modes, whose remaining misses
-stand in `signoff/pending`. The top is placed on the final outline and has
-its clock tree and a global route without overflow; its detailed route, GDS
-and whole sign-off run are not done.
+stand in `signoff/pending`. The top has its third clock tree and a global route
+without overflow; its detailed route was still converging when these figures
+were taken, so it has no GDS or whole sign-off run yet.
 
 ## Targets and measured results
 
@@ -29,14 +29,14 @@ Figures come from the runs named in `runs/runs.csv` and from the whole sign-off
 runs recorded in `runs/signoff.csv`, all on the frozen RTL (commit a555cec).
 The partitions' builds (final-1) ran stage by stage on the flow as it was
 committed from 200ad2f to 6cc8c02, as the run records describe; their final
-reports and sign-off runs are on 6cc8c02. The top's place-7 and grt-2 are on
-the flow of acc8efb. Every figure that
+reports and sign-off runs are on 6cc8c02. The top's place-7 is on the flow of
+acc8efb, and its tree and global route (cts-3, grt-3) on that of c488041. Every figure that
 involves the SRAM macros rests on their typical-only Liberty views, so it is an
 estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 25 ps uncertainty | 888 ps, no negative slack | scoreboard: setup +8.7 ps at SS, hold +4.0 ps at FF, both modes; slice: setup -5.1 ps at SS (2 of 19,228 endpoints), hold -0.015 ps at FF (1 endpoint); top: placed at WNS 0.0 ps, not routed | signoff `slack` on final-1; place-7 of the top |
+| Core clock at SS, 5% OCV, 25 ps uncertainty | 888 ps, no negative slack | scoreboard: setup +8.7 ps at SS, hold +4.0 ps at FF, both modes; slice: setup -5.1 ps at SS (2 of 19,228 endpoints), hold -0.015 ps at FF (1 endpoint); top: setup -19.8 ps and hold -54.6 ps after the tree, on placement estimates; not routed | signoff `slack` on final-1; cts-3 of the top |
 | Sustained rate, four lanes, 4 KiB chunks | 3,000 beats a kcycle or more | 3,264 | bench `+test=workload` on a555cec |
 | Beat to bank write, no contention | 9 cycles at most | 8 cycles to AWVALID at the ports, which bounds the bank write at 7 | bench `+test=conflict` (line_to_aw_cycles) |
 | Cells in all | about 112,000 | 200,651 at synthesis (slice 32,311 x 4, scoreboard 16,746, top 54,661) | synth-3, synth-3, synth-4 |
@@ -60,25 +60,36 @@ integration notes (`doc/integration.rst`), the review table
 (`doc/design_review.rst`), both Murphi models (`doc/models.rst`), the full
 frozen RTL, the self-checking bench with its reference model, coverage and
 mutants above the bars, constraints for both modes at every level, scan swap
-and stitch, floorplans and power grids, placement at every level, and both
-partitions routed to GDS with their views written from the routed databases.
+and stitch, floorplans and power grids, placement at every level, both
+partitions routed to GDS with their views written from the routed databases,
+and the gate-level bench at both partitions (72 runs each, from random and
+all-ones states, since the bench lets the resets fall after time zero).
 
 Open, each with its reason and figure in `signoff/pending`:
 
-- The top: the first global route of the frozen top overflowed at the
-  scoreboard's south-west corner, because the completion ports' buffers had
-  no rows beside the scoreboard and went under it
-  (`runs/route-osmanthus_dts.rst`). With a 4.32 um strip of rows there, the
-  second global route (grt-2) has no overflow. After its tree, setup misses
-  by 73.7 ps at the scoreboard's `cpl_ready` pin and hold by 66.4 ps on scan
-  inputs of top flops. Its detailed route, GDS, whole sign-off run, flat
-  timing and IR budget sum are not done.
-- The partitions' remaining misses: the gate-level bench fails from random
-  and all-ones starting states at cycle 4 (a slice's AXI valids during reset),
-  32 pins of the scoreboard are above the 320 ps slew limit, the slice misses
-  setup by 5.1 ps on two lane-input paths and hold by 0.015 ps on one scan
-  input, and its scan outputs have no port buffer. Each has its figure in
-  `signoff/pending`.
+- The top. Its third clock tree (cts-3, `runs/route-osmanthus_dts.rst`) gives
+  the partitions a clock trunk of their own and lines up their insertion with
+  the top's registers (698 ps mean at SS). Setup after the tree misses by
+  19.8 ps at the scoreboard's `cpl_ready` pin and hold by 54.6 ps on scan
+  inputs that hop between clock branches. Global route has no overflow.
+  Detailed route went from 36,254 to 7,562 violations in its first two
+  iterations (3 hours on 8 threads) and was still running when these figures
+  were taken. The top's cells crowd the north strip at the placer's density
+  of 0.6 (`runs/osmanthus_dts-4_cts.png`), although they fill only about a
+  sixth of the free core. GDS, the whole sign-off run, flat timing, the IR budget
+  sum and the scan shift on the final top are not done.
+- The partitions' remaining misses: 32 pins of the scoreboard above the
+  320 ps slew limit, and the slice's 5.1 ps setup miss on two lane-input
+  paths, its 0.015 ps hold miss on one scan input and its scan outputs without
+  a port buffer. The ECO stage (`make eco-LEVEL`, `runs/eco-*.rst`) clears
+  them on the routed databases, but its rerouted nets break corner spacing
+  against the held ones (64 markers at the scoreboard), and the slice's round
+  leaves a new 4.6 ps setup miss at a clock-gate enable. Base stays the layout
+  of both until a round is clean.
+- Review row V1: a header that waits behind a pending descriptor read takes
+  the descriptor when it leaves the lane's header queue, so a COMMIT finished
+  in between reaches a chunk accepted before BUSY rose. The interface and the
+  RTL are to be reconciled, and the bench has no case for it yet.
 - The top's size check: its own logic is 54,661 cells at synthesis, above 1.5
   times the 28,000 of its limits file. Every level came out above the plan's
   estimates, mostly in the lane FIFOs and pipeline registers of the four lane
@@ -101,6 +112,7 @@ signed off. `make model` also needs Rumur (`apt-get install rumur`).
 | `make test` | The checks that CI runs (`.ci/run` installs what they need and calls this): `signoff run --only lock,design,bench`, coverage and mutants at every level, the sequence-wrap run, the four-state run, the slice's flow through placement with its gates, the floorplan and scan target script, the SLVT count, the scan shift through the slice's chains, and `signoff run --early` at every level. About 20 minutes on 15 idle cores. |
 | `make synth-LEVEL`, `floorplan-`, `place-`, `cts-`, `route-`, `final-` | One stage of one level (`dts_slice`, `dts_scoreboard`, `osmanthus_dts`), in `build/flow/LEVEL`. The top reads the partitions' abstracts (`make abstracts`). |
 | `make report-LEVEL` | The final report with its closure stage and the GDS again, on the routed database. |
+| `make eco-LEVEL` | An ECO round on a routed partition (`flow/scripts/eco_route.tcl`): slew, port buffers, setup and hold repaired, only the changed nets routed again, written as the variant `eco` beside `base`. |
 | `make signoff` | Every level to GDS and a whole `signoff run`, partitions first, then the project's own checks (`scripts/project_checks.sh`): outline and clock targets, SLVT share, scan shift through every chain, the four-state run, flat timing and the shared IR-drop budget. |
 | `make views` | The top's hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/views`. |
 | `make model` | Both Murphi models, about five minutes. |
