@@ -162,3 +162,16 @@ keep-out, shorts and spacing on M2 to M4::
    Short                0   3511    161   1189     20   1101     34    206     15    179      0    199
 
 Its second iteration was at 13,070 violations after 88 minutes.
+
+A trial at a lower placement density
+------------------------------------
+
+To spread the top's cells over more of the free core, a trial variant
+(``FLOW_VARIANT=spread``, ``PLACE_DENSITY=0.35``, tree stage of commit
+452ad9c with the hold mend) was placed from the same floorplan. Its placed
+setup at SS read -36.2 ps (TNS -150.1 ps), against 0.0 ps at the default 0.6.
+After its tree, setup repair stopped at -174.7 ps on 17 endpoints, the worst
+at a clock-gate enable in lane 3's translation stage
+(``g_lane[3].u_xlate/_1803_/ENA``), against -19.8 ps for cts-3. Its global and
+detailed routes were not run in this pass, so its effect on routing is not
+known yet.
