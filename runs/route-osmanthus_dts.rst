@@ -161,7 +161,8 @@ keep-out, shorts and spacing on M2 to M4::
    eolKeepOut           0   7429      0   1717      0   2066      0    195      0    237      0      0
    Short                0   3511    161   1189     20   1101     34    206     15    179      0    199
 
-Its second iteration was at 13,070 violations after 88 minutes.
+Its second iteration ended at 7,562 violations after 113 minutes, and the
+third was at 6,472 half-way through when this pass ended.
 
 A trial at a lower placement density
 ------------------------------------
@@ -172,6 +173,14 @@ To spread the top's cells over more of the free core, a trial variant
 setup at SS read -36.2 ps (TNS -150.1 ps), against 0.0 ps at the default 0.6.
 After its tree, setup repair stopped at -174.7 ps on 17 endpoints, the worst
 at a clock-gate enable in lane 3's translation stage
-(``g_lane[3].u_xlate/_1803_/ENA``), against -19.8 ps for cts-3. Its global and
+(``g_lane[3].u_xlate/_1803_/ENA``), against -19.8 ps for cts-3. Hold repair
+again stopped with RSZ-0064, and the tree stage's hold mend then placed 738 HB4
+cells in three rounds with no pin refused for setup::
+
+   hold_mend: round 1, 722 delay cells at pins under 10 ps of hold at FF
+   hold_mend: round 2, 16 delay cells at pins under 10 ps of hold at FF
+   hold_mend: 738 delay cells, 0 pins left for lack of setup slack
+
+Its global and
 detailed routes were not run in this pass, so its effect on routing is not
 known yet.
