@@ -273,12 +273,15 @@ row whose test does not exist yet says so.
        whose descriptor has not been read yet, and a COMMIT to E finishes in
        the meantime. The waiting header takes the lane's descriptor when it
        leaves the queue, so its chunk gets the new descriptor although the
-       header was accepted before BUSY rose. The interface gives such a chunk
+       header was accepted before BUSY rose. The interface then gave such a chunk
        the descriptor that its lane held at its header. Found while adding
        bench cases after RTL freeze.
      - moderate
-     - None yet. Either the lane keeps the descriptor from the header's
-       acceptance, or the interface lets headers that are queued when BUSY
-       rises see either descriptor.
-     - Not yet tested in the bench. A bench copy with this case fails on the
-       frozen RTL.
+     - The interface now gives a chunk the descriptor that its lane holds
+       when the chunk's header leaves the header queue, so headers accepted
+       before BUSY falls may see either. The RTL is unchanged, since it
+       already behaves so and is frozen.
+     - ``tlb`` (a header on E held in lane 0's queue behind a chunk stopped at
+       the scoreboard's depth, COMMIT to E, then headers on E after BUSY
+       falls). The queued chunk must land at one descriptor's addresses only,
+       and the later ones at the new descriptor's.

@@ -464,9 +464,11 @@ Where requests meet
      - The order between lanes is free. Each byte ends as one of the values
        written.
    * - A descriptor is committed while chunks on it are in flight.
-     - A chunk keeps the descriptor that its lane held at its header. Headers
-       accepted while BUSY is high may see either; those after BUSY falls see
-       the new one.
+     - A chunk takes the descriptor that its lane holds when the chunk's
+       header leaves the lane's header queue, and keeps it for all its beats.
+       Headers accepted before BUSY falls may therefore see either, including
+       one that waited in the queue behind a descriptor read. Headers accepted
+       after BUSY falls see the new one.
    * - A descriptor read of a lane and a commit to the same entry.
      - The scoreboard serves them in arbitration order, and the commit
        invalidates every kept copy after its write, so a copy read before the

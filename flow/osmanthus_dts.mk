@@ -29,7 +29,10 @@ export MAX_ROUTING_LAYER = M7
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_osmanthus_dts.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 export IO_PLACER_H = M4 M6
-export IO_PLACER_V = M5 M7
+# Vertical pins on M5 only. With M7 as well, the pin placer put 189 of 634 M7
+# pins inside the M7 reservations (it does not see those obstructions), and the
+# detailed router carried 189 to 199 M7 shorts through every iteration of route-3.
+export IO_PLACER_V = M5
 export SCAN_CHAINS = 20:clk 21:clk 22:clk 23:clk 24:pclk
 
 # Clock tree: the clock gates form the tree's macro level here. With the

@@ -129,6 +129,8 @@ package dts_tb_pkg;
     localparam int RES_PROBE = 34;
     localparam int RES_RACE = 35;
     localparam int RES_ALIAS = 36;
+    localparam int RES_QUEUED = 37;
+    localparam int RES_AHEAD = 38;
     localparam int RES_SHORT_FIRST = 40;
 
     // Register map

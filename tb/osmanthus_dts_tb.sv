@@ -1222,6 +1222,7 @@ module osmanthus_dts_tb;
         wait_quiet("descriptor after rewrite");
         test_commit_race();
         test_commit_behind_stall();
+        test_commit_behind_queued_header();
 
         // Slow the IOMMU and touch more pages than the TLB holds, some of them faulted
         setup_mix(stimulus::fresh_region());
@@ -1348,6 +1349,108 @@ module osmanthus_dts_tb;
             desc_table[RES_RACE] = new_desc;
             void'(stimulus::send_chunk(3, RES_RACE, 32'd4096, 4));
             wait_quiet($sformatf("lane 3 header %0d cycles into a COMMIT of its entry", delay + gap));
+        end
+    endtask
+
+    // Commit the entry of a header that waits in lane 0's queue behind a header whose descriptor is being read
+    // The chunk ahead is held at the depth limit, so its data beat and the queued header stay in the
+    // lane FIFO until completions are released. The queued header may take either descriptor, but one
+    // for all its beats, and headers sent after BUSY falls must take the new one.
+    task automatic test_commit_behind_queued_header();
+        desc_t old_desc;
+        desc_t new_desc;
+        bit [31:0] status;
+        int ahead;
+        int queued;
+        int later [2];
+        int credits_before;
+        int credits_returned;
+        int old_beats;
+        int new_beats;
+        longint busy_fell;
+        old_desc = reference::make_desc(stimulus::fresh_region(), 24'd1024, 6, 1, 1);
+        new_desc = reference::make_desc(stimulus::fresh_region(), 24'd2048, 7, 2, 1);
+        commit(RES_LINEAR, reference::make_desc(stimulus::fresh_region(), 24'd4096, 12, 0, 1));
+        commit(RES_AHEAD, reference::make_desc(stimulus::fresh_region(), 24'd4096, 12, 0, 1));
+        commit(RES_QUEUED, old_desc);
+
+        // Leave lane 1 holding the old descriptor
+        void'(stimulus::send_chunk(1, RES_QUEUED, 32'h2000, 4));
+        wait_quiet("old descriptor kept on lane 1");
+
+        // Fill the scoreboard window from lanes 2 and 3 with completions held
+        cpl_mode = 2;
+        for (int k = 0; k < dts_pkg::SB_DEPTH; k++) begin
+            void'(stimulus::send_chunk(2 + k % 2, RES_LINEAR, 32'(k) * 16, 1));
+        end
+
+        // Send a header on another entry, its one data beat and the header on the committed entry back to back
+        lane_pause[0] = 1;
+        ahead = stimulus::send_chunk(0, RES_AHEAD, 32'h1000, 1);
+        queued = stimulus::start_either_chunk(0, RES_QUEUED, 32'h3000, 17'd192, old_desc, new_desc);
+        stimulus::push_beats(queued, 12, 1);
+        stimulus::stage_desc(new_desc);
+        wait_apb_idle();
+        credits_before = credit_returns[0];
+        release_lane(0);
+        while (chunks[queued].header_accept < 0) begin
+            @(posedge clk);
+        end
+        if (chunks[queued].header_accept - chunks[ahead].header_accept != 2) begin
+            fail($sformatf("queued header: accepted %0d cycles after the header ahead, expected 2",
+                           chunks[queued].header_accept - chunks[ahead].header_accept));
+        end
+        wait_cycles(60);
+
+        // Commit the entry and expect BUSY high, then low with the header still queued
+        apb_write(REG_COMMAND, {18'd0, 6'(RES_QUEUED), 8'h01});
+        apb_read(REG_STATUS, status);
+        if (!status[0]) begin
+            fail("queued header: BUSY low in the first STATUS read after the COMMIT");
+        end
+        wait_not_busy("COMMIT behind a queued header");
+        busy_fell = cycle;
+        credits_returned = credit_returns[0] - credits_before;
+        if (credits_returned >= 3) begin
+            fail($sformatf("queued header: left the lane FIFO before BUSY fell (%0d credits returned)",
+                           credits_returned));
+        end
+        $display("[%0d] COMMIT of entry %0d done with its header queued on lane 0, %0d credits returned", cycle,
+                 RES_QUEUED, credits_returned);
+
+        // Use the entry on both lanes after BUSY fell, then release the completions
+        desc_table[RES_QUEUED] = new_desc;
+        later[0] = stimulus::send_chunk(0, RES_QUEUED, 32'h4000, 4);
+        later[1] = stimulus::send_chunk(1, RES_QUEUED, 32'h4100, 4);
+        cpl_mode = 0;
+        wait_quiet("header queued through a COMMIT of its entry");
+        for (int k = 0; k < 2; k++) begin
+            if (chunks[later[k]].header_accept <= busy_fell || chunks[later[k]].complete < 0) begin
+                fail($sformatf("header on lane %0d after BUSY fell: accepted at %0d, complete at %0d", k,
+                               chunks[later[k]].header_accept, chunks[later[k]].complete));
+            end
+        end
+
+        // Report which descriptor the queued chunk used for its beats
+        old_beats = 0;
+        new_beats = 0;
+        foreach (chunk_writes[queued][k]) begin
+            int w;
+            w = chunk_writes[queued][k];
+            if (!writes[w].discarded) begin
+                if (writes[w].group == 2'd1) begin
+                    old_beats++;
+                end else begin
+                    new_beats++;
+                end
+            end
+        end
+        if (chunks[queued].complete < 0 || (old_beats > 0) == (new_beats > 0)) begin
+            fail($sformatf("queued header: seq %0d settled on no single descriptor (%0d old, %0d new beats)",
+                           chunks[queued].seq, old_beats, new_beats));
+        end else begin
+            $display("[%0d] queued header seq %0d used the %s descriptor for all %0d beats", cycle, chunks[queued].seq,
+                     old_beats > 0 ? "old" : "new", old_beats + new_beats);
         end
     endtask
 
