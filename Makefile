@@ -37,7 +37,9 @@ final-%:
 # The top reads each partition's abstract, one Liberty view a corner, each written
 # in a session of its own. The typical view serves the sign-off checks that read a
 # typical corner. ABSTRACT_FROM picks the partition's stage: 6_final for sign-off,
-# 4_cts to start the top before the partitions are routed, 2_floorplan in CI.
+# 4_cts to start the top before the partitions are routed, 2_floorplan in CI. The
+# floorplan's LEF has no pin shapes yet (pins are placed with the cells), so it
+# serves the top's synthesis and early check only.
 ABSTRACT_FROM ?= 6_final
 abstract_stage = $(patsubst 2_floorplan,floorplan,$(patsubst 3_place,place,$(patsubst 4_cts,cts,$(patsubst 6_final,final,$(ABSTRACT_FROM)))))
 abstract-%:

@@ -35,6 +35,13 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 export SCAN_CHAINS = 20:clk 21:clk 22:clk 23:clk 24:pclk
 
+# Placement density 0.45 in place of the platform's 0.6. At 0.6 the cells of the
+# north strip (between the scoreboard and the die's north edge) packed at its west
+# end, and global routing kept about 26 gcells over after 30 extra iterations; at
+# 0.45 they spread over the strip's length with the placed setup still met. At 0.35
+# (the spread trial) setup after the tree missed by 175 ps.
+export PLACE_DENSITY = 0.45
+
 # Clock tree: the clock gates form the tree's macro level here. With the
 # builder's own clustering (four gates within 418 um) its average sink wire
 # was 365 um, and 317 um with this one.
@@ -45,3 +52,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_s
 # that the tree stage had met. The tree stage repairs on placement estimates,
 # and the closure stage on extracted parasitics.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_top.tcl
+
+# Global route ends with a little congestion left. In grt-4 the 2D route came
+# down to one gcell over after 30 extra iterations, at the scoreboard's south
+# pins, where the macro leaves no vertical capacity. Layer assignment then
+# left 36 track units over (21 on M4, 14 on M6, one on M5, at most 2 in a
+# gcell). They are left to the detailed router.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -184,3 +184,119 @@ cells in three rounds with no pin refused for setup::
 Its global and
 detailed routes were not run in this pass, so its effect on routing is not
 known yet.
+
+The M7 shorts of route-3
+------------------------
+
+Of route-3's shorts, 189 to 199 on M7 stayed through every iteration. They
+all lay on top-level pins. The pin placer had put 634 pins on M7, 189 of them
+inside the M7 reservation bands, which it does not see as obstructions, so no
+route could reach them without a short. The vertical pins now go on M5 only
+(``IO_PLACER_V = M5`` in ``flow/osmanthus_dts.mk``). A placement with that
+setting had no pin on M7.
+
+Placement density and global-route capacity
+-------------------------------------------
+
+Two placements of the same floorplan with M5 pins, at the platform's density
+of 0.6 and at 0.45, were taken through the tree and into global routing, both
+on 6 threads. Their databases were lost with the machine they ran on, so only
+the figures seen in their logs remain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - density 0.6
+     - density 0.45
+   * - Placed setup at SS
+     - WNS 0.0 ps
+     - WNS 0.0 ps
+   * - Top registers at SS, mean
+     - 708.9 ps
+     - 701.4 ps
+   * - Setup after the tree's repair
+     - -11.45 ps (``u_slice1/m_axi_awready``)
+     - -11.18 ps (``u_slice0/m_axi_wready``)
+   * - Hold mend
+     - 525 delay cells, 15 pins refused
+     - 568 delay cells
+   * - Global route at the platform's 0.25 adjustment
+     - about 26 gcells over after 30 extra iterations, stopped
+     - 9 to 14 gcells over after 30 extra iterations and a restart (GRT-0273), not finished
+
+The overflow lay in the horizontal traffic between the west column (the APB,
+TLB and scan pins and about 270 hold cells in the 11 um channel) and the north
+strip, through the channel between the scoreboard and slice 0 and across
+slice 0 on M6. At 0.6 the north strip's cells packed at its west end; at 0.45
+they spread over its length. The upper layers carry little elsewhere, so
+``flow/scripts/grt_top.tcl`` now leaves M4 to M7 an adjustment of 0.10 and
+keeps 0.25 on M2 and M3 for pin access, and the flow places at 0.45.
+
+Fourth build on a new machine
+-----------------------------
+
+Every level was rebuilt from the committed files on a new machine. The
+scoreboard (6 threads) and the slice (7 threads) went through in parallel,
+writing views at each stage, and the top followed on 4 threads through global
+route and 8 for detailed route.
+
+The first attempt failed in the tree stage. The top had been synthesized,
+floorplanned and placed while the slice's only views came from its floorplan,
+whose LEF has no pin shapes, since a partition's pins are placed with its
+cells. The top's database keeps the LEF masters that it read, so at the tree
+stage the slices' clock pins had no position. The partition trunk then got a
+single buffer, the slices' registers read 1.7 to 2.2 ns at SS, and the
+delay chains that were to line them up could not be legalized::
+
+   cts_attach: partition clock trunk of 1 buffers
+   cts_attach: round 1, u_slice3 registers at 2170.6 ps at SS
+   cts_attach: round 1, 68 delay buffers ahead of the register tree
+   [ERROR DPL-0036] Detailed placement failed.
+
+The top was built again from its synthesized netlist (``1_synth`` onwards) on
+the partitions' views from their trees (``ABSTRACT_FROM=4_cts``), which have
+their pins. The Makefile now says that the floorplan's views serve the top's
+synthesis and early check only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - place-8 (density 0.45, 4 threads)
+     - placed setup at SS WNS 0.0 ps
+   * - cts-4
+     - trunk of 6 buffers; top registers at 780.0 ps at SS, partitions 721.7 to 780.2 ps (views from the partitions' trees)
+   * - cts-4, setup repair
+     - 208 endpoints, ended at -44.6 ps on 26 (``g_lane[2].u_xlate/_1803_/ENA``), RSZ-0062
+   * - cts-4, hold repair
+     - 13,629 endpoints at -100.6 ps before repair, RSZ-0064; hold mend 611 delay cells, 48 pins refused for lack of setup slack
+   * - grt-4 (4 threads, 45 minutes)
+     - one gcell over after 30 extra iterations; 36 track units over after layer assignment (M4 21, M6 14, M5 1); 12.7% of tracks used, 1,007,601 um
+
+The overflow went from 264 gcells at extra iteration 5 to 89 at 10, 4 at 15
+and one from 20 on::
+
+   violation type: Vertical congestion
+   	srcs: net:g_lane\[3\].u_xlate/net13525
+   	comment: capacity:0 usage:1 overflow:1
+   	bbox = (129.3900, 230.8500) - (129.9600, 231.4200) on Layer -
+
+That gcell straddles the scoreboard's south edge, where the macro takes every
+vertical track, and the net reaches one of its pins there. Global routing
+stops with GRT-0116 on any overflow, so the top's flow now passes
+``-allow_congestion`` and leaves the rest to the detailed router. In this build
+the database that the failing run wrote (``5_1_grt-failed.odb``, whose guides
+are the same as with the flag) was taken as ``5_1_grt.odb``; the stage's later
+steps do nothing at this level (no repair, antenna or power-recovery step and
+no hook after global route).
+
+Against the tree stage's own repair, a timing report on the tree's database
+with the scoreboard's final views and the slice's views from its tree read
+setup at -197.3 ps (``u_scoreboard/cpl_ready``) and -123.6 ps between top
+registers of lane 1's FIFO, with hold TNS -29.6 ns at FF. That report read the
+written SDC, not the flow's own after-tree constraints, and mixed the
+partitions' views, so it is no sign-off figure; it says that the tree was
+lined up to views whose insertion the routed partitions no longer have. The
+closure stage on the routed top works on the final views.
