@@ -286,11 +286,11 @@ and one from 20 on::
 That gcell straddles the scoreboard's south edge, where the macro takes every
 vertical track, and the net reaches one of its pins there. Global routing
 stops with GRT-0116 on any overflow, so the top's flow now passes
-``-allow_congestion`` and leaves the rest to the detailed router. In this build
-the database that the failing run wrote (``5_1_grt-failed.odb``, whose guides
-are the same as with the flag) was taken as ``5_1_grt.odb``; the stage's later
-steps do nothing at this level (no repair, antenna or power-recovery step and
-no hook after global route).
+``-allow_congestion`` and leaves the rest to the detailed router. Taking the
+database that the failing run wrote (``5_1_grt-failed.odb``) as the global
+route did not serve: it holds no routes, and detailed routing stopped at once
+(``Global routing failed``). Global routing was therefore run again with the
+flag (grt-5, 4 threads).
 
 Against the tree stage's own repair, a timing report on the tree's database
 with the scoreboard's final views and the slice's views from its tree read

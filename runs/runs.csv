@@ -53,3 +53,8 @@ cts-3,osmanthus_dts,clock tree,,,,-19.8,-44.2,-54.6,,,route-osmanthus_dts.rst
 grt-3,osmanthus_dts,global route,,,,,,,0,,route-osmanthus_dts.rst
 eco-5,dts_scoreboard,ECO round (eco variant),18300,,,10.7,,8.6,,64 (M2.S.6 and M3.S.6),eco-dts_scoreboard.rst
 eco-4,dts_slice,ECO round (eco variant),,,,-4.6,,5.6,,2 router markers,eco-dts_slice.rst
+final-2,dts_scoreboard,sign-off (whole run; rebuild in one pass),18350,,57.6,-2.6,-2.6,-1.3,0,0,route-dts_scoreboard.rst
+place-8,osmanthus_dts,placement (attempt on floorplan views without pins; failed at the tree stage DPL-0036),,,,,,,,,route-osmanthus_dts.rst
+place-8,osmanthus_dts,placement (density 0.45),,,,0.0,0.0,,,,route-osmanthus_dts.rst
+cts-4,osmanthus_dts,clock tree (partition views from their trees),69405,,,-44.6,-217.4,,,,route-osmanthus_dts.rst
+grt-4,osmanthus_dts,global route (failed GRT-0116),,,,,,,36 track units (1 gcell in 2D),,route-osmanthus_dts.rst
