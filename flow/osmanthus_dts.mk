@@ -54,9 +54,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_s
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_top.tcl
 
-# Global route ends with a little congestion left. In grt-4 the 2D route came
-# down to one gcell over after 30 extra iterations, at the scoreboard's south
-# pins, where the macro leaves no vertical capacity. Layer assignment then
-# left 36 track units over (21 on M4, 14 on M6, one on M5, at most 2 in a
-# gcell). They are left to the detailed router.
+# Global route ends with one gcell over in its 2D route, at the scoreboard's
+# south pins, where the macro leaves no vertical capacity. It stops on that
+# with GRT-0116 (grt-4), so congestion is allowed. With the flag (grt-5) the
+# final report after layer assignment had no overflow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -290,7 +290,15 @@ stops with GRT-0116 on any overflow, so the top's flow now passes
 database that the failing run wrote (``5_1_grt-failed.odb``) as the global
 route did not serve: it holds no routes, and detailed routing stopped at once
 (``Global routing failed``). Global routing was therefore run again with the
-flag (grt-5, 4 threads).
+flag (grt-5, 4 threads, 33 minutes). Its 2D route kept the same gcell over at
+extra iteration 30, and its final report after layer assignment had none::
+
+   M6             2137099        216908           10.15%             0 /  0 /  0
+   M7             2091237         40123            1.92%             0 /  0 /  0
+   Total         12078259       1500588           12.42%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 992901 um
+
+The antenna check after it found no net or pin violation.
 
 Against the tree stage's own repair, a timing report on the tree's database
 with the scoreboard's final views and the slice's views from its tree read

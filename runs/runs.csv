@@ -58,3 +58,4 @@ place-8,osmanthus_dts,placement (attempt on floorplan views without pins; failed
 place-8,osmanthus_dts,placement (density 0.45),,,,0.0,0.0,,,,route-osmanthus_dts.rst
 cts-4,osmanthus_dts,clock tree (partition views from their trees),69405,,,-44.6,-217.4,,,,route-osmanthus_dts.rst
 grt-4,osmanthus_dts,global route (failed GRT-0116),,,,,,,36 track units (1 gcell in 2D),,route-osmanthus_dts.rst
+grt-5,osmanthus_dts,global route (-allow_congestion),,,,,,,0,,route-osmanthus_dts.rst
