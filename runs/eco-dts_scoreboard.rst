@@ -1,156 +1,174 @@
 ECO round on dts_scoreboard
 ===========================
 
-The scoreboard's first whole sign-off run (final-1) left one electrical miss:
-32 pins over the 320 ps slew limit at SS, worst ``u_entries/_07310_/B1`` at
-382.6 ps. Placement-stage repair had met the limit on estimated wires, and the
-routed wires of two nets loaded their drivers more than the estimate. The ECO
-round (``make eco-dts_scoreboard``, ``flow/scripts/eco_route.tcl``) repairs them
-on the routed database and writes the variant ``eco`` beside ``base``.
+The ECO round repairs a routed scoreboard in place. ``make eco-dts_scoreboard``
+runs ``flow/scripts/eco_route.tcl`` on ``base/6_final.odb`` with its SPEF at
+the slow and the fast corner, writes the variant ``eco`` beside ``base``, and
+then runs the final report and the GDS step there. Only buffers, sizes,
+threshold swaps and, when asked for, clock leaf moves are made, so the logic
+function stays as it is.
 
 The round
 ---------
 
-The round reads ``base/6_final.odb`` with its SDC and the extracted SPEF at the
-slow and the fast corner. It takes the fillers out, opens an incremental global
-route, buffers any output port driven straight from logic (none here), and runs
+The first pass takes the fillers out, opens an incremental global route,
+buffers any output port driven straight from logic, and runs
 ``repair_design`` with a 10% slew and capacitance margin, then
 ``repair_timing`` for setup (15 ps) and hold (5 ps, keeping 15 ps of setup).
-Every cell that the edits left alone is locked for ``detailed_placement``.
-Nets whose pins changed or moved lose their wires, and
-``global_route -end_incremental`` gives them new guides. The final report and
-the GDS step then run in the ``eco`` variant without remaking earlier stages.
+Unchanged cells are locked for ``detailed_placement``. Nets whose pins changed
+or moved lose their wires, together with every unchanged net that has a wire on
+M1 to M3 within 0.2 um of a touched cell or port, and
+``global_route -end_incremental`` gives them new guides.
 
-Repair found the two nets, one endpoint under the setup margin and one under
-the hold margin::
+The detailed router would otherwise route the whole block again (75 minutes on
+6 threads), so every other net is held: its wire is copied into special wires,
+its guides are set aside and its pins are made special. Pin access then covers
+only the routed nets' pins. After routing the held nets get back their own
+wires and guides. How this was reached (guides of special nets stop the router
+with DRT-0218, special nets that keep their ordinary wires crash it, and the
+router's patches must be read from the wire encoding) is described in the
+earlier rounds eco-4 and eco-5.
 
-   [INFO RSZ-0034] Found 2 slew violations.
-   [INFO RSZ-0038] Inserted 2 buffers in 2 nets.
-   [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
-   [INFO RSZ-0046] Found 1 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 1 hold buffers.
-   eco_route: 3 cells added, 1 resized or swapped, 0 removed, 18296 locked
-   eco_route: 0 cells moved from their routed places
-   eco_route: 6 changed nets, 3 of them new
-   eco_route: 4 places touched, 77 neighbouring nets routed again
+Corner spacing against held wires
+---------------------------------
 
-Routing only the changed nets
------------------------------
+eco-5 ended with no router marker, but ``signoff run --only drc`` found 64
+markers in two rules that the base does not break. The first round of this
+pass (eco-7) shows the same::
 
-A plain ``detailed_route`` on the routed database routes the whole block again.
-Track assignment took every net (``Done with 89325 vertical wires``), and its
-first iteration ran at the pace of the original route, which took 75 minutes on
-6 threads. That run was stopped.
+   fail rule/M2.S.6: 11 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (125.17, 55.79) in dts_scoreboard, (86.45, 3.41) in dts_scoreboard, (82.90, 6.96) in dts_scoreboard and 8 more; stock blocks have none
+   fail rule/M3.S.6: 18 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (115.48, 4.26) in dts_scoreboard, (90.93, 2.87) in dts_scoreboard, (13.24, 20.76) in dts_scoreboard and 15 more; stock blocks have none
 
-The round therefore holds every unchanged net as a special net whose wires are
-copied into special wires, so that the router keeps them as obstacles. The
-path iterator does not return the router's patches, so they are read from the
-wire encoding (32,525 patches here). Three faults had to be cleared on the way:
+The technology LEF gives M2 and M3 a ``LEF58_CORNERSPACING`` of 20 nm between
+convex corners. The round now checks every routed net against the held wires
+on M1 to M3 for convex corners closer than that, and prints each pair::
+
+   eco_route: corner of net3596 at (125164, 55800) is 18.2 from one of clknet_2_2__leaf__1191_ on M2
+   eco_route: corner of u_entries/_00004_ at (86450, 3402) is 19.7 from one of u_entries/g_status\[2\].u_tfault_decoder/_015_ on M2
+   eco_route: corner of status_index\[9\] at (115488, 4258) is 18.2 from one of net158 on M3
+   eco_route: pass 1 done at 27.4 minutes, 54 corner conflicts, 79 nets to route again
+
+Each of the 29 sign-off markers lies within 30 nm of one of these 54 pairs.
+The deck ran on 36 of the die's 98 windows, which accounts for the rest. Every
+pair is a line end of a routed wire and a line end of a held wire on the
+neighbouring track, 18.0 to 19.7 nm apart, so the router keeps the 18 nm
+spacing and the end-of-line rules against special wires but not the corner
+spacing. Between two ordinary nets it keeps all three, and the base has no
+such marker.
+
+What was tried
+--------------
+
+The round was changed to route again, as ordinary nets, both nets of each
+pair and every net named in a remaining router marker, until none is left.
 
 .. list-table::
    :header-rows: 1
 
-   * - Attempt
+   * - Run
+     - Change
      - Result
-   * - Held nets special, ordinary wires and guides kept
-     - ``[ERROR DRT-0218] Guide is not connected to design`` for every held net
-   * - Guides set aside, ordinary wires kept
-     - segmentation fault in the second iteration
-   * - Wires copied to special wires and detached, held pins special
-     - routed to 0 violations, then a segmentation fault in
-       ``odb::dbITerm::setAccessPoint`` while the router wrote its access points
-   * - As above, with ``-no_pin_access``
-     - aborted, since the new cells have no access points
-   * - As above, with the first route's access points dropped first
-     - routed and written
+   * - eco-6
+     - second ``detailed_route`` in the same session, guides of the held nets
+       put back as they were
+     - ``[ERROR DRT-0218] Guide is not connected to design for net u_retire/_0431_``,
+       after ``DRT-0215`` (pins not covered by guide) on nets that had been held
+   * - eco-7
+     - guides put back in their first order, new global routes for the nets
+       of the second pass
+     - the same DRT-0215 and DRT-0218 on the same pins; the round kept the
+       wires of the first pass and was reported and signed off as such
+   * - eco-8
+     - each pass in a session of its own (``ECO_FIRST_PASS=2`` on the eco-7
+       database)
+     - pass 2 routed the 79 nets without DRT-0215, but left 69 new corner
+       pairs with held wires and 14 router markers, and listed 95 nets
 
-With the held pins special, pin access covered only the nets being routed and
-took 3 s instead of 170 s. The first round (eco-4, routing only the six changed
-nets) went from 122 violations to none in four iterations and took 4.2
-minutes. The slice then showed that a held wire next to a new cell or a changed
-port can leave a marker that no iteration mends (``runs/eco-dts_slice.rst``), so
-the round now also routes again every unchanged net with a wire on M1 to M3
-within 0.2 um of an added, resized or moved cell or a changed port. The last
-scoreboard round (eco-5) routed 77 such nets besides the six changed ones::
+The guides were not the fault: the router keeps its model of the block from
+one call to the next, where the pins of the nets that had been held have no
+access points. A new session cures that, so each pass now runs in its own
+session, started by the Makefile.
 
-   [INFO DRT-0199]   Number of violations = 686.
-   [INFO DRT-0199]   Number of violations = 127.
-   [INFO DRT-0199]   Number of violations = 98.
-   [INFO DRT-0199]   Number of violations = 20.
-   [INFO DRT-0199]   Number of violations = 20.
-   [INFO DRT-0199]   Number of violations = 4.
-   [INFO DRT-0199]   Number of violations = 4.
-   [INFO DRT-0199]   Number of violations = 0.
-   eco_route: done in 20.4 minutes
+The passes do not converge, however. The nets that a pass frees are mostly
+long buffer-tree nets in ``u_retire`` (``u_retire/net2208``,
+``u_retire/net2535``, ``net825``), and each of them meets new held wires along
+its whole length, where the same fault repeats. Routing more nets as ordinary
+only moves the boundary. The corner spacing has to be kept at the boundary
+itself, for example by holding the wires in a form that the router checks for
+this rule, and that is not done yet.
 
-A comparison of the NETS sections of both DEF files found 71 nets routed
-differently and 3 new, and every other net unchanged. No signal wire lies
-above M5. After routing the held nets get back their own wires and guides.
+Clock leaf move at the port registers
+-------------------------------------
 
-The closure stage in the final report then read::
+The base misses the port skew limit of 44.4 ps at one register,
+``u_descriptor_arbiter/eligible[4]``, which ends scan chain 2 and sits on the
+far end of ``clknet_leaf_34_clk_regs``. That leaf also runs about 60 um to the
+descriptor RAM's clock pin. eco-7 moved the register to the nearby
+``clknet_leaf_36_clk_regs`` (``ECO_CLOCK_MOVES``), whose sinks the flow timed
+at 385 to 387 ps against 402.4 ps for the register at SS::
 
-   eco_close: start setup 15.7 ps, hold 6.4 ps
-   eco_close: 0 cells swapped to a higher threshold on hold paths
-   eco_close: final LVT 5944, RVT 6317, SLVT 6039
+   eco_route: u_descriptor_arbiter/eligible\[4\]$_SDFFE_PN1P_ moved from clknet_leaf_34_clk_regs to clknet_leaf_36_clk_regs, clock arrival 385.1 ps, 402.4 ps before
+
+Both leaves were routed again, and leaf 34's new wire clocked its other
+registers later, so the miss grew::
+
+   fail port_skew/func/SS/clk: 0.049027 ns (at most 0.0444), u_descriptor_arbiter/eligible[0]$_SDFFE_PN1P_/CLK at 0.3762, mean 0.3272; 7 of 1077 port registers over
+
+A leaf with a register on a port path cannot be routed again without moving
+its other registers' clocks, and the round has no check of that before
+routing. The Makefile therefore no longer sets ``ECO_CLOCK_MOVES`` for the
+scoreboard. A safe fix needs the leaf's wire to stay as it is, for example a
+leaf split in which the far branch gets a buffer of its own.
 
 Results
 -------
 
-The whole ``make eco-dts_scoreboard`` (eco-5) took 23.5 minutes with 4
-threads, of which the round itself took 20.4 minutes. Figures are from
-``signoff run --only timing,electrical`` (5 minutes) on a copy of the
-configuration that points at the ``eco`` variant. eco-4, with the same repairs
-and only the six changed nets routed, had given +8.5 ps of setup and +8.6 ps of
-hold with no slew miss.
+Figures are from ``signoff run signoff/dts_scoreboard.toml -D variant=eco
+--only slack,clocks,electrical,drc,lvs`` on eco-7 (its layout is the first pass
+of the round) and from the base's whole run (final-2).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - base (final-1)
-     - eco
-   * - Slew over 320 ps at SS
-     - 32 pins, worst 382.6 ps
-     - none
-   * - Slew over the limit at TT and FF
-     - 25 pins each
-     - none
+     - base (final-2)
+     - eco-7
    * - Setup slack, func, SS
-     - +8.7 ps
-     - +10.7 ps
-   * - Hold slack, FF
-     - +4.0 ps
-     - +8.6 ps
-   * - Setup slack, shift, SS
-     - +4,471 ps
-     - +4,471 ps
-   * - Clock skew, latency
-     - 46.0 ps, 325.7 ps
-     - 45.9 ps, 326.1 ps
-   * - Cells (without fill and taps)
-     - 18,297
-     - 18,300
+     - -2.578 ps (``dr_valid[1]`` to ``desc_read_index[11]``)
+     - +10.5 ps
+   * - Hold slack, FF, both modes
+     - -1.315 ps (``scan_in[3]`` to ``desc_write_data[168]``/SI)
+     - +5.6 ps
+   * - Port skew, func, SS / TT / FF
+     - 46.4 / 44.6 / 43.4 ps, 1 register over
+     - 49.0 / 47.7 / 46.8 ps, 7 / 6 / 6 registers over
+   * - Clock slew at TT
+     - 53.4 ps
+     - 57.1 ps
+   * - Slew over 320 ps
+     - 26 pins at SS and TT, 31 at FF (worst 373.9 ps at FF)
+     - none (worst 272.3 ps)
+   * - Router markers after the round
+     - 0
+     - 6 (two shorts, one spacing, three end-of-line, all against held wires)
+   * - Sign-off DRC, judged rules
+     - 0
+     - 29 (M2.S.6 11, M3.S.6 18)
+   * - LVS
+     - pass
+     - 2 shorts (``u_retire/_2372_`` to ``u_retire/net2208``,
+       ``u_retire/_0431_`` to ``u_retire/net2394``)
+
+The first pass of eco-7 added 7 cells (one slew buffer and six hold buffers,
+no port buffer), swapped 2 thresholds and took 27 minutes on 3 threads. The
+router went from 446 violations to 6 in seven iterations, and the six that
+remained are against held wires, which is why the next pass lists their nets.
 
 Still open
 ----------
 
-``signoff run --only drc`` (7 minutes) on eco-5 fails on corner-to-corner
-spacing, in rules of which the base's last DRC run shows no marker::
-
-   fail rule/M2.S.6: 26 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (60.37, 23.12) ... and 23 more; stock blocks have none
-   fail rule/M3.S.6: 38 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (128.30, 55.95) ... and 35 more; stock blocks have none
-
-The router ended without a marker. A match of each marker against the wires
-of the final DEF (same layer, within 60 nm) put all 64 between a rerouted net
-and a held one, and none between two held nets, so the router does not hold
-corner spacing against the special wires that stand in for the held nets.
-eco-4, with six nets rerouted, was not run through the deck. Until this is
-mended (for example by one more detailed route of the rerouted nets with the
-held wires as ordinary wires, or by holding them as obstructions on the
-rerouted nets' layers), the round is not clean at DRC, and base stays the
-scoreboard's layout.
-
-The electrical check fails only because its pending row
-(``dts_scoreboard:electrical:slew/*``) covers nothing on eco-5. The routing,
-placement and grid checks were not run on eco-5, and neither was the whole
-sign-off run. The gate-level simulation was not run on it.
+The scoreboard's layout stays ``base``. No ECO round is clean at DRC yet, and
+eco-7 also has two shorts. The whole sign-off run was not made on any eco
+round, nor the gate-level simulation, the scan shift or the IR check. eco-8
+ended with the figures given above for its second pass; its later passes,
+report and DRC are in its own log and were not judged here.

@@ -100,3 +100,46 @@ The slice was then taken to GDS from place-7 (run final-1).
 
 The slice's clock tree ran before ``cts_attach.tcl`` took the spacing rule off
 the clock port's net, and its detailed route still ended without a marker.
+
+Rebuild on a new machine (final-2)
+----------------------------------
+
+The slice was built again from the committed files, through every stage in one
+pass on 7 threads beside the scoreboard and the top (3 hours 27 minutes to its
+views from the final database). Up to the clock tree it repeated final-1
+exactly (13,308 hold endpoints repaired, setup +0.2 ps, hold +0.85 ps). Global
+route's repair then differed (242 hold buffers against 363), and the layouts
+part from there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - final-1
+     - final-2
+   * - Cells placed
+     - 42,743
+     - 42,710
+   * - Global route
+     - no overflow, 29.0% of tracks
+     - no overflow, 28.9% of tracks, 15 minutes
+   * - Detailed route
+     - 12,334 markers after the first pass, none after the last, 144 minutes
+     - 13,057 markers after the first pass, 1,531 after the second, none after the last, 156 minutes
+   * - Closure (extracted), start and end
+     - setup -0.5 / -0.5 ps, hold -1.6 / 0.0 ps
+     - setup -14.1 / -14.1 ps, hold -4.9 / +0.7 ps; no SLVT swap (4,685 of 42,710), 34 cells up on hold paths
+   * - Sign-off setup at SS
+     - -5.1 ps, 2 endpoints
+     - -14.1 ps, ``g_lane[3].u_queue/issue_ptr[0]`` to ``s2_data[118]``, 6 of 19,228 endpoints
+   * - Sign-off hold at FF
+     - -0.015 ps, 1 endpoint
+     - met
+   * - Slew over 320 ps
+     - none
+     - 34 pins at SS, 11 at TT, 40 at FF, worst 337.6 ps at SS
+   * - Scan outputs without a port buffer
+     - 4
+     - 4
+
+The setup miss and the slew misses stand in ``signoff/pending`` under final-2.

@@ -308,3 +308,20 @@ written SDC, not the flow's own after-tree constraints, and mixed the
 partitions' views, so it is no sign-off figure; it says that the tree was
 lined up to views whose insertion the routed partitions no longer have. The
 closure stage on the routed top works on the final views.
+
+Detailed route of the fourth build
+----------------------------------
+
+Detailed routing (route-4, 11 threads) reached 15,547 violations half-way
+through its first iteration in 26 minutes, with 16.4 GB in use. The kernel
+then killed it for lack of memory, while both partitions' sign-off runs and
+two ECO rounds ran beside it::
+
+   Out of memory: Killed process 2977 (openroad.bin) total-vm:18322488kB, anon-rss:17591096kB
+
+It was started again from the same global route on 11 threads. The slice's
+final view puts its registers at 381.9 ps at SS (mean of its clock-tree arcs),
+against 417.8 ps in the view from its tree that cts-4 lined up to, so the
+slices now clock about 36 ps earlier than the top's registers. Timing of the
+routed top is therefore to be judged on the final views, in the closure stage
+and in sign-off.

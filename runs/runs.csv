@@ -59,3 +59,5 @@ place-8,osmanthus_dts,placement (density 0.45),,,,0.0,0.0,,,,route-osmanthus_dts
 cts-4,osmanthus_dts,clock tree (partition views from their trees),69405,,,-44.6,-217.4,,,,route-osmanthus_dts.rst
 grt-4,osmanthus_dts,global route (failed GRT-0116),,,,,,,36 track units (1 gcell in 2D),,route-osmanthus_dts.rst
 grt-5,osmanthus_dts,global route (-allow_congestion),,,,,,,0,,route-osmanthus_dts.rst
+final-2,dts_slice,sign-off (whole run; rebuild in one pass),42710,,52.1,-14.1,-28.4,1.8,0,0,route-dts_slice.rst
+route-4,osmanthus_dts,detailed route (killed by the kernel out of memory half-way through the first iteration),,,,,,,,15547 at 50% of iteration 1,route-osmanthus_dts.rst

@@ -9,7 +9,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 out=build/checks/project
 mkdir -p "$out"
-results=build/flow
+results=$root/build/flow
 levels="dts_slice dts_scoreboard osmanthus_dts"
 summary=()
 failed=0

@@ -11,47 +11,48 @@ Software programs the surface descriptors over APB. The design is built in
 ASAP7 for 1.125 GHz (888 ps), with four hardened `dts_slice` partitions, one
 hardened `dts_scoreboard` and the top `osmanthus_dts`, and 26 SRAM macros.
 
-![Placed top on the frozen outline: the scoreboard in the north-west corner, the four slices along the south edge, and the lane front-ends and TLB in the north strip](runs/osmanthus_dts-3_place.png)
+![The top after its clock tree (cts-4): the scoreboard in the north-west corner, the four slices along the south edge, and the lane front-ends, the TLB and the hold cells in the north strip and the west column](runs/osmanthus_dts-4_cts.png)
 
 The routed partitions are drawn in `runs/dts_slice-6_final.png` and
 `runs/dts_scoreboard-6_final.png`.
 
 The design is **not signed off**. The RTL is frozen at commit a555cec
-(`runs/rtl-freeze.rst`). Both partitions are routed to GDS with no router
-marker and have had a whole `signoff run` in both modes, whose remaining misses
-stand in `signoff/pending`. The top has its third clock tree and a global route
-without overflow; its detailed route was still converging when these figures
-were taken, so it has no GDS or whole sign-off run yet.
+(`runs/rtl-freeze.rst`). Every level was rebuilt from the committed files in
+one pass on a new machine (commit b27678d for the partitions, 56e25e8 for the
+top's global route). Both partitions are routed to GDS with no router marker
+and have had a whole `signoff run` in both modes (final-2), whose remaining
+misses stand in `signoff/pending`. The top has its clock tree (cts-4) and a
+global route without overflow (grt-5). Its detailed route was stopped twice,
+once by the machine running out of memory, and it has no GDS or whole sign-off
+run yet.
 
 ## Targets and measured results
 
 Figures come from the runs named in `runs/runs.csv` and from the whole sign-off
 runs recorded in `runs/signoff.csv`, all on the frozen RTL (commit a555cec).
-The partitions' builds (final-1) ran stage by stage on the flow as it was
-committed from 200ad2f to 6cc8c02, as the run records describe; their final
-reports and sign-off runs are on 6cc8c02. The top's place-7 is on the flow of
-acc8efb, and its tree and global route (cts-3, grt-3) on that of c488041. Every figure that
-involves the SRAM macros rests on their typical-only Liberty views, so it is an
-estimate.
+The partitions' figures come from final-2, built on the flow of commit
+b27678d; the top's from place-8, cts-4 and grt-5 on that of 56e25e8. Every
+figure that involves the SRAM macros rests on their typical-only Liberty views,
+so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 25 ps uncertainty | 888 ps, no negative slack | scoreboard: setup +8.7 ps at SS, hold +4.0 ps at FF, both modes; slice: setup -5.1 ps at SS (2 of 19,228 endpoints), hold -0.015 ps at FF (1 endpoint); top: setup -19.8 ps and hold -54.6 ps after the tree, on placement estimates; not routed | signoff `slack` on final-1; cts-3 of the top |
+| Core clock at SS, 5% OCV, 25 ps uncertainty | 888 ps, no negative slack | scoreboard: setup -2.6 ps at SS (1 of 5,216 endpoints), hold -1.3 ps at FF (1 endpoint); slice: setup -14.1 ps at SS (6 of 19,228 endpoints), hold +1.8 ps at FF; top: setup -44.6 ps after the tree's repair, on placement estimates; not routed | signoff `slack` on final-2; cts-4 of the top |
 | Sustained rate, four lanes, 4 KiB chunks | 3,000 beats a kcycle or more | 3,264 | bench `+test=workload` on a555cec |
 | Beat to bank write, no contention | 9 cycles at most | 8 cycles to AWVALID at the ports, which bounds the bank write at 7 | bench `+test=conflict` (line_to_aw_cycles) |
 | Cells in all | about 112,000 | 200,651 at synthesis (slice 32,311 x 4, scoreboard 16,746, top 54,661) | synth-3, synth-3, synth-4 |
 | SB_DEPTH | 128 or 256, nearest 112,000 cells | 128 | synth-1, synth-2 |
-| SLVT share | 35% of cells at most | slice 10.9%, scoreboard 33.0% (after the closure stage's swaps) | final-1 (`flow/scripts/eco_close.tcl`) |
-| Utilization | slice 52%, scoreboard 54% | 52.1%, 54.1% placed | place-7, place-5 (`scripts/targets.sh`) |
+| SLVT share | 35% of cells at most | slice 11.0%, scoreboard 33.0% (after the closure stage's swaps) | final-2 (`flow/scripts/eco_close.tcl`, `scripts/slvt_share.tcl`) |
+| Utilization | slice 52%, scoreboard 54% | 52.1%, 54.1% placed | final-2 (`scripts/targets.sh`) |
 | Outline | slice 1:2.5, scoreboard 2:1, top 1.6:1 | 84.941 x 209.113 um, 131.704 x 66.932 um, 480.384 x 300.240 um | `runs/rtl-freeze.rst` |
 | Channels between partitions | 12 um at most | 11.827 um | top floorplan of a555cec |
 | Retire pointer loop | one cycle | +81.2 ps | place-4 (`runs/named-paths.rst`) |
 | Bank-pair arbiter to the macro pins | one cycle | +367.7 ps (estimate) | place-4 (`runs/named-paths.rst`) |
-| Clock insertion and skew at the registers, routed | no target in the plan | slice 350.8 ps mean, 54.4 ps skew at SS (211.4 and 47.5 ps at FF); scoreboard 333.5 and 48.4 ps at SS (195.8 and 43.6 ps at FF) | `scripts/targets.sh` on final-1 |
+| Clock insertion and skew at the registers, routed | no target in the plan | slice 385.5 ps mean, 67.9 ps skew at SS (228.1 and 55.3 ps at FF); scoreboard 336.5 and 65.1 ps at SS (197.8 and 61.5 ps at FF) | `scripts/targets.sh` on final-2 |
 | Coverage | 90% of lines and branches | 99.83% and 99.59% at the top | signoff `coverage`, also in CI |
-| Router markers | none | scoreboard 0, slice 0 | route-2, route-1 |
-| IR drop | partition 1%, top 2%, 3% per rail in all | scoreboard 0.50% (3.5 mV) at 14.5 mW, slice 0.57% (4.0 mV) at 47.9 mW, on the workload; top: not yet run | signoff `ir` on final-1 |
-| DRC, LVS, antennas | no error beyond a stock block's | both partitions: DRC 0 judged markers (10,531 and 14,328 in rules that stock blocks break too, not judged), LVS and antennas pass; the fakerams are LEF pins only | signoff on final-1 |
+| Router markers | none | scoreboard 0, slice 0 | final-2 |
+| IR drop | partition 1%, top 2%, 3% per rail in all | scoreboard 0.55% (3.8 mV) at 14.5 mW, slice 0.46% (3.2 mV) at 47.7 mW, on the workload; top: not yet run | signoff `ir` on final-2 |
+| DRC, LVS, antennas | no error beyond a stock block's | both partitions: DRC 0 judged markers (10,398 and 14,282 in rules that stock blocks break too, not judged), LVS passes; the kit has no antenna rules; the fakerams are LEF pins only | signoff on final-2 |
 
 ## What is closed and what is open
 
@@ -62,34 +63,34 @@ frozen RTL, the self-checking bench with its reference model, coverage and
 mutants above the bars, constraints for both modes at every level, scan swap
 and stitch, floorplans and power grids, placement at every level, both
 partitions routed to GDS with their views written from the routed databases,
-and the gate-level bench at both partitions (72 runs each, from random and
-all-ones states, since the bench lets the resets fall after time zero).
+and the gate-level bench at both partitions. Review row V1 is settled by the
+interface: a chunk takes the descriptor that its lane holds when its header
+leaves the lane's header queue (`doc/interface.rst`, "Where requests meet"),
+and the bench's `tlb` run checks both sides of that rule.
 
 Open, each with its reason and figure in `signoff/pending`:
 
-- The top. Its third clock tree (cts-3, `runs/route-osmanthus_dts.rst`) gives
-  the partitions a clock trunk of their own and lines up their insertion with
-  the top's registers (698 ps mean at SS). Setup after the tree misses by
-  19.8 ps at the scoreboard's `cpl_ready` pin and hold by 54.6 ps on scan
-  inputs that hop between clock branches. Global route has no overflow.
-  Detailed route went from 36,254 to 7,562 violations in its first two
-  iterations (3 hours on 8 threads) and was still running when these figures
-  were taken. The top's cells crowd the north strip at the placer's density
-  of 0.6 (`runs/osmanthus_dts-4_cts.png`), although they fill only about a
-  sixth of the free core. GDS, the whole sign-off run, flat timing, the IR budget
-  sum and the scan shift on the final top are not done.
-- The partitions' remaining misses: 32 pins of the scoreboard above the
-  320 ps slew limit, and the slice's 5.1 ps setup miss on two lane-input
-  paths, its 0.015 ps hold miss on one scan input and its scan outputs without
-  a port buffer. The ECO stage (`make eco-LEVEL`, `runs/eco-*.rst`) clears
-  them on the routed databases, but its rerouted nets break corner spacing
-  against the held ones (64 markers at the scoreboard), and the slice's round
-  leaves a new 4.6 ps setup miss at a clock-gate enable. Base stays the layout
-  of both until a round is clean.
-- Review row V1: a header that waits behind a pending descriptor read takes
-  the descriptor when it leaves the lane's header queue, so a COMMIT finished
-  in between reaches a chunk accepted before BUSY rose. The interface and the
-  RTL are to be reconciled, and the bench has no case for it yet.
+- The top. It was placed at density 0.45 with its vertical pins on M5 only
+  (on M7, 189 pins fell inside the reserved bands and could not be routed),
+  and its tree (cts-4) was lined up with the partitions' views from their
+  clock trees, since the partitions were still routing. Setup after the tree's
+  repair misses by 44.6 ps at a clock-gate enable in lane 2's translation
+  stage, and hold repair left 48 pins that had no setup slack for a delay
+  cell. Global route (grt-5) has no overflow after layer assignment, with one
+  gcell over in its 2D route at the scoreboard's south pins, which the flow
+  allows. The slice's final view puts its registers 36 ps earlier than the
+  view that the tree was lined up to. Detailed routing reached 15,547
+  violations half-way through its first iteration and was killed when the
+  machine ran out of memory. GDS, the whole sign-off run, flat timing, the IR
+  budget sum and the scan shift on the final top are not done
+  (`runs/route-osmanthus_dts.rst`).
+- The partitions' remaining misses (final-2): the scoreboard's 2.6 ps setup
+  and 1.3 ps hold misses on one endpoint each, its port skew of 46.4 ps on one
+  register against 44.4 ps, and 26 to 31 pins over the 320 ps slew limit; the
+  slice's 14.1 ps setup miss on six endpoints, 11 to 40 pins over the slew
+  limit, and its scan outputs without a port buffer. The ECO stage
+  (`make eco-LEVEL`, `runs/eco-*.rst`) is meant to clear them on the routed
+  databases; base stays the layout of both until a round is clean.
 - The top's size check: its own logic is 54,661 cells at synthesis, above 1.5
   times the 28,000 of its limits file. Every level came out above the plan's
   estimates, mostly in the lane FIFOs and pipeline registers of the four lane
