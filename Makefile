@@ -79,18 +79,41 @@ report-%:
 
 # ECO round on a routed partition, for example make eco-dts_slice. It reads the
 # base variant's final database and writes the variant eco beside it, then runs
-# the final report and the GDS step there without remaking earlier stages.
+# the final report and the GDS step there without remaking earlier stages. The
+# first pass makes the edits and routes the changed nets. Each later pass, in a
+# session of its own, routes again the nets that the pass before listed, until
+# the list is empty. ECO_FIRST_PASS=2 goes on from the eco variant's database.
 ECO_FROM ?= base
 ECO_PORT_BUFFER ?= BUFx2_ASAP7_75t_R
 ECO_SLEW_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 15
 ECO_HOLD_REPAIR_MARGIN ?= 5
-eco-%: override NUM_CORES = 4
+ECO_ROUTE_PASSES ?= 4
+ECO_ROUTE_END_ITERATION ?= 6
+ECO_FIRST_PASS ?= 1
+# Pairs of a register pattern and a clock leaf net to move it to, for example
+# ECO_CLOCK_MOVES='u_descriptor_arbiter/eligible?4??_SDFFE_PN1P_ clknet_leaf_36_clk_regs'.
+# Both leaves are routed again, which moves their other registers' clocks too.
+ECO_CLOCK_MOVES ?=
+
+# OpenROAD reads its script as it runs, so the round runs a copy of it.
+eco_results = $(BUILD)/$(1)/results/asap7/$(1)/eco
+eco-%: override NUM_CORES = 3
 eco-%:
-	$(call orfs,$*) FLOW_VARIANT=eco ECO_FROM=$(ECO_FROM) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
-		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-		ECO_HOLD_REPAIR_MARGIN=$(ECO_HOLD_REPAIR_MARGIN) \
-		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
+	mkdir -p $(call eco_results,$*)
+	cp flow/scripts/eco_route.tcl $(call eco_results,$*)/eco_route.tcl
+	for pass in $$(seq $(ECO_FIRST_PASS) $(ECO_ROUTE_PASSES)); do \
+		if [ $$pass -gt 1 ] && [ ! -s $(call eco_results,$*)/eco_reroute.txt ]; then break; fi; \
+		echo "eco: pass $$pass"; \
+		$(call orfs,$*) FLOW_VARIANT=eco ECO_PASS=$$pass ECO_FROM=$(ECO_FROM) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
+			ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+			ECO_HOLD_REPAIR_MARGIN=$(ECO_HOLD_REPAIR_MARGIN) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
+			'ECO_CLOCK_MOVES=$(ECO_CLOCK_MOVES)' \
+			RUN_SCRIPT=$(call eco_results,$*)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$pass run || exit 1; \
+	done
+	if [ -s $(call eco_results,$*)/eco_reroute.txt ]; then \
+		echo "eco: $$(wc -l < $(call eco_results,$*)/eco_reroute.txt) nets still listed after $(ECO_ROUTE_PASSES) passes"; \
+	fi
 	$(call orfs,$*) FLOW_VARIANT=eco do-6_report do-gds
 
 # Every level to a stage

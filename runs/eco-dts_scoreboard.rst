@@ -33,8 +33,8 @@ Corner spacing against held wires
 ---------------------------------
 
 eco-5 ended with no router marker, but ``signoff run --only drc`` found 64
-markers in two rules that the base does not break. The first round of this
-pass (eco-7) shows the same::
+markers in two rules that the base does not break, and eco-7 shows the
+same::
 
    fail rule/M2.S.6: 11 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (125.17, 55.79) in dts_scoreboard, (86.45, 3.41) in dts_scoreboard, (82.90, 6.96) in dts_scoreboard and 8 more; stock blocks have none
    fail rule/M3.S.6: 18 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (115.48, 4.26) in dts_scoreboard, (90.93, 2.87) in dts_scoreboard, (13.24, 20.76) in dts_scoreboard and 15 more; stock blocks have none
@@ -49,12 +49,23 @@ on M1 to M3 for convex corners closer than that, and prints each pair::
    eco_route: pass 1 done at 27.4 minutes, 54 corner conflicts, 79 nets to route again
 
 Each of the 29 sign-off markers lies within 30 nm of one of these 54 pairs.
-The deck ran on 36 of the die's 98 windows, which accounts for the rest. Every
+The deck ran on 36 of the die's 98 windows, so the other pairs may lie outside
+them. Every
 pair is a line end of a routed wire and a line end of a held wire on the
 neighbouring track, 18.0 to 19.7 nm apart, so the router keeps the 18 nm
 spacing and the end-of-line rules against special wires but not the corner
-spacing. Between two ordinary nets it keeps all three, and the base has no
-such marker.
+spacing. Between two ordinary nets its checker knows the rule:
+``drt::check_drc`` on the eco-7 database, with every net ordinary and a 2 um
+box around each of two pairs, reported both::
+
+   violation type: Corner Spacing
+           srcs: net:clknet_2_2__leaf__1191_ net:net3596
+           bbox = (125.1640, 55.7820) - (125.1670, 55.8000) on Layer M2
+   violation type: Corner Spacing
+           srcs: net:net158 net:status_index\[9\]
+           bbox = (115.4700, 4.2580) - (115.4880, 4.2610) on Layer M3
+
+The base, routed with every net ordinary, has no such marker.
 
 What was tried
 --------------
@@ -81,21 +92,53 @@ pair and every net named in a remaining router marker, until none is left.
    * - eco-8
      - each pass in a session of its own (``ECO_FIRST_PASS=2`` on the eco-7
        database)
-     - pass 2 routed the 79 nets without DRT-0215, but left 69 new corner
-       pairs with held wires and 14 router markers, and listed 95 nets
+     - no DRT-0215, but the list grew from pass to pass (table below), and the
+       run was stopped in pass 4
 
-The guides were not the fault: the router keeps its model of the block from
-one call to the next, where the pins of the nets that had been held have no
-access points. A new session cures that, so each pass now runs in its own
-session, started by the Makefile.
+The guides were not the fault, since fresh global routes gave the same
+warnings on the same pins. In a session of its own the same nets routed
+without them, so the fault lies in what the router keeps from one call to the
+next, most likely the pin access of pins that were special in the first call.
+Each pass therefore runs in its own session, started by the Makefile.
 
-The passes do not converge, however. The nets that a pass frees are mostly
+The passes do not converge, however:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Nets routed
+     - Router markers, first and last iteration
+     - Corner pairs with held wires
+     - Nets listed for the next pass
+     - Minutes
+   * - 1 (eco-7)
+     - 119
+     - 446, 6
+     - 54
+     - 79
+     - 27.4 with the edits
+   * - 2 (eco-8)
+     - 79
+     - 580, 14
+     - 69
+     - 95
+     - 28.5
+   * - 3 (eco-8)
+     - 95
+     - 740, 18
+     - 111
+     - 156
+     - 13.1
+
+The pass-to-pass growth has a plain cause. The nets that a pass frees are mostly
 long buffer-tree nets in ``u_retire`` (``u_retire/net2208``,
 ``u_retire/net2535``, ``net825``), and each of them meets new held wires along
 its whole length, where the same fault repeats. Routing more nets as ordinary
 only moves the boundary. The corner spacing has to be kept at the boundary
-itself, for example by holding the wires in a form that the router checks for
-this rule, and that is not done yet.
+itself. Two ways remain: hold the wires in a form whose corners the router
+checks (not found yet), or route the whole block again from the round's
+guides, which keeps every rule but took 65 minutes in the base build.
 
 Clock leaf move at the port registers
 -------------------------------------
@@ -140,7 +183,7 @@ of the round) and from the base's whole run (final-2).
      - -1.315 ps (``scan_in[3]`` to ``desc_write_data[168]``/SI)
      - +5.6 ps
    * - Port skew, func, SS / TT / FF
-     - 46.4 / 44.6 / 43.4 ps, 1 register over
+     - 46.4 / 44.6 / 43.4 ps, 1 / 1 / 0 registers over
      - 49.0 / 47.7 / 46.8 ps, 7 / 6 / 6 registers over
    * - Clock slew at TT
      - 53.4 ps
@@ -167,8 +210,12 @@ remained are against held wires, which is why the next pass lists their nets.
 Still open
 ----------
 
-The scoreboard's layout stays ``base``. No ECO round is clean at DRC yet, and
-eco-7 also has two shorts. The whole sign-off run was not made on any eco
-round, nor the gate-level simulation, the scan shift or the IR check. eco-8
-ended with the figures given above for its second pass; its later passes,
-report and DRC are in its own log and were not judged here.
+The scoreboard's layout stays ``base``. No ECO round is clean at DRC, and
+eco-7 also has two shorts, so the setup, hold and slew repairs are not
+delivered yet. The port skew miss is open, and the clock leaf move made it
+worse. The whole sign-off run was not made on any eco round, nor the
+gate-level simulation, the scan shift or the IR check.
+
+The ``eco`` variant holds eco-7 in ``6_final.odb`` and ``6_final.gds``, which
+sign-off judged, and the third pass of eco-8 in ``6_1_fill.odb``, which was
+not reported or judged.

@@ -55,8 +55,18 @@ and hold::
 The 15 ps setup margin, which the earlier round needed because sign-off's port
 budgets count from the routed tree's mean arrival, now covers 242 endpoints,
 and setup repair left 97 hold misses for the hold step. The round therefore
-routes far more than on final-1 (2,148 nets against 381), and its first pass
-had not ended when this record was written. Sign-off was not run on it.
+routes far more than on final-1 (2,148 nets against 381). Pin access and the
+first routing iteration took about 45 minutes on 3 threads and ended with
+5,245 violations::
+
+   eco_route: pass 1 routes 2148 nets and holds 41139
+   [INFO DRT-0199]   Number of violations = 5245.
+
+The round was then stopped. It held 14 GB beside the top's detailed route,
+which the kernel had already stopped once for lack of memory, and the
+scoreboard had shown by then that the round's later passes do not converge.
+It ran the script as it stood at its start, with all passes in one session,
+which fails at the second pass (DRT-0218). Sign-off was not run on it.
 
 Because the slice's round holds every other net in the same way as the
 scoreboard's, its rerouted nets are expected to meet the same corner-spacing
@@ -82,6 +92,8 @@ Still open
 ----------
 
 The slice's layout stays ``base``. Open on final-2: the setup miss of 14.1 ps,
-the slew misses and the four scan outputs without a port buffer. The eco-9
-round was still in its first routing pass, so none of its figures was judged
-by sign-off, and its DRC and LVS are unknown.
+the slew misses and the four scan outputs without a port buffer. eco-9 was
+stopped in its first routing pass, so none of its figures was judged by
+sign-off. A round on the slice is worth running again only once the corner
+spacing against held wires is kept, and with a setup margin that frees fewer
+endpoints, since every one of them adds rerouted nets.

@@ -3,10 +3,15 @@
 include = "signoff/dts_scoreboard.limits.toml"
 design = "designs/dts_scoreboard.json"
 
+# Layout to judge, base unless the run is given -D variant=eco
+[vars]
+variant = "base"
+
+# An ECO round changes no logic, so its netlist stays the synthesized one of base
 [files]
 synth = "build/flow/dts_scoreboard/results/asap7/dts_scoreboard/base/1_2_yosys.v"
-odb = "build/flow/dts_scoreboard/results/asap7/dts_scoreboard/base/6_final.odb"
-gds = "build/flow/dts_scoreboard/results/asap7/dts_scoreboard/base/6_final.gds"
+odb = "build/flow/dts_scoreboard/results/asap7/dts_scoreboard/$variant/6_final.odb"
+gds = "build/flow/dts_scoreboard/results/asap7/dts_scoreboard/$variant/6_final.gds"
 
 # Port budgets, as derived in constraints/dts_scoreboard.func.sdc
 

@@ -3,10 +3,15 @@
 include = "signoff/dts_slice.limits.toml"
 design = "designs/dts_slice.json"
 
+# Layout to judge, base unless the run is given -D variant=eco
+[vars]
+variant = "base"
+
+# An ECO round changes no logic, so its netlist stays the synthesized one of base
 [files]
 synth = "build/flow/dts_slice/results/asap7/dts_slice/base/1_2_yosys.v"
-odb = "build/flow/dts_slice/results/asap7/dts_slice/base/6_final.odb"
-gds = "build/flow/dts_slice/results/asap7/dts_slice/base/6_final.gds"
+odb = "build/flow/dts_slice/results/asap7/dts_slice/$variant/6_final.odb"
+gds = "build/flow/dts_slice/results/asap7/dts_slice/$variant/6_final.gds"
 
 # Port budgets, as derived in constraints/dts_slice.func.sdc
 
