@@ -144,3 +144,22 @@ no fault here, and they have not been seen to fail on a damaged database. The
 placed databases contain no clock tree or hold buffers. The trace accepts
 buffers, hold cells and inverters on a chain, so the same command can be run on
 a routed database once it exists.
+
+Routed partitions (final-2)
+---------------------------
+
+The shift ran on both partitions' final databases of the rebuild
+(``make scan-shift-dts_slice`` and ``make scan-shift-dts_scoreboard``), which
+hold the clock trees, hold buffers and fill. Every chain passed::
+
+   chain 0: length 2327, parity 1, first bit out after 2327 clocks, 128 bits match, PASS
+   chain 3: length 2324, parity 0, first bit out after 2324 clocks, 128 bits match, PASS
+   scan_shift_sim: dts_slice PASS
+   chain 0: length 611, parity 1, first bit out after 611 clocks, 128 bits match, PASS
+   scan_shift_sim: dts_scoreboard PASS
+
+Chains 1 and 2 of the slice have the length of chain 0, and every chain of the
+scoreboard the same 611.
+
+The top's final database does not exist yet, so its chains have been shifted
+only on the placed database.
