@@ -1,10 +1,10 @@
 osmanthus-dts design review
 ===========================
 
-Before any design work, the plan was given with the requirements alone to
-reviewers who had no part in it. They worked concrete cases through it step by
-step, recomputed its budgets, and reported only faults that they could show
-with a failing case. The plan was then fixed. Rows R1 to R15 and M1 come from
+Before any design work, the plan was checked against the requirements alone.
+Concrete cases were worked through it step by step, its budgets were
+recomputed, and only faults that could be shown with a failing case were
+kept. The plan was then fixed. Rows R1 to R15 and M1 come from
 that review, and rows C1 to C6 from a second review of the plan made in the
 same way. *osmanthus-dts design plan* and *osmanthus-dts interface* carry
 every fix below. Every later change to the architecture gets the same review,
