@@ -63,8 +63,9 @@ frozen RTL, the self-checking bench with its reference model, coverage and
 mutants above the bars, constraints for both modes at every level, scan swap
 and stitch, floorplans and power grids, placement at every level, both
 partitions routed to GDS with their views written from the routed databases,
-and the gate-level bench at both partitions. Review row V1 is settled by the
-interface: a chunk takes the descriptor that its lane holds when its header
+the gate-level bench at both partitions, and the scan shift through every
+chain of both routed partitions (`runs/scan-shift-check.rst`). Review row V1
+is settled by the interface: a chunk takes the descriptor that its lane holds when its header
 leaves the lane's header queue (`doc/interface.rst`, "Where requests meet"),
 and the bench's `tlb` run checks both sides of that rule.
 
