@@ -325,3 +325,18 @@ against 417.8 ps in the view from its tree that cts-4 lined up to, so the
 slices now clock about 36 ps earlier than the top's registers. Timing of the
 routed top is therefore to be judged on the final views, in the closure stage
 and in sign-off.
+
+The restarted route's first iteration ended after 53 minutes (beside CI) at
+29,687 violations, against 36,254 for route-3. Shorts on M7 fell from 199 to
+2, which bears out the move of the pins to M5. Most of the rest are end-of-line
+keep-out, rechecks and shorts on M2, as in route-3::
+
+   [INFO DRT-0199]   Number of violations = 29687.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   2994    126    855     17   1382     49    217     20    158      4      2
+   eolKeepOut           0   6564      0   1082      0   1548      0    177      0     51      0      0
+   [INFO DRT-0267] cpu time = 08:36:10, elapsed time = 00:53:16, memory = 17911.67 (MB), peak = 20211.43 (MB)
+
+The route was still in its second iteration when this pass ended, so the top
+has no routed database, GDS or sign-off run from it. At 20 GB the top's
+detailed route leaves room for little else on this machine.

@@ -80,9 +80,10 @@ Open, each with its reason and figure in `signoff/pending`:
   cell. Global route (grt-5) has no overflow after layer assignment, with one
   gcell over in its 2D route at the scoreboard's south pins, which the flow
   allows. The slice's final view puts its registers 36 ps earlier than the
-  view that the tree was lined up to. Detailed routing reached 15,547
-  violations half-way through its first iteration and was killed when the
-  machine ran out of memory. GDS, the whole sign-off run, flat timing, the IR
+  view that the tree was lined up to. Detailed routing was killed once when the
+  machine ran out of memory; started again, its first iteration ended at
+  29,687 violations (199 M7 shorts of the earlier build down to 2), and it was
+  still in its second iteration when these figures were taken. GDS, the whole sign-off run, flat timing, the IR
   budget sum and the scan shift on the final top are not done
   (`runs/route-osmanthus_dts.rst`).
 - The partitions' remaining misses (final-2): the scoreboard's 2.6 ps setup
