@@ -22,9 +22,9 @@ one pass on a new machine (commit b27678d for the partitions, 56e25e8 for the
 top's global route). Both partitions are routed to GDS with no router marker
 and have had a whole `signoff run` in both modes (final-2), whose remaining
 misses stand in `signoff/pending`. The top has its clock tree (cts-4) and a
-global route without overflow (grt-5). Its detailed route was stopped twice,
-once by the machine running out of memory, and it has no GDS or whole sign-off
-run yet.
+global route without overflow (grt-5). Its detailed route was killed once when the
+machine ran out of memory and, started again, was in its second iteration when
+this pass ended, so it has no GDS or whole sign-off run yet.
 
 ## Targets and measured results
 
