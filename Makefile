@@ -17,6 +17,10 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(DONT_USE)"
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
+# Layout of record of each level, base or the ECO round's eco variant
+variant = $(shell awk '$$1 == "$(1)" {print $$2}' flow/layout_variants)
+layout = $(BUILD)/$(1)/results/asap7/$(1)/$(call variant,$(1))
+
 .PHONY: all synth floorplan place cts route final signoff abstracts views model bench-wrap fourstate test ci clean
 all: place
 
@@ -42,11 +46,15 @@ final-%:
 # serves the top's synthesis and early check only.
 ABSTRACT_FROM ?= 6_final
 abstract_stage = $(patsubst 2_floorplan,floorplan,$(patsubst 3_place,place,$(patsubst 4_cts,cts,$(patsubst 6_final,final,$(ABSTRACT_FROM)))))
+# Views from 6_final come from the level's layout of record, which for an eco
+# variant must be built first (make eco-LEVEL).
+abstract_variant = $(if $(filter 6_final,$(ABSTRACT_FROM)),$(call variant,$(1)),base)
 abstract-%:
 	$(MAKE) --no-print-directory $(abstract_stage)-$*
-	$(call orfs,$*) ABSTRACT_FROM=$(ABSTRACT_FROM) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl run
-	$(call orfs,$*) ABSTRACT_FROM=$(ABSTRACT_FROM) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl run
-	$(call orfs,$*) ABSTRACT_FROM=$(ABSTRACT_FROM) CORNERS=typical RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl run
+	test -s $(BUILD)/$*/results/asap7/$*/$(call abstract_variant,$*)/$(ABSTRACT_FROM).odb
+	$(call orfs,$*) FLOW_VARIANT=$(call abstract_variant,$*) ABSTRACT_FROM=$(ABSTRACT_FROM) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl run
+	$(call orfs,$*) FLOW_VARIANT=$(call abstract_variant,$*) ABSTRACT_FROM=$(ABSTRACT_FROM) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl run
+	$(call orfs,$*) FLOW_VARIANT=$(call abstract_variant,$*) ABSTRACT_FROM=$(ABSTRACT_FROM) CORNERS=typical RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl run
 abstracts: $(foreach level,$(PARTITIONS),abstract-$(level))
 
 # KEEP_ABSTRACTS=1 builds the top on the views already written
@@ -91,10 +99,25 @@ ECO_HOLD_REPAIR_MARGIN ?= 5
 ECO_ROUTE_PASSES ?= 4
 ECO_ROUTE_END_ITERATION ?= 6
 ECO_FIRST_PASS ?= 1
+# ECO_REROUTE=all routes the whole block again after the edits, from the kept
+# guides, in a single pass. Left empty, only the changed nets are routed.
+ECO_REROUTE ?=
 # Pairs of a register pattern and a clock leaf net to move it to, for example
 # ECO_CLOCK_MOVES='u_descriptor_arbiter/eligible?4??_SDFFE_PN1P_ clknet_leaf_36_clk_regs'.
 # Both leaves are routed again, which moves their other registers' clocks too.
 ECO_CLOCK_MOVES ?=
+# Pairs of a clock leaf buffer and a threshold variant of its master, for example
+# ECO_CLOCK_SWAPS='clkbuf_leaf_34_clk_regs BUFx24_ASAP7_75t_SL'. The swap keeps the
+# wires, so make eco-clock-LEVEL applies it to the eco database alone.
+ECO_CLOCK_SWAPS ?=
+
+# The scoreboard's layout of record, eco-10: the setup, hold and slew repairs,
+# the move of eligible[4] to an earlier leaf against port skew, the whole block
+# routed again, and an SLVT leaf buffer for the registers that the move left
+# late (runs/eco-dts_scoreboard.rst)
+eco-dts_scoreboard: ECO_REROUTE = all
+eco-dts_scoreboard: ECO_CLOCK_MOVES = u_descriptor_arbiter/eligible?4??_SDFFE_PN1P_ clknet_leaf_36_clk_regs
+eco-dts_scoreboard: ECO_CLOCK_SWAPS = clkbuf_leaf_34_clk_regs BUFx24_ASAP7_75t_SL
 
 # OpenROAD reads its script as it runs, so the round runs a copy of it.
 eco_results = $(BUILD)/$(1)/results/asap7/$(1)/eco
@@ -108,12 +131,21 @@ eco-%:
 		$(call orfs,$*) FLOW_VARIANT=eco ECO_PASS=$$pass ECO_FROM=$(ECO_FROM) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
 			ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 			ECO_HOLD_REPAIR_MARGIN=$(ECO_HOLD_REPAIR_MARGIN) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
-			'ECO_CLOCK_MOVES=$(ECO_CLOCK_MOVES)' \
+			'ECO_CLOCK_MOVES=$(ECO_CLOCK_MOVES)' ECO_REROUTE=$(ECO_REROUTE) \
 			RUN_SCRIPT=$(call eco_results,$*)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$pass run || exit 1; \
 	done
 	if [ -s $(call eco_results,$*)/eco_reroute.txt ]; then \
 		echo "eco: $$(wc -l < $(call eco_results,$*)/eco_reroute.txt) nets still listed after $(ECO_ROUTE_PASSES) passes"; \
 	fi
+	$(if $(ECO_CLOCK_SWAPS),$(call eco_clock_swap,$*))
+	$(call orfs,$*) FLOW_VARIANT=eco do-6_report do-gds
+
+eco_clock_swap = cp flow/scripts/eco_clock_swap.tcl $(call eco_results,$(1))/eco_clock_swap.tcl && \
+	$(call orfs,$(1)) FLOW_VARIANT=eco 'ECO_CLOCK_SWAPS=$(ECO_CLOCK_SWAPS)' \
+		RUN_SCRIPT=$(call eco_results,$(1))/eco_clock_swap.tcl RUN_LOG_NAME_STEM=5_5_eco_clock_swap run
+eco-clock-%: override NUM_CORES = 3
+eco-clock-%:
+	$(call eco_clock_swap,$*)
 	$(call orfs,$*) FLOW_VARIANT=eco do-6_report do-gds
 
 # Every level to a stage
@@ -128,6 +160,7 @@ final: $(foreach level,$(LEVELS),final-$(level))
 signoff-%: final-%
 	signoff run signoff/$*.toml
 signoff-osmanthus_dts: signoff-dts_slice signoff-dts_scoreboard abstracts
+signoff-dts_scoreboard: eco-dts_scoreboard
 signoff: $(foreach level,$(LEVELS),signoff-$(level))
 	scripts/project_checks.sh
 
@@ -163,7 +196,7 @@ picture-%:
 # Scan shift through every chain of a level, and the four-state reset check
 SCAN_STAGE ?= 6_final
 scan-shift-%:
-	scripts/scan_shift_sim.sh $* $(call results,$*)/$(SCAN_STAGE).odb
+	scripts/scan_shift_sim.sh $* $(if $(filter 6_final,$(SCAN_STAGE)),$(call layout,$*),$(call results,$*))/$(SCAN_STAGE).odb
 fourstate:
 	scripts/fourstate_sim.sh
 

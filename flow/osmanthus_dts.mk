@@ -14,7 +14,12 @@ export SDC_FILE = $(FLOW_SDC)
 
 # Partitions as black boxes with their abstracts and GDS, where built
 export SYNTH_BLACKBOXES = dts_slice dts_scoreboard
-BLOCK_VIEWS = $(foreach block,$(SYNTH_BLACKBOXES),$(PROJECT_ROOT)/build/flow/$(block)/results/asap7/$(block)/base/$(block))
+# Each block's views come from its layout of record (flow/layout_variants). The
+# views of earlier stages, which serve an early top, are written in base.
+block_dir = $(PROJECT_ROOT)/build/flow/$(1)/results/asap7/$(1)
+block_variant = $(shell awk '$$1 == "$(1)" {print $$2}' $(PROJECT_ROOT)/flow/layout_variants)
+block_view = $(if $(wildcard $(call block_dir,$(1))/$(call block_variant,$(1))/$(1).lef),$(call block_dir,$(1))/$(call block_variant,$(1))/$(1),$(call block_dir,$(1))/base/$(1))
+BLOCK_VIEWS = $(foreach block,$(SYNTH_BLACKBOXES),$(call block_view,$(block)))
 export BLOCK_LEFS = $(wildcard $(addsuffix .lef,$(BLOCK_VIEWS)))
 export BLOCK_SLOW_LIBS = $(wildcard $(addsuffix _slow.lib,$(BLOCK_VIEWS)))
 export BLOCK_FAST_LIBS = $(wildcard $(addsuffix _fast.lib,$(BLOCK_VIEWS)))

@@ -8,6 +8,11 @@ then runs the final report and the GDS step there. Only buffers, sizes,
 threshold swaps and, when asked for, clock leaf moves are made, so the logic
 function stays as it is.
 
+The round has two routing modes. By default only the changed nets are routed
+and every other net is held as it is (eco-5 to eco-8). With ``ECO_REROUTE=all``
+the whole block is routed again after the edits (eco-10), and this mode gave
+the first clean layout.
+
 The round
 ---------
 
@@ -140,8 +145,8 @@ itself. Two ways remain: hold the wires in a form whose corners the router
 checks (not found yet), or route the whole block again from the round's
 guides, which keeps every rule but took 65 minutes in the base build.
 
-Clock leaf move at the port registers
--------------------------------------
+Clock leaf move with held wires (eco-7)
+---------------------------------------
 
 The base misses the port skew limit of 44.4 ps at one register,
 ``u_descriptor_arbiter/eligible[4]``, which ends scan chain 2 and sits on the
@@ -157,18 +162,120 @@ registers later, so the miss grew::
 
    fail port_skew/func/SS/clk: 0.049027 ns (at most 0.0444), u_descriptor_arbiter/eligible[0]$_SDFFE_PN1P_/CLK at 0.3762, mean 0.3272; 7 of 1077 port registers over
 
-A leaf with a register on a port path cannot be routed again without moving
-its other registers' clocks, and the round has no check of that before
-routing. The Makefile therefore no longer sets ``ECO_CLOCK_MOVES`` for the
-scoreboard. A safe fix needs the leaf's wire to stay as it is, for example a
-leaf split in which the far branch gets a buffer of its own.
+In this mode a leaf with a register on a port path cannot be routed again
+without moving its other registers' clocks, and the round has no check of that
+before routing. The move is therefore not set by default. eco-10 makes it with
+the whole block routed again, as described below.
+
+Whole-block route (eco-10)
+--------------------------
+
+The corner spacing fails only where a routed wire meets a held one, so eco-10
+holds none. With ``ECO_REROUTE=all`` the round makes the same edits as before,
+then takes the wires off every signal net and calls ``detailed_route`` once on
+the whole block, with the route stage's limit of 64 iterations and no special
+wires. Fill, the final report and the GDS follow as in the default mode. The
+Makefile sets these three variables for the scoreboard, so that ``make
+eco-dts_scoreboard`` makes the whole round::
+
+   ECO_REROUTE = all
+   ECO_CLOCK_MOVES = u_descriptor_arbiter/eligible?4??_SDFFE_PN1P_ clknet_leaf_36_clk_regs
+   ECO_CLOCK_SWAPS = clkbuf_leaf_34_clk_regs BUFx24_ASAP7_75t_SL
+
+eco-10 itself was made in two calls, the round with the first two variables
+and then ``make eco-clock-dts_scoreboard`` with the third. The single call has
+not been run as such.
+
+The guides of the base are kept. Every unchanged net keeps the guide under
+which the base routed without a marker, and the incremental global route gives
+the changed nets their own. A new global route of the whole block would have
+moved every net's guide, and with it the timing, for a change of seven cells.
+
+The clock nets lose their wires too. The register move changes the sinks of
+two leaves, which need new wires in any case, and a wire that is kept is a
+boundary that the router treats differently from its own nets, which is what
+failed in eco-5 to eco-8. The base routed its clock nets in the same call from
+the same guides.
+
+The edits were those of eco-7: one slew buffer, six hold buffers, two
+threshold swaps and the register move. The round printed::
+
+   eco_route: 7 cells added, 2 resized or swapped, 0 removed, 18348 locked
+   eco_route: 15 changed nets, 7 of them new
+   eco_route: wires taken off 19048 more nets, 15 changed nets have new guides
+   eco_route: 0 router markers name 0 signal nets
+   eco_route: whole block routed at 108.0 minutes, markers name 0 nets
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4 and 5
+     - 6 to 18
+     - 19
+     - 20
+   * - Router markers
+     - 7,328
+     - 1,404
+     - 1,158
+     - 38
+     - 11
+     - 7
+     - 3
+     - 0
+
+The seven markers that stood from iteration 6 to 18 were all on one net at the
+descriptor RAM's M4 pins (``u_descriptor_ram/net2255`` against the macro and
+``desc_rdata[252]``, shorts and end-of-line keep-out), and the router cleared
+them in its later iterations, much as the base's route cleared its last
+markers at iteration 18. Detailed routing took 102.5 minutes on 3 threads with a peak of 9.6 GB, on a
+machine whose 15 cores were all busy. The base took 64.7 minutes at 497% CPU.
+The wire length is 125,976 um with 215,113 vias, against 125,980 um and
+214,739 vias in the base.
+
+Clock at the port registers
+---------------------------
+
+With the whole block routed again, the move took ``eligible[4]`` off the list,
+but its old leaf's nearest register then stood 0.15 ps over the limit::
+
+   fail port_skew/func/SS/clk: 0.044547 ns (at most 0.0444), u_descriptor_arbiter/eligible[0]$_SDFFE_PN1P_/CLK at 0.3715, mean 0.3269; 1 of 1077 port registers over
+
+The move itself did not cause this. ``eligible[0]`` was at 373.0 ps in the
+base, 0.4 ps inside the limit, and came 1.5 ps earlier, but the mean of the
+port registers fell by 1.7 ps. The two latest port registers (``eligible[0]``
+and ``eligible[1]``, at 371.5 and 370.3 ps) hang on
+``clknet_leaf_34_clk_regs``, so its leaf buffer ``clkbuf_leaf_34_clk_regs`` was
+swapped from ``BUFx24_ASAP7_75t_L`` to ``BUFx24_ASAP7_75t_SL``
+(``ECO_CLOCK_SWAPS``, ``flow/scripts/eco_clock_swap.tcl``). Both share one
+layout, so the wires stay as they are and only the extraction and the GDS are
+made again. ``make eco-clock-dts_scoreboard`` applies the swap alone to an eco
+database, which is how it was run here, and ``make eco-dts_scoreboard`` applies
+it after routing when the variable is given. The swap is kept only while setup
+and hold stay met in the flow's timing::
+
+   eco_clock_swap: clkbuf_leaf_34_clk_regs BUFx24_ASAP7_75t_L to BUFx24_ASAP7_75t_SL, clknet_leaf_34_clk_regs at 380558746000000.0 to 393611145000000.0 ps, 391029297000000.0 to 404050140000000.0 ps before; setup 10.1 ps, hold 5.2 ps, 19.0 and 5.2 before
+
+The arrivals in that line are 1e12 times too large, a fault of the print that
+has since been mended. In the flow's timing the leaf's registers moved from
+391.0 to 404.1 ps to 380.6 to 393.6 ps.
+
+Sign-off then put ``eligible[0]`` at 361.9 ps against a mean of 326.9 ps, and
+the clock slew stayed at 54.3 ps against 60 ps. The swap costs setup, because
+``desc_read_index[11]``, the end of the worst path, hangs on the same leaf, so
+setup at SS fell from +11.4 ps to +2.7 ps.
 
 Results
 -------
 
 Figures are from ``signoff run signoff/dts_scoreboard.toml -D variant=eco
---only slack,clocks,electrical,drc,lvs`` on eco-7 (its layout is the first pass
-of the round) and from the base's whole run (final-2).
+--only slack,clocks,electrical,drc,lvs`` (``build/signoff-eco/dts_scoreboard``)
+on eco-7 and on eco-10 after the leaf swap, and from the base's whole run
+(final-2).
 
 .. list-table::
    :header-rows: 1
@@ -176,46 +283,85 @@ of the round) and from the base's whole run (final-2).
    * - Figure
      - base (final-2)
      - eco-7
+     - eco-10
    * - Setup slack, func, SS
      - -2.578 ps (``dr_valid[1]`` to ``desc_read_index[11]``)
      - +10.5 ps
+     - +2.7 ps, same path (+11.4 ps before the leaf swap)
    * - Hold slack, FF, both modes
      - -1.315 ps (``scan_in[3]`` to ``desc_write_data[168]``/SI)
      - +5.6 ps
+     - +5.2 ps (``u_retire/queue[3]`` to ``u_retire/queue[85]``/SI)
    * - Port skew, func, SS / TT / FF
      - 46.4 / 44.6 / 43.4 ps, 1 / 1 / 0 registers over
      - 49.0 / 47.7 / 46.8 ps, 7 / 6 / 6 registers over
+     - 35.1 / 36.6 / 38.2 ps, none over (44.5 / 42.8 / 41.6 ps before the
+       leaf swap)
    * - Clock slew at TT
      - 53.4 ps
      - 57.1 ps
+     - 54.3 ps
    * - Slew over 320 ps
      - 26 pins at SS and TT, 31 at FF (worst 373.9 ps at FF)
      - none (worst 272.3 ps)
+     - none (worst 270.6 ps at SS, ``place2167/A``)
    * - Router markers after the round
      - 0
-     - 6 (two shorts, one spacing, three end-of-line, all against held wires)
+     - 6 (against held wires)
+     - 0
    * - Sign-off DRC, judged rules
      - 0
      - 29 (M2.S.6 11, M3.S.6 18)
+     - 0 (10,480 markers in the rules that stock blocks break, not judged)
    * - LVS
      - pass
-     - 2 shorts (``u_retire/_2372_`` to ``u_retire/net2208``,
-       ``u_retire/_0431_`` to ``u_retire/net2394``)
+     - 2 shorts
+     - pass, no short
 
-The first pass of eco-7 added 7 cells (one slew buffer and six hold buffers,
-no port buffer), swapped 2 thresholds and took 27 minutes on 3 threads. The
-router went from 446 violations to 6 in seven iterations, and the six that
-remained are against held wires, which is why the next pass lists their nets.
+The partial run ended in ``SIGNOFF FAIL`` only because the four
+``dts_scoreboard`` rows in ``signoff/pending`` (setup, hold, slew and port
+skew) now cover nothing that fails, which sign-off reports as a fail of the
+row::
+
+   fail pending/setup/func/SS: nothing fails under the pending row dts_scoreboard:slack:setup/func/SS: remove the row
+
+Every design item of the five checks passed.
+
+The whole run on eco-10 (``signoff run signoff/dts_scoreboard.toml -D
+variant=eco --out build/signoff-eco/dts_scoreboard-whole``) ended in the same
+way. 25 checks passed, among them the gate-level bench, equivalence, routing
+and IR drop (0.55% on VSS at 14.5 mW on the workload). The other three passed
+every design item and failed only on the four pending rows::
+
+   FAIL  slack        36 of 38 items passed, 177 s
+   FAIL  clocks       10 of 11 items passed, 487 s
+   FAIL  electrical   13 of 14 items passed, 175 s
+   SIGNOFF FAIL dts_scoreboard (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The configuration names both runs ``dts_scoreboard``, so the four rows apply
+to the base and to eco-10 alike. They must go once eco-10 becomes the
+scoreboard's layout, and the base's whole run still fails without them.
 
 Still open
 ----------
 
-The scoreboard's layout stays ``base``. No ECO round is clean at DRC, and
-eco-7 also has two shorts, so the setup, hold and slew repairs are not
-delivered yet. The port skew miss is open, and the clock leaf move made it
-worse. The whole sign-off run was not made on any eco round, nor the
-gate-level simulation, the scan shift or the IR check.
+The ``eco`` variant now holds eco-10 after the leaf swap in ``6_1_fill.odb``,
+``6_final.odb`` and ``6_final.gds``. The base is still the layout that
+``make signoff`` builds and judges, and the four pending rows still describe
+it. Setup at SS has only 2.7 ps of margin after the leaf swap. The scan shift
+through the chains and the project's target script were not run on eco-10,
+and the DRC deck ran on 36 of the die's 98 windows, as for the base. The
+views that the top reads (abstract, Liberty) were not written from eco-10.
 
-The ``eco`` variant holds eco-7 in ``6_final.odb`` and ``6_final.gds``, which
-sign-off judged, and the third pass of eco-8 in ``6_1_fill.odb``, which was
-not reported or judged.
+Sign-off of eco-10
+------------------
+
+eco-10 is the scoreboard's layout of record (``flow/layout_variants``), and the
+scoreboard's four rows were taken out of ``signoff/pending``. The whole run
+``signoff run signoff/dts_scoreboard.toml -j 2 --record`` on it ended::
+
+   figures: ... setup_slack_ns=0.002735 hold_slack_ns=0.005225 ... power_mw=14.485 ...
+   SIGNOFF PASS dts_scoreboard: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The top reads the scoreboard's views from eco-10, written one corner a session
+by ``make abstract-dts_scoreboard``, whose LEF is the same as the base's.

@@ -66,3 +66,4 @@ eco-7,dts_scoreboard,ECO round (first pass kept; clock leaf move),18357,,,10.5,0
 eco-8,dts_scoreboard,ECO passes 2 and 3 on eco-7 (stopped in pass 4),,,,,,,,111 corner pairs found by the round after pass 3,eco-dts_scoreboard.rst
 eco-9,dts_slice,ECO round on final-2 (stopped in the first routing pass),,,,,,,,5245 router markers after the first iteration,eco-dts_slice.rst
 route-4,osmanthus_dts,detailed route (restarted; in iteration 2 when the pass ended),,,,,,,,29687 after iteration 1,route-osmanthus_dts.rst
+eco-10,dts_scoreboard,ECO round (whole block routed again; clock leaf move and leaf buffer swap),18357,,,2.7,0.0,5.2,,0 and 0 router markers,eco-dts_scoreboard.rst

@@ -3,18 +3,18 @@ dts_scoreboard,bench_beats_per_kcycle,3264
 dts_scoreboard,bench_cycles,13386
 dts_scoreboard,bench_line_to_aw_cycles,8
 dts_scoreboard,bench_short_chunk_beats_per_kcycle,1878
-dts_scoreboard,cell_area_um2,2510.47
+dts_scoreboard,cell_area_um2,2511.23
 dts_scoreboard,core_area_um2,8356.12
 dts_scoreboard,die_area_um2,8815.21
 dts_scoreboard,excepted_endpoints,0
 dts_scoreboard,exceptions,2
-dts_scoreboard,hold_slack_ns,-0.001315
+dts_scoreboard,hold_slack_ns,0.005225
 dts_scoreboard,period_ns,0.888
-dts_scoreboard,power_mw,14.4717
-dts_scoreboard,setup_slack_ns,-0.002578
+dts_scoreboard,power_mw,14.485
+dts_scoreboard,setup_slack_ns,0.002735
 dts_scoreboard,synth_cells,16744
 dts_scoreboard,timed_endpoints,11362
-dts_scoreboard,wire_length_um,125980
+dts_scoreboard,wire_length_um,125976
 dts_slice,bench_beats_per_kcycle,3324
 dts_slice,bench_cycles,13371
 dts_slice,bench_line_to_aw_cycles,8
@@ -27,7 +27,7 @@ dts_slice,exceptions,2
 dts_slice,hold_slack_ns,0.001774
 dts_slice,period_ns,0.888
 dts_slice,power_mw,47.7035
-dts_slice,setup_slack_ns,-0.014060
+dts_slice,setup_slack_ns,-0.01406
 dts_slice,synth_cells,32305
 dts_slice,timed_endpoints,39168
 dts_slice,wire_length_um,263065

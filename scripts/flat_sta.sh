@@ -17,7 +17,9 @@ fi
 mkdir -p "$out"
 
 level_file() {
-    echo "$results/$1/results/asap7/$1/base/$2"
+    local variant=base
+    [ $estimate = 1 ] || variant=$(awk -v level=$1 '$1 == level {print $2}' "$root/flow/layout_variants")
+    echo "$results/$1/results/asap7/$1/${variant:-missing}/$2"
 }
 
 # Take the final netlists and parasitics of each level, or with --estimate write

@@ -29,6 +29,13 @@ run_check() {
     tail -n 3 "$out/$key.log"
 }
 
+# Final database of a level's layout of record
+final_odb() {
+    local variant
+    variant=$(awk -v level=$1 '$1 == level {print $2}' flow/layout_variants)
+    echo "$results/$1/results/asap7/$1/${variant:-missing}/6_final.odb"
+}
+
 # Outline, utilization, channels, clock skew and insertion
 for level in $levels; do
     run_check targets_$level scripts/targets.sh $level
@@ -36,13 +43,13 @@ done
 
 # SLVT share of the final cells
 for level in $levels; do
-    run_check slvt_share_$level env DATABASE=$results/$level/results/asap7/$level/base/6_final.odb \
+    run_check slvt_share_$level env DATABASE=$(final_odb $level) \
         openroad -no_init -exit -threads 1 scripts/slvt_share.tcl
 done
 
 # Scan shift through every chain of the final netlists
 for level in $levels; do
-    run_check scan_shift_$level scripts/scan_shift_sim.sh $level $results/$level/results/asap7/$level/base/6_final.odb
+    run_check scan_shift_$level scripts/scan_shift_sim.sh $level $(final_odb $level)
 done
 
 # Four-state reset, flat timing and the shared IR-drop budget

@@ -33,7 +33,8 @@ done
 macro_libs="$lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram7_64x256.lib"
 if [ "$level" = osmanthus_dts ]; then
   for partition in dts_slice dts_scoreboard; do
-    macro_libs="$macro_libs $root/build/flow/$partition/results/asap7/$partition/base/${partition}_typical.lib"
+    variant=$(awk -v level=$partition '$1 == level {print $2}' "$root/flow/layout_variants")
+    macro_libs="$macro_libs $root/build/flow/$partition/results/asap7/$partition/$variant/${partition}_typical.lib"
   done
 fi
 read_cells=""

@@ -5,7 +5,9 @@ set -euo pipefail
 
 level=${1:?usage: targets.sh LEVEL, with DATABASE, SPEF and ESTIMATE_PARASITICS=1 to override}
 root=$(cd "$(dirname "$0")/.." && pwd)
-results=${RESULTS:-$root/build/flow}/$level/results/asap7/$level/base
+variant=$(awk -v level=$level '$1 == level {print $2}' "$root/flow/layout_variants")
+[ -n "$variant" ] || { echo "TARGETS FAIL: $level has no line in flow/layout_variants"; exit 1; }
+results=${RESULTS:-$root/build/flow}/$level/results/asap7/$level/$variant
 out=${TARGETS_OUT:-$root/build/targets}/$level
 [ -n "${FLOW_HOME:-}" ] || export FLOW_HOME=/opt/orfs/flow
 export LEVEL=$level
@@ -23,7 +25,7 @@ for session in outline slow fast; do
     # utilization is the one that sized the floorplan; the tree and hold repair
     # add area later
     database=$DATABASE
-    [ "$session" = outline ] && database=${OUTLINE_DATABASE:-$results/3_place.odb}
+    [ "$session" = outline ] && database=${OUTLINE_DATABASE:-${results%/*}/base/3_place.odb}
     DATABASE=$database CORNER=$corner openroad -no_init -exit -threads 1 "$root/scripts/targets.tcl" > "$out/$session.log" 2>&1 &
     pids+=($!)
 done

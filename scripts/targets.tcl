@@ -59,7 +59,8 @@ if {$corner ne ""} {
   if {$level eq "osmanthus_dts"} {
     set views [expr {[info exists ::env(PARTITION_RESULTS)] ? $::env(PARTITION_RESULTS) : "$root/build/flow"}]
     foreach partition {dts_slice dts_scoreboard} {
-      set view $views/$partition/results/asap7/$partition/base/${partition}_$corner.lib
+      set variant [exec awk -v level=$partition {$1 == level {print $2}} $root/flow/layout_variants]
+      set view $views/$partition/results/asap7/$partition/$variant/${partition}_$corner.lib
       if {![file exists $view]} {
         check 0 "timing view $view can be read"
         finish

@@ -3,9 +3,10 @@
 include = "signoff/dts_scoreboard.limits.toml"
 design = "designs/dts_scoreboard.json"
 
-# Layout to judge, base unless the run is given -D variant=eco
+# Layout to judge: the layout of record is the ECO round eco-10 (variant eco);
+# -D variant=base judges the routed database before it
 [vars]
-variant = "base"
+variant = "eco"
 
 # An ECO round changes no logic, so its netlist stays the synthesized one of base
 [files]

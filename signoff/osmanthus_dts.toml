@@ -3,6 +3,14 @@
 include = ["signoff/osmanthus_dts.limits.toml", "signoff/osmanthus_dts.bumps.toml"]
 design = "design.json"
 
+# The top reads the flat layout of every partition, so its tools get three times
+# the default time-outs
+patience = 3
+
+# Layout of record of the scoreboard, as in flow/layout_variants
+[vars]
+scoreboard = "eco"
+
 [files]
 synth = "build/flow/osmanthus_dts/results/asap7/osmanthus_dts/base/1_2_yosys.v"
 odb = "build/flow/osmanthus_dts/results/asap7/osmanthus_dts/base/6_final.odb"
@@ -89,9 +97,9 @@ lib = { slow = "build/flow/dts_slice/results/asap7/dts_slice/base/dts_slice_slow
 
 [[macro]]
 name = "dts_scoreboard"
-lef = "build/flow/dts_scoreboard/results/asap7/dts_scoreboard/base/dts_scoreboard.lef"
-gds = "build/flow/dts_scoreboard/results/asap7/dts_scoreboard/base/6_final.gds"
-lib = { slow = "build/flow/dts_scoreboard/results/asap7/dts_scoreboard/base/dts_scoreboard_slow.lib", typical = "build/flow/dts_scoreboard/results/asap7/dts_scoreboard/base/dts_scoreboard_typical.lib", fast = "build/flow/dts_scoreboard/results/asap7/dts_scoreboard/base/dts_scoreboard_fast.lib" }
+lef = "build/flow/dts_scoreboard/results/asap7/dts_scoreboard/$scoreboard/dts_scoreboard.lef"
+gds = "build/flow/dts_scoreboard/results/asap7/dts_scoreboard/$scoreboard/6_final.gds"
+lib = { slow = "build/flow/dts_scoreboard/results/asap7/dts_scoreboard/$scoreboard/dts_scoreboard_slow.lib", typical = "build/flow/dts_scoreboard/results/asap7/dts_scoreboard/$scoreboard/dts_scoreboard_typical.lib", fast = "build/flow/dts_scoreboard/results/asap7/dts_scoreboard/$scoreboard/dts_scoreboard_fast.lib" }
 
 # Scan flops, their chains and the clock-gate test enables are added after synthesis
 [[inserted]]

@@ -129,6 +129,84 @@ foreach inst [$block getInsts] {
 }
 puts "eco_close: $hold_swaps cells swapped to a higher threshold on hold paths"
 report_slack "after the hold swaps"
+
+# Give the worst hold slack on a cell's output pins, empty if untimed
+proc worst_hold_slack {name} {
+  set worst ""
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} { set worst $slack }
+  }
+  return $worst
+}
+
+# Swap a cell to SLVT and keep it only if hold keeps its margin
+proc swap_to_slvt {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base vt] || [on_clock_net $inst]} { return 0 }
+  set new [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if {$new eq "NULL"} { return 0 }
+  set old [$inst getMaster]
+  $inst swapMaster $new
+  set hold [worst_hold_slack [$inst getName]]
+  if {$hold ne "" && $hold < $::env(ECO_HOLD_MARGIN)} {
+    $inst swapMaster $old
+    return 0
+  }
+  return 1
+}
+
+# Speed up the cells of each path that misses setup by swapping them to SLVT,
+# in rounds from the worst paths. The swaps keep footprints, so the routing stays.
+set setup_swaps 0
+for {set round 1} {$round <= 4 && [sta::worst_slack_cmd max] < 0} {incr round} {
+  # Collect the cells first, since a swap frees the timer's paths
+  set path_cells {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      dict set path_cells [get_full_name [$pin instance]] 1
+    }
+  }
+  set swapped_round 0
+  foreach name [dict keys $path_cells] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [swap_to_slvt $inst]} { incr swapped_round }
+  }
+  incr setup_swaps $swapped_round
+  puts "eco_close: round $round swapped $swapped_round cells on setup paths"
+  if {$swapped_round == 0} break
+}
+report_slack "after the setup swaps"
+
+# Strengthen the driver of each pin over its slew limit by the same swap
+set slew_report $::env(REPORTS_DIR)/eco_close_slew.rpt
+report_check_types -max_slew -violators > $slew_report
+set channel [open $slew_report]
+set slew_lines [split [read $channel] "\n"]
+close $channel
+set slew_pins 0
+set slew_swaps 0
+set slew_drivers {}
+foreach line $slew_lines {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+  incr slew_pins
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    puts "eco_close: slew pin $pin_name not found"
+    continue
+  }
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    dict set slew_drivers [get_full_name [$driver instance]] 1
+  }
+}
+foreach name [dict keys $slew_drivers] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [swap_to_slvt $inst]} { incr slew_swaps }
+}
+puts "eco_close: $slew_pins pins over their slew limit, $slew_swaps drivers swapped to SLVT"
+report_check_types -max_slew -violators > $slew_report
+report_slack "after the slew swaps"
+
 set counts [vt_counts]
 puts [format "eco_close: final LVT %d, RVT %d, SLVT %d" [dict get $counts L] [dict get $counts R] [dict get $counts SL]]
 

@@ -1,10 +1,5 @@
 # ECO round on a routed partition
 
-# The round reads the routed, filled database of the variant ECO_FROM and writes
-# its own 6_1_fill into this variant's results, where the final report and the
-# GDS step take over. Only buffers, sizing, threshold swaps and clock leaf moves
-# are made, so the logic function stays as it is.
-
 source $::env(SCRIPTS_DIR)/load.tcl
 set started [clock seconds]
 
@@ -16,6 +11,14 @@ set started [clock seconds]
 # global routes, and a new session routed the same nets.
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
 set reroute_list $::env(RESULTS_DIR)/eco_reroute.txt
+
+# ECO_REROUTE=all takes the wires off every signal net after the edits and
+# routes the whole block in one detailed_route from the kept guides, so there
+# is no later pass
+set reroute_all [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"}]
+if {$reroute_all && $pass > 1} {
+  error "eco_route: ECO_REROUTE=all has a single pass"
+}
 if {$pass == 1} {
   set from ../$::env(ECO_FROM)
   load_design $from/6_final.odb $from/6_final.sdc
@@ -303,6 +306,7 @@ if {$pass == 1} {
   # iteration then took 18 minutes.
   set neighbours 0
   foreach net [signal_nets $block] {
+    if {$reroute_all} break
     if {[dict exists $changed [$net getName]]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
@@ -581,12 +585,25 @@ proc corner_conflicts {block routed limit tile} {
   return $conflicts
 }
 
-# Route the nets of this pass with every other net held, then list for the
-# next pass every net named in the router's remaining markers and both nets of
-# each routed and held pair whose corners come too close. The router keeps the
-# corner spacing between ordinary nets.
-set held [hold_nets $block $routed]
-puts "eco_route: pass $pass routes [dict size $routed] nets and holds [llength $held]"
+# Take the wires off every signal net, clock nets too, and keep every guide.
+# The incremental global route has already given the changed nets new ones.
+if {$reroute_all} {
+  set cleared 0
+  foreach net [signal_nets $block] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+  puts "eco_route: wires taken off $cleared more nets, [dict size $routed] changed nets have new guides"
+} else {
+  # Route the nets of this pass with every other net held, then list for the
+  # next pass every net named in the router's remaining markers and both nets of
+  # each routed and held pair whose corners come too close. The router keeps the
+  # corner spacing between ordinary nets.
+  set held [hold_nets $block $routed]
+  puts "eco_route: pass $pass routes [dict size $routed] nets and holds [llength $held]"
+}
 
 # Drop the access points of the last route. The router writes its own back
 # at the end and crashed in dbITerm::setAccessPoint on a pin that still
@@ -605,29 +622,43 @@ puts "eco_route: $access_points access points dropped"
 
 set report $::env(REPORTS_DIR)/eco_route_drc_$pass.rpt
 file delete -force $report
-detailed_route -output_drc $report \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
-  -drc_report_iter_step 5 -verbose 1
-release_nets $held
 
-# Write the list of nets for the next pass, empty when none is left
-set again [marker_nets $block $report]
-set corner_spacing [expr {round(0.020 * $dbu)}]
-set conflicts [corner_conflicts $block $routed $corner_spacing $dbu]
-foreach conflict $conflicts {
-  lassign $conflict held_name routed_name layer hx hy rx ry
-  puts "eco_route: corner of $routed_name at ($rx, $ry) is [format %.1f [expr {hypot($rx - $hx, $ry - $hy)}]] from one of $held_name on $layer"
-  dict set again $routed_name 1
-  dict set again $held_name 1
+# Route the whole block as the route stage does
+if {$reroute_all} {
+  set end_iteration [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
+  detailed_route -output_drc $report \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+    -droute_end_iter $end_iteration \
+    -drc_report_iter_step 5 -verbose 1
+  set markers [marker_nets $block $report]
+  close [open $reroute_list w]
+  puts [format "eco_route: whole block routed at %.1f minutes, markers name %d nets" \
+    [expr {([clock seconds] - $started) / 60.0}] [dict size $markers]]
+} else {
+  detailed_route -output_drc $report \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
+    -drc_report_iter_step 5 -verbose 1
+  release_nets $held
+
+  # Write the list of nets for the next pass, empty when none is left
+  set again [marker_nets $block $report]
+  set corner_spacing [expr {round(0.020 * $dbu)}]
+  set conflicts [corner_conflicts $block $routed $corner_spacing $dbu]
+  foreach conflict $conflicts {
+    lassign $conflict held_name routed_name layer hx hy rx ry
+    puts "eco_route: corner of $routed_name at ($rx, $ry) is [format %.1f [expr {hypot($rx - $hx, $ry - $hy)}]] from one of $held_name on $layer"
+    dict set again $routed_name 1
+    dict set again $held_name 1
+  }
+  set file [open $reroute_list w]
+  foreach name [dict keys $again] {
+    puts $file $name
+  }
+  close $file
+  puts [format "eco_route: pass %d done at %.1f minutes, %d corner conflicts, %d nets to route again" \
+    $pass [expr {([clock seconds] - $started) / 60.0}] [llength $conflicts] [dict size $again]]
 }
-set file [open $reroute_list w]
-foreach name [dict keys $again] {
-  puts $file $name
-}
-close $file
-puts [format "eco_route: pass %d done at %.1f minutes, %d corner conflicts, %d nets to route again" \
-  $pass [expr {([clock seconds] - $started) / 60.0}] [llength $conflicts] [dict size $again]]
 
 if {![design_is_routed]} {
   error "eco_route: some nets are not routed"
