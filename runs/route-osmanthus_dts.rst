@@ -337,6 +337,61 @@ keep-out, rechecks and shorts on M2, as in route-3::
    eolKeepOut           0   6564      0   1082      0   1548      0    177      0     51      0      0
    [INFO DRT-0267] cpu time = 08:36:10, elapsed time = 00:53:16, memory = 17911.67 (MB), peak = 20211.43 (MB)
 
-The route was still in its second iteration when this pass ended, so the top
-has no routed database, GDS or sign-off run from it. At 20 GB the top's
-detailed route leaves room for little else on this machine.
+The route was still in its second iteration when the pass ended. In the next
+pass it was started once more from the same global route, on 12 threads with
+nothing else of size beside it, and ran to the end in 3 hours 52 minutes at a
+peak of 22.3 GB. The first iteration repeated the 29,687 violations exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8 (stubborn tiles)
+   * - Violations
+     - 29,687
+     - 5,279
+     - 3,644
+     - 180
+     - 62
+     - 32
+     - 18
+     - 18
+     - 0
+   * - Minutes
+     - 41
+     - 65
+     - 49
+     - 25
+     - 6
+     - 10
+     - 5
+     - 4
+     - 20
+
+The 18 violations that stood through iterations 6 and 7 lay at the
+scoreboard's south edge, among the ``dw_data`` pins at x 120 um and the APB
+bridge's staging registers and a supply strap at x 111 to 127 um, which is the
+gcell that global routing had left over::
+
+   violation type: Short
+   	srcs: net:dw_data\[196\] net:dw_data\[250\]
+   	bbox = (120.5950, 231.0300) - (120.7310, 231.0480) on Layer M2
+   violation type: Short
+   	srcs: net:dw_data\[7\] net:VDD
+   	bbox = (127.0080, 227.0830) - (127.0170, 227.0870) on Layer M3
+
+The stubborn-tiles iteration cleared them::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 860282 um.
+   Total number of vias = 804336.
+

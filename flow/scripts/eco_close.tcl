@@ -140,25 +140,47 @@ proc worst_hold_slack {name} {
   return $worst
 }
 
-# Swap a cell to SLVT and keep it only if hold keeps its margin
+# Swap a cell to SLVT and keep it only if hold keeps its margin and the
+# worst setup slack of the block gets no worse
 proc swap_to_slvt {inst} {
   set master [[$inst getMaster] getName]
   if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base vt] || [on_clock_net $inst]} { return 0 }
   set new [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
   if {$new eq "NULL"} { return 0 }
   set old [$inst getMaster]
+  set setup_before [sta::worst_slack_cmd max]
   $inst swapMaster $new
   set hold [worst_hold_slack [$inst getName]]
-  if {$hold ne "" && $hold < $::env(ECO_HOLD_MARGIN)} {
+  set setup_after [sta::worst_slack_cmd max]
+  if {($hold ne "" && $hold < $::env(ECO_HOLD_MARGIN)) || $setup_after < $setup_before - 1e-13} {
     $inst swapMaster $old
     return 0
   }
+  lappend ::slvt_swaps [list $inst $old]
   return 1
+}
+
+# Undo the swaps made since a mark when a step left setup worse than before.
+# At the top, the slew swaps passed each test one at a time and still took
+# setup from -416 ps to -1,757 ps once the timing was updated as a whole.
+set slvt_swaps {}
+proc undo_if_worse {label mark setup_before} {
+  set setup_after [sta::worst_slack_cmd max]
+  if {$setup_after >= $setup_before - 1e-13} { return }
+  foreach swap [lrange $::slvt_swaps $mark end] {
+    lassign $swap inst old
+    $inst swapMaster $old
+  }
+  set ::slvt_swaps [lrange $::slvt_swaps 0 [expr {$mark - 1}]]
+  puts [format "eco_close: %s swaps undone, setup %.1f ps against %.1f ps before them" $label \
+    [expr {1e12 * $setup_after}] [expr {1e12 * $setup_before}]]
 }
 
 # Speed up the cells of each path that misses setup by swapping them to SLVT,
 # in rounds from the worst paths. The swaps keep footprints, so the routing stays.
 set setup_swaps 0
+set mark [llength $slvt_swaps]
+set setup_start [sta::worst_slack_cmd max]
 for {set round 1} {$round <= 4 && [sta::worst_slack_cmd max] < 0} {incr round} {
   # Collect the cells first, since a swap frees the timer's paths
   set path_cells {}
@@ -176,6 +198,7 @@ for {set round 1} {$round <= 4 && [sta::worst_slack_cmd max] < 0} {incr round} {
   puts "eco_close: round $round swapped $swapped_round cells on setup paths"
   if {$swapped_round == 0} break
 }
+undo_if_worse setup $mark $setup_start
 report_slack "after the setup swaps"
 
 # Strengthen the driver of each pin over its slew limit by the same swap
@@ -186,6 +209,8 @@ set slew_lines [split [read $channel] "\n"]
 close $channel
 set slew_pins 0
 set slew_swaps 0
+set mark [llength $slvt_swaps]
+set setup_start [sta::worst_slack_cmd max]
 set slew_drivers {}
 foreach line $slew_lines {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
@@ -204,6 +229,7 @@ foreach name [dict keys $slew_drivers] {
   if {$inst ne "NULL" && [swap_to_slvt $inst]} { incr slew_swaps }
 }
 puts "eco_close: $slew_pins pins over their slew limit, $slew_swaps drivers swapped to SLVT"
+undo_if_worse slew $mark $setup_start
 report_check_types -max_slew -violators > $slew_report
 report_slack "after the slew swaps"
 
