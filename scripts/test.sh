@@ -70,15 +70,16 @@ for level in dts_slice dts_scoreboard; do
 done
 
 # Constraints and taps before routing, on what CI built: the top on its synthesized
-# netlist and the scoreboard on its floorplan run beside the slice's placement
+# netlist and the scoreboard on its floorplan run beside the slice's placement.
+# CI writes the scoreboard's views in base, not in its layout of record.
 step "synthesis and signoff --early of osmanthus_dts, signoff --early of dts_scoreboard (background)"
 (
     make synth-osmanthus_dts KEEP_ABSTRACTS=1 NUM_CORES=4 &&
-    signoff run signoff/osmanthus_dts.toml --early "$RESULTS/osmanthus_dts/results/asap7/osmanthus_dts/base/1_2_yosys.v" \
+    signoff run signoff/osmanthus_dts.toml -D scoreboard=base --early "$RESULTS/osmanthus_dts/results/asap7/osmanthus_dts/base/1_2_yosys.v" \
         --out "$OUT/signoff-early/osmanthus_dts"
 ) > "$OUT/early-osmanthus_dts.log" 2>&1 &
 top_pid=$!
-signoff run signoff/dts_scoreboard.toml --early "$RESULTS/dts_scoreboard/results/asap7/dts_scoreboard/base/2_floorplan.odb" \
+signoff run signoff/dts_scoreboard.toml -D variant=base --early "$RESULTS/dts_scoreboard/results/asap7/dts_scoreboard/base/2_floorplan.odb" \
     --out "$OUT/signoff-early/dts_scoreboard" > "$OUT/early-dts_scoreboard.log" 2>&1 &
 board_pid=$!
 

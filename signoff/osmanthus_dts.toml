@@ -108,11 +108,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan step swaps flops for SDFH twins, stitches the top's chains 20 to 24 and moves the clock-gate SE pins from a tie cell to scan_en"
 
-# Fixed burst fields of the four masters
+# APB ready
 [[allow]]
 what = "constant_output"
-names = ["m*_axi_awlen*", "m*_axi_awsize*", "m*_axi_awburst*"]
-reason = "every burst is two 32-byte INCR beats, so AWLEN is 1, AWSIZE 5 and AWBURST 1 by the interface contract"
+names = ["apb_pready"]
+reason = "the bridge answers every access in its access phase, so PREADY is always high and each access takes two pclk cycles"
 
 # Crossings
 [[crossing]]
@@ -123,13 +123,13 @@ reason = "each reset asserts asynchronously and reaches only a dts_reset_sync of
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.request", "u_apb_bridge.ack", "u_apb_bridge.core_side_ready", "u_apb_bridge.apb_rst_n", "u_apb_bridge.core_ready"]
-reason = "the four-phase handshake and each side's ready level cross through dts_sync pairs"
+from = ["u_apb_bridge.request", "u_apb_bridge.ack", "u_apb_bridge.core_side_ready", "u_apb_bridge.u_apb_reset_sync.rst_n", "u_apb_bridge.u_core_ready_sync.q"]
+reason = "the four-phase handshake, the synchronized APB reset and each side's ready level cross through dts_sync pairs"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_bridge.staging", "u_apb_bridge.command_*"]
-reason = "the staging and command registers hold still from the request's rise to the acknowledge's fall, and the core samples them only behind the synchronized request"
+from = ["u_apb_bridge.staging", "u_apb_bridge.held_*"]
+reason = "the staging registers and the held command (held_entry, held_flush) hold still from the request's rise to the acknowledge's fall, and the core samples them only behind the synchronized request"
 
 [[crossing]]
 scheme = "other"
