@@ -85,10 +85,38 @@ report, whose data path starts at the launching pin.
      - ``crosses top -> u_slice3``, from the lane bus flop to the slice's queue
      - 1 (timing)
 
+Routed levels
+-------------
+
+The script ran from ``make signoff`` (``scripts/project_checks.sh``) on the
+final netlists and SPEF of the slice (final-3), the scoreboard (eco-10) and the
+top (final-1). Both sessions annotated every net::
+
+   FLAT SS setup WNS -783.4 ps TNS -1567560.7 ps violators 12995 unannotated 0
+   FLAT FF hold WNS -299.7 ps TNS -184300.9 ps violators 3928 unannotated 0
+   FLAT TIMING FAIL
+
+The worst paths cross the partitions' edges. Setup fails from the top's lane
+bus into every slice's input queue, and hold from the scoreboard and the
+slices into the top's registers::
+
+   flat_sta: SS setup path 1 slack -783.4 ps, crosses top -> u_slice3, g_lane[0].u_lane_bus/lb_addr[17]$_DFFE_PP_/CLK to u_slice3/g_lane[0].u_queue/entry_addr[2][17]$_DFFE_PP_/D
+   flat_sta: SS setup path 9 slack -773.2 ps, crosses top -> u_slice2, g_lane[0].u_lane_bus/lb_addr[17]$_DFFE_PP_/CLK to u_slice2/g_lane[0].u_queue/entry_addr[2][17]$_DFFE_PP_/D
+   flat_sta: FF hold path 1 slack -299.7 ps, crosses u_scoreboard -> top, u_scoreboard/u_retire/retire_seq[15]$_SDFFE_PN0P_/CLK to retire_seq_q[15]$_SDFF_PN0_/D
+   flat_sta: FF hold path 10 slack -241.3 ps, crosses u_slice0 -> top, u_slice0/u_fence/fl_done[3]$_SDFF_PN0_/CLK to fl_done_q[3]$_SDFF_PN0_/D
+
+Both follow from the top's clock tree. Its own registers arrive between 400.0
+and 1,015.8 ps at SS, with a mean of 812.8 ps, while the partitions' clock pins
+arrive at 400.0 to 472.0 ps (``scripts/targets.sh`` on final-1). A late lane
+bus register launches into a slice whose registers sit about 385 ps behind
+their pin, and an early top register captures from the scoreboard. The top's
+own sign-off run, which reads the partitions by their Liberty views, put the
+same setup endpoints at -322.0 ps (``u_slice3/lb_addr[100]``) and the same hold
+path at -266.4 ps. The flat setup figure is the worse one, so the views do not
+carry the whole of the slices' input timing.
+
 Not run
 -------
 
-No level has a final netlist and SPEF yet, so no flat figure here is a timing
-result. Run the script without ``--estimate`` once every level is routed and
-extracted, and compare hold inside each partition with that partition's own
-sign-off figure.
+Hold inside each partition, flat against its own sign-off figure, has not
+been compared yet, because the paths across the edges fill the reports.

@@ -143,3 +143,54 @@ part from there.
      - 4
 
 The setup miss and the slew misses stand in ``signoff/pending`` under final-2.
+
+Closure swaps on the routed slice (final-3)
+-------------------------------------------
+
+The closure stage (``flow/scripts/eco_close.tcl``) swapped cells to a lower
+threshold only to keep the SLVT share, and to a higher one on hold paths. It
+now also swaps the cells of every path that misses setup to SLVT, in up to four
+rounds, and the drivers of pins over their slew limit. Each swap keeps the
+footprint, so the routing stays, and it is kept only while the cell's hold
+slack keeps its 10 ps margin and the block's worst setup slack gets no worse.
+The final report was run again on the routed, filled database of final-2
+(``make report-dts_slice``)::
+
+   eco_close: after the hold swaps setup -14.1 ps, hold 0.7 ps
+   eco_close: round 1 swapped 17 cells on setup paths
+   eco_close: after the setup swaps setup 0.0 ps, hold 0.7 ps
+   eco_close: 40 pins over their slew limit, 0 drivers swapped to SLVT
+   eco_close: final LVT 15048, RVT 22963, SLVT 4699
+
+Every driver of the 40 slew pins either has no SLVT twin or would lose its hold
+margin, so no slew swap was kept. The step that undoes a whole step's swaps
+when setup ends worse was added after this run, and would not have acted,
+since both steps left setup as good as or better than before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - final-2
+     - final-3
+   * - Sign-off setup at SS
+     - -14.1 ps, 6 of 19,228 endpoints
+     - +0.02 ps
+   * - Sign-off hold at FF
+     - +1.8 ps
+     - +1.8 ps
+   * - Slew over 320 ps
+     - 34 pins at SS, 11 at TT, 40 at FF, worst 337.6 ps at SS
+     - 12 pins at SS, 11 at TT, 40 at FF, worst 335.7 ps at FF
+   * - SLVT share
+     - 11.0%
+     - 11.0%
+
+The whole run on final-3 (``signoff run signoff/dts_slice.toml -j 3 --record``)
+left only the electrical check open, on slew and on the scan outputs' port
+buffers::
+
+   SIGNOFF OPEN dts_slice (not signed off): 26 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup is met by 0.02 ps, which leaves no margin for flat timing. The views were written again from final-3 for
+the top.

@@ -395,3 +395,116 @@ The stubborn-tiles iteration cleared them::
    Total wire length = 860282 um.
    Total number of vias = 804336.
 
+Final report and GDS (final-1)
+------------------------------
+
+The closure stage ran on the routed top with the partitions' final views
+(the slice's final-3, the scoreboard's eco-10)::
+
+   eco_close: start setup -415.7 ps, hold -267.8 ps
+   eco_close: 3509 cells swapped to a higher threshold on hold paths
+   eco_close: after the hold swaps setup -415.6 ps, hold -266.4 ps
+   eco_close: round 4 swapped 34 cells on setup paths
+   eco_close: after the setup swaps setup -415.6 ps, hold -266.4 ps
+   eco_close: 527 pins over their slew limit, 171 drivers swapped to SLVT
+   eco_close: slew swaps undone, setup -1757.4 ps against -415.6 ps before them
+   eco_close: after the slew swaps setup -1757.3 ps, hold -266.4 ps
+
+The 440 setup swaps in four rounds did not move the worst slack, because the
+worst paths are set by the clock tree (below). The slew step's figure of
+-1,757 ps stayed after every one of its swaps had been undone, so it comes from
+the session's timing after the step's own slew report, not from the database.
+Its cause was not found. Sign-off, in fresh sessions, read setup at -415.6 ps
+on that database. A first attempt at this stage, before the undo step, was
+stopped, and the stage was run again (``do-6_report do-gds``, 12 threads).
+
+The worst setup path runs from a register behind lane 2's translation clock
+gates to the enable of another of its clock gates. The launching register's
+clock arrives 576 ps after the gate's own::
+
+   1059.9 1059.9   clock network delay (propagated)
+          1059.9 ^ g_lane[2].u_xlate/stage_valid$_SDFFE_PN0P_/CLK (SDFHx1_ASAP7_75t_L)
+   ...
+    484.4 1372.4   clock network delay (propagated)
+          1394.4 ^ g_lane[2].u_xlate/_1803_/CLK (ICGx1_ASAP7_75t_R)
+          -415.7   slack (VIOLATED)
+
+The worst hold path runs from the scoreboard into the top's ``retire_seq_q``,
+whose clock arrives at 772.8 ps at FF against 225.7 ps at the scoreboard's
+clock pin::
+
+    225.7  225.7   clock network delay (propagated)
+    242.1  467.8 v u_scoreboard/retire_seq[15] (dts_scoreboard)
+          520.4   data arrival time
+    772.8  772.8   clock network delay (propagated)
+          -267.8   slack (VIOLATED)
+
+``scripts/targets.sh`` on final-1 puts the top's own registers between 400.0
+and 1,015.8 ps at SS (mean 812.8 ps, skew 615.8 ps over 11,907 registers), and
+the partitions' clock pins at 400.0 to 472.0 ps. The tree stage had the
+registers at about 780 ps with the setup miss at the same clock-gate enable at
+-44.6 ps, on placement estimates. The spread at the registers is the tree's,
+and the late register of the worst path sits behind a clock gate. How the
+spread divides between gated and free branches has not been measured. A new tree, with the gated
+branches balanced against the free ones and the partitions' clock pins lined
+up to their final views, is the next step for the top.
+
+Sign-off (final-1)
+------------------
+
+The top's first whole run (``signoff run signoff/osmanthus_dts.toml -j 8
+--record``, with ``patience = 3``) started at 21:55 and had finished every
+check but DRC when this pass ended. Its DRC had judged 48 of 304 windows in
+about 25 minutes on 8 cores, so it would have needed about two hours more. The checks that passed: lock, design, bench, coverage, mutants, gatesim,
+equiv, rtl, placement, grid, routing, power, parasitics, corners, sdc,
+constrained and exceptions. The open ones, each now in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - slack
+     - setup -415.6 ps at SS (1,647 endpoints), hold -266.4 ps at FF (3,367
+       endpoints), output hold -33.9 ps at FF
+   * - clocks
+     - port skew 152.0 ps at SS against 44.4 ps (3,438 of 4,832 port
+       registers), clock slew 250.3 ps at TT against 60 ps (228 pins)
+   * - electrical
+     - slew over 320 ps on 533 pins at SS (worst 737.8 ps), capacitance over
+       its limit on 35 pins (worst 115.0 fF against 92.16 fF)
+   * - ir
+     - 4.08% on VSS and 3.88% on VDD against 2%, worst over the scoreboard at
+       (70.3, 264.5) um
+   * - lvs
+     - 3 shorts: ``apb_pwdata[30]`` to ``clknet_1_0_0_clk_regs``,
+       ``delaynet_40_clk`` and ``delaynet_41_clk``; ``bus_data[456]`` to
+       ``net12440``; ``net11343`` to ``net12447``
+   * - macros
+     - each partition's final LEF differs from the one from its clock tree, on
+       which the top was built, in 11 items, the first the implant layers'
+       obstructions
+   * - size
+     - 50,651 cells against 42,000
+
+The detailed router reported no violation, so the three shorts are to be
+found in the GDS, where the partitions' own layouts are merged in. They have
+not been looked at yet.
+
+The structure and crossings checks failed in this run on the configuration,
+not the design: ``apb_pready``, which is always high by the interface, was not
+listed as a constant output, the burst fields' entry named partition outputs
+that the top does not drive, and the crossings named the APB reset and the
+core-ready level by nets rather than by the synchronizers' registers, and the
+command registers where the held copies now cross. With the configuration
+mended, ``--only structure,crossings`` passed both::
+
+   FAIL  structure    7 of 8 items passed, 91 s
+           fail pending/*: nothing fails under the pending row osmanthus_dts:structure: remove the row
+   FAIL  crossings    6 of 7 items passed, 122 s
+           fail pending/*: nothing fails under the pending row osmanthus_dts:crossings: remove the row
+
+The mutants check passed at its bar, with three survivors noted: the echo
+synchronizer's output stuck at 0, a slice drain's ``push_cleared`` stuck at 0,
+and ``access_valid`` stuck at 1 in the APB error term. They need stronger
+tests.

@@ -67,3 +67,6 @@ eco-8,dts_scoreboard,ECO passes 2 and 3 on eco-7 (stopped in pass 4),,,,,,,,111 
 eco-9,dts_slice,ECO round on final-2 (stopped in the first routing pass),,,,,,,,5245 router markers after the first iteration,eco-dts_slice.rst
 route-4,osmanthus_dts,detailed route (restarted; in iteration 2 when the pass ended),,,,,,,,29687 after iteration 1,route-osmanthus_dts.rst
 eco-10,dts_scoreboard,ECO round (whole block routed again; clock leaf move and leaf buffer swap),18357,,,2.7,0.0,5.2,,0 and 0 router markers,eco-dts_scoreboard.rst
+route-5,osmanthus_dts,detailed route from grt-5 to the end (12 threads),,,,,,,,0 after iteration 8 (29687 after iteration 0),route-osmanthus_dts.rst
+final-3,dts_slice,final report again with the closure stage's setup and slew swaps; sign-off (whole run),42710,,52.1,0.02,0.0,1.8,0,0,route-dts_slice.rst
+final-1,osmanthus_dts,final report and GDS on route-5; sign-off (whole run),69405,,,-415.6,-71820,-266.4,0,0 router markers; 3 LVS shorts; sign-off DRC not finished,route-osmanthus_dts.rst

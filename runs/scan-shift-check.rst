@@ -161,5 +161,17 @@ hold the clock trees, hold buffers and fill. Every chain passed::
 Chains 1 and 2 of the slice have the length of chain 0, and every chain of the
 scoreboard the same 611.
 
-The top's final database does not exist yet, so its chains have been shifted
-only on the placed database.
+Final databases of every level
+------------------------------
+
+From ``make signoff`` (``scripts/project_checks.sh``), the shift ran on the
+slice's final-3, the scoreboard's eco-10 and the top's final-1. Every chain
+passed, the top's five with the partitions as black boxes::
+
+   chain 20: length 2975, parity 1, first bit out after 2975 clocks, 128 bits match, PASS
+   chain 23: length 2972, parity 0, first bit out after 2972 clocks, 128 bits match, PASS
+   chain 24: length 318, parity 0, first bit out after 318 clocks, 128 bits match, PASS
+   scan_shift_sim: osmanthus_dts PASS
+
+Chains 21 and 22 have the length of chain 20. The slice's and the scoreboard's
+chains kept their lengths of final-2.

@@ -26,8 +26,8 @@ dts_slice,excepted_endpoints,0
 dts_slice,exceptions,2
 dts_slice,hold_slack_ns,0.001774
 dts_slice,period_ns,0.888
-dts_slice,power_mw,47.7035
-dts_slice,setup_slack_ns,-0.01406
+dts_slice,power_mw,47.706
+dts_slice,setup_slack_ns,2.2e-05
 dts_slice,synth_cells,32305
 dts_slice,timed_endpoints,39168
 dts_slice,wire_length_um,263065

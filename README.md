@@ -11,48 +11,50 @@ Software programs the surface descriptors over APB. The design is built in
 ASAP7 for 1.125 GHz (888 ps), with four hardened `dts_slice` partitions, one
 hardened `dts_scoreboard` and the top `osmanthus_dts`, and 26 SRAM macros.
 
-![The top after its clock tree (cts-4): the scoreboard in the north-west corner, the four slices along the south edge, and the lane front-ends, the TLB and the hold cells in the north strip and the west column](runs/osmanthus_dts-4_cts.png)
+![The routed top (final-1): the scoreboard in the north-west corner, the four slices along the south edge, and the top's own logic in the strip between them and the north edge](runs/osmanthus_dts-6_final.png)
 
 The routed partitions are drawn in `runs/dts_slice-6_final.png` and
-`runs/dts_scoreboard-6_final.png`.
+`runs/dts_scoreboard-6_final.png` (the scoreboard's base layout, final-2, from
+which eco-10 differs by seven added cells and its rerouted wires).
 
-The design is **not signed off**. The RTL is frozen at commit a555cec
-(`runs/rtl-freeze.rst`). Every level was rebuilt from the committed files in
-one pass on a new machine (commit b27678d for the partitions, 56e25e8 for the
-top's global route). Both partitions are routed to GDS with no router marker
-and have had a whole `signoff run` in both modes (final-2), whose remaining
-misses stand in `signoff/pending`. The top has its clock tree (cts-4) and a
-global route without overflow (grt-5). Its detailed route was killed once when the
-machine ran out of memory and, started again, was in its second iteration when
-this pass ended, so it has no GDS or whole sign-off run yet.
+The design is **not signed off** as a whole. The RTL is frozen at commit
+a555cec (`runs/rtl-freeze.rst`). Every level is routed to GDS. The scoreboard
+is signed off: its whole `signoff run` on its ECO round eco-10 ends in
+`SIGNOFF PASS`. The slice's whole run (final-3) is open on slew and on its scan
+outputs' port buffers only. The top is routed with no router marker (route-5)
+and has its GDS (final-1), but it misses timing by hundreds of picoseconds,
+because its own registers' clock arrivals spread over 616 ps at SS. Its whole
+run had finished every check but DRC when this pass ended. Its misses stand in
+`signoff/pending`.
 
 ## Targets and measured results
 
 Figures come from the runs named in `runs/runs.csv` and from the whole sign-off
 runs recorded in `runs/signoff.csv`, all on the frozen RTL (commit a555cec).
-The partitions' figures come from final-2, built on the flow of commit
-b27678d; the top's from place-8, cts-4 and grt-5 on that of 56e25e8. Every
-figure that involves the SRAM macros rests on their typical-only Liberty views,
-so it is an estimate.
+The scoreboard's figures come from eco-10, the slice's from final-3 and the
+top's from route-5 and final-1, all on the flow of commit b12be7f. Every
+figure that involves the SRAM macros rests on their typical-only Liberty
+views, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 25 ps uncertainty | 888 ps, no negative slack | scoreboard: setup -2.6 ps at SS (1 of 5,216 endpoints), hold -1.3 ps at FF (1 endpoint); slice: setup -14.1 ps at SS (6 of 19,228 endpoints), hold +1.8 ps at FF; top: setup -44.6 ps after the tree's repair, on placement estimates; not routed | signoff `slack` on final-2; cts-4 of the top |
+| Core clock at SS, 5% OCV, 25 ps uncertainty | 888 ps, no negative slack | scoreboard: setup +2.7 ps, hold +5.2 ps; slice: setup +0.02 ps, hold +1.8 ps; top: setup -415.6 ps at SS (1,647 of 28,047 endpoints), hold -266.4 ps at FF (3,367 endpoints) | signoff `slack` on eco-10, final-3, final-1 |
+| Flat timing across the hierarchy | no negative slack | setup -783.4 ps at SS (12,995 endpoints), hold -299.7 ps at FF (3,928 endpoints) | `scripts/flat_sta.sh` on final-1 (`runs/flat-timing.rst`) |
 | Sustained rate, four lanes, 4 KiB chunks | 3,000 beats a kcycle or more | 3,264 | bench `+test=workload` on a555cec |
 | Beat to bank write, no contention | 9 cycles at most | 8 cycles to AWVALID at the ports, which bounds the bank write at 7 | bench `+test=conflict` (line_to_aw_cycles) |
 | Cells in all | about 112,000 | 200,651 at synthesis (slice 32,311 x 4, scoreboard 16,746, top 54,661) | synth-3, synth-3, synth-4 |
 | SB_DEPTH | 128 or 256, nearest 112,000 cells | 128 | synth-1, synth-2 |
-| SLVT share | 35% of cells at most | slice 11.0%, scoreboard 33.0% (after the closure stage's swaps) | final-2 (`flow/scripts/eco_close.tcl`, `scripts/slvt_share.tcl`) |
-| Utilization | slice 52%, scoreboard 54% | 52.1%, 54.1% placed | final-2 (`scripts/targets.sh`) |
+| SLVT share | 35% of cells at most | slice 11.0%, scoreboard 33.0%, top 18.2% | `scripts/slvt_share.tcl` on final-3, eco-10, final-1 |
+| Utilization | slice 52%, scoreboard 54% | 52.1%, 54.1% placed | `scripts/targets.sh` |
 | Outline | slice 1:2.5, scoreboard 2:1, top 1.6:1 | 84.941 x 209.113 um, 131.704 x 66.932 um, 480.384 x 300.240 um | `runs/rtl-freeze.rst` |
-| Channels between partitions | 12 um at most | 11.827 um | top floorplan of a555cec |
+| Channels between partitions | 12 um at most | 11.827 um | `scripts/targets.sh` on final-1 |
 | Retire pointer loop | one cycle | +81.2 ps | place-4 (`runs/named-paths.rst`) |
 | Bank-pair arbiter to the macro pins | one cycle | +367.7 ps (estimate) | place-4 (`runs/named-paths.rst`) |
-| Clock insertion and skew at the registers, routed | no target in the plan | slice 385.5 ps mean, 67.9 ps skew at SS (228.1 and 55.3 ps at FF); scoreboard 336.5 and 65.1 ps at SS (197.8 and 61.5 ps at FF) | `scripts/targets.sh` on final-2 |
+| Clock insertion and skew at the registers, routed | no target in the plan | slice 385.5 ps mean, 67.9 ps skew at SS; scoreboard 334.8 ps and 56.1 ps at SS; top's own registers 812.8 ps mean, 615.8 ps skew at SS, with the partitions' clock pins at 427.7 ps mean | `scripts/targets.sh` on final-3, eco-10, final-1 |
 | Coverage | 90% of lines and branches | 99.83% and 99.59% at the top | signoff `coverage`, also in CI |
-| Router markers | none | scoreboard 0, slice 0 | final-2 |
-| IR drop | partition 1%, top 2%, 3% per rail in all | scoreboard 0.55% (3.8 mV) at 14.5 mW, slice 0.46% (3.2 mV) at 47.7 mW, on the workload; top: not yet run | signoff `ir` on final-2 |
-| DRC, LVS, antennas | no error beyond a stock block's | both partitions: DRC 0 judged markers (10,398 and 14,282 in rules that stock blocks break too, not judged), LVS passes; the kit has no antenna rules; the fakerams are LEF pins only | signoff on final-2 |
+| Router markers | none | scoreboard 0, slice 0, top 0 | eco-10, final-2, route-5 |
+| IR drop | partition 1%, top 2%, 3% per rail in all | scoreboard 0.55% (3.8 mV) at 14.5 mW, slice 0.46% at 47.7 mW (final-3), on the workload; top 4.08% on VSS and 3.88% on VDD worst over the scoreboard | signoff `ir` |
+| DRC, LVS, antennas | no error beyond a stock block's | both partitions: DRC 0 judged markers, LVS passes; top: LVS finds 3 shorts, and DRC was in its 48th of 304 windows when this pass ended; the kit has no antenna rules; the fakerams are LEF pins only | signoff on eco-10, final-3, final-1 |
 
 ## What is closed and what is open
 
@@ -61,42 +63,43 @@ integration notes (`doc/integration.rst`), the review table
 (`doc/design_review.rst`), both Murphi models (`doc/models.rst`), the full
 frozen RTL, the self-checking bench with its reference model, coverage and
 mutants above the bars, constraints for both modes at every level, scan swap
-and stitch, floorplans and power grids, placement at every level, both
-partitions routed to GDS with their views written from the routed databases,
-the gate-level bench at both partitions, and the scan shift through every
-chain of both routed partitions (`runs/scan-shift-check.rst`). Review row V1
-is settled by the interface: a chunk takes the descriptor that its lane holds when its header
-leaves the lane's header queue (`doc/interface.rst`, "Where requests meet"),
-and the bench's `tlb` run checks both sides of that rule.
+and stitch, floorplans and power grids, every level routed to GDS, the
+scoreboard signed off, the partitions' views written from their final
+databases, the gate-level bench at every level, the scan shift through every
+chain of every level's final netlist (`runs/scan-shift-check.rst`) and the
+four-state run. Review row V1 is settled by the interface: a chunk takes the
+descriptor that its lane holds when its header leaves the lane's header queue
+(`doc/interface.rst`, "Where requests meet"), and the bench's `tlb` run checks
+both sides of that rule.
 
 Open, each with its reason and figure in `signoff/pending`:
 
-- The top. It was placed at density 0.45 with its vertical pins on M5 only
-  (on M7, 189 pins fell inside the reserved bands and could not be routed),
-  and its tree (cts-4) was lined up with the partitions' views from their
-  clock trees, since the partitions were still routing. Setup after the tree's
-  repair misses by 44.6 ps at a clock-gate enable in lane 2's translation
-  stage, and hold repair left 48 pins that had no setup slack for a delay
-  cell. Global route (grt-5) has no overflow after layer assignment, with one
-  gcell over in its 2D route at the scoreboard's south pins, which the flow
-  allows. The slice's final view puts its registers 36 ps earlier than the
-  view that the tree was lined up to. Detailed routing was killed once when the
-  machine ran out of memory; started again, its first iteration ended at
-  29,687 violations (199 M7 shorts of the earlier build down to 2), and it was
-  still in its second iteration when these figures were taken. GDS, the whole sign-off run, flat timing, the IR
-  budget sum and the scan shift on the final top are not done
-  (`runs/route-osmanthus_dts.rst`).
-- The partitions' remaining misses (final-2): the scoreboard's 2.6 ps setup
-  and 1.3 ps hold misses on one endpoint each, its port skew of 46.4 ps on one
-  register against 44.4 ps, and 26 to 31 pins over the 320 ps slew limit; the
-  slice's 14.1 ps setup miss on six endpoints, 11 to 40 pins over the slew
-  limit, and its scan outputs without a port buffer. The ECO stage
-  (`make eco-LEVEL`, `runs/eco-*.rst`) is meant to clear them on the routed
-  databases; base stays the layout of both until a round is clean.
-- The top's size check: its own logic is 54,661 cells at synthesis, above 1.5
-  times the 28,000 of its limits file. Every level came out above the plan's
-  estimates, mostly in the lane FIFOs and pipeline registers of the four lane
-  front-ends and in the slices' input queues.
+- The top's clock tree. Its own registers arrive between 400 and 1,016 ps at
+  SS, and the late register of the worst setup path sits behind a clock gate
+  of a lane translation stage. Setup misses by 415.6 ps at SS (a clock-gate enable in lane 2's
+  translation stage), hold by 266.4 ps at FF (the scoreboard's `retire_seq`
+  into the top's `retire_seq_q`), and flat timing shows the same. Port skew
+  is 152.0 ps against 44.4 ps and clock slew 250.3 ps against 60 ps. The tree was
+  also lined up with the partitions' views from their clock trees, which the
+  final views no longer match (`runs/route-osmanthus_dts.rst`).
+- The top's electrical limits: 533 pins over the 320 ps slew limit at SS
+  (worst 737.8 ps) and 35 over their capacitance limit, none repaired after
+  global route.
+- The top's GDS has 3 shorts in LVS that the detailed router did not report,
+  one of them between `apb_pwdata[30]` and a clock net, and its DRC had
+  judged 48 of 304 windows when this pass ended.
+- The top's IR drop: 4.08% on VSS and 3.88% on VDD against 2%, worst over the
+  scoreboard, so the shared budget cannot be met either.
+- The top's LEF views of the partitions differ from the final ones in their
+  implant-layer obstructions, since the top was built on the views from the
+  partitions' clock trees.
+- The slice's remaining misses (final-3): 12 to 40 pins over the 320 ps slew
+  limit (worst 335.7 ps at FF), and its scan outputs without a port buffer.
+- The top's size check: its own logic is 50,651 cells in sign-off's count,
+  above 1.5 times the 28,000 of its limits file. Every level came out above
+  the plan's estimates, mostly in the lane FIFOs and pipeline registers of the
+  four lane front-ends and in the slices' input queues.
+- The top's `levels` check, while the slice's whole run is open.
 - The divider does two non-restoring iterations a cycle, not the planned four,
   which missed 888 ps at SS. It skips the leading iterations that the operand
   lengths rule out, and the workload rate is met with it.
@@ -115,8 +118,8 @@ signed off. `make model` also needs Rumur (`apt-get install rumur`).
 | `make test` | The checks that CI runs (`.ci/run` installs what they need and calls this): `signoff run --only lock,design,bench`, coverage and mutants at every level, the sequence-wrap run, the four-state run, the slice's flow through placement with its gates, the floorplan and scan target script, the SLVT count, the scan shift through the slice's chains, and `signoff run --early` at every level. About 20 minutes on 15 idle cores. |
 | `make synth-LEVEL`, `floorplan-`, `place-`, `cts-`, `route-`, `final-` | One stage of one level (`dts_slice`, `dts_scoreboard`, `osmanthus_dts`), in `build/flow/LEVEL`. The top reads the partitions' abstracts (`make abstracts`). |
 | `make report-LEVEL` | The final report with its closure stage and the GDS again, on the routed database. |
-| `make eco-LEVEL` | An ECO round on a routed partition (`flow/scripts/eco_route.tcl`): slew, port buffers, setup and hold repaired, only the changed nets routed again, written as the variant `eco` beside `base`. |
-| `make signoff` | Every level to GDS and a whole `signoff run`, partitions first, then the project's own checks (`scripts/project_checks.sh`): outline and clock targets, SLVT share, scan shift through every chain, the four-state run, flat timing and the shared IR-drop budget. |
+| `make eco-LEVEL` | An ECO round on a routed partition (`flow/scripts/eco_route.tcl`): slew, port buffers, setup and hold repaired, written as the variant `eco` beside `base`. By default only the changed nets are routed again; with `ECO_REROUTE=all` the whole block is. The Makefile sets the scoreboard's round (eco-10), whose variant is its layout of record (`flow/layout_variants`). |
+| `make signoff` | Every level to GDS and a whole `signoff run`, partitions first (the scoreboard through its ECO round), then the project's own checks (`scripts/project_checks.sh`): outline and clock targets, SLVT share, scan shift through every chain, the four-state run, flat timing and the shared IR-drop budget. |
 | `make views` | The top's hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/views`. |
 | `make model` | Both Murphi models, about five minutes. |
 | `make bench-wrap` | The sequence-wrap bench run alone. |
