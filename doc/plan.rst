@@ -1084,7 +1084,9 @@ runs are selected with ``+test=NAME``.
        beats_per_kcycle N``, the data beats accepted in a thousand cycles
        after warm-up, which must be at least 3,000.
    * - ``conflict``
-     - Latency to AW (prints ``FIGURE line_to_aw_cycles N``), row ends with
+     - Latency to AW of a single line (prints ``FIGURE line_to_aw_cycles N``)
+       and of 16 whole lines streamed from one lane into each slice (``FIGURE
+       stream_line_to_aw_cycles N``), row ends with
        pitches that set and clear each pitch bit, a partial line in every slot
        of every slice, beats alternating between two slots of one slice,
        back-to-back beats into one slot, a slot refilled during its eviction

@@ -257,3 +257,77 @@ caught again.
    * - top
      - ``u_slice2.u_drain.push_cleared`` stuck at 0
      - As in the table above.
+
+Streamed lines on the top
+-------------------------
+
+The top's draw at final-1 left the three survivors of the table above: the
+echo synchronizer's ``q`` stuck at 0, ``u_slice2.u_drain.push_cleared`` stuck
+at 0 and ``access_valid`` stuck at 1 in ``apb_pslverr``. The bench now checks
+the latency bound of the interface on a stream as well as on a single beat, and
+``signoff run signoff/osmanthus_dts.toml --only bench`` and then ``--only
+mutants`` (``-j 2``) ran on commit 3790771, whose RTL is that of a555cec, with
+the bench change not yet committed.
+
+With ``push_cleared`` stuck at 0, every full-line drain of slice 2 asks for a
+regfile clear that its last beat has already made. The clear waits 2 cycles for
+an empty S3 and then holds S3 for a cycle, so a slice fed a beat a cycle falls
+behind by a cycle on every line. The conflict run now streams 16 whole lines
+of one chunk from one lane into each slice in turn. Its surface has tiles one
+line wide and 256 rows high, so the lines lie 16 KiB apart, keep PA[13:6] and
+with it the slice, and each takes a slot of its own. The micro-TLB is warmed
+with the same lines and the header is parked until its divide is done, so
+every beat of the stream meets no contention. The beat that completes each
+line must then reach AWVALID within the interface's 10 cycles. The design
+gives 8 on every line of every slice. A copy of the RTL in
+``build/mutant-work`` in which only ``u_slice2`` takes a drain that writes 0
+into ``queue_cleared`` failed the conflict run on 12 of the 16 lines, from 11
+cycles up to 20::
+
+   BENCH FAIL at cycle 2895: stream into slice 2: 11 cycles from the beat that completes line 069000402 to awvalid, limit 10
+
+The draw's own run of that mutant (number 30) failed on the same check::
+
+   BENCH FAIL at cycle 2893: stream into slice 2: 11 cycles from the beat that completes line 069000402 to awvalid, limit 10
+
+The other two survivors change nothing that the specification fixes, so no
+check is added for them:
+
+- The echo synchronizer. The interface ("Clocks and resets") requires each
+  reset to stay asserted for at least 2 ``pclk`` cycles. The core's ready flag
+  falls on the second ``clk`` edge after ``rst_n`` falls, the ``pclk`` side
+  sees it within two ``pclk`` edges, and the echo is back two ``clk`` edges
+  later, at most about 23.6 ns after ``rst_n`` fell. The bridge first reads
+  the echo on the sixth ``clk`` edge after ``rst_n`` rises, more than 24.4 ns
+  after it fell. The echo is therefore always low by then, and the mutant's
+  flops follow the design's on every legal reset. Only a shorter ``rst_n``
+  pulse than the interface allows can show the mutant. Read from the RTL.
+- ``access_valid`` in ``apb_pslverr``. The mutant changes PSLVERR only outside
+  the access phase. The interface ("APB registers") gives PSLVERR at the
+  completion of a transfer, and the AMBA APB Protocol Specification ("Error
+  response") gives it meaning only in the last cycle of a transfer. Driving it
+  low at other times is recommended there, not required.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All
+     - Control
+     - Survivors
+     - Time
+   * - osmanthus_dts, before (the run of the section above)
+     - 28 of 30 (one set aside)
+     - 19 of 20
+     - echo ``q``, ``push_cleared``, ``access_valid``
+     - 733 s
+   * - osmanthus_dts, after
+     - 29 of 30 (one set aside)
+     - 19 of 20
+     - echo ``q``, ``access_valid``
+     - 883 s
+
+The bench check passed all 10 runs (14 of 14 items, 38 s), with
+``line_to_aw_cycles`` and ``stream_line_to_aw_cycles`` both 8 and the workload
+at 3,264 beats a kcycle. Coverage, the gate-level runs and the partitions'
+draws were not run with this change.

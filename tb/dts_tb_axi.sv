@@ -150,8 +150,8 @@ module dts_tb_axi #(
                 if (forbidden_on && awaddr[39:16] == forbidden_ppn) begin
                     fail($sformatf("m%0d AW addr %h is in a page given up by a flush", MASTER, awaddr));
                 end
-                if (probe_accept >= 0 && probe_aw < 0 && awaddr[39:6] == probe_line) begin
-                    probe_aw = cycle;
+                if (probe_accept.exists(awaddr[39:6]) && !probe_aw.exists(awaddr[39:6])) begin
+                    probe_aw[awaddr[39:6]] = cycle;
                 end
                 aw_lines.push_back(awaddr[39:6]);
                 aw_count[MASTER]++;

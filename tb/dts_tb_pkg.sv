@@ -21,7 +21,7 @@ package dts_tb_pkg;
     // Shortest rst_n pulse allowed
     localparam int RESET_MIN_CYCLES = 24;
 
-    // Cycles from the beat that completes a line to its awvalid, on an idle machine
+    // Cycles from the beat that completes a line to its awvalid, for a beat that meets no contention
     localparam int LINE_LATENCY_LIMIT = 10;
 
     // Cycles after rst_n rises by which the first credit and all eight must have come
@@ -50,11 +50,10 @@ package dts_tb_pkg;
     bit forbidden_on = 0;
     bit [23:0] forbidden_ppn = '0;
 
-    // Latency probe on the line that a marked beat completes
-    int probe_write = -1;
-    longint probe_accept = -1;
-    longint probe_aw = -1;
-    bit [33:0] probe_line = '0;
+    // Latency probes on the lines that marked beats complete, by write and by line
+    bit [33:0] probe_line [int];
+    longint probe_accept [bit [33:0]];
+    longint probe_aw [bit [33:0]];
 
     // IOMMU
     int iommu_latency_min = 2;
@@ -315,8 +314,8 @@ package dts_tb_pkg;
             if (beat.write_id >= 0) begin
                 writes[beat.write_id].accept = cycle;
                 writes[beat.write_id].epoch = reset_epoch;
-                if (beat.write_id == probe_write) begin
-                    probe_accept = cycle;
+                if (probe_line.exists(beat.write_id)) begin
+                    probe_accept[probe_line[beat.write_id]] = cycle;
                 end
             end
             if (beat.write_alt >= 0) begin

@@ -540,10 +540,40 @@ module osmanthus_dts_tb;
 
     // Combining, conflicts, partial beats and the same bytes
 
+    // Push a full data beat and probe the line that it completes
+    task automatic probe_beat(int id, bit eop);
+        int write;
+        write = stimulus::push_beat(id, stimulus::next_pattern(), 16'hffff, eop);
+        probe_line[write] = 34'(reference::write_pa(write) >> 6);
+    endtask
+
+    // Hold every probed line to the latency limit, then drop the probes
+    task automatic check_probes(input string what, inout longint worst);
+        bit [33:0] line;
+        longint latency;
+        foreach (probe_line[write]) begin
+            line = probe_line[write];
+            if (!probe_accept.exists(line) || !probe_aw.exists(line)) begin
+                fail($sformatf("%s: line %h never appeared on AW", what, line));
+            end else begin
+                latency = probe_aw[line] - probe_accept[line];
+                if (latency > LINE_LATENCY_LIMIT) begin
+                    fail($sformatf("%s: %0d cycles from the beat that completes line %h to awvalid, limit %0d", what,
+                                   latency, line, LINE_LATENCY_LIMIT));
+                end
+                if (latency > worst) begin
+                    worst = latency;
+                end
+            end
+        end
+        probe_line.delete();
+        probe_accept.delete();
+        probe_aw.delete();
+    endtask
+
     task automatic test_latency();
         desc_t desc;
         int id;
-        longint latency;
         longint worst;
         desc = reference::make_desc(stimulus::fresh_region(), 24'd4096, 12, 0, 1);
         commit(RES_LINEAR, desc);
@@ -552,27 +582,58 @@ module osmanthus_dts_tb;
             id = stimulus::start_chunk(lane, RES_LINEAR, 32'(lane) * 4096, 17'd256);
             stimulus::push_beats(id, 3, 0);
             wait_cycles(60);
-            probe_accept = -1;
-            probe_aw = -1;
-            probe_write = stimulus::push_beat(id, stimulus::next_pattern(), 16'hffff, 0);
-            probe_line = 34'(reference::write_pa(probe_write) >> 6);
+            probe_beat(id, 0);
             wait_cycles(60);
-            latency = probe_aw - probe_accept;
-            if (probe_aw < 0 || probe_accept < 0) begin
-                fail($sformatf("latency: the line completed on lane %0d never appeared on AW", lane));
-            end else if (latency > LINE_LATENCY_LIMIT) begin
-                fail($sformatf("latency: %0d cycles from the beat on lane %0d to awvalid, limit %0d", latency, lane,
-                               LINE_LATENCY_LIMIT));
-            end
-            if (latency > worst) begin
-                worst = latency;
-            end
-            probe_write = -1;
+            check_probes($sformatf("latency, lane %0d", lane), worst);
             stimulus::push_beats(id, 12, 1);
             wait_quiet($sformatf("latency, lane %0d", lane));
         end
         $display("[%0d] latency: full line on AW at most %0d cycles after its last beat", cycle, worst);
         $display("FIGURE line_to_aw_cycles %0d", worst);
+    endtask
+
+    // Stream whole lines into each slice in turn
+    // Tiles one line wide and 256 rows high place the lines of a row 16 KiB
+    // apart, so they keep PA[13:6] and with it the slice, each in a slot of its
+    // own. A slice takes a beat a cycle, so no beat of the stream meets
+    // contention and every line must reach AW within the latency limit.
+    task automatic test_stream_latency();
+        localparam int LINES = 16;
+        desc_t desc;
+        bit [39:0] pa;
+        bit [127:0] used;
+        int id;
+        longint worst;
+        worst = 0;
+        for (int slice = 0; slice < 4; slice++) begin
+            desc = reference::make_desc(stimulus::fresh_region() + 48'h40 * 48'(slice), 24'd4096, 6, 8, 1);
+            used = '0;
+            for (int line = 0; line < LINES; line++) begin
+                pa = stimulus::pa_of(desc, 32'(line) * 64);
+                if (dts_pkg::slice_of(pa[39:6]) != 2'(slice) || used[dts_pkg::slot_of(pa[39:6])]) begin
+                    fail($sformatf("stream: line %0d of the surface leaves slice %0d or its own slot", line, slice));
+                end
+                used[dts_pkg::slot_of(pa[39:6])] = 1;
+            end
+            commit(RES_LINEAR, desc);
+
+            // Warm the micro-TLB with the same lines
+            void'(stimulus::send_chunk(slice, RES_LINEAR, 0, 4 * LINES));
+            wait_quiet($sformatf("stream warm-up, slice %0d", slice));
+
+            // Let the header set up, then send the data beats back to back
+            id = stimulus::start_chunk(slice, RES_LINEAR, 0, 17'(64 * LINES));
+            park_lanes(4'b0001 << slice);
+            for (int line = 0; line < LINES; line++) begin
+                stimulus::push_beats(id, 3, 0);
+                probe_beat(id, line == LINES - 1);
+            end
+            release_lane(slice);
+            wait_quiet($sformatf("stream, slice %0d", slice));
+            check_probes($sformatf("stream into slice %0d", slice), worst);
+        end
+        $display("[%0d] stream latency: full line on AW at most %0d cycles after its last beat", cycle, worst);
+        $display("FIGURE stream_line_to_aw_cycles %0d", worst);
     endtask
 
     // Leave one partial line in every slot of every slice from each lane, then fence
@@ -929,6 +990,7 @@ module osmanthus_dts_tb;
 
     task automatic test_conflict();
         test_latency();
+        test_stream_latency();
         test_pitch_sweep();
         test_slot_sweep();
         test_bypass();
