@@ -453,11 +453,26 @@ Sign-off (final-1)
 ------------------
 
 The top's first whole run (``signoff run signoff/osmanthus_dts.toml -j 8
---record``, with ``patience = 3``) started at 21:55 and had finished every
-check but DRC when this pass ended. Its DRC had judged 48 of 304 windows in
-about 25 minutes on 8 cores, so it would have needed about two hours more. The checks that passed: lock, design, bench, coverage, mutants, gatesim,
-equiv, rtl, placement, grid, routing, power, parasitics, corners, sdc,
-constrained and exceptions. The open ones, each now in ``signoff/pending``:
+--record``, with ``patience = 3``) was stopped in its DRC by the end of a pass,
+and a second one, on the same layout and configuration (commit 3790771), ran
+to its end in 1 hour 54 minutes, 1 hour 53 minutes of it DRC::
+
+   FAIL  drc          3 of 4 items passed, 6796 s
+           fail pending/*: nothing fails under the pending row osmanthus_dts:drc: remove the row
+           note: the deck ran on 304 of the die's 1519 windows; --seed draws others
+           note: 118978 markers lie in 21 rules that stock blocks break too, and are not judged
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row osmanthus_dts:record: remove the row
+   SIGNOFF FAIL osmanthus_dts (not signed off): 20 passed; failed: drc, record; open: size, macros, ir, lvs, slack, clocks, electrical, levels
+
+DRC found no judged marker, and the run wrote its row to ``runs/signoff.csv``.
+The two failures are the pending rows that the first run's end had left for
+those two checks, so every real miss of the run is on the pending list, and
+the verdict would be OPEN without the two rows, which are now removed. The
+checks that passed: lock, design, bench, coverage, mutants, gatesim, equiv,
+rtl, placement, structure, crossings, grid, routing, power, parasitics,
+corners, sdc, constrained, exceptions, drc and goals. The open ones, each in
+``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -474,8 +489,8 @@ constrained and exceptions. The open ones, each now in ``signoff/pending``:
      - slew over 320 ps on 533 pins at SS (worst 737.8 ps), capacitance over
        its limit on 35 pins (worst 115.0 fF against 92.16 fF)
    * - ir
-     - 4.08% on VSS and 3.88% on VDD against 2%, worst over the scoreboard at
-       (70.3, 264.5) um
+     - 18.70% (130.9 mV) on VSS and 16.73% (117 mV) on VDD against 2%, worst
+       at slice 3's middle, at 231.2 mW in all
    * - lvs
      - 3 shorts: ``apb_pwdata[30]`` to ``clknet_1_0_0_clk_regs``,
        ``delaynet_40_clk`` and ``delaynet_41_clk``; ``bus_data[456]`` to
@@ -491,20 +506,29 @@ The detailed router reported no violation, so the three shorts are to be
 found in the GDS, where the partitions' own layouts are merged in. They have
 not been looked at yet.
 
-The structure and crossings checks failed in this run on the configuration,
-not the design: ``apb_pready``, which is always high by the interface, was not
-listed as a constant output, the burst fields' entry named partition outputs
-that the top does not drive, and the crossings named the APB reset and the
-core-ready level by nets rather than by the synchronizers' registers, and the
-command registers where the held copies now cross. With the configuration
-mended, ``--only structure,crossings`` passed both::
-
-   FAIL  structure    7 of 8 items passed, 91 s
-           fail pending/*: nothing fails under the pending row osmanthus_dts:structure: remove the row
-   FAIL  crossings    6 of 7 items passed, 122 s
-           fail pending/*: nothing fails under the pending row osmanthus_dts:crossings: remove the row
+In the first run the structure and crossings checks had failed on the
+configuration, not the design: ``apb_pready``, which is always high by the
+interface, was not listed as a constant output, the burst fields' entry named
+partition outputs that the top does not drive, and the crossings named the APB
+reset and the core-ready level by nets rather than by the synchronizers'
+registers, and the command registers where the held copies now cross. The
+mended configuration (commit f0dfea9) passed both in the second run.
 
 The mutants check passed at its bar, with three survivors noted: the echo
 synchronizer's output stuck at 0, a slice drain's ``push_cleared`` stuck at 0,
-and ``access_valid`` stuck at 1 in the APB error term. They need stronger
-tests.
+and ``access_valid`` stuck at 1 in the APB error term. The bench now catches
+the second (``runs/mutants-ci.rst``, "Streamed lines on the top").
+
+The ir check of the second run reads far more than the first run's 4.08% over
+the scoreboard, on the same database and configuration. Its worst points are
+the middles of the four slices (109.7 to 130.9 mV on VSS), and the scoreboard
+reads 28.9 mV. The solver's branch currents (``ir/VSS.current.csv``) show
+where the slices' current enters the top's grid: inside slice 3, every
+segment that carries over 1 mA lies between y = 106.7 and 110.6 um, on the M6
+strap across the slice's middle and the M7 and M8 straps above it, with up to
+13.9 mA in one M8 segment. A slice's current (about 68 mA at the 47.7 mW of
+its own run) is thus fed in along one row, not over the length of the 17 M5
+straps that form each of its supply pins.
+How far this differs from a slice's real draw, and why the first run read
+less, has not been worked out; the figure stands in ``signoff/pending`` as
+printed.

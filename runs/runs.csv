@@ -69,4 +69,4 @@ route-4,osmanthus_dts,detailed route (restarted; in iteration 2 when the pass en
 eco-10,dts_scoreboard,ECO round (whole block routed again; clock leaf move and leaf buffer swap),18357,,,2.7,0.0,5.2,,0 and 0 router markers,eco-dts_scoreboard.rst
 route-5,osmanthus_dts,detailed route from grt-5 to the end (12 threads),,,,,,,,0 after iteration 8 (29687 after iteration 0),route-osmanthus_dts.rst
 final-3,dts_slice,final report again with the closure stage's setup and slew swaps; sign-off (whole run),42710,,52.1,0.02,0.0,1.8,0,0,route-dts_slice.rst
-final-1,osmanthus_dts,final report and GDS on route-5; sign-off (whole run),69405,,,-415.6,-71820,-266.4,0,0 router markers; 3 LVS shorts; sign-off DRC not finished,route-osmanthus_dts.rst
+final-1,osmanthus_dts,final report and GDS on route-5; sign-off (whole run; the first stopped in DRC and the second ran to its end),69405,,,-415.6,-71820,-266.4,0,0 router markers; 0 judged DRC markers on 304 windows; 3 LVS shorts,route-osmanthus_dts.rst

@@ -31,3 +31,20 @@ dts_slice,setup_slack_ns,2.2e-05
 dts_slice,synth_cells,32305
 dts_slice,timed_endpoints,39168
 dts_slice,wire_length_um,263065
+osmanthus_dts,bench_beats_per_kcycle,3264
+osmanthus_dts,bench_cycles,13386
+osmanthus_dts,bench_line_to_aw_cycles,8
+osmanthus_dts,bench_short_chunk_beats_per_kcycle,1878
+osmanthus_dts,cell_area_um2,10682.1
+osmanthus_dts,core_area_um2,142549
+osmanthus_dts,die_area_um2,144230
+osmanthus_dts,excepted_endpoints,1104
+osmanthus_dts,exceptions,20
+osmanthus_dts,hold_slack_ns,-0.266422
+osmanthus_dts,max_delays_ns,0.888
+osmanthus_dts,period_ns,0.888
+osmanthus_dts,power_mw,231.172
+osmanthus_dts,setup_slack_ns,-0.41562
+osmanthus_dts,synth_cells,54656
+osmanthus_dts,timed_endpoints,59262
+osmanthus_dts,wire_length_um,860282

@@ -24,15 +24,19 @@ is signed off: its whole `signoff run` on its ECO round eco-10 ends in
 outputs' port buffers only. The top is routed with no router marker (route-5)
 and has its GDS (final-1), but it misses timing by hundreds of picoseconds,
 because its own registers' clock arrivals spread over 616 ps at SS. Its whole
-run had finished every check but DRC when this pass ended. Its misses stand in
-`signoff/pending`.
+run ran to its end, with no judged DRC marker, and every miss of it stands in
+`signoff/pending`. That run printed `SIGNOFF FAIL` only on the two pending rows
+that an earlier, unfinished run had left for DRC and for the run's record;
+both checks passed, and the rows are removed.
 
 ## Targets and measured results
 
 Figures come from the runs named in `runs/runs.csv` and from the whole sign-off
 runs recorded in `runs/signoff.csv`, all on the frozen RTL (commit a555cec).
 The scoreboard's figures come from eco-10, the slice's from final-3 and the
-top's from route-5 and final-1, all on the flow of commit b12be7f. Every
+top's from route-5 and final-1, all on the flow of commit b12be7f; the top's
+whole sign-off run ran on commit 3790771, before the bench's streamed-line
+check (the bench figures are the same with it). Every
 figure that involves the SRAM macros rests on their typical-only Liberty
 views, so it is an estimate.
 
@@ -53,8 +57,8 @@ views, so it is an estimate.
 | Clock insertion and skew at the registers, routed | no target in the plan | slice 385.5 ps mean, 67.9 ps skew at SS; scoreboard 334.8 ps and 56.1 ps at SS; top's own registers 812.8 ps mean, 615.8 ps skew at SS, with the partitions' clock pins at 427.7 ps mean | `scripts/targets.sh` on final-3, eco-10, final-1 |
 | Coverage | 90% of lines and branches | 99.83% and 99.59% at the top | signoff `coverage`, also in CI |
 | Router markers | none | scoreboard 0, slice 0, top 0 | eco-10, final-2, route-5 |
-| IR drop | partition 1%, top 2%, 3% per rail in all | scoreboard 0.55% (3.8 mV) at 14.5 mW, slice 0.46% at 47.7 mW (final-3), on the workload; top 4.08% on VSS and 3.88% on VDD worst over the scoreboard | signoff `ir` |
-| DRC, LVS, antennas | no error beyond a stock block's | both partitions: DRC 0 judged markers, LVS passes; top: LVS finds 3 shorts, and DRC was in its 48th of 304 windows when this pass ended; the kit has no antenna rules; the fakerams are LEF pins only | signoff on eco-10, final-3, final-1 |
+| IR drop | partition 1%, top 2%, 3% per rail in all | scoreboard 0.55% (3.8 mV) at 14.5 mW, slice 0.46% at 47.7 mW (final-3), on the workload; top 18.70% on VSS and 16.73% on VDD at 231.2 mW, worst at each slice's middle, where the solver feeds the slice's whole current in along one row; sum per rail 19.25% on VSS | signoff `ir`, `scripts/ir_budget.py` |
+| DRC, LVS, antennas | no error beyond a stock block's | both partitions and the top: DRC 0 judged markers (the top on 304 of its 1,519 windows); LVS passes on both partitions and finds 3 shorts at the top; the kit has no antenna rules; the fakerams are LEF pins only | signoff on eco-10, final-3, final-1 |
 
 ## What is closed and what is open
 
@@ -86,10 +90,12 @@ Open, each with its reason and figure in `signoff/pending`:
   (worst 737.8 ps) and 35 over their capacitance limit, none repaired after
   global route.
 - The top's GDS has 3 shorts in LVS that the detailed router did not report,
-  one of them between `apb_pwdata[30]` and a clock net, and its DRC had
-  judged 48 of 304 windows when this pass ended.
-- The top's IR drop: 4.08% on VSS and 3.88% on VDD against 2%, worst over the
-  scoreboard, so the shared budget cannot be met either.
+  one of them between `apb_pwdata[30]` and a clock net.
+- The top's IR drop: 18.70% on VSS and 16.73% on VDD against 2%, worst at the
+  middle of each slice. The solver's branch currents show each slice's current
+  fed into the top's grid along one row across its middle rather than over its
+  supply straps; an earlier, unfinished run of the same layout read 4.08%, and
+  the difference is not explained yet (`runs/route-osmanthus_dts.rst`).
 - The top's LEF views of the partitions differ from the final ones in their
   implant-layer obstructions, since the top was built on the views from the
   partitions' clock trees.
