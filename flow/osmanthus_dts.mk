@@ -50,7 +50,21 @@ export PLACE_DENSITY = 0.45
 # Clock tree: the clock gates form the tree's macro level here. With the
 # builder's own clustering (four gates within 418 um) its average sink wire
 # was 365 um, and 317 um with this one.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 8 -macro_clustering_max_diameter 50
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 8 -macro_clustering_max_diameter 50 \
+                 -sink_clustering_max_diameter 30 -distance_between_buffers 50
+
+# Clock gates split into copies of at most 32 registers within 40 um (width
+# plus height), see cts_prepare.tcl. On the placed top (cts-4's placement) that
+# makes about 800 groups of 18 registers (median) from 129 gates.
+export CTS_GATE_SPLIT = 32 40
+
+# Slew and capacitance repaired once more after the tree, with margins. At
+# final-1, 533 pins were over the 320 ps slew limit at SS; the worst, a
+# placement buffer's input at 737.8 ps, sat on a net routed 303 um long over
+# an extent of about 120 um, through the channel above the slices.
+export CTS_REPAIR_DESIGN = 1
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 
 # Global route: no repair on its estimates. At the top they read a 24 um net
 # behind a placement buffer as 515 ps and put 1,384 endpoints in setup misses
@@ -58,6 +72,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_s
 # and the closure stage on extracted parasitics.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_top.tcl
+
+# Clock branches balanced on global-route parasitics before the stage's own
+# route (clock_balance.tcl). On tree5's routes one pass took the registers of
+# clk from 833.6 to 1,031.2 ps down to 884.6 to 985.9 ps at SS.
+export CLOCK_BALANCE_PASSES = 2
 
 # Global route ends with one gcell over in its 2D route, at the scoreboard's
 # south pins, where the macro leaves no vertical capacity. It stops on that

@@ -503,8 +503,19 @@ corners, sdc, constrained, exceptions, drc and goals. The open ones, each in
      - 50,651 cells against 42,000
 
 The detailed router reported no violation, so the three shorts are to be
-found in the GDS, where the partitions' own layouts are merged in. They have
-not been looked at yet.
+found in the GDS, where the partitions' own layouts are merged in. Three of
+the nets end on slice pins (``lb_addr[11]``, ``lb_addr[13]``,
+``lb_data[456]``), and the partitions that the top was built on differ from
+the final ones where it matters. The pins are the same in both (all 1,117 of
+the slice compared), but the obstructions on M1 to M5 have grown. The slice's
+LEF from its clock tree obstructs x = 0.540 to 84.120 um of a slice 84.941 um
+wide, the final one up to 84.413 um; the scoreboard's obstructs y = 0 to
+65.633 um of 66.932 um, the final one up to 66.245 um. The top's router could
+use M1 to M5 in those strips along the slices' east edges and the
+scoreboard's north edge, where the final layouts have metal of their own, so
+the top's wires meet the partitions' there in the merged GDS. Which strip each
+short lies in was not located. The next build places the top on the final
+views, which also settles the macros check.
 
 In the first run the structure and crossings checks had failed on the
 configuration, not the design: ``apb_pready``, which is always high by the
@@ -532,3 +543,83 @@ straps that form each of its supply pins.
 How far this differs from a slice's real draw, and why the first run read
 less, has not been worked out; the figure stands in ``signoff/pending`` as
 printed.
+
+The tree of final-1, net by net
+-------------------------------
+
+The routed tree was read net by net at SS on final-1's own parasitics
+(``6_final.spef``), with the partitions' final views. At the placement of
+cts-4, 129 clock gates drive 11,441 of the top's 11,907 registers, and one
+gate's registers spread over up to 351 by 41 um (``g_lane[3].u_xlate/_1803_``,
+192 registers, five levels of tree below the gate). The gates' outputs arrive
+between 236 and 950 ps and the register leaves between 282 and 1,067 ps.
+
+The clock slews come from long nets with few loads on resistive wire. The
+worst, ``clknet_2_1_0_clk_regs``, is a BUFx24 driving 11 leaf buffers spread
+over 130.7 um (half-perimeter); routed, it is 283.8 um long (109 um on M4,
+99 um on M5, 68 um on M7, the rest lower) and reaches its loads at 540.8 ps.
+Leaf nets of the gates' own trees ran partly on M2 and M3, at 36 to 46
+ohm/um against 12 to 20 ohm/um on M4 to M7.
+
+Fifth build (tree5): split clock gates
+--------------------------------------
+
+The fifth build starts again from the synthesis netlist (``FLOW_VARIANT=tree5``)
+on the partitions' final views, so the top now has their final LEFs. Its flow
+changes:
+
+- Each clock gate with more than 32 registers, or with registers spread over
+  more than 40 um (width plus height), gets a copy per region, with the same enable, test
+  enable and clock, at the middle of its registers (``CTS_GATE_SPLIT`` in
+  ``cts_prepare.tcl``). The enables are buffered again, and the copies placed.
+- The tree builder clusters sinks within 30 um and puts a buffer every 50 um
+  along its trunks (``-sink_clustering_max_diameter 30
+  -distance_between_buffers 50``).
+- Global route keeps clock nets on M4 to M7 (``set_routing_layers -clock``).
+- Slew and capacitance are repaired with 30% and 20% margins at placement, and
+  once more after the tree (``CTS_REPAIR_DESIGN``), since the worst slew pin of
+  final-1 sat on a net routed 303.5 um over an extent of about 120 um.
+
+The tree stage split 103 gates into 666 copies::
+
+   cts_prepare: 103 clock gates split into regions of at most 32 registers within 40 um, 666 copies added
+
+Global route (6 threads) ended without overflow after 19 extra iterations,
+with 1,008,975 um of wire. The registers' clock arrivals and the worst slacks
+were read at SS on global-route parasitics, by the same script for tree5 and
+for the base's grt-5 (the routes that final-1 was detailed from):
+
+.. list-table::
+   :header-rows: 1
+
+   * - At SS, global-route parasitics
+     - grt-5 (base)
+     - grt on tree5
+   * - Registers of clk
+     - 800 to 1,086 ps
+     - 825 to 1,031 ps
+   * - Setup, worst
+     - -362.7 ps
+     - -296.6 ps
+   * - Hold, worst
+     - -188.1 ps
+     - -44.7 ps
+
+The worst setup path now runs from lane 2's bus registers into slice 3's
+``lb_addr[83]``, through a BUFx5 whose net reads 347.9 ps. The late registers
+are the free registers' own tree (``clk_regs``, about 1,000 ps), which the
+tree builder had lined up with the gated branches on placement estimates
+behind eight BUFx24 delay buffers, and the APB bridge's gated registers
+(about 1,030 ps).
+
+Global route with the flow's own repair (``SKIP_INCREMENTAL_REPAIR=0``) on
+tree5 found 813 slew violations at the 30% margin and added 506 buffers in 26
+minutes, and then stopped, because three of the new buffers could not be
+legalized::
+
+   [INFO DPL-0035]  wire25214
+   [INFO DPL-0035]  g_lane\[1\].u_xlate/wire24768
+   [INFO DPL-0035]  g_lane\[1\].u_xlate/wire24748
+   [ERROR DPL-0036] Detailed placement failed.
+
+So the stage keeps its repair off.

@@ -256,8 +256,14 @@ set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
 # over 3,500 plain buffers (RSZ-0060) in the scoreboard.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
-# Repair setup and hold at both corners
+# Repair slew and capacitance again where the level asks for it, with the
+# flow's margins, then setup and hold at both corners
 estimate_parasitics -placement
+if {[info exists ::env(CTS_REPAIR_DESIGN)] && $::env(CTS_REPAIR_DESIGN)} {
+  repair_design_helper
+  detailed_placement
+  estimate_parasitics -placement
+}
 repair_timing_helper
 
 # Mend the hold misses that repair leaves, with the flow's hold margin and

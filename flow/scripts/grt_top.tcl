@@ -7,3 +7,25 @@
 # layers carry little elsewhere, and M2 and M3 keep their reserve for pin access.
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
+
+# Clock nets on M4 to M7. At final-1 the tree's nets ran partly on M2 and M3
+# (36 to 46 ohm/um against 12 to 20 on M4 to M7), and 228 clock pins were
+# over the 60 ps slew limit at TT.
+set_routing_layers -clock M4-M7
+
+# Clock branches balanced on global-route parasitics, in two passes, before
+# the stage's own global route
+if {[info exists ::env(CLOCK_BALANCE_PASSES)] && $::env(CLOCK_BALANCE_PASSES) > 0} {
+  source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+  set_propagated_clock [all_clocks]
+  # Without pin access first, the router disabled the tree's spacing rule net
+  # by net and took over half an hour on the first pass
+  pin_access
+  for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
+    global_route -congestion_iterations 10 -allow_congestion
+    estimate_parasitics -global_routing
+    puts "clock_balance: pass $pass"
+    clock_balance clk 25.0 15.0
+    detailed_placement
+  }
+}
