@@ -76,7 +76,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_top.tcl
 # Clock branches balanced on global-route parasitics before the stage's own
 # route (clock_balance.tcl). On tree5's routes one pass took the registers of
 # clk from 833.6 to 1,031.2 ps down to 884.6 to 985.9 ps at SS.
-export CLOCK_BALANCE_PASSES = 2
+export CLOCK_BALANCE_PASSES = 1
 
 # Global route ends with one gcell over in its 2D route, at the scoreboard's
 # south pins, where the macro leaves no vertical capacity. It stops on that

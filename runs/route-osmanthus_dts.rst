@@ -623,3 +623,61 @@ legalized::
    [ERROR DPL-0036] Detailed placement failed.
 
 So the stage keeps its repair off.
+
+Sixth build (tree6): balance on global-route parasitics
+-------------------------------------------------------
+
+tree6 takes tree5's tree (its ``4_cts.odb``) and adds a balance step ahead of
+the stage's own global route (``clock_balance.tcl``, ``CLOCK_BALANCE_PASSES``
+in ``grt_top.tcl``). The step routes once, reads every register's clock
+arrival at SS on those parasitics, and walks the tree from the root. A branch
+whose registers are on average more than 15 ps late loses the single-load
+buffers of its delay chain, and a branch more than 15 ps early gets BUFx24
+stages ahead of it, 25 ps each. Each partition counts as one register, at its
+clock pin's arrival plus the insertion of its view. The stage's global route
+then routes the changed tree::
+
+   clock_balance: 11907 registers below clk, 798.7 to 1031.2 ps, mean 898.2 ps
+   clock_balance: 33 buffers taken out of delay chains, 54 buffers added ahead of early branches
+
+A first try of the step routed with 10 congestion iterations. The router then
+began to drop the tree's spacing rule net by net and had not finished after
+half an hour, so the step routes with the stage's 30.
+
+Global route ended without overflow (17 extra iterations, 996,401 um). Read as
+before, at SS on global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At SS, global-route parasitics
+     - grt-5 (base)
+     - tree5
+     - tree6
+   * - Registers of clk
+     - 800 to 1,086 ps
+     - 825 to 1,031 ps
+     - 875 to 1,032 ps, 11,617 of 11,902 within 875 to 950 ps
+   * - Partition clock pins
+     - 434 to 477 ps
+     - 459 to 512 ps
+     - 532 to 578 ps
+   * - Setup, worst
+     - -362.7 ps
+     - -296.6 ps
+     - -245.0 ps
+   * - Hold, worst
+     - -188.1 ps
+     - -44.7 ps
+     - -26.4 ps
+
+The registers above 1,000 ps include the TLB's handshake registers and the
+core reset synchronizer, on the free registers' tree. Their leaf buffer,
+``clkbuf_leaf_29_clk_regs``, drives 30 registers over a net that reads
+177.5 ps, against about 30 ps for a typical leaf. The step moves whole
+branches by whole buffers, so a slow leaf stays slow; splitting such leaves is
+the next step for the tree. Setup is not near met, and most of what
+is left is on the long nets from the lanes' bus registers into the slices'
+inputs, which the closure stage has to buffer on extracted parasitics. Detailed
+route of tree6 (14 threads) started at 02:57 and had not ended when this pass
+ended, so none of its figures is judged here.

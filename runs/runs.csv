@@ -70,3 +70,7 @@ eco-10,dts_scoreboard,ECO round (whole block routed again; clock leaf move and l
 route-5,osmanthus_dts,detailed route from grt-5 to the end (12 threads),,,,,,,,0 after iteration 8 (29687 after iteration 0),route-osmanthus_dts.rst
 final-3,dts_slice,final report again with the closure stage's setup and slew swaps; sign-off (whole run),42710,,52.1,0.02,0.0,1.8,0,0,route-dts_slice.rst
 final-1,osmanthus_dts,final report and GDS on route-5; sign-off (whole run; the first stopped in DRC and the second ran to its end),69405,,,-415.6,-71820,-266.4,0,0 router markers; 0 judged DRC markers on 304 windows; 3 LVS shorts,route-osmanthus_dts.rst
+tree5-cts,osmanthus_dts,clock tree with clock gates split by region (FLOW_VARIANT=tree5; setup and hold at SS on placement estimates),,,,-107.7,,0.8,,,route-osmanthus_dts.rst
+tree5-grt,osmanthus_dts,global route of tree5 (setup and hold at SS on global-route parasitics),,,,-296.6,,-44.7,0,,route-osmanthus_dts.rst
+tree5-grt-repair,osmanthus_dts,global route of tree5 with the flow's repair (failed: DPL-0036 on three new buffers),,,,,,,,,route-osmanthus_dts.rst
+tree6-grt,osmanthus_dts,global route of tree5's tree after the clock balance (setup and hold at SS on global-route parasitics),,,,-245.0,,-26.4,0,,route-osmanthus_dts.rst

@@ -13,16 +13,17 @@ set_global_routing_layer_adjustment M4-M7 0.10
 # over the 60 ps slew limit at TT.
 set_routing_layers -clock M4-M7
 
-# Clock branches balanced on global-route parasitics, in two passes, before
-# the stage's own global route
+# Clock branches balanced on global-route parasitics before the stage's own
+# global route
 if {[info exists ::env(CLOCK_BALANCE_PASSES)] && $::env(CLOCK_BALANCE_PASSES) > 0} {
   source $::env(FLOW_SCRIPTS)/clock_balance.tcl
   set_propagated_clock [all_clocks]
-  # Without pin access first, the router disabled the tree's spacing rule net
-  # by net and took over half an hour on the first pass
+  # Route with the stage's own congestion iterations. With 10, the router
+  # began to drop the tree's spacing rule net by net and had not finished
+  # after half an hour.
   pin_access
   for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
-    global_route -congestion_iterations 10 -allow_congestion
+    global_route -congestion_iterations 30 -allow_congestion
     estimate_parasitics -global_routing
     puts "clock_balance: pass $pass"
     clock_balance clk 25.0 15.0
