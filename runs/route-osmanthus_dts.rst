@@ -678,6 +678,9 @@ core reset synchronizer, on the free registers' tree. Their leaf buffer,
 branches by whole buffers, so a slow leaf stays slow; splitting such leaves is
 the next step for the tree. Setup is not near met, and most of what
 is left is on the long nets from the lanes' bus registers into the slices'
-inputs, which the closure stage has to buffer on extracted parasitics. Detailed
+inputs, which the closure stage has to buffer on extracted parasitics. On the
+same parasitics 158 pins are over the 320 ps slew limit at SS (worst
+``place11168/A`` at 773.8 ps, among them the test enables of two clock-gate
+copies of lane 0's bus) and none over its capacitance limit. Detailed
 route of tree6 (14 threads) started at 02:57 and had not ended when this pass
 ended, so none of its figures is judged here.
