@@ -540,9 +540,11 @@ strap across the slice's middle and the M7 and M8 straps above it, with up to
 13.9 mA in one M8 segment. A slice's current (about 68 mA at the 47.7 mW of
 its own run) is thus fed in along one row, not over the length of the 17 M5
 straps that form each of its supply pins.
-How far this differs from a slice's real draw, and why the first run read
-less, has not been worked out; the figure stands in ``signoff/pending`` as
-printed.
+The scoreboard's own worst point reads 28.9 mV here, and the first run's
+worst, over the scoreboard, read 28.6 mV, so the two runs differ in the
+slices' current. How far the row feed differs from a slice's real draw, and
+why the first run showed no drop at the slices, has not been worked out; the
+figure stands in ``signoff/pending`` as printed.
 
 The tree of final-1, net by net
 -------------------------------
@@ -684,3 +686,19 @@ same parasitics 158 pins are over the 320 ps slew limit at SS (worst
 copies of lane 0's bus) and none over its capacitance limit. Detailed
 route of tree6 (14 threads) started at 02:57 and had not ended when this pass
 ended, so none of its figures is judged here.
+
+What tree6 leaves for the next build
+------------------------------------
+
+The paths read on tree6's global route point at three causes that a routed
+database cannot fix by swaps alone:
+
+- The enables of split clock gates. A gate's enable now reaches all its
+  copies, up to 350 um apart, and the worst gated path ends on such an enable
+  behind a 13-load net that reads 203.7 ps (``wire14197`` to
+  ``g_lane[0].u_xlate/_1803__region15``).
+- Slow leaves. ``clkbuf_leaf_29_clk_regs`` and its like drive about 30
+  registers over nets that read up to 177.5 ps, against about 30 ps for most
+  leaves.
+- Long nets from the lanes' bus registers into the slices' inputs, on which the
+  placement buffers sit too far apart for the routed lengths.
