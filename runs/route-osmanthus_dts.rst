@@ -542,7 +542,9 @@ its own run) is thus fed in along one row, not over the length of the 17 M5
 straps that form each of its supply pins.
 The scoreboard's own worst point reads 28.9 mV here, and the first run's
 worst, over the scoreboard, read 28.6 mV, so the two runs differ in the
-slices' current. How far the row feed differs from a slice's real draw, and
+slices' current. In this run the ir step gave each slice 47.7 mW and the
+scoreboard 14.5 mW, their own runs' figures (``ir/VSS.tcl``), while the power
+check's table lists the five partitions at 0 W. How far the row feed differs from a slice's real draw, and
 why the first run showed no drop at the slices, has not been worked out; the
 figure stands in ``signoff/pending`` as printed.
 
