@@ -674,6 +674,16 @@ before, at SS on global-route parasitics:
      - -188.1 ps
      - -44.7 ps
      - -26.4 ps
+   * - Hold at FF, worst
+     - -266.4 ps
+     - not read
+     - -67.7 ps
+
+The hold figure at FF on grt-5 is the one that sign-off later read on
+final-1 (-266.4 ps, ``retire_seq_q`` behind the scoreboard), so hold judged at
+global route has held up. On tree6 the scoreboard's paths no longer lead;
+the worst hold paths at FF end on registers of the late leaf below
+(``u_tlb/entry_valid``, ``u_apb_bridge/state``).
 
 The registers above 1,000 ps include the TLB's handshake registers and the
 core reset synchronizer, on the free registers' tree. Their leaf buffer,

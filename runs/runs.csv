@@ -74,3 +74,4 @@ tree5-cts,osmanthus_dts,clock tree with clock gates split by region (FLOW_VARIAN
 tree5-grt,osmanthus_dts,global route of tree5 (setup and hold at SS on global-route parasitics),,,,-296.6,,-44.7,0,,route-osmanthus_dts.rst
 tree5-grt-repair,osmanthus_dts,global route of tree5 with the flow's repair (failed: DPL-0036 on three new buffers),,,,,,,,,route-osmanthus_dts.rst
 tree6-grt,osmanthus_dts,global route of tree5's tree after the clock balance (setup and hold at SS on global-route parasitics),,,,-245.0,,-26.4,0,,route-osmanthus_dts.rst
+tree6-grt-ff,osmanthus_dts,global route of tree6 read at FF (hold; setup at FF +61.4 ps),,,,61.4,,-67.7,0,,route-osmanthus_dts.rst

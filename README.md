@@ -91,7 +91,7 @@ Open, each with its reason and figure in `signoff/pending`:
   to M7 and balances the tree's branches on global-route parasitics. At global
   route it reads, at SS, 11,617 of the 11,902 registers of `clk` within 875 to
   950 ps (final-1's routes: 800 to 1,086 ps), setup -245.0 ps and hold
-  -26.4 ps (-362.7 and -188.1 ps). Its detailed route was still running when
+  -26.4 ps (-362.7 and -188.1 ps), and hold -67.7 ps at FF (-266.4 ps). Its detailed route was still running when
   this pass ended, so final-1 stays the top's layout of record.
 - The top's electrical limits: 533 pins over the 320 ps slew limit at SS
   (worst 737.8 ps) and 35 over their capacitance limit, none repaired after
