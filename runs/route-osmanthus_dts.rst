@@ -714,3 +714,36 @@ database cannot fix by swaps alone:
   leaves.
 - Long nets from the lanes' bus registers into the slices' inputs, on which the
   placement buffers sit too far apart for the routed lengths.
+
+A trial on tree6's routes, outside the flow, split the eight leaves whose
+registers read more than 40 ps beyond the median leaf (29.4 ps), routed
+again, balanced and routed once more, in one session without pin access. The
+last route left 1,001 pins without a route (``EST-0026``), so its figures are
+not sound, and the split is not in the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At SS, global-route parasitics
+     - tree6
+     - leaves split
+     - split and balanced
+   * - Registers of clk
+     - 878.0 to 1,031.8 ps
+     - 859.0 to 996.3 ps
+     - 881.0 to 1,070.4 ps
+   * - Within 44.4 ps of their mean
+     - 11,733 of 11,902
+     - 11,536
+     - 11,791
+   * - Setup, worst
+     - -245.0 ps
+     - -279.8 ps
+     - -239.1 ps
+   * - Hold, worst
+     - -26.4 ps
+     - -28.9 ps
+     - -82.4 ps
+
+Detailed route of tree6 ended its first iteration with 29,754 violations, as
+grt-5's had with 29,687.

@@ -121,6 +121,9 @@ proc balance_bypass {inst} {
 
 proc clock_balance {clock_net step band} {
   set block [ord::get_db_block]
+
+  # Build the timing graph, which reading a pin's arrival needs
+  sta::worst_slack_cmd max
   set ::balance_below {}
   set ::balance_order {}
   set ::balance_insertion {}
