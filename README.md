@@ -86,8 +86,8 @@ Open, each with its reason and figure in `signoff/pending`:
   is 152.0 ps against 44.4 ps and clock slew 250.3 ps against 60 ps. The tree was
   also lined up with the partitions' views from their clock trees, which the
   final views no longer match (`runs/route-osmanthus_dts.rst`).
-  A new build of the top on the final views (tree6, flow of commit c46caea
-  and its successor) splits the clock gates by region, keeps clock nets on M4
+  A new build of the top on the final views (tree6, flow of commit 80cd6e9)
+  splits the clock gates by region, keeps clock nets on M4
   to M7 and balances the tree's branches on global-route parasitics. At global
   route it reads, at SS, 11,617 of the 11,902 registers of `clk` within 875 to
   950 ps (final-1's routes: 800 to 1,086 ps), setup -245.0 ps and hold
