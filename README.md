@@ -87,17 +87,21 @@ Open, each with its reason and figure in `signoff/pending`:
   also lined up with the partitions' views from their clock trees, which the
   final views no longer match (`runs/route-osmanthus_dts.rst`).
   A new build of the top on the final views (tree6, flow of commit 80cd6e9)
-  splits the clock gates by region, keeps clock nets on M4
-  to M7 and balances the tree's branches on global-route parasitics. At global
-  route it reads, at SS, 11,617 of the 11,902 registers of `clk` within 875 to
-  950 ps (final-1's routes: 800 to 1,086 ps), setup -245.0 ps and hold
-  -26.4 ps (-362.7 and -188.1 ps), and hold -67.7 ps at FF (-266.4 ps). Its detailed route was still running when
-  this pass ended, so final-1 stays the top's layout of record.
+  splits the clock gates by region, keeps clock nets on M4 to M7 and
+  balances the tree's branches on global-route parasitics. At global route it
+  reads, at SS, 11,617 of the 11,902 registers of `clk` within 875 to 950 ps
+  (final-1's routes: 800 to 1,086 ps), setup -245.0 ps and hold -26.4 ps
+  (-362.7 and -188.1 ps), and hold -67.7 ps at FF (-266.4 ps). Its detailed
+  route was still running when this pass ended, so final-1 stays the top's
+  layout of record.
 - The top's electrical limits: 533 pins over the 320 ps slew limit at SS
   (worst 737.8 ps) and 35 over their capacitance limit, none repaired after
   global route.
 - The top's GDS has 3 shorts in LVS that the detailed router did not report,
-  one of them between `apb_pwdata[30]` and a clock net.
+  one of them between `apb_pwdata[30]` and a clock net. The partitions' LEFs
+  that the top was built on obstruct M1 to M5 short of the final layouts'
+  metal along the slices' east edges and the scoreboard's north edge; tree6
+  is built on the final LEFs.
 - The top's IR drop: 18.70% on VSS and 16.73% on VDD against 2%, worst at the
   middle of each slice. The solver's branch currents show each slice's current
   fed into the top's grid along one row across its middle rather than over its
