@@ -57,9 +57,37 @@ abstract-%:
 	$(call orfs,$*) FLOW_VARIANT=$(call abstract_variant,$*) ABSTRACT_FROM=$(ABSTRACT_FROM) CORNERS=typical RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl run
 abstracts: $(foreach level,$(PARTITIONS),abstract-$(level))
 
-# KEEP_ABSTRACTS=1 builds the top on the views already written
-synth-osmanthus_dts: $(if $(KEEP_ABSTRACTS),,abstracts)
-place-osmanthus_dts: $(if $(KEEP_ABSTRACTS),,abstracts)
+# The early views: each partition's abstract from its clock tree, in the folder
+# early beside its base results. Their LEF is the final one (the pins are placed
+# with the cells, and the obstructions cover the whole outline), so the top is
+# synthesized, placed and given its tree on them while the partitions route, and
+# is routed on the final views.
+early_dir = $(BUILD)/$(1)/results/asap7/$(1)/early
+early-abstract-%: cts-%
+	$(call orfs,$*) FLOW_VARIANT=base ABSTRACT_FROM=4_cts ABSTRACT_DIR=$(call early_dir,$*) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl run
+	$(call orfs,$*) FLOW_VARIANT=base ABSTRACT_FROM=4_cts ABSTRACT_DIR=$(call early_dir,$*) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl run
+	$(call orfs,$*) FLOW_VARIANT=base ABSTRACT_FROM=4_cts ABSTRACT_DIR=$(call early_dir,$*) CORNERS=typical RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl run
+abstracts-early: $(foreach level,$(PARTITIONS),early-abstract-$(level))
+
+# The top's stages up to its tree read the early views (TOP_VIEWS=early), and
+# routing and the final report read the final ones. Routing and finishing run as
+# the flow's do- steps, which check no dates, since the views' dates change while
+# the top's earlier results stay valid; each is skipped where its result exists.
+# KEEP_ABSTRACTS=1 builds the top on the views already written (CI writes them
+# from the partitions' floorplans).
+top_results = $(BUILD)/osmanthus_dts/results/asap7/osmanthus_dts/base
+synth-osmanthus_dts: $(if $(KEEP_ABSTRACTS),,abstracts-early)
+	$(call orfs,osmanthus_dts) TOP_VIEWS=early synth
+floorplan-osmanthus_dts: synth-osmanthus_dts
+	$(call orfs,osmanthus_dts) TOP_VIEWS=early floorplan
+place-osmanthus_dts: floorplan-osmanthus_dts
+	$(call orfs,osmanthus_dts) TOP_VIEWS=early place
+cts-osmanthus_dts: place-osmanthus_dts
+	$(call orfs,osmanthus_dts) TOP_VIEWS=early cts
+route-osmanthus_dts: cts-osmanthus_dts $(if $(KEEP_ABSTRACTS),,abstracts)
+	test -s $(top_results)/5_route.odb || $(call orfs,osmanthus_dts) do-route
+final-osmanthus_dts: route-osmanthus_dts
+	test -s $(top_results)/6_final.gds || $(call orfs,osmanthus_dts) do-finish
 
 # Bump feed points of the top for the IR-drop check, from its power grid
 bumps:

@@ -21,3 +21,14 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/release_blockages.tcl
 # put 243 of them within 5 um at the zone's west end, where global routing
 # overflowed, and none in its east 20 um.
 export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks
+
+# The scan outputs leave through a port buffer each (scan_stitch.tcl). The RTL
+# ties them low until the chains exist, and the flow's port buffering passes
+# over a tied output, so final-3 drove scan_out[0] to scan_out[3] straight from
+# each chain's last flop.
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
+
+# Slew repaired with a margin of 10% (288 ps against the 320 ps limit). With
+# none, final-3 had 12 pins over the limit at SS and 40 at FF on extracted
+# parasitics, the worst at 335.7 ps, all met on the estimates the repair used.
+export SLEW_MARGIN = 10

@@ -18,7 +18,11 @@ export SYNTH_BLACKBOXES = dts_slice dts_scoreboard
 # views of earlier stages, which serve an early top, are written in base.
 block_dir = $(PROJECT_ROOT)/build/flow/$(1)/results/asap7/$(1)
 block_variant = $(shell awk '$$1 == "$(1)" {print $$2}' $(PROJECT_ROOT)/flow/layout_variants)
-block_view = $(if $(wildcard $(call block_dir,$(1))/$(call block_variant,$(1))/$(1).lef),$(call block_dir,$(1))/$(call block_variant,$(1))/$(1),$(call block_dir,$(1))/base/$(1))
+record_view = $(if $(wildcard $(call block_dir,$(1))/$(call block_variant,$(1))/$(1).lef),$(call block_dir,$(1))/$(call block_variant,$(1))/$(1),$(call block_dir,$(1))/base/$(1))
+# TOP_VIEWS=early takes the views from the partitions' clock trees, where written
+# (the Makefile's abstracts-early), for the stages up to the top's tree.
+early_view = $(if $(wildcard $(call block_dir,$(1))/early/$(1).lef),$(call block_dir,$(1))/early/$(1),$(call record_view,$(1)))
+block_view = $(if $(filter early,$(TOP_VIEWS)),$(call early_view,$(1)),$(call record_view,$(1)))
 BLOCK_VIEWS = $(foreach block,$(SYNTH_BLACKBOXES),$(call block_view,$(block)))
 export BLOCK_LEFS = $(wildcard $(addsuffix .lef,$(BLOCK_VIEWS)))
 export BLOCK_SLOW_LIBS = $(wildcard $(addsuffix _slow.lib,$(BLOCK_VIEWS)))
@@ -65,6 +69,12 @@ export CTS_GATE_SPLIT = 32 40
 export CTS_REPAIR_DESIGN = 1
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
+
+# Repeaters at most 120 um apart on signal nets, in the same repair. On tree6's
+# global route most of the setup miss lay on the nets from the lanes' bus
+# registers into the slices' inputs, about 200 um from the north strip to the
+# slices, whose placement buffers sat too far apart for the routed lengths.
+export CTS_MAX_WIRE_LENGTH = 120
 
 # Global route: no repair on its estimates. At the top they read a 24 um net
 # behind a placement buffer as 515 ps and put 1,384 endpoints in setup misses

@@ -32,12 +32,16 @@ foreach rail {VDD VSS} phase {0 1} {
   if {[llength $straps] < 2} { error "bump_sources: $rail has [llength $straps] M9 straps" }
   puts "bump_sources: $rail has [llength $straps] M9 straps"
 
-  # Take every second strap, and bump rows a pitch apart
+  # Bump columns a pitch apart, on every n-th strap, the other rail's half a
+  # pitch over, and bump rows a pitch apart
+  set strap_pitch [expr {[lindex $straps 1 0] - [lindex $straps 0 0]}]
+  set step [expr {int(round($pitch / $strap_pitch))}]
+  if {$step < 2 || $step % 2} { error "bump_sources: $rail straps $strap_pitch um apart do not divide the $pitch um pitch in halves" }
   set feeds {}
   set bumps 0
-  for {set index $phase} {$index < [llength $straps]} {incr index 2} {
+  for {set index [expr {$phase * $step / 2}]} {$index < [llength $straps]} {incr index $step} {
     lassign [lindex $straps $index] x bottom top
-    set row [expr {($index / 2 + $phase) % 2}]
+    set row [expr {($index / $step + $phase) % 2}]
     for {set y [expr {$pitch / 4.0 + $row * $pitch / 2.0}]} {$y < $die_height} {set y [expr {$y + $pitch}]} {
       if {$y - $pad / 2 < $bottom || $y + $pad / 2 > $top} continue
       incr bumps

@@ -18,8 +18,36 @@ if {$built} { set_propagated_clock [all_clocks] }
 set_drive 0 [get_ports -quiet {clk pclk}]
 set_clock_latency -source 0 [all_clocks]
 
+# The views go to ABSTRACT_DIR where it is set (the early views from the clock
+# tree, which the top starts on), else beside the database. Each file is written
+# aside and replaces the old one only where its content differs, so that a view
+# written again unchanged leaves the top's stages that read it up to date.
+set out_dir $::env(RESULTS_DIR)
+if {[info exists ::env(ABSTRACT_DIR)] && $::env(ABSTRACT_DIR) ne ""} {
+  set out_dir $::env(ABSTRACT_DIR)
+  file mkdir $out_dir
+}
+proc replace_if_changed {new old} {
+  if {[file exists $old]} {
+    set channel [open $new]
+    set new_text [read $channel]
+    close $channel
+    set channel [open $old]
+    set old_text [read $channel]
+    close $channel
+    if {$new_text eq $old_text} {
+      file delete $new
+      puts "abstract: $old unchanged"
+      return
+    }
+  }
+  file rename -force $new $old
+  puts "abstract: wrote $old"
+}
+
 set corner [lindex $::env(CORNERS) 0]
-set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set final_view $out_dir/$::env(DESIGN_NAME)_$corner.lib
+set view $final_view.new
 write_timing_model -scene $corner $view
 
 # Drop the clock insertion arcs of a block without its tree. They would time its
@@ -51,10 +79,46 @@ if {!$built} {
   close $channel
 }
 
+replace_if_changed $view $final_view
+
 # Obstruct whole layers in a partition. The top keeps its shapes, so that the
 # reserved M7 bands stay open to chip routes.
+set final_lef $out_dir/$::env(DESIGN_NAME).lef
+set lef $final_lef.new
 if {[info exists ::env(SYNTH_BLACKBOXES)]} {
-  write_abstract_lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef $lef
 } else {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # The partition owns every routing and cut layer up to its top routing layer
+  # over its whole outline. The writer's obstructions cover only the bounding
+  # box of the shapes that a stage has, and the layers that it uses: the views
+  # from the clock tree left strips along the slices' east edges and the
+  # scoreboard's north edge open on M1 to M5, where the routed layouts have
+  # metal, and the top's router used them (3 shorts in the top's LVS at final-1).
+  # With the whole outline on a fixed list of layers, the LEF of every stage from
+  # placement on is the same, since the pins are placed with the cells.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set rect [format "RECT %.3f %.3f %.3f %.3f ;" \
+    [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+    [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  set obstruction "  OBS\n"
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ni {ROUTING CUT}} continue
+    append obstruction "    LAYER [$layer getName] ;\n      $rect\n"
+    if {[$layer getName] eq $::env(MAX_ROUTING_LAYER)} break
+  }
+  append obstruction "  END\n"
+  set channel [open $lef]
+  set text [read $channel]
+  close $channel
+  if {![regsub {\n  OBS\n.*?\n  END\n} $text "\n$obstruction" text]} {
+    error "abstract: no OBS section in $lef"
+  }
+  set channel [open $lef w]
+  puts -nonewline $channel $text
+  close $channel
 }
+replace_if_changed $lef $final_lef

@@ -260,7 +260,13 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 # flow's margins, then setup and hold at both corners
 estimate_parasitics -placement
 if {[info exists ::env(CTS_REPAIR_DESIGN)] && $::env(CTS_REPAIR_DESIGN)} {
-  repair_design_helper
+  # The flow's repair, and with CTS_MAX_WIRE_LENGTH (um) a repeater at most
+  # that far apart on every signal net
+  set repair_args {-verbose}
+  foreach {name flag} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin CTS_MAX_WIRE_LENGTH -max_wire_length} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { lappend repair_args $flag $::env($name) }
+  }
+  repair_design {*}$repair_args
   detailed_placement
   estimate_parasitics -placement
 }

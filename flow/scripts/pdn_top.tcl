@@ -14,8 +14,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch 19.2 -offset 18.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 32.4 -offset 8.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 32.4 -offset 8.0
+# M8 and M9 carry nothing but power, at three times the density that final-1
+# had (10.8 um against 32.4 um). With each partition's current spread over its
+# area, the top's drop from the partitions alone fell from 2.81% to 1.47% at the
+# same bump points, and M8 and M9 had carried 1.8 of the 2.81 points
+# (runs/ir-top.rst).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 8.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 8.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -144,7 +144,8 @@ dict for {clock bits} $chains {
     }
 
     # End at the scan_out port buffer, if there is one
-    set sink [$block findBTerm "scan_out\[$bit\]"]
+    set port [$block findBTerm "scan_out\[$bit\]"]
+    set sink $port
     set old_net [$sink getNet]
     while {[$old_net getFirstOutput] ne "NULL"} {
       set buffer [[$old_net getFirstOutput] getInst]
@@ -152,12 +153,36 @@ dict for {clock bits} $chains {
       set sink [$buffer findITerm A]
       set old_net [$sink getNet]
     }
-    $sink disconnect
-    $sink connect $link
-    set tie [$old_net getFirstOutput]
-    if {$tie ne "NULL" && [string match TIE* [[[$tie getInst] getMaster] getName]] && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
-      odb::dbInst_destroy [$tie getInst]
-      odb::dbNet_destroy $old_net
+
+    # The flow's port buffering passes over an output that a tie cell drives, as
+    # the RTL's scan outputs are until the chains exist. With SCAN_OUT_BUFFER set,
+    # the chain's last flop drives the port through a buffer of that master, put
+    # at the port and left to the detailed placer.
+    if {$sink eq $port && [info exists ::env(SCAN_OUT_BUFFER)] && $::env(SCAN_OUT_BUFFER) ne ""} {
+      set tie [$old_net getFirstOutput]
+      if {$tie ne "NULL" && [string match TIE* [[[$tie getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$tie getInst]
+      }
+      set master [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)]
+      if {$master eq "NULL"} { error "Scan: no master $::env(SCAN_OUT_BUFFER)" }
+      set buffer [odb::dbInst_create $block $master "scan_out_buffer_$bit"]
+      [$buffer findITerm Y] connect $old_net
+      [$buffer findITerm A] connect $link
+      set pin_box [[lindex [$port getBPins] 0] getBBox]
+      set core [$block getCoreArea]
+      set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts "Scan: chain $bit ends at the port buffer [$buffer getName]"
+    } else {
+      $sink disconnect
+      $sink connect $link
+      set tie [$old_net getFirstOutput]
+      if {$tie ne "NULL" && [string match TIE* [[[$tie getInst] getMaster] getName]] && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+        odb::dbInst_destroy [$tie getInst]
+        odb::dbNet_destroy $old_net
+      }
     }
     puts "Scan: chain $bit on $clock has $length flops"
     incr stitched $length

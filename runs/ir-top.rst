@@ -1,0 +1,90 @@
+IR drop at the top: the partitions' current
+==========================================
+
+Sign-off's ``ir`` check on the top's final-1 read 18.70% on VSS and 16.73% on
+VDD against the top's 2%, worst at the middle of each slice, and its branch
+currents showed every segment over 1 mA in slice 3 between y = 106.7 and
+110.6 um (``runs/route-osmanthus_dts.rst``). This record finds why, with
+OpenROAD's solver (``analyze_power_grid``, the tool that the check runs) on
+the top's floorplan, and changes the top's grid.
+
+What was run
+------------
+
+The top was synthesized and floorplanned in a scratch build on the
+partitions' floorplan views, with the grid of ``flow/scripts/pdn_top.tcl`` as
+final-1 had it (M8 and M9 straps 1.6 um wide at a 32.4 um pitch). Its
+unplaced cells were left out, so the only current is the partitions':
+47.7 mW for each slice and 14.5 mW for the scoreboard, the figures that the
+top's whole run of final-1 took from their own runs, 205.3 mW in all. The
+sources are the bump points of ``signoff/osmanthus_dts.bumps.toml``.
+
+The solver's voltage file names one node for each partition and rail::
+
+   u_slice3,VDD,M1,437.2560,115.2900,0.604174
+
+that is, the whole of slice 3's current enters the grid at one node near its
+centre. The real slice draws it through every via between its M5 supply
+straps (its supply pins, the full height of the slice) and the top's M6
+straps, every 10.8 um along each strap.
+
+``scripts/ir_spread.tcl`` puts the two models side by side on one grid: with
+``MODEL=node`` the partitions stay as the solver models them, and with the
+default ``MODEL=spread`` each partition is replaced by tiles of 2.7 x 5.4 um
+with an M5 supply pin over the whole tile and an equal share of the
+partition's power, so that the current enters where the partition's straps
+meet the top's grid. It gives M8 and M9 0.4 ohm a square, which the
+technology LEF leaves out. Runs with ``PARTITIONS_ONLY=1`` (the top's own
+cells left out, as above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid, partitions' current only
+     - node model, VDD / VSS
+     - spread model, VDD / VSS
+   * - final-1's grid (M8, M9 at 32.4 um)
+     - 17.09% / 18.72%
+     - 3.07% / 3.52%
+   * - M8, M9 at 10.8 um
+     - 13.06% / 13.84%
+     - 1.60% / 1.84%
+
+The node model on final-1's grid gives 17.09% and 18.72%, next to the
+16.73% and 18.70% that sign-off read with the top's own cells as well, so the
+partitions' current, fed at one node each, makes almost all of sign-off's
+figure. Spread over the partitions, the same current drops 3.07% and 3.52%.
+
+Where the drop lies
+-------------------
+
+Earlier scratch runs of the same spread model, before the script, gave M8
+and M9 the flow's extraction values (0.336 and 0.356 ohm a square) and read
+2.81% on VDD on final-1's grid. In them the drop hardly varied across a slice
+(19.1 mV mean and 19.7 mV worst in slice 2), so it lies in the grid above the
+partitions rather than in them. Runs that took the resistance of the upper
+layers away one at a time showed the share of each: M9 about 1.0 of the 2.81
+points, M8 0.84, M7 0.50, M6 0.24 and the layers and vias below 0.23.
+
+The change
+----------
+
+M8 and M9 carry nothing but power (the requirements' layer plan), so their
+straps now run at 10.8 um in place of 32.4 um, at the same width and offset.
+Every strap of final-1's grid is still there, so the bump points stand where
+they stood: ``scripts/bump_sources.tcl`` now takes its bump columns a 64.8 um
+pitch apart from any strap pitch that divides it, and writes the same
+``signoff/osmanthus_dts.bumps.toml`` from both grids (compared byte for
+byte). The partitions' current then drops 1.60% on VDD and 1.84% on VSS.
+
+What stays open
+---------------
+
+Sign-off's check keeps the solver's model, so on the new grid it will still
+read the partitions' current at one node (13.06% and 13.84% for that current
+alone). The pending row of ``osmanthus_dts:ir:drop`` therefore begins with
+``tool:``, and ``scripts/ir_spread.tcl`` stands in for it: on the routed top it
+takes the top's own cells' power from the whole run's ``power/instances.tsv``
+and fails without it. It has not yet run on a routed top with the new grid, so
+the top's drop with its own cells is not known. The script was seen to fail
+when ``CELL_POWER`` was missing.
