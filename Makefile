@@ -136,7 +136,9 @@ ECO_REROUTE ?=
 ECO_CLOCK_MOVES ?=
 # Pairs of a clock leaf buffer and a threshold variant of its master, for example
 # ECO_CLOCK_SWAPS='clkbuf_leaf_34_clk_regs BUFx24_ASAP7_75t_SL'. The swap keeps the
-# wires, so make eco-clock-LEVEL applies it to the eco database alone.
+# wires, so make eco-clock-LEVEL applies it to the eco database alone. The swap
+# reads the extraction of the round's final report, so the round makes its
+# report and GDS first, then swaps and makes them again.
 ECO_CLOCK_SWAPS ?=
 
 # The scoreboard's layout of record, eco-10: the setup, hold and slew repairs,
@@ -145,7 +147,16 @@ ECO_CLOCK_SWAPS ?=
 # late (runs/eco-dts_scoreboard.rst)
 eco-dts_scoreboard: ECO_REROUTE = all
 eco-dts_scoreboard: ECO_CLOCK_MOVES = u_descriptor_arbiter/eligible?4??_SDFFE_PN1P_ clknet_leaf_36_clk_regs
-eco-dts_scoreboard: ECO_CLOCK_SWAPS = clkbuf_leaf_34_clk_regs BUFx24_ASAP7_75t_SL
+eco-dts_scoreboard eco-clock-dts_scoreboard: ECO_CLOCK_SWAPS = clkbuf_leaf_34_clk_regs BUFx24_ASAP7_75t_SL
+
+# The slice's round: hold at FF missed by 3.5 ps on one scan hop after routing
+# (u_drain/m_axi_wdata[10] to slot_written[31]/SI), with setup met (+1.2 ps in
+# sign-off). With the 15 ps setup margin and the whole block routed again,
+# setup repair stopped on RSZ-0074 (a 73-pin net in g_lane[3].u_queue whose
+# global route reached one of its pins), so setup is left as routed and only
+# the changed nets are routed again, on 8 threads.
+eco-dts_slice: ECO_SETUP_MARGIN = 0
+eco-dts_slice: override NUM_CORES = 8
 
 # OpenROAD reads its script as it runs, so the round runs a copy of it.
 eco_results = $(BUILD)/$(1)/results/asap7/$(1)/eco
@@ -165,8 +176,8 @@ eco-%:
 	if [ -s $(call eco_results,$*)/eco_reroute.txt ]; then \
 		echo "eco: $$(wc -l < $(call eco_results,$*)/eco_reroute.txt) nets still listed after $(ECO_ROUTE_PASSES) passes"; \
 	fi
-	$(if $(ECO_CLOCK_SWAPS),$(call eco_clock_swap,$*))
 	$(call orfs,$*) FLOW_VARIANT=eco do-6_report do-gds
+	$(if $(ECO_CLOCK_SWAPS),$(call eco_clock_swap,$*) && $(call orfs,$*) FLOW_VARIANT=eco do-6_report do-gds)
 
 eco_clock_swap = cp flow/scripts/eco_clock_swap.tcl $(call eco_results,$(1))/eco_clock_swap.tcl && \
 	$(call orfs,$(1)) FLOW_VARIANT=eco 'ECO_CLOCK_SWAPS=$(ECO_CLOCK_SWAPS)' \
@@ -189,6 +200,7 @@ signoff-%: final-%
 	signoff run signoff/$*.toml
 signoff-osmanthus_dts: signoff-dts_slice signoff-dts_scoreboard abstracts
 signoff-dts_scoreboard: eco-dts_scoreboard
+signoff-dts_slice: eco-dts_slice
 signoff: $(foreach level,$(LEVELS),signoff-$(level))
 	scripts/project_checks.sh
 

@@ -365,3 +365,25 @@ scoreboard's four rows were taken out of ``signoff/pending``. The whole run
 
 The top reads the scoreboard's views from eco-10, written one corner a session
 by ``make abstract-dts_scoreboard``, whose LEF is the same as the base's.
+
+Rebuild of eco-10 (eco-10b)
+---------------------------
+
+The machine that held eco-10 was replaced, and ``make final-dts_scoreboard``
+then ``make eco-dts_scoreboard`` built it again from synthesis. The single
+call failed where the record above says it had not been run: the clock leaf
+swap reads the extraction that the round's final report writes, and ran
+before it::
+
+   Error: eco_clock_swap.tcl, 13 cannot read file .../dts_scoreboard/eco/6_0_routed.spef.
+
+The Makefile now makes the round's report and GDS, then swaps and makes them
+again, which is the order of eco-10's two calls, and gives
+``eco-clock-dts_scoreboard`` the same swap list. The round repeated eco-10's
+edits (15 changed nets, 7 of them new). The swap read slightly different
+figures from eco-10's::
+
+   eco_clock_swap: clkbuf_leaf_34_clk_regs BUFx24_ASAP7_75t_L to BUFx24_ASAP7_75t_SL, clknet_leaf_34_clk_regs at 377.6 to 395.0 ps, 387.8 to 405.4 ps before; setup 7.6 ps, hold 5.6 ps, 16.3 and 5.6 before
+
+``signoff run signoff/dts_scoreboard.toml --record`` ended in ``SIGNOFF
+PASS``: setup +0.3 ps at SS (eco-10: +2.7 ps), hold +5.6 ps at FF (+5.2 ps).

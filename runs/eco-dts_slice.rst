@@ -97,3 +97,50 @@ stopped in its first routing pass, so none of its figures was judged by
 sign-off. A round on the slice is worth running again only once the corner
 spacing against held wires is kept, and with a setup margin that frees fewer
 endpoints, since every one of them adds rerouted nets.
+
+Rebuild (final-4) and round eco-11: the slice signed off
+--------------------------------------------------------
+
+The machine that held final-3 was replaced, and the slice was built again from
+synthesis on the flow of commit 271f4c3 with two changes that final-3's
+sign-off called for:
+
+- ``scan_stitch.tcl`` ends each chain at a ``BUFx2_ASAP7_75t_R`` port buffer
+  (``SCAN_OUT_BUFFER``), which the flow's port buffering had skipped because
+  the RTL ties the scan outputs low until the chains exist::
+
+     Scan: chain 0 ends at the port buffer scan_out_buffer_0
+
+- the flow repairs slew with a 10% margin (``SLEW_MARGIN = 10``), against the
+  12 to 40 pins that final-3 had over the 320 ps limit on extracted
+  parasitics.
+
+The whole build, synthesis to GDS on 8 threads, took 75 minutes. Its whole
+sign-off run failed only on hold and on the pending rows that the two changes
+had emptied::
+
+   fail pending/slew/*: nothing fails under the pending row dts_slice:electrical:slew/*: remove the row
+   fail pending/port_buffers: nothing fails under the pending row dts_slice:electrical:port_buffers: remove the row
+   fail hold/func/FF: -0.003454 ns (at least 0), u_drain/m_axi_wdata[10]$_DFFE_PP_/QN to slot_written[31]$_SDFFE_PN0P_/SI; 1 of 19228 endpoints miss
+
+Setup at SS was +1.2 ps. The closure stage's threshold swaps cannot slow a
+scan hop whose driver is the flop itself, so the hold miss needs a delay cell
+and a route. A round in the scoreboard's manner (``ECO_REROUTE=all``, 15 ps
+setup margin) stopped in setup repair::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'g_lane\[3\].u_queue/place5098/Y' and net 'g_lane\[3\].u_queue/net5097' at grid (27645, 161025): found route to 1 pins, expected 73
+
+as eco-4's second round had. Since setup was met, the round (eco-11) was run
+with a setup margin of 0 and only the changed nets routed again
+(``eco-dts_slice`` in the Makefile)::
+
+   eco_route: after hold repair: setup 0.9 ps, hold 5.2 ps, 0 setup and 0 hold endpoints failing, 0 slew, 0 capacitance misses
+   eco_route: 2 cells added, 0 resized or swapped, 0 removed, 42692 locked
+   eco_route: pass 1 routes 17 nets and holds 43192
+   eco_route: pass 1 done at 3.8 minutes, 0 corner conflicts, 0 nets to route again
+
+``signoff run signoff/dts_slice.toml --record`` on eco-11 ended in
+``SIGNOFF PASS``: setup +1.2 ps at SS, hold +5.2 ps at FF, 0 pins over the
+slew limit, every port buffered, DRC with no judged marker on 38 of 189
+windows, LVS clean. The slice's layout of record is now ``eco``
+(``flow/layout_variants``), and its views for the top are written from it.

@@ -3,34 +3,36 @@ dts_scoreboard,bench_beats_per_kcycle,3264
 dts_scoreboard,bench_cycles,13386
 dts_scoreboard,bench_line_to_aw_cycles,8
 dts_scoreboard,bench_short_chunk_beats_per_kcycle,1878
+dts_scoreboard,bench_stream_line_to_aw_cycles,8
 dts_scoreboard,cell_area_um2,2511.23
 dts_scoreboard,core_area_um2,8356.12
 dts_scoreboard,die_area_um2,8815.21
 dts_scoreboard,excepted_endpoints,0
 dts_scoreboard,exceptions,2
-dts_scoreboard,hold_slack_ns,0.005225
+dts_scoreboard,hold_slack_ns,0.005637
 dts_scoreboard,period_ns,0.888
 dts_scoreboard,power_mw,14.485
-dts_scoreboard,setup_slack_ns,0.002735
+dts_scoreboard,setup_slack_ns,0.0003
 dts_scoreboard,synth_cells,16744
 dts_scoreboard,timed_endpoints,11362
-dts_scoreboard,wire_length_um,125976
+dts_scoreboard,wire_length_um,125951
 dts_slice,bench_beats_per_kcycle,3324
 dts_slice,bench_cycles,13371
 dts_slice,bench_line_to_aw_cycles,8
 dts_slice,bench_short_chunk_beats_per_kcycle,1908
-dts_slice,cell_area_um2,6850.28
+dts_slice,bench_stream_line_to_aw_cycles,8
+dts_slice,cell_area_um2,6849.86
 dts_slice,core_area_um2,17109.8
 dts_slice,die_area_um2,17762.3
 dts_slice,excepted_endpoints,0
 dts_slice,exceptions,2
-dts_slice,hold_slack_ns,0.001774
+dts_slice,hold_slack_ns,0.005154
 dts_slice,period_ns,0.888
-dts_slice,power_mw,47.706
-dts_slice,setup_slack_ns,2.2e-05
+dts_slice,power_mw,47.6815
+dts_slice,setup_slack_ns,0.001241
 dts_slice,synth_cells,32305
 dts_slice,timed_endpoints,39168
-dts_slice,wire_length_um,263065
+dts_slice,wire_length_um,262715
 osmanthus_dts,bench_beats_per_kcycle,3264
 osmanthus_dts,bench_cycles,13386
 osmanthus_dts,bench_line_to_aw_cycles,8

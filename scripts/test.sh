@@ -71,11 +71,11 @@ done
 
 # Constraints and taps before routing, on what CI built: the top on its synthesized
 # netlist and the scoreboard on its floorplan run beside the slice's placement.
-# CI writes the scoreboard's views in base, not in its layout of record.
+# CI writes the partitions' views in base, not in their layouts of record.
 step "synthesis and signoff --early of osmanthus_dts, signoff --early of dts_scoreboard (background)"
 (
     make synth-osmanthus_dts KEEP_ABSTRACTS=1 NUM_CORES=4 &&
-    signoff run signoff/osmanthus_dts.toml -D scoreboard=base --early "$RESULTS/osmanthus_dts/results/asap7/osmanthus_dts/base/1_2_yosys.v" \
+    signoff run signoff/osmanthus_dts.toml -D slice=base -D scoreboard=base --early "$RESULTS/osmanthus_dts/results/asap7/osmanthus_dts/base/1_2_yosys.v" \
         --out "$OUT/signoff-early/osmanthus_dts"
 ) > "$OUT/early-osmanthus_dts.log" 2>&1 &
 top_pid=$!
@@ -101,7 +101,7 @@ make scan-shift-dts_slice SCAN_STAGE=3_place > "$OUT/scan-shift-dts_slice.log" 2
 grep -E "chain|PASS|FAIL" "$OUT/scan-shift-dts_slice.log" | tail -6
 
 step "signoff --early: dts_slice on its placed database"
-signoff run signoff/dts_slice.toml --early "$RESULTS/dts_slice/results/asap7/dts_slice/base/3_place.odb" \
+signoff run signoff/dts_slice.toml -D variant=base --early "$RESULTS/dts_slice/results/asap7/dts_slice/base/3_place.odb" \
     --out "$OUT/signoff-early/dts_slice"
 
 step "signoff --early: dts_scoreboard"

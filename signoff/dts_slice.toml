@@ -3,9 +3,11 @@
 include = "signoff/dts_slice.limits.toml"
 design = "designs/dts_slice.json"
 
-# Layout to judge, base unless the run is given -D variant=eco
+# Layout to judge: the layout of record is the ECO round (variant eco), which
+# adds two hold buffers on a scan hop; -D variant=base judges the routed
+# database before it
 [vars]
-variant = "base"
+variant = "eco"
 
 # An ECO round changes no logic, so its netlist stays the synthesized one of base
 [files]

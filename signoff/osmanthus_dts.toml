@@ -7,8 +7,9 @@ design = "design.json"
 # the default time-outs
 patience = 3
 
-# Layout of record of the scoreboard, as in flow/layout_variants
+# Layouts of record of the partitions, as in flow/layout_variants
 [vars]
+slice = "eco"
 scoreboard = "eco"
 
 [files]
@@ -91,9 +92,9 @@ model = ["sim/fakeram7_64x256.sv"]
 # Hardened partitions
 [[macro]]
 name = "dts_slice"
-lef = "build/flow/dts_slice/results/asap7/dts_slice/base/dts_slice.lef"
-gds = "build/flow/dts_slice/results/asap7/dts_slice/base/6_final.gds"
-lib = { slow = "build/flow/dts_slice/results/asap7/dts_slice/base/dts_slice_slow.lib", typical = "build/flow/dts_slice/results/asap7/dts_slice/base/dts_slice_typical.lib", fast = "build/flow/dts_slice/results/asap7/dts_slice/base/dts_slice_fast.lib" }
+lef = "build/flow/dts_slice/results/asap7/dts_slice/$slice/dts_slice.lef"
+gds = "build/flow/dts_slice/results/asap7/dts_slice/$slice/6_final.gds"
+lib = { slow = "build/flow/dts_slice/results/asap7/dts_slice/$slice/dts_slice_slow.lib", typical = "build/flow/dts_slice/results/asap7/dts_slice/$slice/dts_slice_typical.lib", fast = "build/flow/dts_slice/results/asap7/dts_slice/$slice/dts_slice_fast.lib" }
 
 [[macro]]
 name = "dts_scoreboard"
