@@ -747,3 +747,85 @@ not sound, and the split is not in the flow:
 
 Detailed route of tree6 ended its first iteration with 29,754 violations, as
 grt-5's had with 29,687.
+
+Seventh build (grt-6): the current flow on a new machine
+--------------------------------------------------------
+
+The machine that held tree6 was replaced before its detailed route ended, and
+every level was built again from the committed files. The top was built on the
+flow of commit 271f4c3, which adds to tree6's:
+
+- partition LEFs that obstruct M1 to M5 over the whole outline. The LEFs
+  written from the partitions' clock trees and from their layouts of record
+  (eco-11, eco-10b) compare equal byte for byte, so the top's placement is made
+  on the final LEFs, which removes the cause of final-1's three LVS shorts;
+- the top's synthesis, placement and tree on the partitions' views from their
+  clock trees (``TOP_VIEWS=early``), and global route on their final views,
+  so the top no longer waits for the partitions' routing;
+- a repeater at most 120 um apart on every signal net in the repair after the
+  tree (``CTS_MAX_WIRE_LENGTH``), against the long lane-bus nets of tree6;
+- M8 and M9 straps at 10.8 um (``runs/ir-top.rst``).
+
+The tree stage, from the log::
+
+   cts_prepare: 103 clock gates split into regions of at most 32 registers within 40 um, 669 copies added
+   cts_attach: round 1, top registers at 497.1 ps at SS, target 810.0 ps
+   cts_attach: round 1, 13 delay buffers ahead of the register tree
+   [INFO RSZ-0038] Inserted 1284 buffers in 809 nets.
+   hold_mend: 776 delay cells, 436 pins left for lack of setup slack
+
+The early views put the slices' registers 64 ps later at SS than their final
+views do (the slice's slow view: 373 to 465 ps of insertion from its tree,
+324 to 385 ps from eco-11), since the tree's estimates use the platform's
+51 ohm/um for clock wires. The balance at global route reads the final views
+and moved the partitions' branches with the rest::
+
+   clock_balance: 11907 registers below clk, 798.1 to 1116.9 ps, mean 954.6 ps
+   clock_balance: 64 buffers taken out of delay chains, 56 buffers added ahead of early branches
+
+Global route ended without overflow (12.74% of the derated resources). Read at
+SS and FF on its parasitics (``build/diag`` scripts, not in the flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route parasitics
+     - tree6
+     - grt-6
+   * - Setup, worst (SS)
+     - -245.0 ps
+     - -262.0 ps (TNS -62.8 ns)
+   * - Hold, worst
+     - -26.4 ps at SS, -67.7 ps at FF
+     - -32.9 ps at SS, -51.2 ps at FF
+   * - Registers of clk and pclk at SS
+     - 878 to 1,032 ps (clk)
+     - median 959.4 ps, 99th percentile 1,025.0 ps, latest 1,063.9 ps
+   * - Partition clock pins at SS
+     - 532 to 578 ps
+     - 572 to 615 ps
+
+The same stage on the early views (variant ``egrt``) read setup -207.9 ps and
+hold -87.6 ps at FF, its hold misses at the slices' inputs from the top's ports,
+where those views put the slices' registers 64 ps late; it serves only as a
+comparison.
+
+The worst setup path runs from lane 1's bus register ``lb_addr[23]`` to slice
+3's pin ``lb_addr[57]``, across most of the die's width::
+
+   998.5  clock network delay (propagated)
+   INVx4_ASAP7_75t_R   g_lane[1].u_lane_bus/_523_/Y    62.1 fF, 157.3 ps slew
+   BUFx6f_ASAP7_75t_L  place12077/Y                    302.9 ps (with the wire before it)
+   BUFx6f_ASAP7_75t_L  place12076/Y, place12075/Y
+   u_slice3/lb_addr[57]                                252.9 ps slew
+   512.6  clock network delay at u_slice3/clk (early, SS)
+
+So the placement buffers still sit too far apart for the routed length, and
+the 5% derate on about 950 ps of insertion on both sides costs close to
+100 ps of the 888 ps cycle, since the partitions' branch leaves the tree at
+its root and shares almost nothing with the registers'. The top's own tree
+takes about 500 ps at SS before its delay buffers, so a shorter top tree is
+worth as much as any repair of the data paths. Next on the top: repair on
+global-route parasitics ahead of detailed routing, the clock-gate enables
+(``g_lane[0].u_xlate/_1803__region15`` at -191.2 ps), then detailed route and
+the closure stage.

@@ -78,3 +78,4 @@ tree6-grt-ff,osmanthus_dts,global route of tree6 read at FF (hold; setup at FF +
 final-4,dts_slice,rebuild from synthesis with scan-out port buffers and a 10% slew margin; final report (closure stage) and sign-off,42692,6849.7,52.1,1.2,,-3.5,0,0,route-dts_slice.rst
 eco-11,dts_slice,ECO round on final-4 (two hold buffers on a scan hop; changed nets routed again); sign-off SIGNOFF PASS,42694,6849.9,52.1,1.2,,5.2,,0 router markers,eco-dts_slice.rst
 eco-10b,dts_scoreboard,eco-10's round rebuilt from synthesis on a new machine (round and report; then the clock leaf swap); sign-off SIGNOFF PASS,18357,2511.2,,0.3,,5.6,,0,eco-dts_scoreboard.rst
+grt-6,osmanthus_dts,global route of the current flow on the final partition views (setup at SS and hold at FF on global-route parasitics),,,,-262.0,-62821,-51.2,0,,route-osmanthus_dts.rst

@@ -175,3 +175,19 @@ passed, the top's five with the partitions as black boxes::
 
 Chains 21 and 22 have the length of chain 20. The slice's and the scoreboard's
 chains kept their lengths of final-2.
+
+The partitions' rebuilt layouts of record
+-----------------------------------------
+
+``make scan-shift-dts_slice`` and ``make scan-shift-dts_scoreboard`` on eco-11
+and eco-10b (commit 9858c8b), where each slice chain now ends at its
+``scan_out_buffer`` port buffer::
+
+   chain 0: length 2327, parity 1, first bit out after 2327 clocks, 128 bits match, PASS
+   chain 3: length 2324, parity 0, first bit out after 2324 clocks, 128 bits match, PASS
+   scan_shift_sim: dts_slice PASS
+   chain 0: length 611, parity 1, first bit out after 611 clocks, 128 bits match, PASS
+   scan_shift_sim: dts_scoreboard PASS
+
+The buffer adds no flop, so the parities and lengths are those of final-2.
+The top was not run again, since it has no new final netlist.

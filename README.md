@@ -13,52 +13,52 @@ hardened `dts_scoreboard` and the top `osmanthus_dts`, and 26 SRAM macros.
 
 ![The routed top (final-1): the scoreboard in the north-west corner, the four slices along the south edge, and the top's own logic in the strip between them and the north edge](runs/osmanthus_dts-6_final.png)
 
-The routed partitions are drawn in `runs/dts_slice-6_final.png` and
+The routed partitions are drawn in `runs/dts_slice-6_final.png` (eco-11) and
 `runs/dts_scoreboard-6_final.png` (the scoreboard's base layout, final-2, from
 which eco-10 differs by seven added cells and its rerouted wires).
 
 The design is **not signed off** as a whole. The RTL is frozen at commit
-a555cec (`runs/rtl-freeze.rst`). Every level is routed to GDS. The scoreboard
-is signed off: its whole `signoff run` on its ECO round eco-10 ends in
-`SIGNOFF PASS`. The slice's whole run (final-3) is open on slew and on its scan
-outputs' port buffers only. The top is routed with no router marker (route-5)
-and has its GDS (final-1), but it misses timing by hundreds of picoseconds,
-because its own registers' clock arrivals spread over 616 ps at SS. Its whole
-run ran to its end, with no judged DRC marker, and every miss of it stands in
-`signoff/pending`. That run printed `SIGNOFF FAIL` only on the two pending rows
-that an earlier, unfinished run had left for DRC and for the run's record;
-both checks passed, and the rows are removed.
+a555cec (`runs/rtl-freeze.rst`). Both partitions are signed off: the whole
+`signoff run` of the slice's layout of record (eco-11, an ECO round with two
+hold buffers on its rebuild final-4) and of the scoreboard's (eco-10, rebuilt
+as eco-10b) each end in `SIGNOFF PASS`. The top's layout of record is still
+final-1, routed with no router marker and with its GDS, whose whole run ran to
+its end with every miss in `signoff/pending`: it misses timing by hundreds of
+picoseconds, because its own registers' clock arrivals spread over 616 ps at
+SS. A new top is built on the current flow up to global route (grt-6,
+below); it has not been routed in detail yet.
 
 ## Targets and measured results
 
 Figures come from the runs named in `runs/runs.csv` and from the whole sign-off
 runs recorded in `runs/signoff.csv`, all on the frozen RTL (commit a555cec).
-The scoreboard's figures come from eco-10, the slice's from final-3 and the
-top's from route-5 and final-1, all on the flow of commit b12be7f; the top's
-whole sign-off run ran on commit 3790771, before the bench's streamed-line
-check (the bench figures are the same with it). Every
+The slice's figures come from eco-11 and the scoreboard's from eco-10b, both
+built on the flow of commit 271f4c3 with the ECO settings and sign-off
+configuration of commit 9858c8b; grt-6 is built on the flow of commit 271f4c3. The top's come from route-5 and
+final-1, on the flow of commit b12be7f (its whole sign-off run ran on commit
+3790771), except where grt-6 is named. Every
 figure that involves the SRAM macros rests on their typical-only Liberty
 views, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 25 ps uncertainty | 888 ps, no negative slack | scoreboard: setup +2.7 ps, hold +5.2 ps; slice: setup +0.02 ps, hold +1.8 ps; top: setup -415.6 ps at SS (1,647 of 28,047 endpoints), hold -266.4 ps at FF (3,367 endpoints) | signoff `slack` on eco-10, final-3, final-1 |
+| Core clock at SS, 5% OCV, 25 ps uncertainty | 888 ps, no negative slack | scoreboard: setup +0.3 ps, hold +5.6 ps; slice: setup +1.2 ps, hold +5.2 ps; top: setup -415.6 ps at SS (1,647 of 28,047 endpoints), hold -266.4 ps at FF (3,367 endpoints) | signoff `slack` on eco-10b, eco-11, final-1 |
 | Flat timing across the hierarchy | no negative slack | setup -783.4 ps at SS (12,995 endpoints), hold -299.7 ps at FF (3,928 endpoints) | `scripts/flat_sta.sh` on final-1 (`runs/flat-timing.rst`) |
 | Sustained rate, four lanes, 4 KiB chunks | 3,000 beats a kcycle or more | 3,264 | bench `+test=workload` on a555cec |
 | Beat to bank write, no contention | 9 cycles at most | 8 cycles to AWVALID at the ports, which bounds the bank write at 7 | bench `+test=conflict` (line_to_aw_cycles) |
 | Cells in all | about 112,000 | 200,651 at synthesis (slice 32,311 x 4, scoreboard 16,746, top 54,661) | synth-3, synth-3, synth-4 |
 | SB_DEPTH | 128 or 256, nearest 112,000 cells | 128 | synth-1, synth-2 |
-| SLVT share | 35% of cells at most | slice 11.0%, scoreboard 33.0%, top 18.2% | `scripts/slvt_share.tcl` on final-3, eco-10, final-1 |
-| Utilization | slice 52%, scoreboard 54% | 52.1%, 54.1% placed | `scripts/targets.sh` |
+| SLVT share | 35% of cells at most | slice 11.0%, scoreboard 33.0%, top 18.2% | `scripts/slvt_share.tcl` on eco-11, eco-10b, final-1 |
+| Utilization | slice 52%, scoreboard 54% | 52.1%, 54.1% | `scripts/targets.sh` on eco-11, eco-10b |
 | Outline | slice 1:2.5, scoreboard 2:1, top 1.6:1 | 84.941 x 209.113 um, 131.704 x 66.932 um, 480.384 x 300.240 um | `runs/rtl-freeze.rst` |
 | Channels between partitions | 12 um at most | 11.827 um | `scripts/targets.sh` on final-1 |
 | Retire pointer loop | one cycle | +81.2 ps | place-4 (`runs/named-paths.rst`) |
 | Bank-pair arbiter to the macro pins | one cycle | +367.7 ps (estimate) | place-4 (`runs/named-paths.rst`) |
-| Clock insertion and skew at the registers, routed | no target in the plan | slice 385.5 ps mean, 67.9 ps skew at SS; scoreboard 334.8 ps and 56.1 ps at SS; top's own registers 812.8 ps mean, 615.8 ps skew at SS, with the partitions' clock pins at 427.7 ps mean | `scripts/targets.sh` on final-3, eco-10, final-1 |
+| Clock insertion and skew at the registers, routed | no target in the plan | slice 367.8 ps mean, 41.9 ps skew at SS; scoreboard 334.0 ps and 57.2 ps at SS; top's own registers 812.8 ps mean, 615.8 ps skew at SS, with the partitions' clock pins at 427.7 ps mean | `scripts/targets.sh` on eco-11, eco-10b, final-1 |
 | Coverage | 90% of lines and branches | 99.83% and 99.59% at the top | signoff `coverage`, also in CI |
-| Router markers | none | scoreboard 0, slice 0, top 0 | eco-10, final-2, route-5 |
-| IR drop | partition 1%, top 2%, 3% per rail in all | scoreboard 0.55% (3.8 mV) at 14.5 mW, slice 0.46% at 47.7 mW (final-3), on the workload; top 18.70% on VSS and 16.73% on VDD at 231.2 mW, worst at each slice's middle, where the solver feeds the slice's whole current in along one row; sum per rail 19.25% on VSS | signoff `ir`, `scripts/ir_budget.py` |
-| DRC, LVS, antennas | no error beyond a stock block's | both partitions and the top: DRC 0 judged markers (the top on 304 of its 1,519 windows); LVS passes on both partitions and finds 3 shorts at the top; the kit has no antenna rules; the fakerams are LEF pins only | signoff on eco-10, final-3, final-1 |
+| Router markers | none | scoreboard 0, slice 0, top 0 | eco-10b, eco-11, route-5 |
+| IR drop | partition 1%, top 2%, 3% per rail in all | scoreboard 0.55% (3.8 mV) at 14.5 mW, slice 0.63% (4.4 mV) at 47.7 mW, on the workload; top 18.70% on VSS and 16.73% on VDD at 231.2 mW (final-1), most of it because the check's solver feeds each partition's whole current in at one node (a `tool:` row); with that current spread over the partitions, the partitions' current alone drops 3.52% on final-1's grid and 1.84% on the new grid with M8 and M9 three times as dense, the top's own cells not included | signoff `ir` on eco-10b, eco-11, final-1; `scripts/ir_spread.tcl` (`runs/ir-top.rst`) |
+| DRC, LVS, antennas | no error beyond a stock block's | both partitions and the top: DRC 0 judged markers (the slice on 38 of 189 windows, the top on 304 of its 1,519); LVS passes on both partitions and finds 3 shorts at the top; the kit has no antenna rules; the fakerams are LEF pins only | signoff on eco-10b, eco-11, final-1 |
 
 ## What is closed and what is open
 
@@ -67,56 +67,51 @@ integration notes (`doc/integration.rst`), the review table
 (`doc/design_review.rst`), both Murphi models (`doc/models.rst`), the full
 frozen RTL, the self-checking bench with its reference model, coverage and
 mutants above the bars, constraints for both modes at every level, scan swap
-and stitch, floorplans and power grids, every level routed to GDS, the
-scoreboard signed off, the partitions' views written from their final
-databases, the gate-level bench at every level, the scan shift through every
-chain of every level's final netlist (`runs/scan-shift-check.rst`) and the
-four-state run. Review row V1 is settled by the interface: a chunk takes the
-descriptor that its lane holds when its header leaves the lane's header queue
-(`doc/interface.rst`, "Where requests meet"), and the bench's `tlb` run checks
-both sides of that rule.
+and stitch (scan outputs behind port buffers), floorplans and power grids,
+every level routed to GDS, both partitions signed off (the slice on eco-11,
+the scoreboard on eco-10b), the partitions' views written from their layouts
+of record with LEFs that are the same at every stage from placement on, the
+gate-level bench at every level, the scan shift through every chain of every
+level's final netlist (`runs/scan-shift-check.rst`; both partitions again on
+eco-11 and eco-10b) and the four-state run. Review row V1 is settled by the
+interface: a chunk takes the descriptor that its lane holds when its header
+leaves the lane's header queue (`doc/interface.rst`, "Where requests meet"),
+and the bench's `tlb` run checks both sides of that rule.
 
-Open, each with its reason and figure in `signoff/pending`:
+Open, each with its reason and figure in `signoff/pending` (the top's figures
+are final-1's, its last whole run):
 
-- The top's clock tree. Its own registers arrive between 400 and 1,016 ps at
-  SS, and the late register of the worst setup path sits behind a clock gate
-  of a lane translation stage. Setup misses by 415.6 ps at SS (a clock-gate enable in lane 2's
-  translation stage), hold by 266.4 ps at FF (the scoreboard's `retire_seq`
-  into the top's `retire_seq_q`), and flat timing shows the same. Port skew
-  is 152.0 ps against 44.4 ps and clock slew 250.3 ps against 60 ps. The tree was
-  also lined up with the partitions' views from their clock trees, which the
-  final views no longer match (`runs/route-osmanthus_dts.rst`).
-  A new build of the top on the final views (tree6, flow of commit 80cd6e9)
-  splits the clock gates by region, keeps clock nets on M4 to M7 and
-  balances the tree's branches on global-route parasitics. At global route it
-  reads, at SS, 11,617 of the 11,902 registers of `clk` within 875 to 950 ps
-  (final-1's routes: 800 to 1,086 ps), setup -245.0 ps and hold -26.4 ps
-  (-362.7 and -188.1 ps), and hold -67.7 ps at FF (-266.4 ps). Its detailed
-  route was still running when this pass ended, so final-1 stays the top's
-  layout of record.
-- The top's electrical limits: 533 pins over the 320 ps slew limit at SS
-  (worst 737.8 ps) and 35 over their capacitance limit, none repaired after
-  global route.
-- The top's GDS has 3 shorts in LVS that the detailed router did not report,
-  one of them between `apb_pwdata[30]` and a clock net. The partitions' LEFs
-  that the top was built on obstruct M1 to M5 short of the final layouts'
-  metal along the slices' east edges and the scoreboard's north edge; tree6
-  is built on the final LEFs.
-- The top's IR drop: 18.70% on VSS and 16.73% on VDD against 2%, worst at the
-  middle of each slice. The solver's branch currents show each slice's current
-  fed into the top's grid along one row across its middle rather than over its
-  supply straps; an earlier, unfinished run of the same layout read 4.08%, and
-  the difference is not explained yet (`runs/route-osmanthus_dts.rst`).
-- The top's LEF views of the partitions differ from the final ones in their
-  implant-layer obstructions, since the top was built on the views from the
-  partitions' clock trees.
-- The slice's remaining misses (final-3): 12 to 40 pins over the 320 ps slew
-  limit (worst 335.7 ps at FF), and its scan outputs without a port buffer.
+- The top's timing and clock tree. final-1 misses setup by 415.6 ps at SS and
+  hold by 266.4 ps at FF, and flat timing shows the same; port skew is 152.0
+  ps against 44.4 ps and clock slew 250.3 ps against 60 ps. The current flow
+  (clock gates split by region, clock nets on M4 to M7, a balance on
+  global-route parasitics, repeaters every 120 um) reaches global route in
+  grt-6 with setup -262.0 ps at SS and hold -51.2 ps at FF on global-route
+  parasitics. Its worst path is a lane-bus net into slice 3 whose placement
+  buffers sit too far apart for the routed length, and about 950 ps of clock
+  insertion at SS costs close to 100 ps of the cycle under the 5% derate
+  (`runs/route-osmanthus_dts.rst`). grt-6 has not been routed in detail, so
+  final-1 stays the top's layout of record.
+- The top's electrical limits at final-1: 533 pins over the 320 ps slew limit
+  at SS (worst 737.8 ps) and 35 over their capacitance limit.
+- The top's LVS at final-1: 3 shorts, where the top's routes used strips that
+  the old partition LEFs left open. The LEFs now obstruct the whole outline,
+  and the macros' LEF check should pass on a top built on them; neither has
+  been judged on a new top yet.
+- The top's IR drop, a `tool:` row. Sign-off's check read 18.70% on VSS and
+  16.73% on VDD at final-1 against 2%, because its solver feeds each
+  partition's whole current into the top's grid at one node near its centre.
+  `scripts/ir_spread.tcl` stands in, with that current spread over each
+  partition: the partitions' current alone drops 3.52% on final-1's grid and
+  1.84% on the current grid, whose M8 and M9 straps are three times as dense.
+  The top's own cells are not in those figures, since no routed top of the
+  current grid exists yet (`runs/ir-top.rst`).
 - The top's size check: its own logic is 50,651 cells in sign-off's count,
   above 1.5 times the 28,000 of its limits file. Every level came out above
   the plan's estimates, mostly in the lane FIFOs and pipeline registers of the
   four lane front-ends and in the slices' input queues.
-- The top's `levels` check, while the slice's whole run is open.
+- The top's `levels` check, which failed at final-1 while the slice's run was
+  open; the slice now passes, and the top has not been run again.
 - The divider does two non-restoring iterations a cycle, not the planned four,
   which missed 888 ps at SS. It skips the leading iterations that the operand
   lengths rule out, and the workload rate is met with it.
@@ -133,15 +128,16 @@ signed off. `make model` also needs Rumur (`apt-get install rumur`).
 | Command | What it does |
 |---|---|
 | `make test` | The checks that CI runs (`.ci/run` installs what they need and calls this): `signoff run --only lock,design,bench`, coverage and mutants at every level, the sequence-wrap run, the four-state run, the slice's flow through placement with its gates, the floorplan and scan target script, the SLVT count, the scan shift through the slice's chains, and `signoff run --early` at every level. About 20 minutes on 15 idle cores. |
-| `make synth-LEVEL`, `floorplan-`, `place-`, `cts-`, `route-`, `final-` | One stage of one level (`dts_slice`, `dts_scoreboard`, `osmanthus_dts`), in `build/flow/LEVEL`. The top reads the partitions' abstracts (`make abstracts`). |
+| `make synth-LEVEL`, `floorplan-`, `place-`, `cts-`, `route-`, `final-` | One stage of one level (`dts_slice`, `dts_scoreboard`, `osmanthus_dts`), in `build/flow/LEVEL`. The top is synthesized, placed and given its tree on the partitions' views from their clock trees (`make abstracts-early`), and routed and reported on their final views (`make abstracts`); the LEFs of both are the same, since a partition's LEF obstructs its whole outline. |
 | `make report-LEVEL` | The final report with its closure stage and the GDS again, on the routed database. |
-| `make eco-LEVEL` | An ECO round on a routed partition (`flow/scripts/eco_route.tcl`): slew, port buffers, setup and hold repaired, written as the variant `eco` beside `base`. By default only the changed nets are routed again; with `ECO_REROUTE=all` the whole block is. The Makefile sets the scoreboard's round (eco-10), whose variant is its layout of record (`flow/layout_variants`). |
-| `make signoff` | Every level to GDS and a whole `signoff run`, partitions first (the scoreboard through its ECO round), then the project's own checks (`scripts/project_checks.sh`): outline and clock targets, SLVT share, scan shift through every chain, the four-state run, flat timing and the shared IR-drop budget. |
+| `make eco-LEVEL` | An ECO round on a routed partition (`flow/scripts/eco_route.tcl`): slew, port buffers, setup and hold repaired, written as the variant `eco` beside `base`. By default only the changed nets are routed again; with `ECO_REROUTE=all` the whole block is. The Makefile sets each partition's round (the slice's eco-11, the scoreboard's eco-10), whose variant is its layout of record (`flow/layout_variants`). |
+| `make signoff` | Every level to GDS and a whole `signoff run`, partitions first (each through its ECO round), then the project's own checks (`scripts/project_checks.sh`): outline and clock targets, SLVT share, scan shift through every chain, the four-state run, flat timing and the shared IR-drop budget. |
 | `make views` | The top's hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/views`. |
 | `make model` | Both Murphi models, about five minutes. |
 | `make bench-wrap` | The sequence-wrap bench run alone. |
 | `make targets-LEVEL`, `flat-timing`, `ir-budget`, `scan-shift-LEVEL`, `fourstate` | Single project checks (`runs/targets-check.rst`, `runs/flat-timing.rst`, `runs/scan-shift-check.rst`, `runs/fourstate-check.rst`). |
 | `make check-floorplan-LEVEL`, `slvt-LEVEL`, `picture-LEVEL`, `bumps` | The floorplan and scan targets, the SLVT share, a layout picture, and the top's bump feed points. |
+| `scripts/ir_spread.tcl` | The stand-in for the top's IR-drop check: the top's grid with each partition's current spread over its area (`runs/ir-top.rst`). |
 
 `build/` may be a link to a folder outside the checkout. Every result can be
 rebuilt from the committed files.
