@@ -87,11 +87,11 @@ Power
 The block has one supply, ``VDD`` and ``VSS``, shared by the top and both
 partitions. Its supply pins are the M9 straps of the top's grid, which run
 north-south over the M8 straps. On both layers each rail has a 1.6 um strap
-every 32.4 um, with 0.8 um between the two rails. The partitions connect to
+every 10.8 um, with 0.8 um between the two rails. The partitions connect to
 the mesh from M6 down to their M5 straps.
 
 The grid expects flip-chip bumps over the block. Each rail's bumps stand on a
-64.8 um grid, on every second M9 strap of that rail, with alternate columns
+64.8 um grid, on every sixth M9 strap of that rail, with alternate columns
 shifted by half a pitch in height. The two rails are offset from each other by
 about half a pitch in both directions, and each bump has a 16 um pad centred
 on its strap. ``scripts/bump_sources.tcl`` writes these points from the routed

@@ -25,3 +25,15 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at 54% utilization, near 2:1 (131.704 x 66.932 um at RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+min = 8727.0
+max = 8904.0
+
+[[goal]]
+figure = "scoreboard_aspect"
+value = "die_width_um / die_height_um"
+min = 1.9
+max = 2.1

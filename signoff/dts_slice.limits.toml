@@ -25,3 +25,15 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at 52% utilization, a tall rectangle near 1:2.5 (84.941 x 209.113 um at RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+min = 17585.0
+max = 17940.0
+
+[[goal]]
+figure = "slice_aspect"
+value = "die_height_um / die_width_um"
+min = 2.4
+max = 2.6

@@ -1,7 +1,8 @@
 # osmanthus_dts: the specification's limits for the top level
 kind = "block"
 kit = "asap7"
-cells = 28000
+# Planned size of the top's own logic, corrected after trial synthesis
+cells = 52000
 
 [limits]
 ir_drop_pct = 2.0
@@ -87,3 +88,15 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_beats_per_kcycle"
 min = 3000
+
+# Outline of 1.6:1 around the partitions at their utilizations, with 12 um channels
+# (480.384 x 300.240 um at RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 144300.0
+
+[[goal]]
+figure = "top_aspect"
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61
