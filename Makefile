@@ -69,8 +69,9 @@ early-abstract-%: cts-%
 	$(call orfs,$*) FLOW_VARIANT=base ABSTRACT_FROM=4_cts ABSTRACT_DIR=$(call early_dir,$*) CORNERS=typical RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl run
 abstracts-early: $(foreach level,$(PARTITIONS),early-abstract-$(level))
 
-# The top's stages up to its tree read the early views (TOP_VIEWS=early), and
-# routing and the final report read the final ones. Routing and finishing run as
+# The top's stages up to placement read the early views (TOP_VIEWS=early), and
+# its tree, routing and the final report read the final ones, since the tree
+# lines the partitions' registers up with the top's through their views. Routing and finishing run as
 # the flow's do- steps, which check no dates, since the views' dates change while
 # the top's earlier results stay valid; each is skipped where its result exists.
 # KEEP_ABSTRACTS=1 builds the top on the views already written (CI writes them
@@ -82,9 +83,9 @@ floorplan-osmanthus_dts: synth-osmanthus_dts
 	$(call orfs,osmanthus_dts) TOP_VIEWS=early floorplan
 place-osmanthus_dts: floorplan-osmanthus_dts
 	$(call orfs,osmanthus_dts) TOP_VIEWS=early place
-cts-osmanthus_dts: place-osmanthus_dts
-	$(call orfs,osmanthus_dts) TOP_VIEWS=early cts
-route-osmanthus_dts: cts-osmanthus_dts $(if $(KEEP_ABSTRACTS),,abstracts)
+cts-osmanthus_dts: place-osmanthus_dts $(if $(KEEP_ABSTRACTS),,abstracts)
+	test -s $(top_results)/4_cts.odb || $(call orfs,osmanthus_dts) do-cts
+route-osmanthus_dts: cts-osmanthus_dts
 	test -s $(top_results)/5_route.odb || $(call orfs,osmanthus_dts) do-route
 final-osmanthus_dts: route-osmanthus_dts
 	test -s $(top_results)/6_final.gds || $(call orfs,osmanthus_dts) do-finish

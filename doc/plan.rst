@@ -571,23 +571,99 @@ platform's default of 51 ohm/um overstates M5 by more than twice.
   edge, every scan-enable pin asked for the whole insertion delay as hold,
   and the first scoreboard tree ran out of hold buffers
   (*Clock tree and routing of dts_scoreboard*).
-- The top's tree is built for its own registers and clock gates. The clock
-  gates form the tree's macro level and are clustered eight at a time within
-  50 um. With the builder's own clustering (four within 418 um) the macro
-  level's average sink wire was 365 um, and 317 um with this one.
-- The five partition clock pins are taken off before the tree is built. They
-  get a trunk of their own from a buffer beside the clk port, east along the
-  port's row through the channel above the slices, with a buffer every 100 um
-  at most and one above each slice pin. Each partition's registers sit its
-  view's insertion delay behind the pin, taken midway between the view's min
-  and max clock-tree arcs (335 ps for a slice at SS). Delay buffers then line
-  up these insertions with the mean clock arrival at the top's registers at
-  SS, ahead of the register tree for the latest partition and ahead of each
-  earlier partition pin. In the tree of *Clock tree and global route of
-  osmanthus_dts* (cts-3), the top's registers arrive at 698 ps mean at SS and
-  the partitions' registers at 686 to 707 ps.
+- The top's tree and the partitions' branches are described under *The top's
+  clock distribution* below.
 - The tree's double-spacing rule is taken off each clock port's own net,
   because the pins beside a clock pin stand one track away.
+
+The top's clock distribution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's registers and the partitions' registers must see the clock edge
+together, and as early as the floorplan allows, because the 5% derate falls on
+the whole part of a launch or capture path that the two clock paths do not
+share. Each 100 ps of insertion saved returns about 10 ps of setup on every
+path between the levels. A partition's own tree sets the floor. A slice's
+registers sit 354 ps behind its clock pin at SS, the midpoint of its final
+view's clock-tree arcs (324 and 385 ps), and the scoreboard's
+SCOREBOARD_INSERTION.
+
+The clock pin is on the north edge, at x = 215.9 um, midway between the
+scoreboard's clock pin (x = 6.9 um, on the scoreboard's south edge) and slice
+3's (x = 425.0 um). The farthest partition pins then lie 287 um of wire from
+the port, a 78 um drop to the row of partition pins and 209 um along it. On the
+west edge, where it stood before, slice 3's pin was about 430 um away.
+
+.. list-table:: Distribution at the top
+   :header-rows: 1
+
+   * - Part
+     - Structure
+   * - Trunk
+     - A BUFx24 (SLVT) at the port and one at the foot of the drop, then east
+       and west along the row of partition pins, with a buffer at most
+       150 um apart and one above each pin. Estimated on M5, each stage takes
+       about 40 ps at SS, so the partition pins see 215 to 270 ps.
+   * - Partition branches
+     - Each partition pin hangs on the trunk next to it. Delay buffers (BUFx24,
+       about 25 ps at SS) go ahead of a pin only where its registers would
+       arrive before the latest partition's.
+   * - Register tree
+     - The clock tree builder's H-tree (SLVT buffers) hangs on the foot of the
+       drop, so that the port's buffer and the drop are common to every path.
+       Clock gates with more than 32 registers, or registers wider than
+       40 um (width plus height), get a copy for each such group, placed at
+       its middle, so each copy drives a compact local tree.
+   * - Line-up
+     - Delay buffers between the drop and the register tree bring the top's
+       registers' mean to the partitions' registers, at SS on placement
+       estimates. After the first global route, the balance step moves whole
+       branches (``clock_balance.tcl``): a late branch loses single-load delay
+       buffers, an early one gets BUFx24 stages ahead of it.
+
+Without its delay buffers the register tree reaches the registers about 400 ps
+after the port at SS on placement estimates, so the partitions' trunk, not the
+top's tree, sets the insertion: 215 to 270 ps at their pins plus their own
+trees gives 570 to 620 ps, above the 550 ps of the targets. The tree was tried
+in four forms on the same placement, with the partitions' views from their
+clock trees (trials c1, c5, c4 and c2 of *Clock tree and global route of
+osmanthus_dts*, SLVT buffers, placement estimates, SS):
+
+.. list-table:: Clock gates and the top's registers
+   :header-rows: 1
+
+   * - Clock gates
+     - Gates and copies
+     - Tree alone, mean
+     - Registers, 5th to 95th percentile after the line-up
+   * - Split into groups of 32 registers within 40 um
+     - 908
+     - 379 ps
+     - 666 to 698 ps (32 ps)
+   * - Split into groups of 64 within 60 um
+     - 521
+     - 392 ps
+     - 633 to 687 ps (54 ps)
+   * - Split into groups of 128 within 80 um
+     - 334
+     - 398 ps
+     - 619 to 688 ps (69 ps)
+   * - Not split, each gate at the middle of its registers
+     - 129
+     - 408 ps
+     - 650 to 701 ps (51 ps)
+
+A whole gate over registers spread across a lane drives a deep local tree, so
+the copies do not add a stage. They replace the upper levels of that local
+tree, and the finest split gives both the earliest and the tightest arrivals.
+
+The targets, held by ``scripts/targets.sh`` at SS, are a spread of the top's
+registers within 44.4 ps (the port-register skew that sign-off allows, 5% of
+the period), their mean within 30 ps of the partitions' registers, and a mean
+insertion of 550 ps or less. Clock slew is held to 60 ps at TT on every clock
+pin. The script reads placement estimates after the tree, global-route
+parasitics after global routing (``ESTIMATE_PARASITICS=grt``) and the
+extracted parasitics of the routed database.
 
 Closure on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -757,12 +833,16 @@ pins, which start at 137.7 um.
      - The scoreboard, against the west edge where the completion pins are.
    * - West column
      - The APB bridge and the refill port's registers, under the scoreboard,
-       with the APB, refill, clock, reset and scan pins, so those wires do not
-       cross the scoreboard.
+       with the APB, refill, reset and scan pins, so those wires do not cross
+       the scoreboard.
    * - North strip
      - The lane front-ends and the micro-TLB, east of the scoreboard and under
-       the lane pins. The rest of the strip carries the lane buses and their
-       repeaters.
+       the lane pins, with the clock pin among them. The rest of the strip
+       carries the lane buses and their repeaters.
+   * - Lane bus band
+     - The lane bus registers of all four lanes, in a band 24 um high above
+       the middle two slices (from the middle of slice 1 to the middle of
+       slice 2), where each bit's four branches to the slices are about equal.
 
 In a slice the lane queues and the lane arbiter take the north part, 60% of
 the height that the macros leave. Each side edge holds a column of one regfile

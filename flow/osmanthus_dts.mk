@@ -37,6 +37,8 @@ export CORE_AREA = 1.08 1.08 $(word 3,$(OUTLINE)) $(word 4,$(OUTLINE))
 export MAX_ROUTING_LAYER = M7
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_osmanthus_dts.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
+# Height of the band above the slices that holds the lane bus registers (um)
+export LANE_BUS_BAND = 24
 export IO_PLACER_H = M4 M6
 # Vertical pins on M5 only. With M7 as well, the pin placer put 189 of 634 M7
 # pins inside the M7 reservations (it does not see those obstructions), and the
@@ -53,14 +55,19 @@ export PLACE_DENSITY = 0.45
 
 # Clock tree: the clock gates form the tree's macro level here. With the
 # builder's own clustering (four gates within 418 um) its average sink wire
-# was 365 um, and 317 um with this one.
+# was 365 um, and 317 um with this one. Its buffers are SLVT, which took the
+# top's own tree from about 440 to 380 ps at SS on placement estimates.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 8 -macro_clustering_max_diameter 50 \
-                 -sink_clustering_max_diameter 30 -distance_between_buffers 50
+                 -sink_clustering_max_diameter 30 -distance_between_buffers 50 \
+                 -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL
 
 # Clock gates split into copies of at most 32 registers within 40 um (width
 # plus height), see cts_prepare.tcl. On the placed top (cts-4's placement) that
 # makes about 800 groups of 18 registers (median) from 129 gates.
 export CTS_GATE_SPLIT = 32 40
+
+# Partition clock trunk (cts_attach.tcl): a buffer at most this far apart (um)
+export CTS_TRUNK_SPACING = 150
 
 # Slew and capacitance repaired once more after the tree, with margins. At
 # final-1, 533 pins were over the 320 ps slew limit at SS; the worst, a
@@ -87,6 +94,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_top.tcl
 # route (clock_balance.tcl). On tree5's routes one pass took the registers of
 # clk from 833.6 to 1,031.2 ps down to 884.6 to 985.9 ps at SS.
 export CLOCK_BALANCE_PASSES = 1
+
+# Slew, capacitance and setup repaired on global-route parasitics after the
+# balance (grt_top.tcl), then routed again by the stage. On grt-6's routes a
+# repeater at most 120 um apart took setup from -262.0 to -243.6 ps.
+export GRT_REPAIR = 1
 
 # Global route ends with one gcell over in its 2D route, at the scoreboard's
 # south pins, where the macro leaves no vertical capacity. It stops on that

@@ -829,3 +829,12 @@ worth as much as any repair of the data paths. Next on the top: repair on
 global-route parasitics ahead of detailed routing, the clock-gate enables
 (``g_lane[0].u_xlate/_1803__region15`` at -191.2 ps), then detailed route and
 the closure stage.
+
+A repair on grt-6's global-route parasitics, run by hand from its database
+(``build/diag``, not in the flow), showed what such a step can give and where
+it stops. ``repair_design -max_wire_length 120`` on those parasitics took setup
+at SS from -262.0 to -243.6 ps. The ``repair_timing`` that followed, inside
+``global_route -start_incremental``, stopped on the router's error
+GRT-0229, which reported an edge usage of 65535 (that session's log was lost
+with the machine, so its line is not quoted here). So the repair on routed estimates runs outside the incremental mode, and the
+stage routes again afterwards (``GRT_REPAIR`` in ``grt_top.tcl``).

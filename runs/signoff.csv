@@ -12,6 +12,7 @@ dts_scoreboard,exceptions,2
 dts_scoreboard,hold_slack_ns,0.005637
 dts_scoreboard,period_ns,0.888
 dts_scoreboard,power_mw,14.485
+dts_scoreboard,scoreboard_aspect,1.96773
 dts_scoreboard,setup_slack_ns,0.0003
 dts_scoreboard,synth_cells,16744
 dts_scoreboard,timed_endpoints,11362
@@ -30,6 +31,7 @@ dts_slice,hold_slack_ns,0.005154
 dts_slice,period_ns,0.888
 dts_slice,power_mw,47.6815
 dts_slice,setup_slack_ns,0.001241
+dts_slice,slice_aspect,2.46186
 dts_slice,synth_cells,32305
 dts_slice,timed_endpoints,39168
 dts_slice,wire_length_um,262715

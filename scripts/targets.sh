@@ -19,7 +19,7 @@ mkdir -p "$out"
 # Run the outline session and one clock session for each corner
 echo "targets: $level from $DATABASE"
 pids=()
-for session in outline slow fast; do
+for session in outline slow fast typical; do
     corner=${session/outline/}
     # Judge utilization, outline and channels on the placed database, whose
     # utilization is the one that sized the floorplan; the tree and hold repair
@@ -30,8 +30,8 @@ for session in outline slow fast; do
     pids+=($!)
 done
 status=0
-for index in 0 1 2; do
-    session=$(echo outline slow fast | cut -d' ' -f$((index + 1)))
+for index in 0 1 2 3; do
+    session=$(echo outline slow fast typical | cut -d' ' -f$((index + 1)))
     wait "${pids[$index]}" || status=1
     grep -E '^(PASS|FAIL|INFO|NOTE|TARGETS) ' "$out/$session.log" || { echo "FAIL $session session printed no result (see $out/$session.log)"; status=1; }
 done

@@ -46,7 +46,7 @@ if {![info exists ::env(DATABASE)] || ![file exists $::env(DATABASE)]} {
 # Read the Liberty of the corner before the database, for the clock figures
 if {$corner ne ""} {
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-  set corner_tag [dict get {slow SS fast FF} $corner]
+  set corner_tag [dict get {slow SS fast FF typical TT} $corner]
   foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
       read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_2*.lib*]] 0]
@@ -223,14 +223,27 @@ if {$corner eq ""} {
   finish
 }
 
-# Clock figures need extracted parasitics. ESTIMATE_PARASITICS=1 takes them from
-# the placement instead, for trying the script before a routed database exists.
-set estimate [expr {[info exists ::env(ESTIMATE_PARASITICS)] && $::env(ESTIMATE_PARASITICS) eq "1"}]
+# Clock figures need extracted parasitics. ESTIMATE_PARASITICS=placement (or 1)
+# takes them from the placement instead, and ESTIMATE_PARASITICS=grt from the
+# global routes stored in the database, to judge a tree before detailed routing.
+set estimate [expr {[info exists ::env(ESTIMATE_PARASITICS)] ? $::env(ESTIMATE_PARASITICS) : ""}]
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
-if {$estimate} {
+if {$estimate in {1 placement}} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   puts "NOTE parasitics estimated from the placement, not a sign-off figure"
+} elseif {$estimate eq "grt"} {
+  if {![grt::have_routes]} {
+    check 0 "global routes in $::env(DATABASE) for the clock figures"
+    finish
+  }
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -global_routing
+  puts "NOTE parasitics estimated from the global routes, not a sign-off figure"
+} elseif {$estimate ne ""} {
+  check 0 "ESTIMATE_PARASITICS is placement, 1 or grt (found $estimate)"
+  finish
 } elseif {$spef eq "" || ![file exists $spef]} {
   check 0 "clock figures at $corner need extracted parasitics (SPEF [expr {$spef eq {} ? {unset} : $spef}])"
   finish
@@ -258,6 +271,68 @@ proc summary {values} {
   return [list $count $low $mean $high [expr {$high - $low}]]
 }
 
+# Top's tree targets at SS. The top's registers spread within the port-register
+# skew that sign-off allows (5% of 888 ps), their mean lies within 30 ps of the
+# partitions' registers and at 550 ps or less. A partition's registers sit at its
+# clock pin plus the midpoint of its view's min and max clock-tree arcs.
+proc view_insertion {reference} {
+  global root views corner
+  set variant [exec awk -v level=$reference {$1 == level {print $2}} $root/flow/layout_variants]
+  set channel [open $views/$reference/results/asap7/$reference/$variant/${reference}_$corner.lib]
+  set text [read $channel]
+  close $channel
+  set times {}
+  foreach type {min max} {
+    set pattern [format {timing_type\s*:\s*%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $type]
+    if {![regexp $pattern $text -> time]} { error "targets: no $type clock-tree arc in the view of $reference" }
+    lappend times $time
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
+proc top_tree_targets {registers partitions} {
+  lassign [summary $registers] count low mean high skew
+  set inside {}
+  dict for {name value} $partitions {
+    set reference [get_property [get_cells $name] ref_name]
+    set time [expr {$value + [view_insertion $reference]}]
+    puts [format "INFO SS partition %s registers at %.1f ps (clock pin plus the view's insertion)" $name $time]
+    lappend inside $time
+  }
+  set partition_mean [expr {[::tcl::mathop::+ {*}$inside] / double([llength $inside])}]
+  check [expr {$skew <= 44.4}] [format "top's registers spread %.1f ps at SS, at most 44.4 ps" $skew]
+  check [expr {abs($mean - $partition_mean) <= 30.0}] \
+    [format "top's register mean %.1f ps within 30 ps of the partitions' register mean %.1f ps at SS" $mean $partition_mean]
+  check [expr {$mean <= 550.0}] [format "top's register insertion %.1f ps at SS, at most 550 ps" $mean]
+}
+
+# Clock slew at TT on every clock pin of the level, at most 60 ps
+proc clock_slew_target {} {
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  set pins [all_registers -clock_pins]
+  foreach cell [get_cells *] {
+    if {[get_property $cell is_memory] || [get_property $cell ref_name] in {dts_slice dts_scoreboard} \
+        || [string match ICG* [get_property $cell ref_name]]} {
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin is_clock]} { lappend pins $pin }
+      }
+    }
+  }
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} continue
+    if {$slew > 60.0} { incr over }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  check [expr {$over == 0}] [format "clock slew at TT at most 60 ps on %d clock pins (worst %.1f ps at %s, %d over)" \
+    [llength $pins] $worst $worst_pin $over]
+}
+
 # Count arrivals from the clk port, where the clock is defined with no source
 # latency. Reading the port's own arrival crashed OpenSTA on a routed database.
 set origin 0.0
@@ -266,6 +341,7 @@ set origin 0.0
 set registers {}
 set missing 0
 foreach pin [all_registers -clock clk -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in {dts_slice dts_scoreboard}} continue
   set value [arrival $pin]
   if {$value eq ""} { incr missing; continue }
   lappend registers [expr {$value - $origin}]
@@ -292,7 +368,7 @@ check [expr {$missing == 0 && [llength $registers] > 0}] \
 if {[llength $registers] == 0} finish
 
 # Report arrivals from the clk port
-set corner_name [dict get {slow SS fast FF} $corner]
+set corner_name [dict get {slow SS fast FF typical TT} $corner]
 lassign [summary $registers] count low mean high skew
 puts [format "INFO %s registers: insertion min %.1f mean %.1f max %.1f ps, skew %.1f ps over %d (the plan sets no target)" \
   $corner_name $low $mean $high $skew $count]
@@ -308,8 +384,10 @@ if {$level eq "osmanthus_dts"} {
       puts [format "INFO %s partition clock pin %s: %.1f ps" $corner_name $name $value]
     }
     lassign [summary [dict values $partitions]] count low mean high spread
-    puts [format "INFO %s partition clock pins: spread %.1f ps, mean %.1f ps, %.1f ps before the mean of the top's own registers (the plan sets no target)" \
+    puts [format "INFO %s partition clock pins: spread %.1f ps, mean %.1f ps, %.1f ps before the mean of the top's own registers" \
       $corner_name $spread $mean [expr {[lindex [summary $registers] 2] - $mean}]]
+    if {$corner eq "slow"} { top_tree_targets $registers $partitions }
   }
+  if {$corner eq "typical"} { clock_slew_target }
 }
 finish

@@ -142,51 +142,85 @@ if {[llength $::block_clock_pins]} {
   set port [lindex [$root getBTerms] 0]
   set port_box [$port getBBox]
   set core [$block getCoreArea]
-  set root_x [expr {[$core xMin] + 2 * $dbu}]
-  set root_y [$port_box yMin]
+  set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set root_y [expr {min([$port_box yMin], [$core yMax] - 2 * $dbu)}]
+  set spacing [expr {$::env(CTS_TRUNK_SPACING) * $dbu}]
 
-  # Run a buffered trunk along the port's row, east through the channel above
-  # the slices, with a buffer every 100 um at most and one above each pin. A
-  # pin within 40 um of the trunk's last buffer hangs on that buffer's net. At
-  # 60 um the trunk took 40 ps a stage, and the register tree then needed 13
-  # delay buffers to wait for the last slice.
-  set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  # Add one trunk buffer at a point, driven from a net
+  proc trunk_buffer {from x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] clkbuf_blocks_$::trunk_stage]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clk_blocks_$::trunk_stage]
+    $net setSigType CLOCK
+    foreach term [$buffer getITerms] {
+      if {[$term isInputSignal]} { $term connect $from }
+      if {[$term isOutputSignal]} { $term connect $net }
+    }
+    incr ::trunk_stage
+    return [list $buffer $net]
+  }
+
+  # Collect the partition clock pins
   set pins {}
+  set pin_y 0
   foreach entry $::block_clock_pins {
     lassign $entry inst_name pin_name
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
     lassign [$iterm getAvgXY] found x y
     lappend pins [list $x $iterm]
+    incr pin_y $y
   }
-  set trunk_x $root_x
-  set trunk_net $root
-  set stage 0
-  foreach pin [lsort -integer -index 0 $pins] {
-    lassign $pin x iterm
-    set span [expr {$x - $trunk_x}]
-    if {$stage > 0 && $span < 40 * $dbu} {
-      $iterm connect $trunk_net
-      continue
-    }
-    set count [expr {max(1, int(ceil(double($span) / (100 * $dbu))))}]
-    for {set index 1} {$index <= $count} {incr index} {
-      set buffer [odb::dbInst_create $block $master clkbuf_blocks_$stage]
-      set at_x [expr {$stage == 0 ? $root_x : $trunk_x + $span * $index / $count}]
-      $buffer setLocation $at_x $root_y
-      $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block clk_blocks_$stage]
-      $net setSigType CLOCK
-      foreach term [$buffer getITerms] {
-        if {[$term isInputSignal]} { $term connect $trunk_net }
-        if {[$term isOutputSignal]} { $term connect $net }
+  set junction_y [expr {$pin_y / [llength $pins]}]
+
+  # Run a buffered trunk from the port straight down to the row of partition
+  # pins, then east and west along it, with a buffer every CTS_TRUNK_SPACING um at most and
+  # one above each pin. A pin within 40 um of the trunk's last buffer hangs on
+  # that buffer's net. The partitions' branches leave the trunk at the foot of
+  # the drop, so their pins see only the trunk's delay and the registers' tree
+  # is not on their path.
+  set ::trunk_stage 0
+  lassign [trunk_buffer $root $root_x $root_y] branch_buffer junction_net
+  set drop [expr {$root_y - $junction_y}]
+  set count [expr {int(ceil(double($drop) / $spacing))}]
+  for {set index 1} {$index <= $count} {incr index} {
+    lassign [trunk_buffer $junction_net $root_x [expr {$root_y - $drop * $index / $count}]] buffer junction_net
+  }
+  set drop_net $junction_net
+
+  # Hang the register tree on the drop as well, so that the registers and the
+  # partitions share the port's buffer and the drop, and the 5% derate falls
+  # only on the parts after it
+  set register_loads {}
+  foreach term [$root getITerms] {
+    if {[$term isInputSignal] && [$term getInst] ne $branch_buffer} { lappend register_loads $term }
+  }
+  foreach term $register_loads {
+    $term disconnect
+    $term connect $drop_net
+  }
+  set east [lsort -integer -index 0 [lmap pin $pins { if {[lindex $pin 0] >= $root_x} { set pin } else continue }]]
+  set west [lsort -integer -decreasing -index 0 [lmap pin $pins { if {[lindex $pin 0] < $root_x} { set pin } else continue }]]
+  foreach side [list $east $west] {
+    set trunk_x $root_x
+    set trunk_net $junction_net
+    foreach pin $side {
+      lassign $pin x iterm
+      set span [expr {$x - $trunk_x}]
+      if {abs($span) < 40 * $dbu} {
+        $iterm connect $trunk_net
+        continue
       }
-      if {$stage == 0} { set branch_buffer $buffer }
-      set trunk_net $net
-      incr stage
+      set count [expr {int(ceil(double(abs($span)) / $spacing))}]
+      for {set index 1} {$index <= $count} {incr index} {
+        lassign [trunk_buffer $trunk_net [expr {$trunk_x + $span * $index / $count}] $junction_y] buffer trunk_net
+      }
+      set trunk_x $x
+      $iterm connect $trunk_net
     }
-    set trunk_x [expr {$stage == 1 ? $root_x : $x}]
-    $iterm connect $trunk_net
   }
+  set stage $::trunk_stage
   puts "cts_attach: partition clock trunk of $stage buffers"
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -208,11 +242,8 @@ if {[llength $::block_clock_pins]} {
     puts [format "cts_attach: round %d, top registers at %.1f ps at SS, target %.1f ps" $round $registers $target]
     set count [expr {round(($target - $registers) / $step)}]
     if {$count > 0} {
-      set loads {}
-      foreach term [$root getITerms] {
-        if {[$term isInputSignal] && [$term getInst] ne $branch_buffer} { lappend loads $term }
-      }
-      delay_chain $root $loads $count clkbuf_registers_delay_$round $root_x $root_y
+      delay_chain [[lindex $register_loads 0] getNet] $register_loads $count clkbuf_registers_delay_$round \
+        $root_x $junction_y
       puts "cts_attach: round $round, $count delay buffers ahead of the register tree"
     }
     dict for {inst_name time} $internal {
@@ -226,6 +257,12 @@ if {[llength $::block_clock_pins]} {
     detailed_placement
     estimate_parasitics -placement
   }
+}
+
+# Stop here in a trial of the tree alone, which is judged by its arrivals
+if {[info exists ::env(CTS_TRIAL)] && $::env(CTS_TRIAL)} {
+  detailed_placement
+  return
 }
 
 # Take the tree's double-spacing rule off the clock port's own net. The pins

@@ -87,7 +87,13 @@ if {[info exists ::env(CTS_GATE_SPLIT)] && $::env(CTS_GATE_SPLIT) ne ""} {
     }
     if {![llength $points]} continue
     set regions [gate_regions $points $max_sinks $max_span_dbu]
-    if {[llength $regions] < 2} continue
+    if {[llength $regions] < 2} {
+      # Move an unsplit gate to the middle of its registers
+      set x [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 2 }]] / double([llength $points]))}]
+      $inst setLocation $x $y
+      continue
+    }
     incr gates
     set number 0
     foreach region $regions {

@@ -6,6 +6,7 @@ set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
 set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
 set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
 set channel 12.0
@@ -57,6 +58,56 @@ if {$lane_start < $board_right} {
   error [format "Floorplan: slice 0 lane pins start at %.1f um, under the scoreboard (to %.1f um)" $lane_start $board_right]
 }
 
+# Put the clock port on the north edge, midway between the scoreboard's clock pin
+# and slice 3's. From the west edge the trunk to slice 3 was about 430 um long,
+# and the slices' clock pins arrived at 572 to 615 ps at SS (grt-6); from here
+# every partition pin and the north strip's registers lie within about 260 um.
+proc clock_pin_x {inst dbu} {
+  set box [[$inst findITerm clk] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+set clock_x [expr {([clock_pin_x $scoreboard $dbu] + [clock_pin_x [lindex $slices 3] $dbu]) / 2.0}]
+set clock_x [expr {round(($clock_x - 0.012) / 0.048) * 0.048 + 0.012}]
+place_pin -pin_name clk -layer M5 -location [list $clock_x $die_height] -pin_size {0.024 0.096} \
+  -force_to_die_boundary
+puts [format "Floorplan: clk port on the north edge at x = %.3f um" $clock_x]
+
+# Hold the lane bus registers in a band above the middle two slices, where each
+# bit's four branches to the slices balance. Placed with their lanes, lane 1's
+# bus reached slice 3's pins over about 300 um through three placement buffers
+# (grt-6's worst path).
+# Align the band to whole rows and sites above the slices' halo, since the
+# detailed placer's region check fails a cell that straddles the band's edge.
+set row [lindex [$block getRows] 0]
+set site_width [expr {[[$row getSite] getWidth] / double($dbu)}]
+set row_height [expr {[[$row getSite] getHeight] / double($dbu)}]
+set slice_top [expr {$south_strip + [[[lindex $slices 0] getMaster] getHeight] / double($dbu) + $::env(MACRO_ROWS_HALO_Y)}]
+set slice_top [expr {$core_bottom + ceil(($slice_top - $core_bottom) / $row_height) * $row_height}]
+set bus_top [expr {$slice_top + round($::env(LANE_BUS_BAND) / $row_height) * $row_height}]
+set bus_left [expr {$core_left + round(([lindex $slice_x 1] + $slice_width / 2.0 - $core_left) / $site_width) * $site_width}]
+set bus_right [expr {$core_left + round(([lindex $slice_x 2] + $slice_width / 2.0 - $core_left) / $site_width) * $site_width}]
+set bus_region [odb::dbRegion_create $block lane_bus_registers]
+$bus_region setRegionType INCLUSIVE
+odb::dbBox_create $bus_region [expr {round($bus_left * $dbu)}] [expr {round($slice_top * $dbu)}] \
+  [expr {round($bus_right * $dbu)}] [expr {round($bus_top * $dbu)}]
+set bus_group [odb::dbGroup_create $bus_region lane_bus_registers]
+set bus_registers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^g_lane\\?\[[0-3]\\?\]\.u_lane_bus/lb_(addr|gran|strb|data|fence|valid)} [$inst getName]]} continue
+  $bus_group addInst $inst
+  incr bus_registers
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq "NULL"} continue
+  foreach iterm [$clock getITerms] {
+    set gate [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match ICG* [[$gate getMaster] getName]] && [$gate getGroup] eq "NULL"} {
+      $bus_group addInst $gate
+    }
+  }
+}
+puts [format "Floorplan: %d lane bus registers held in x = %.1f to %.1f um, y = %.1f to %.1f um" $bus_registers \
+  $bus_left $bus_right $slice_top $bus_top]
+
 # Pins: lanes north over the front-ends, each AXI master south under its slice,
 # completion beside the scoreboard and the rest of the west ports in the column
 set_io_pin_constraint -region top:[format %.3f [expr {$board_right + $channel}]]-[format %.3f $die_width] \
@@ -67,7 +118,7 @@ foreach x $slice_x index {0 1 2 3} {
 }
 set_io_pin_constraint -region left:[format %.3f $board_y]-[format %.3f $die_height] -pin_names {cpl_*}
 set_io_pin_constraint -region left:0-[format %.3f $board_y] \
-  -pin_names {apb_* tlb_* pclk presetn clk rst_n scan_*}
+  -pin_names {apb_* tlb_* pclk presetn rst_n scan_*}
 
 # Reserve a third of the M7 tracks for chip routes that cross the block, as
 # obstructions that both routers honour: 6.4 um of every 19.2 um

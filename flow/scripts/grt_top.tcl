@@ -30,3 +30,24 @@ if {[info exists ::env(CLOCK_BALANCE_PASSES)] && $::env(CLOCK_BALANCE_PASSES) > 
     detailed_placement
   }
 }
+
+# Repair slew, capacitance and setup on global-route parasitics before the
+# stage's own route. The tree stage repairs on placement estimates, which put
+# the lane buses' repeaters too far apart for the routed lengths (grt-6).
+if {[info exists ::env(GRT_REPAIR)] && $::env(GRT_REPAIR)} {
+  set_propagated_clock [all_clocks]
+  set_dont_use $::env(DONT_USE_CELLS)
+  pin_access
+  global_route -congestion_iterations 30 -allow_congestion
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  set repair_args {-verbose}
+  foreach {name flag} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin CTS_MAX_WIRE_LENGTH -max_wire_length} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { lappend repair_args $flag $::env($name) }
+  }
+  repair_design {*}$repair_args
+  repair_timing -setup -verbose -setup_margin 0 -repair_tns 20
+  detailed_placement
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+}
