@@ -387,3 +387,12 @@ figures from eco-10's::
 
 ``signoff run signoff/dts_scoreboard.toml --record`` ended in ``SIGNOFF
 PASS``: setup +0.3 ps at SS (eco-10: +2.7 ps), hold +5.6 ps at FF (+5.2 ps).
+
+Rebuilt on a new machine (eco-10c)
+----------------------------------
+
+The scoreboard was built again in the same calls on the next machine, and
+repeated eco-10b: the clock swap's line above came out the same, and its views
+carry 301.3 and 376.2 ps of clock-tree arcs at SS. The whole sign-off run, now
+with the outline goals, ended in ``SIGNOFF PASS`` (28 checks): setup +0.3 ps at
+SS, hold +5.6 ps at FF, die area 8,815 um2, aspect 1.97.

@@ -144,3 +144,14 @@ with a setup margin of 0 and only the changed nets routed again
 slew limit, every port buffered, DRC with no judged marker on 38 of 189
 windows, LVS clean. The slice's layout of record is now ``eco``
 (``flow/layout_variants``), and its views for the top are written from it.
+
+Rebuilt on a new machine (eco-11b)
+----------------------------------
+
+The machine was replaced, and the slice was built again from synthesis to the
+round's GDS in one call (``make final-dts_slice``, then ``make eco-dts_slice``,
+8 threads). The round's report repeated eco-11 exactly (setup 0.9 ps and hold
+5.2 ps in the flow's report, 42,694 cells), and the views carry the same
+clock-tree arcs (324.0 and 385.4 ps at SS). The whole sign-off run, now with
+the outline goals of the limits file, ended in ``SIGNOFF PASS`` (28 checks):
+setup +1.2 ps at SS, hold +5.2 ps at FF, die area 17,762 um2, aspect 2.46.

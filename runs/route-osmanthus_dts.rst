@@ -838,3 +838,108 @@ at SS from -262.0 to -243.6 ps. The ``repair_timing`` that followed, inside
 GRT-0229, which reported an edge usage of 65535 (that session's log was lost
 with the machine, so its line is not quoted here). So the repair on routed estimates runs outside the incremental mode, and the
 stage routes again afterwards (``GRT_REPAIR`` in ``grt_top.tcl``).
+
+Eighth build (grt-7): the clock distribution from the floorplan
+---------------------------------------------------------------
+
+grt-6 put the top's registers about 955 ps after the clock port at SS. The
+partitions' trunk ran about 430 um from the west edge to slice 3 and reached
+the slices' pins at 572 to 615 ps, so 13 delay buffers went ahead of the
+register tree to wait for them. This build changes the distribution, not the
+logic (``doc/plan.rst``, *The top's clock distribution*):
+
+- the clock port on the north edge at x = 215.9 um, midway between the
+  scoreboard's clock pin (x = 6.9 um) and slice 3's (x = 425.0 um);
+- the partitions' trunk from a buffer at the port, down to the row of
+  partition pins and east and west along it, in SLVT BUFx24 at most 150 um
+  apart, with the register tree hung on the foot of the drop;
+- SLVT buffers in the register tree;
+- the lane bus registers of all four lanes held in a band 24 um high above the
+  middle two slices (740 registers), where each bit's branches to the four
+  slices balance;
+- the tree built on the partitions' final views (eco-11b, eco-10c), so the
+  line-up is made against the insertion that sign-off sees (slice 354.7 ps,
+  scoreboard 338.7 ps at SS, the midpoints of their views' clock-tree arcs);
+- slew, capacitance and setup repaired on global-route parasitics before the
+  stage's own route (``GRT_REPAIR``).
+
+Tree trials
+~~~~~~~~~~~
+
+On the same placement, the tree was first built alone (``CTS_TRIAL=1``, no
+repair) with the partitions' views from their clock trees, and read with
+placement estimates at SS (``build/diag`` scripts). The clock gates were split
+as in grt-6, more coarsely, or not at all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Clock gates
+     - Gates and copies
+     - Tree alone, mean
+     - Registers after the line-up, 5th to 95th percentile
+   * - c1
+     - groups of 32 within 40 um
+     - 908
+     - 378.7 ps
+     - 666.2 to 697.7 ps
+   * - c5
+     - groups of 64 within 60 um
+     - 521
+     - 392.2 ps
+     - 632.6 to 686.7 ps
+   * - c4
+     - groups of 128 within 80 um
+     - 334
+     - 397.6 ps
+     - 619.2 to 688.0 ps
+   * - c2
+     - not split, each gate at the middle of its registers
+     - 129
+     - 407.8 ps
+     - 649.8 to 700.9 ps
+
+The unsplit gates came out both later and wider: a whole gate drives a local
+tree of several levels over registers spread across a lane (the TLB's
+registers ranged from 612.7 to 724.3 ps in c2), where the copies replace the
+upper levels of that tree. ``-balance_levels`` made no difference to c2. The
+flow keeps the split of 32 registers within 40 um. Two earlier trials with the
+full repair after the tree (tree-a unsplit, tree-b split, both with LVT tree
+buffers and 100 um trunk stages) were stopped in their repair, after
+tree-a's hold repair had found 14,112 endpoints under its 10 ps margin.
+
+The trunk itself, read on c1 (100 um stages): about 19 ps from the port to the
+first buffer's input and 40 to 45 ps a stage after it, 216 ps to slice 3's pin
+and 218 ps to the scoreboard's. With stages of at most 150 um (c4 and c5) the
+pins came to 215 to 269 ps, against 245 to 288 ps in c1.
+
+The tree stage
+~~~~~~~~~~~~~~
+
+The build's tree stage, on the final views, from the log::
+
+   cts_prepare: 108 clock gates split into regions of at most 32 registers within 40 um, 800 copies added
+   cts_attach: partition clock trunk of 6 buffers
+   cts_attach: round 1, top registers at 399.3 ps at SS, target 586.9 ps
+   cts_attach: round 1, 8 delay buffers ahead of the register tree
+   cts_attach: round 2, top registers at 583.5 ps at SS, target 583.5 ps
+   [INFO RSZ-0038] Inserted 1722 buffers in 999 nets.
+   [INFO RSZ-0032] Inserted 28 hold buffers.
+   hold_mend: 259 delay cells, 0 pins left for lack of setup slack
+
+grt-6's tree stage needed 13 delay buffers ahead of the register tree and 776
+delay cells for hold. ``scripts/targets.sh`` on the tree's database with
+placement estimates (``ESTIMATE_PARASITICS=placement``)::
+
+   INFO SS registers: insertion min 562.2 mean 595.0 max 692.0 ps, skew 129.8 ps over 11902
+   INFO SS partition clock pins: spread 17.9 ps, mean 236.5 ps, 358.4 ps before the mean of the top's own registers
+   FAIL top's registers spread 129.8 ps at SS, at most 44.4 ps
+   PASS top's register mean 595.0 ps within 30 ps of the partitions' register mean 588.1 ps at SS
+   FAIL top's register insertion 595.0 ps at SS, at most 550 ps
+   PASS clock slew at TT at most 60 ps on 13163 clock pins (worst 54.5 ps at g_lane[1].u_lane_bus/_720__region1/CLK, 0 over)
+
+The partitions' trunk sets the insertion. Their pins see about 237 ps, and
+their own trees another 339 to 355 ps, so the top's registers are lined up at
+about 590 ps, 40 ps above the target, even though their own tree takes about
+400 ps.

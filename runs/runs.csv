@@ -79,3 +79,5 @@ final-4,dts_slice,rebuild from synthesis with scan-out port buffers and a 10% sl
 eco-11,dts_slice,ECO round on final-4 (two hold buffers on a scan hop; changed nets routed again); sign-off SIGNOFF PASS,42694,6849.9,52.1,1.2,,5.2,,0 router markers,eco-dts_slice.rst
 eco-10b,dts_scoreboard,eco-10's round rebuilt from synthesis on a new machine (round and report; then the clock leaf swap); sign-off SIGNOFF PASS,18357,2511.2,,0.3,,5.6,,0,eco-dts_scoreboard.rst
 grt-6,osmanthus_dts,global route of the current flow on the final partition views (setup at SS and hold at FF on global-route parasitics),,,,-262.0,-62821,-51.2,0,,route-osmanthus_dts.rst
+eco-11b,dts_slice,eco-11 rebuilt from synthesis on a new machine (same figures); sign-off SIGNOFF PASS with the outline goals (die area 17762 um2; aspect 2.46),42694,6849.9,52.1,1.2,,5.2,,0,eco-dts_slice.rst
+eco-10c,dts_scoreboard,eco-10b rebuilt from synthesis on a new machine (same figures); sign-off SIGNOFF PASS with the outline goals (die area 8815 um2; aspect 1.97),18357,2511.2,,0.3,,5.6,,0,eco-dts_scoreboard.rst
