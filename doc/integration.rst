@@ -65,12 +65,15 @@ Pins                                       Edge   Span (um)            Layers
 ``m2_axi_``                                South  297.216 to 382.157   M5, M7
 ``m3_axi_``                                South  393.984 to 478.925   M5, M7
 ``cpl_``                                   West   231.120 to 300.240   M4, M6
-``apb_``, ``tlb_``, clocks, resets, scan   West   0 to 231.120         M4, M6
+``apb_``, ``tlb_``, pclk, resets, scan     West   0 to 231.120         M4, M6
+``clk``                                    North  215.916              M5
 =========================================  =====  ===================  ======
 
 The spans are the pin regions that the floorplan script sets for the freeze
 outline. The lane span starts 12 um east of the scoreboard, and each AXI span
-is the width of the slice above it.
+is the width of the slice above it. The ``clk`` pin stands among the lane pins,
+midway between the scoreboard's clock pin and slice 3's, where the block's
+trunk to the five partition clock pins starts.
 
 The block routes signals on M1 to M7, and over a partition only on M6 and M7.
 M8 and M9 carry its power grid. A third of M7 is left for your routes across

@@ -20,13 +20,17 @@ which eco-10 differs by seven added cells and its rerouted wires).
 The design is **not signed off** as a whole. The RTL is frozen at commit
 a555cec (`runs/rtl-freeze.rst`). Both partitions are signed off: the whole
 `signoff run` of the slice's layout of record (eco-11, an ECO round with two
-hold buffers on its rebuild final-4) and of the scoreboard's (eco-10, rebuilt
-as eco-10b) each end in `SIGNOFF PASS`. The top's layout of record is still
-final-1, routed with no router marker and with its GDS, whose whole run ran to
-its end with every miss in `signoff/pending`: it misses timing by hundreds of
-picoseconds, because its own registers' clock arrivals spread over 616 ps at
-SS. A new top is built on the current flow up to global route (grt-6,
-below); it has not been routed in detail yet.
+hold buffers on its rebuild final-4) and of the scoreboard's (eco-10) each end
+in `SIGNOFF PASS`, and did so again when both were rebuilt from the committed
+files on a new machine (eco-11b and eco-10c, with the same figures and the
+limits' outline goals). The top's last routed layout is final-1, whose whole
+run ran to its end with every miss in `signoff/pending`: it misses timing by
+hundreds of picoseconds, because its own registers' clock arrivals spread over
+616 ps at SS. Its clock distribution has since been designed from the
+floorplan (clock port on the north edge, partitions' trunk from there, tree
+lined up with the partitions' final views). The new top (grt-7) has its tree
+and is in global routing; it has not been routed in detail
+(`runs/route-osmanthus_dts.rst`).
 
 ## Targets and measured results
 
@@ -34,9 +38,11 @@ Figures come from the runs named in `runs/runs.csv` and from the whole sign-off
 runs recorded in `runs/signoff.csv`, all on the frozen RTL (commit a555cec).
 The slice's figures come from eco-11 and the scoreboard's from eco-10b, both
 built on the flow of commit 271f4c3 with the ECO settings and sign-off
-configuration of commit 9858c8b; grt-6 is built on the flow of commit 271f4c3. The top's come from route-5 and
-final-1, on the flow of commit b12be7f (its whole sign-off run ran on commit
-3790771), except where grt-6 is named. Every
+configuration of commit 9858c8b, and repeated by eco-11b and eco-10c, rebuilt
+on the same partition flow and signed off against the limits of commit
+11407a9. grt-6 is built on the flow of commit 271f4c3 and grt-7 on that of
+commit 2df9a5f. The top's other figures come from route-5 and final-1, on the
+flow of commit b12be7f (its whole sign-off run ran on commit 3790771). Every
 figure that involves the SRAM macros rests on their typical-only Liberty
 views, so it is an estimate.
 
@@ -83,15 +89,25 @@ are final-1's, its last whole run):
 
 - The top's timing and clock tree. final-1 misses setup by 415.6 ps at SS and
   hold by 266.4 ps at FF, and flat timing shows the same; port skew is 152.0
-  ps against 44.4 ps and clock slew 250.3 ps against 60 ps. The current flow
-  (clock gates split by region, clock nets on M4 to M7, a balance on
-  global-route parasitics, repeaters every 120 um) reaches global route in
-  grt-6 with setup -262.0 ps at SS and hold -51.2 ps at FF on global-route
-  parasitics. Its worst path is a lane-bus net into slice 3 whose placement
-  buffers sit too far apart for the routed length, and about 950 ps of clock
-  insertion at SS costs close to 100 ps of the cycle under the 5% derate
-  (`runs/route-osmanthus_dts.rst`). grt-6 has not been routed in detail, so
-  final-1 stays the top's layout of record.
+  ps against 44.4 ps and clock slew 250.3 ps against 60 ps. grt-6 (clock
+  gates split by region, the partitions' trunk from the west edge) reached
+  global route with setup -262.0 ps at SS and hold -51.2 ps at FF, its
+  registers at about 955 ps of insertion. grt-7 moves the clock port to the
+  north edge and builds the partitions' trunk from there (`doc/plan.rst`,
+  "The top's clock distribution"). At its tree, on placement estimates at SS,
+  the top's registers arrive at 595.0 ps mean (562.2 to 692.0 ps) and the
+  partitions' registers at 588.1 ps mean, with 28 hold buffers and 259 delay
+  cells where grt-6 needed 776. The targets script passes the mean and the
+  clock slew (54.5 ps at TT) and fails the spread (129.8 ps against 44.4 ps)
+  and the insertion (595.0 ps against 550 ps), which the trunk to the
+  farthest partition pins sets. GRT_RESULT
+- The lane bus registers now stand in a band above the middle slices. That
+  splits the long lane-bus paths in two, but adds the wires from each lane to
+  the band: the tree trial c6 reached 1.33 million um of global route
+  (tree5, the lane bus registers with their lanes: 1.01 million), its
+  stage's global route took 49 minutes and ended with 14 gcells over, and
+  the flow's last incremental route stopped on that (GRT-0116). Whether the band stays is decided at grt-7's global
+  route.
 - The top's electrical limits at final-1: 533 pins over the 320 ps slew limit
   at SS (worst 737.8 ps) and 35 over their capacitance limit.
 - The top's LVS at final-1: 3 shorts, where the top's routes used strips that
@@ -128,7 +144,7 @@ signed off. `make model` also needs Rumur (`apt-get install rumur`).
 | Command | What it does |
 |---|---|
 | `make test` | The checks that CI runs (`.ci/run` installs what they need and calls this): `signoff run --only lock,design,bench`, coverage and mutants at every level, the sequence-wrap run, the four-state run, the slice's flow through placement with its gates, the floorplan and scan target script, the SLVT count, the scan shift through the slice's chains, and `signoff run --early` at every level. About 20 minutes on 15 idle cores. |
-| `make synth-LEVEL`, `floorplan-`, `place-`, `cts-`, `route-`, `final-` | One stage of one level (`dts_slice`, `dts_scoreboard`, `osmanthus_dts`), in `build/flow/LEVEL`. The top is synthesized, placed and given its tree on the partitions' views from their clock trees (`make abstracts-early`), and routed and reported on their final views (`make abstracts`); the LEFs of both are the same, since a partition's LEF obstructs its whole outline. |
+| `make synth-LEVEL`, `floorplan-`, `place-`, `cts-`, `route-`, `final-` | One stage of one level (`dts_slice`, `dts_scoreboard`, `osmanthus_dts`), in `build/flow/LEVEL`. The top is synthesized and placed on the partitions' views from their clock trees (`make abstracts-early`), and given its tree, routed and reported on their final views (`make abstracts`); the LEFs of both are the same, since a partition's LEF obstructs its whole outline. |
 | `make report-LEVEL` | The final report with its closure stage and the GDS again, on the routed database. |
 | `make eco-LEVEL` | An ECO round on a routed partition (`flow/scripts/eco_route.tcl`): slew, port buffers, setup and hold repaired, written as the variant `eco` beside `base`. By default only the changed nets are routed again; with `ECO_REROUTE=all` the whole block is. The Makefile sets each partition's round (the slice's eco-11, the scoreboard's eco-10), whose variant is its layout of record (`flow/layout_variants`). |
 | `make signoff` | Every level to GDS and a whole `signoff run`, partitions first (each through its ECO round), then the project's own checks (`scripts/project_checks.sh`): outline and clock targets, SLVT share, scan shift through every chain, the four-state run, flat timing and the shared IR-drop budget. |
