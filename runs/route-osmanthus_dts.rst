@@ -943,3 +943,69 @@ The partitions' trunk sets the insertion. Their pins see about 237 ps, and
 their own trees another 339 to 355 ps, so the top's registers are lined up at
 about 590 ps, 40 ps above the target, even though their own tree takes about
 400 ps.
+
+At global route
+~~~~~~~~~~~~~~~
+
+The stage's own global route (balance, repair on its parasitics, route again)
+was still in its first route after 85 minutes, with 30 congestion iterations.
+To judge the tree before it ends, the tree's database was routed once by hand
+with five congestion iterations (``build/diag``, not in the flow; it ended
+with congestion, as grt-6's first route had) and read with the targets script
+on its parasitics (``ESTIMATE_PARASITICS=grt``). These figures are before the
+balance and before any repair on routed parasitics::
+
+   INFO SS registers: insertion min 614.0 mean 657.3 max 765.1 ps, skew 151.1 ps over 11902
+   INFO SS partition clock pins: spread 56.6 ps, mean 278.7 ps, 378.6 ps before the mean of the top's own registers
+   FAIL top's registers spread 151.1 ps at SS, at most 44.4 ps
+   PASS top's register mean 657.3 ps within 30 ps of the partitions' register mean 630.2 ps at SS
+   FAIL top's register insertion 657.3 ps at SS, at most 550 ps
+   FAIL clock slew at TT at most 60 ps on 13163 clock pins (worst 135.4 ps at g_lane[3].u_lane_bus/_720_/CLK, 21 over)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route parasitics, SS
+     - grt-6 (end of stage)
+     - grt-7 (quick route, no balance or repair)
+   * - Top's registers
+     - median 959.4 ps, latest 1,063.9 ps
+     - 614.0 to 765.1 ps, mean 657.3 ps
+   * - Partition clock pins
+     - 572 to 615 ps
+     - 247.2 to 303.8 ps
+   * - Partitions' registers (pin plus view)
+     - 
+     - 601.9 to 655.9 ps, mean 630.2 ps
+   * - Setup, worst
+     - -262.0 ps
+     - -415.9 ps (TNS -38.9 ns)
+   * - Hold at FF, worst
+     - -51.2 ps
+     - -80.2 ps, on scan inputs of lane bus registers in the band
+
+Global routing puts 40 to 60 ps on the tree over the placement estimates (the
+partition pins' mean from 237 to 279 ps, the registers' from 595 to 657 ps), so the trunk to the farthest partitions sets an insertion about
+100 ps over the 550 ps target, and the line-up, lined up on placement
+estimates, leaves the top's registers 27 ps after the partitions'. The
+spread, 151 ps before the balance, is the balance's to take in.
+
+The worst setup path is no longer on the lane bus. It runs from lane 2's
+translation stage to the shared micro-TLB and back, through a placement buffer
+at the end of a long wire::
+
+   707.3  clock network delay (propagated)
+   INVx3_ASAP7_75t_SL   g_lane[2].u_xlate/_0936_/Y   77.5 fF, 184.7 ps slew
+   BUFx6f_ASAP7_75t_L   u_tlb/place14599/Y           383.5 ps
+   AO21x1_ASAP7_75t_SL  g_lane[2].u_xlate/_1048_/Y   37.9 fF, 424.8 ps slew
+   641.9  clock network delay at the capture register
+   -415.9 slack
+
+Such wires are what the repair on global-route parasitics is for, and the
+stage's result decides whether it suffices. Two causes are open: the trunk's
+insertion at global route, and the length of the wires that the lane bus band
+adds, since the tree trial c6 reached 1.33 million um of global route (tree5:
+1.01 million) and its stage's route took 49 minutes and ended with 14 gcells
+over, on which the flow's last incremental route stopped (GRT-0116). Its six
+overflowing gcells lay on slice 0's west edge and by the scoreboard's south
+edge, where earlier builds had theirs, and none in the band.

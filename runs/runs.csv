@@ -81,3 +81,10 @@ eco-10b,dts_scoreboard,eco-10's round rebuilt from synthesis on a new machine (r
 grt-6,osmanthus_dts,global route of the current flow on the final partition views (setup at SS and hold at FF on global-route parasitics),,,,-262.0,-62821,-51.2,0,,route-osmanthus_dts.rst
 eco-11b,dts_slice,eco-11 rebuilt from synthesis on a new machine (same figures); sign-off SIGNOFF PASS with the outline goals (die area 17762 um2; aspect 2.46),42694,6849.9,52.1,1.2,,5.2,,0,eco-dts_slice.rst
 eco-10c,dts_scoreboard,eco-10b rebuilt from synthesis on a new machine (same figures); sign-off SIGNOFF PASS with the outline goals (die area 8815 um2; aspect 1.97),18357,2511.2,,0.3,,5.6,,0,eco-dts_scoreboard.rst
+c1,osmanthus_dts,tree trial: gates split 32 within 40 um; tree alone 378.7 ps; registers 666.2 to 697.7 ps (5th to 95th percentile) at SS on placement estimates,,,,,,,,,route-osmanthus_dts.rst
+c2,osmanthus_dts,tree trial: gates not split; tree alone 407.8 ps; registers 649.8 to 700.9 ps at SS on placement estimates,,,,,,,,,route-osmanthus_dts.rst
+c4,osmanthus_dts,tree trial: gates split 128 within 80 um; tree alone 397.6 ps; registers 619.2 to 688.0 ps at SS on placement estimates,,,,,,,,,route-osmanthus_dts.rst
+c5,osmanthus_dts,tree trial: gates split 64 within 60 um; tree alone 392.2 ps; registers 632.6 to 686.7 ps at SS on placement estimates,,,,,,,,,route-osmanthus_dts.rst
+c6,osmanthus_dts,tree trial through global route (failed: GRT-0116 in the flow's last incremental route; 14 gcells over; 1334994 um),,,,,,,14,,route-osmanthus_dts.rst
+cts-7,osmanthus_dts,tree stage of grt-7 on the final views (registers 595.0 ps mean and partitions' registers 588.1 ps at SS on placement estimates; 28 hold buffers and 259 delay cells),,,,,,,,,route-osmanthus_dts.rst
+grt-7q,osmanthus_dts,cts-7 routed once by hand (5 congestion iterations; no balance or repair): setup at SS and hold at FF on global-route parasitics,,,,-415.9,-38855,-80.2,,,route-osmanthus_dts.rst
