@@ -60,7 +60,7 @@ views, so it is an estimate.
 | Channels between partitions | 12 um at most | 11.827 um | `scripts/targets.sh` on final-1 |
 | Retire pointer loop | one cycle | +81.2 ps | place-4 (`runs/named-paths.rst`) |
 | Bank-pair arbiter to the macro pins | one cycle | +367.7 ps (estimate) | place-4 (`runs/named-paths.rst`) |
-| Clock insertion and skew at the registers, routed | no target in the plan | slice 367.8 ps mean, 41.9 ps skew at SS; scoreboard 334.0 ps and 57.2 ps at SS; top's own registers 812.8 ps mean, 615.8 ps skew at SS, with the partitions' clock pins at 427.7 ps mean | `scripts/targets.sh` on eco-11, eco-10b, final-1 |
+| Clock insertion and skew at the registers, routed | top: spread within 44.4 ps, mean within 30 ps of the partitions', 550 ps or less, at SS | slice 367.8 ps mean, 41.9 ps skew at SS; scoreboard 334.0 ps and 57.2 ps at SS; top's own registers 812.8 ps mean, 615.8 ps skew at SS, with the partitions' clock pins at 427.7 ps mean; grt-7 before its balance: top's registers 614.0 to 765.1 ps (mean 657.3 ps), partitions' registers 630.2 ps mean, on global-route parasitics | `scripts/targets.sh` on eco-11, eco-10b, final-1, grt-7q |
 | Coverage | 90% of lines and branches | 99.83% and 99.59% at the top | signoff `coverage`, also in CI |
 | Router markers | none | scoreboard 0, slice 0, top 0 | eco-10b, eco-11, route-5 |
 | IR drop | partition 1%, top 2%, 3% per rail in all | scoreboard 0.55% (3.8 mV) at 14.5 mW, slice 0.63% (4.4 mV) at 47.7 mW, on the workload; top 18.70% on VSS and 16.73% on VDD at 231.2 mW (final-1), most of it because the check's solver feeds each partition's whole current in at one node (a `tool:` row); with that current spread over the partitions, the partitions' current alone drops 3.52% on final-1's grid and 1.84% on the new grid with M8 and M9 three times as dense, the top's own cells not included | signoff `ir` on eco-10b, eco-11, final-1; `scripts/ir_spread.tcl` (`runs/ir-top.rst`) |
@@ -100,7 +100,13 @@ are final-1's, its last whole run):
   cells where grt-6 needed 776. The targets script passes the mean and the
   clock slew (54.5 ps at TT) and fails the spread (129.8 ps against 44.4 ps)
   and the insertion (595.0 ps against 550 ps), which the trunk to the
-  farthest partition pins sets. GRT_RESULT
+  farthest partition pins sets. Routed once by hand before the balance
+  (grt-7q), the registers arrive at 614.0 to 765.1 ps at SS and the
+  partitions' registers at 630.2 ps mean, setup misses by 415.9 ps on a long
+  wire from lane 2's translation stage to the shared TLB, and clock slew at
+  TT reaches 135.4 ps. The flow's own global route of grt-7, with the
+  balance and the repair on routed parasitics, had not ended when these
+  figures were written.
 - The lane bus registers now stand in a band above the middle slices. That
   splits the long lane-bus paths in two, but adds the wires from each lane to
   the band: the tree trial c6 reached 1.33 million um of global route
