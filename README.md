@@ -128,10 +128,11 @@ are final-1's, its last whole run):
   1.84% on the current grid, whose M8 and M9 straps are three times as dense.
   The top's own cells are not in those figures, since no routed top of the
   current grid exists yet (`runs/ir-top.rst`).
-- The top's size check: its own logic is 50,651 cells in sign-off's count,
-  above 1.5 times the 28,000 of its limits file. Every level came out above
-  the plan's estimates, mostly in the lane FIFOs and pipeline registers of the
-  four lane front-ends and in the slices' input queues.
+- The top's outline goals (die area and aspect) have not been judged by a
+  whole run, since the top has no routed database of the current flow. Its
+  floorplan is 480.384 x 300.240 um (144,231 um2 against at most 144,300,
+  aspect 1.600). The size check passes since the planned size was corrected
+  to 52,000 cells (`signoff run --only size`, 50,651 cells).
 - The top's `levels` check, which failed at final-1 while the slice's run was
   open; the slice now passes, and the top has not been run again.
 - The divider does two non-restoring iterations a cycle, not the planned four,
