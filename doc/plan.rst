@@ -657,6 +657,12 @@ A whole gate over registers spread across a lane drives a deep local tree, so
 the copies do not add a stage. They replace the upper levels of that local
 tree, and the finest split gives both the earliest and the tightest arrivals.
 
+Global routing adds 40 to 60 ps to these estimates. Routed once before its
+balance (grt-7q), the tree put the partition pins at 247 to 304 ps and the
+top's registers at 614 to 765 ps (mean 657 ps) at SS, against 630 ps for the
+partitions' registers. Reaching 550 ps therefore needs a faster trunk to the
+farthest partition pins, about 100 ps at SS, not a change in the register tree.
+
 The targets, held by ``scripts/targets.sh`` at SS, are a spread of the top's
 registers within 44.4 ps (the port-register skew that sign-off allows, 5% of
 the period), their mean within 30 ps of the partitions' registers, and a mean
