@@ -660,8 +660,9 @@ tree, and the finest split gives both the earliest and the tightest arrivals.
 Global routing adds 40 to 60 ps to these estimates. Routed once before its
 balance (grt-7q), the tree put the partition pins at 247 to 304 ps and the
 top's registers at 614 to 765 ps (mean 657 ps) at SS, against 630 ps for the
-partitions' registers. Reaching 550 ps therefore needs a faster trunk to the
-farthest partition pins, about 100 ps at SS, not a change in the register tree.
+partitions' registers. Reaching 550 ps therefore needs the trunk to the
+farthest partition pins to be about 100 ps faster at SS, not a change in the
+register tree.
 
 The targets, held by ``scripts/targets.sh`` at SS, are a spread of the top's
 registers within 44.4 ps (the port-register skew that sign-off allows, 5% of
