@@ -490,6 +490,9 @@ Where requests meet
        selected before it, queued or buffered ones included.
    * - Retirement and ``cpl_ready``.
      - A chunk retires only in the cycle that its record is handed over.
+   * - A beat and a drain of its slice need the same bank pair.
+     - Data and order do not depend on which goes first. The winner differs
+       between the revisions (see `Revision B`_).
 
 Resets
 ------
@@ -550,6 +553,59 @@ reads the line from the banks after the beat's write, so this bound also holds
 the bank write to 9 cycles. With the
 four lanes streaming 4 KiB chunks to spread addresses, and the fabric and the
 completion port never stalling, at least 3 data beats a cycle are accepted.
+
+Revision B
+~~~~~~~~~~
+
+Revision B changes only the bank-pair arbiter inside each slice
+(*osmanthus-dts design plan*, section Late change). No port is added or
+changed. The bytes in memory, the order of AW, W and B on each master, the
+fences and the completion records are the same in both revisions. What differs
+is when a drain reads its line from the banks, and so when its W beats leave,
+and how long beats wait in a slice while a drain needs the same banks.
+
+Granules 0 and 2 of a line share one bank pair of the slice, and granules 1
+and 3 the other. A beat writes one pair, and a drain reads two granules from
+each pair. You can keep one pair of a slice busy in every cycle with beats of
+even granules only (or odd only) to lines of that slice that hold no other
+data, sent from all four lanes at once. The slice of an address is given in
+`Staging slices`_.
+
+In the first three cases below no other drain of that slice is in progress,
+``awready`` and ``wready`` are high, and fewer than 64 writes are outstanding.
+The figures count from the cycle in which ``mN_axi_awvalid`` rises for the
+line to the cycle of its WLAST transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 28 36
+
+   * - Case
+     - Revision A
+     - Revision B
+   * - A full line is drained while beats keep one of its bank pairs busy in
+       every cycle.
+     - The drain reads the pair only in cycles that the stream leaves free,
+       so WLAST waits for the stream.
+     - The drain wins its fifth arbitration on the pair. WLAST comes at most
+       12 cycles after AWVALID (``FIGURE starved_aw_to_wlast_cycles``).
+   * - A conflict eviction is drained under the same stream.
+     - As for a full line.
+     - The eviction goes ahead of the new writes to its banks. WLAST comes at
+       most 4 cycles after AWVALID (``FIGURE evict_aw_to_wlast_cycles``).
+   * - A line is drained without contention.
+     - WLAST comes 4 cycles after AWVALID.
+     - The same.
+   * - A beat meets no contention, and its chunk needs no divide or
+       descriptor read.
+     - The two bounds above, to the bank write and to AWVALID.
+     - The same (``FIGURE line_to_aw_cycles``).
+
+Under contention a beat can stay longer in its slice than in revision A, which
+shows at the ports only as later lane credits and a later AWVALID. A test can
+also count, by hierarchical reference to ``u_sliceN.u_bank_arb``, the runs of
+cycles with ``write_hold`` high and the runs with ``read_request[p]`` high and
+``read_grant[p]`` low. The plan gives their limits in its section Late change.
 
 Scan
 ----

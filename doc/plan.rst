@@ -379,16 +379,16 @@ Bank-pair arbiter
 A beat at granule ``g`` writes banks ``2(g mod 2)`` and ``2(g mod 2)+1`` at row
 ``{slot, g/2}``, so it needs one bank pair. The pairs (banks 0 and 1, banks 2
 and 3) are arbitrated separately in ``dts_bank_arb``, which also produces the
-hold and the chip enable, write enable and address of all four banks. In the
-base design the S3 write wins its pair, and a drain read is granted on each
+hold and the chip enable, write enable and address of all four banks. In
+revision A the S3 write wins its pair, and a drain read is granted on each
 pair that the write leaves free.
 
 The regfile write port is shared by S3 and the drain clear. A clear waits up to
 2 cycles for a cycle with S3 empty. After that it takes the port, and S3 holds
 its beat for that cycle, which also stalls S1 and S2. A clear becomes due only
-after the previous one is done and then waits again, so two holds never come
-back to back. The late change adds a lost pair as a second cause of the same
-hold in ``dts_bank_arb`` (see `Late change`_).
+after the previous one is done and then waits again, so in revision A two holds
+never come back to back. Revision B adds a pair won by a drain as a second
+cause of the same hold in ``dts_bank_arb`` (see `Late change`_).
 
 The arbiter, the bank address mux and the wire to the macro address pins must
 close in one cycle. This path is synthesized and placed alone early.
@@ -1211,6 +1211,11 @@ runs are selected with ``+test=NAME``.
    * - ``short_reset``
      - STATUS in the first ``pclk`` cycle after the shortest ``rst_n``, alone
        and during a COMMIT. It is not yet in the sign-off run list.
+   * - ``arbiter``
+     - Revision B only. A full line drained while S3 of its slice writes into
+       one bank pair in every cycle (prints ``FIGURE
+       starved_aw_to_wlast_cycles N``), and a conflict eviction under the same
+       stream (``FIGURE evict_aw_to_wlast_cycles N``).
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -1254,23 +1259,213 @@ off, and each must fail. Each counterexample is also a testbench case.
 Neither model has descriptors, translation, flush fences, faults, write errors
 or resets, which the testbench covers. The combine model has whole-granule
 strobes, so the bank-word rule is covered only by the ``conflict`` run, and its
-write stage always wins the bank pair, as in the base design.
+write stage always wins the bank pair, as in revision A.
 
 Late change
 -----------
 
-One change to the slice's bank arbiter is taken as an ECO after closure. A
-drain that has lost four arbitrations in a row wins the next one, and an
-eviction forced by a slot conflict goes ahead of new writes to its banks. The
-change is about 60 gates and three flops, all in ``dts_bank_arb``. A write
-that loses its pair has already freed its queue entry at S2, so it must not be
-dropped. It stays in S3 with the hold that the base design already has, and it
-writes its banks and regfile rows in a later cycle.
+Revision A is the design as closed. Revision B changes the bank-pair arbiter of
+the slice and nothing else. A drain that has lost four arbitrations in a row
+wins the next one, and an eviction forced by a slot conflict goes ahead of new
+writes to its banks. Both revisions are delivered, and what they show at the
+ports is compared in *osmanthus-dts interface*, section Revision B.
+
+Arbitration rule
+~~~~~~~~~~~~~~~~
+
+The read engine of ``dts_slice_drain`` requests a pair (``read_request``)
+while it has a granule of that pair to read and room for it in the line
+buffer. A request stays up until it is granted, because only a grant moves the
+engine on or fills a buffer entry. The S3 write needs one pair, so it can meet
+the drain on at most one pair in a cycle.
+
+The drain loses an arbitration in a cycle in which the S3 write takes a pair
+that the drain requests. Losses are counted per cycle for the drain as a
+whole, not per pair, and a cycle in which the drain loses one pair and is
+granted the other counts as a loss. ``dts_bank_arb`` keeps the number of lost
+cycles in a row in ``lost_count``. The count goes up by one after a lost cycle
+and returns to zero after any other cycle. That includes a cycle without a
+request, a cycle in which every request is granted and a cycle in which S3 is
+held. Reset clears it. A waiting request is refused only by a loss, so the
+count runs without a break for as long as any request waits, and it always
+belongs to the drain in the read engine.
+
+The drain wins when ``lost_count`` is 4 or when the drain in the read engine
+is a conflict eviction (``read_evict``). A win gives the drain every pair that
+it requests. If the S3 write wants one of those pairs, the arbiter raises
+``write_hold`` for that cycle, the same hold that a drain clear uses. The beat
+keeps its data and its bank and regfile writes in S3 and tries again in the
+next cycle, while S1 and S2 stall behind it. Nothing is dropped. The held beat
+freed its queue entry and returned its credit at S2, and the beats stalled in
+S1 and S2 keep theirs, so no queue entry or credit changes hands.
+
+.. list-table:: One cycle, for the pair that the S3 write wants
+   :header-rows: 1
+   :widths: 34 20 28 18
+
+   * - Case
+     - S3 write
+     - Drain
+     - ``lost_count`` next
+   * - A drain clear holds S3
+     - held
+     - every pair it requests
+     - 0
+   * - S3 empty, or the drain does not request the pair
+     - writes
+     - every pair it requests
+     - 0
+   * - The drain requests the pair and does not win
+     - writes
+     - the other pair, if requested
+     - plus 1
+   * - The drain requests the pair and wins
+     - held
+     - every pair it requests
+     - 0
+
+The clear keeps its revision A rule (``clear_grant`` is unchanged), which keeps
+the new terms off the regfile write port and the slot flags. A clear that is
+due in a winning cycle takes the port in that cycle, and S3 is held once for
+both. A clear that is waiting but not yet due does not take the port during a
+win.
+
+Conflict evictions
+~~~~~~~~~~~~~~~~~~
+
+A conflict eviction is a drain selected at S2 because the beat found another
+line in its slot, or a partial bank word over valid bytes (``need_evict``).
+Both kinds count, because in both the beat is replayed until the eviction has
+read and cleared the slot. Full-line drains and fence drains are not conflict
+evictions.
+
+No existing flag tells the read engine what kind of drain it holds.
+``queue_cleared`` only marks a drain that needs no clear of its own, and fence
+drains share its value with evictions, which would put them ahead of the next
+chunk's stream. Revision B stores one more bit with each drain queue entry and
+with the drain in the read engine. An eviction wins only once it reaches the
+read engine, because drains keep their queue order for AW and W.
+
+.. list-table:: New signals inside the slice
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - Signal
+     - From and to
+     - Meaning
+   * - ``push_evict``
+     - ``dts_slice`` to an input of ``dts_slice_drain``
+     - ``need_evict && !scan_pending``. It is written into the free queue entry
+       with the other push fields.
+   * - ``read_evict``
+     - an output of ``dts_slice_drain`` to an input of ``dts_bank_arb``
+     - The read engine is active and its drain's bit is set.
+
+Both are ports of submodules. The ports of ``dts_slice`` do not change.
+
+.. list-table:: New registers
+   :header-rows: 1
+   :widths: 20 24 12 44
+
+   * - Register
+     - Module
+     - Flops
+     - Reset
+   * - ``lost_count``
+     - ``dts_bank_arb``
+     - 3
+     - Cleared by the slice reset.
+   * - ``queue_evict``
+     - ``dts_slice_drain``
+     - 4
+     - None. It is written with its entry, as ``queue_cleared`` is.
+   * - ``engine_evict``
+     - ``dts_slice_drain``
+     - 1
+     - None. ``read_evict`` is qualified by ``engine_active``.
+
+Order and holds
+~~~~~~~~~~~~~~~
+
+A drain must not read a row before a beat of its own line has written it.
+Evictions are selected only in a cycle in which S3 writes or is empty, and
+fence drains only while S3 is empty, so their lines are already in the banks.
+A full-line drain requests a pair at the earliest in the cycle after the first
+cycle of its completing beat in S3. If that beat is still in S3 then, it was
+held in its first cycle. That leaves ``lost_count`` at zero and no clear due, and a
+full-line drain is not an eviction, so the beat wins its pair and writes
+before the drain reads it.
+
+Holds can now come back to back, a clear hold before or after a win, or two
+wins for the reads of one eviction. The S2 beat reads its slot again in every
+held cycle and builds its view from the last read and the regfile write made
+on that edge, so a run of holds needs nothing new in S2. In revision A no run
+was longer than one cycle.
+
+Bounds
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Revision B
+   * - Lost cycles before a win
+     - 4, the fifth arbitration is won
+   * - A drain read request, from the cycle it is raised to its grant on the
+       pair
+     - at most 4 cycles
+   * - Holds of one beat by ``lost_count``
+     - at most 1
+   * - Holds of one beat by one conflict eviction
+     - at most 2
+   * - Longest run of S3 holds
+     - 15 cycles (revision A 1)
+
+A win by ``lost_count`` follows four cycles in which S3 wrote, so it can hold
+one beat only once. An eviction reads each pair twice and is granted each read
+as it asks, and a clear holds S3 once. No drain is selected while S3 holds, so
+during the stay of one beat the read engine works through at most five drains,
+its current one and four waiting in the queue. At most five clears can hold
+the beat, the one pending when it arrives and those of the first four drains to
+finish, because the last drain's clear is not due before the beat leaves. Five
+evictions and five clears give 15 cycles, so a beat can spend at most 14 cycles
+more in S3 than in revision A. A count win only replaces two eviction holds
+with one and does not raise the bound.
+
+A beat whose pair no drain requests while it is in S3 can only be held by a
+clear, once, as in revision A. The interface's bound from acceptance to bank
+write therefore holds in both revisions without contention, on the spare cycle
+kept in `Latency`_.
+
+A drain that waits under a continuous stream into its pair costs that stream
+one cycle in five. Each line still costs each pair two reads, so the budget of
+`Bank bandwidth`_ is unchanged, and both revisions must reach the workload
+figure.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The count needs five states, so it takes the three flops of the estimate
+alone. The eviction bit adds five flops, one with each of the four drain queue
+entries and one with the read engine. Revision B therefore adds eight flops,
+five more than the estimate of three. The logic comes to about 30 gates. The
+count never passes 4, so the win is ``lost_count[2] || read_evict``.
+
+In revision A the hold came from three flops through two gates. In revision B
+it also depends on ``read_request``, a few gates behind the drain's flops, and
+on the win term. The hold drives the bank address mux, the regfile read address
+and the enables of S1 to S3, so check those paths first on the ECO database.
 
 The frozen design's RTL and scripts stay as they are. The change is a patch in
 ``eco/`` applied to a copy, and a script on the routed slice database, proved
 equivalent to the changed RTL. At most 300 cells of the slice are added or
 moved, the macros stay put, and the new flops join existing clock leaves and
-scan chains. The scoreboard, the top and all clock buffers stay frozen. Both
-revisions are delivered, and the ECO revision has its own sign-off
-configuration named ``eco``.
+scan chains. The scoreboard, the top and all clock buffers stay frozen. The
+revision B database has its own sign-off configuration named ``eco``.
+
+The testbench runs ``arbiter`` on revision B only, and every other run on both
+revisions. The ``conflict`` run on revision B includes a line completed while
+S3 is held, which exercises the order rule above. The combine model keeps the
+arbiter of revision A.
