@@ -248,5 +248,22 @@ test:
 ci:
 	.ci/run
 
+# Revision B sources
+# The copy is patched again whenever the patch differs from the one last
+# applied, because a checkout gives the patch a new date without new content.
+# Other revision B steps can join the rev_b target with rules of their own.
+REV_B := build/rev_b
+.PHONY: rev_b rev_b-rtl
+rev_b: rev_b-rtl
+rev_b-rtl:
+	@if [ -d $(REV_B)/rtl ] && cmp -s eco/rev_b/rtl.patch $(REV_B)/rtl.patch; then \
+		echo "rev_b-rtl: $(REV_B)/rtl is up to date"; \
+	else \
+		echo "rev_b-rtl: applying eco/rev_b/rtl.patch to a copy of rtl/ in $(REV_B)/rtl"; \
+		rm -rf $(REV_B)/rtl $(REV_B)/rtl.patch && mkdir -p $(REV_B) && cp -r rtl $(REV_B)/rtl && \
+		patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(REV_B)/rtl < eco/rev_b/rtl.patch || { rm -rf $(REV_B)/rtl; exit 1; }; \
+		cp eco/rev_b/rtl.patch $(REV_B)/rtl.patch; \
+	fi
+
 clean:
 	rm -rf $(BUILD)
