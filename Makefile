@@ -265,5 +265,21 @@ rev_b-rtl:
 		cp eco/rev_b/rtl.patch $(REV_B)/rtl.patch; \
 	fi
 
+# Revision B testbench
+# tb/ is copied and patched again whenever the patch or tb/ differs in content
+# from what the copy was made from.
+rev_b: rev_b-tb
+.PHONY: rev_b-tb
+rev_b-tb:
+	@sum=$$(cat eco/rev_b/tb.patch tb/* | sha256sum); \
+	if [ -d $(REV_B)/tb ] && [ "$$sum" = "$$(cat $(REV_B)/tb.sum 2>/dev/null)" ]; then \
+		echo "rev_b-tb: $(REV_B)/tb is up to date"; \
+	else \
+		echo "rev_b-tb: applying eco/rev_b/tb.patch to a copy of tb/ in $(REV_B)/tb"; \
+		rm -rf $(REV_B)/tb $(REV_B)/tb.sum && mkdir -p $(REV_B) && cp -r tb $(REV_B)/tb && \
+		patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(REV_B)/tb < eco/rev_b/tb.patch || { rm -rf $(REV_B)/tb; exit 1; }; \
+		echo "$$sum" > $(REV_B)/tb.sum; \
+	fi
+
 clean:
 	rm -rf $(BUILD)
