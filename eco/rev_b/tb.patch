@@ -496,7 +496,7 @@ diff -ruN a/osmanthus_dts_tb.sv b/osmanthus_dts_tb.sv
              stimulus::push_beats(id, 12, 1);
              wait_quiet($sformatf("latency, lane %0d", lane));
          end
-@@ -1005,6 +1071,288 @@
+@@ -1005,6 +1071,295 @@
          wait_quiet("conflict storm");
      endtask
  
@@ -507,6 +507,7 @@ diff -ruN a/osmanthus_dts_tb.sv b/osmanthus_dts_tb.sv
 +    // 48 lines sit on 12 pages, so the stream and the line under test stay
 +    // within the 16 entries of the micro-TLB.
 +    localparam int STREAM_COLUMNS = 24;
++    bit [33:0] stream_lines [$];
 +
 +    // Set up two surfaces whose row 0 hits one bank pair of one slice
 +    // Tiles 16 bytes wide and 1024 rows high put the columns of a row 16 KiB
@@ -521,8 +522,10 @@ diff -ruN a/osmanthus_dts_tb.sv b/osmanthus_dts_tb.sv
 +        low = reference::make_desc(base + 48'(16 * pair), 24'h10_0000, 4, 10, 1);
 +        high = reference::make_desc(base + 48'(16 * (pair + 2)), 24'h10_0000, 4, 10, 1);
 +        used = '0;
++        stream_lines.delete();
 +        for (int column = 0; column < 2 * STREAM_COLUMNS; column++) begin
 +            pa = stimulus::pa_of(low, 32'(column) * 16);
++            stream_lines.push_back(pa[39:6]);
 +            if (dts_pkg::slice_of(pa[39:6]) != 2'(slice) || used[dts_pkg::slot_of(pa[39:6])] || pa[5:4] != 2'(pair)) begin
 +                fail($sformatf("arbiter: stream column %0d leaves slice %0d, pair %0d or its own slot", column, slice, pair));
 +            end
@@ -573,15 +576,19 @@ diff -ruN a/osmanthus_dts_tb.sv b/osmanthus_dts_tb.sv
 +        latency = wlast_of_line[line] - aw_rise_of_line[line];
 +    endtask
 +
-+    function automatic longint stream_end(int ids [3]);
-+        longint last;
-+        last = 0;
-+        for (int k = 0; k < 3; k++) begin
-+            if (chunks[ids[k]].last_accept > last) begin
-+                last = chunks[ids[k]].last_accept;
++    // Find the first AWVALID of the stream's own drains, which come from its fences
++    // No stream chunk has passed all its beats before then, so a drain whose
++    // WLAST comes earlier met the stream throughout.
++    function automatic longint first_stream_drain(bit [33:0] except);
++        longint first;
++        first = -1;
++        foreach (stream_lines[k]) begin
++            if (stream_lines[k] != except && aw_rise_of_line.exists(stream_lines[k])
++                && (first < 0 || aw_rise_of_line[stream_lines[k]] < first)) begin
++                first = aw_rise_of_line[stream_lines[k]];
 +            end
 +        end
-+        return last;
++        return first;
 +    endfunction
 +
 +    // Drain a full line while lanes 0 to 2 stream into its pair 0
@@ -620,15 +627,20 @@ diff -ruN a/osmanthus_dts_tb.sv b/osmanthus_dts_tb.sv
 +        start_stream();
 +        release_lane(3, 20);
 +        wait_wlast(line, what, latency);
-+        $display("[%0d] %s: WLAST %0d cycles after AWVALID, stream accepted until %0d", cycle, what, latency,
-+                 stream_end(ids));
++
++        // Close the chunk, which writes on into the next line
++        stimulus::push_beats(owner, 2, 1);
++        release_lane(3);
++        wait_quiet(what);
++        $display("[%0d] %s: WLAST %0d cycles after AWVALID at %0d, stream drains from %0d", cycle, what, latency,
++                 wlast_of_line[line], first_stream_drain(line));
 +        if (revision == "B") begin
 +            if (latency > STARVED_WLAST_LIMIT) begin
 +                fail($sformatf("%s: WLAST %0d cycles after AWVALID, limit %0d", what, latency, STARVED_WLAST_LIMIT));
 +            end
-+            if (wlast_of_line[line] >= stream_end(ids)) begin
-+                fail($sformatf("%s: the stream ended at %0d, before WLAST at %0d, so the drain was never starved",
-+                               what, stream_end(ids), wlast_of_line[line]));
++            if (wlast_of_line[line] >= first_stream_drain(line)) begin
++                fail($sformatf("%s: WLAST at %0d, after the stream's drains began at %0d, so the drain was never starved",
++                               what, wlast_of_line[line], first_stream_drain(line)));
 +            end
 +`ifdef DTS_BENCH_PROBES
 +            $display("  slice %0d: longest refusal %0d cycles, %0d count wins, longest hold %0d", slice,
@@ -639,11 +651,6 @@ diff -ruN a/osmanthus_dts_tb.sv b/osmanthus_dts_tb.sv
 +            end
 +`endif
 +        end
-+
-+        // Close the chunk, which writes on into the next line
-+        stimulus::push_beats(owner, 2, 1);
-+        release_lane(3);
-+        wait_quiet(what);
 +    endtask
 +
 +    // Evict a stream line under the same kind of stream, on pair 1
@@ -692,15 +699,20 @@ diff -ruN a/osmanthus_dts_tb.sv b/osmanthus_dts_tb.sv
 +        start_stream();
 +        release_lane(3, 20);
 +        wait_wlast(line, what, latency);
-+        $display("[%0d] %s: WLAST %0d cycles after AWVALID, stream accepted until %0d", cycle, what, latency,
-+                 stream_end(ids));
++
++        // Close the chunk after the stream
++        stimulus::push_beats(owner, 3, 1);
++        release_lane(3);
++        wait_quiet(what);
++        $display("[%0d] %s: WLAST %0d cycles after AWVALID at %0d, stream drains from %0d", cycle, what, latency,
++                 wlast_of_line[line], first_stream_drain(line));
 +        if (revision == "B") begin
 +            if (latency > EVICT_WLAST_LIMIT) begin
 +                fail($sformatf("%s: WLAST %0d cycles after AWVALID, limit %0d", what, latency, EVICT_WLAST_LIMIT));
 +            end
-+            if (wlast_of_line[line] >= stream_end(ids)) begin
-+                fail($sformatf("%s: the stream ended at %0d, before WLAST at %0d, so the eviction met no stream",
-+                               what, stream_end(ids), wlast_of_line[line]));
++            if (wlast_of_line[line] >= first_stream_drain(line)) begin
++                fail($sformatf("%s: WLAST at %0d, after the stream's drains began at %0d, so the eviction met no stream",
++                               what, wlast_of_line[line], first_stream_drain(line)));
 +            end
 +`ifdef DTS_BENCH_PROBES
 +            $display("  slice %0d: %0d eviction wins, longest refusal of an eviction %0d cycles, longest hold %0d",
@@ -711,11 +723,6 @@ diff -ruN a/osmanthus_dts_tb.sv b/osmanthus_dts_tb.sv
 +            end
 +`endif
 +        end
-+
-+        // Close the chunk after the stream
-+        stimulus::push_beats(owner, 3, 1);
-+        release_lane(3);
-+        wait_quiet(what);
 +    endtask
 +
 +    // Write one line with no other traffic, after its chunk's divide and its page's refill
@@ -785,7 +792,7 @@ diff -ruN a/osmanthus_dts_tb.sv b/osmanthus_dts_tb.sv
      // Fabric back-pressure, write errors and fence ordering
  
      task automatic test_axi();
-@@ -2164,6 +2512,7 @@
+@@ -2164,6 +2519,7 @@
              "short_reset": test_short_reset();
              "apb_reset": test_apb_reset();
              "random": test_random();
@@ -793,7 +800,7 @@ diff -ruN a/osmanthus_dts_tb.sv b/osmanthus_dts_tb.sv
              default: fail($sformatf("unknown test %s", test_name));
          endcase
  
-@@ -2171,6 +2520,9 @@
+@@ -2171,6 +2527,9 @@
          reference::check_final_memory();
          $display("[%0d] %0d chunks retired, %0d data beats, %0d refills, %0d bytes checked at completion",
                   cycle, retired, data_beats, tlb_requests, checked_bytes);
