@@ -63,7 +63,7 @@ diff -ruN a/dts_ref_pkg.sv b/dts_ref_pkg.sv
 diff -ruN a/dts_tb_arb_probe.sv b/dts_tb_arb_probe.sv
 --- a/dts_tb_arb_probe.sv
 +++ b/dts_tb_arb_probe.sv
-@@ -0,0 +1,120 @@
+@@ -0,0 +1,125 @@
 +// Bank-pair arbiter probe
 +
 +module dts_tb_arb_probe #(
@@ -134,7 +134,12 @@ diff -ruN a/dts_tb_arb_probe.sv b/dts_tb_arb_probe.sv
 +                end
 +            end
 +            expected = reference::arbitrate(arb_in, lost_count);
++            // Report the first difference of each slice since the last clear_arbiter_stats
 +            if ({read_grant, clear_grant, write_hold} != {expected.read_grant, expected.clear_grant, expected.write_hold}) begin
++                model_differences[SLICE]++;
++            end
++            if ({read_grant, clear_grant, write_hold} != {expected.read_grant, expected.clear_grant, expected.write_hold}
++                && model_differences[SLICE] == 1) begin
 +                fail($sformatf("slice %0d arbiter: grant %b clear %b hold %b, revision %s expects %b %b %b (request %b, write %b on pair %0d, evict %b)",
 +                               SLICE, read_grant, clear_grant, write_hold, revision, expected.read_grant,
 +                               expected.clear_grant, expected.write_hold, read_request, write_valid, write_pair,
@@ -274,7 +279,7 @@ diff -ruN a/dts_tb_pkg.sv b/dts_tb_pkg.sv
      // Cycles from the beat that completes a line to its awvalid, for a beat that meets no contention
      localparam int LINE_LATENCY_LIMIT = 10;
  
-@@ -55,6 +68,29 @@
+@@ -55,6 +68,30 @@
      longint probe_accept [bit [33:0]];
      longint probe_aw [bit [33:0]];
  
@@ -299,12 +304,13 @@ diff -ruN a/dts_tb_pkg.sv b/dts_tb_pkg.sv
 +    int evict_wait_max [4] = '{0, 0, 0, 0};
 +    int count_wins [4] = '{0, 0, 0, 0};
 +    int evict_wins [4] = '{0, 0, 0, 0};
++    int model_differences [4] = '{0, 0, 0, 0};
 +    longint arbiter_cycles_checked = 0;
 +
      // IOMMU
      int iommu_latency_min = 2;
      int iommu_latency_max = 6;
-@@ -131,6 +167,9 @@
+@@ -131,6 +168,9 @@
      localparam int RES_QUEUED = 37;
      localparam int RES_AHEAD = 38;
      localparam int RES_SHORT_FIRST = 40;
@@ -314,7 +320,7 @@ diff -ruN a/dts_tb_pkg.sv b/dts_tb_pkg.sv
  
      // Register map
      localparam bit [11:0] REG_ID = 12'h000;
-@@ -157,6 +196,49 @@
+@@ -157,6 +197,50 @@
              && lane_queue[2].size() == 0 && lane_queue[3].size() == 0;
      endfunction
  
@@ -358,13 +364,14 @@ diff -ruN a/dts_tb_pkg.sv b/dts_tb_pkg.sv
 +            evict_wait_max[slice] = 0;
 +            count_wins[slice] = 0;
 +            evict_wins[slice] = 0;
++            model_differences[slice] = 0;
 +        end
 +    endfunction
 +
      class stimulus;
  
          static function automatic bit [127:0] next_pattern();
-@@ -311,6 +393,10 @@
+@@ -311,6 +395,10 @@
                      chunks[beat.chunk].last_accept = cycle;
                  end
              end
@@ -463,21 +470,26 @@ diff -ruN a/osmanthus_dts_tb.sv b/osmanthus_dts_tb.sv
      // Record the rate of 256-byte chunks, each lane switching between two surfaces
      task automatic test_short_chunks();
          int chunks_per_lane;
-@@ -571,6 +618,24 @@
+@@ -571,13 +618,38 @@
          probe_aw.delete();
      endtask
  
 +    // Hold beats of a chunk that met no contention to the bank write limit
 +    // Only a probe build sees the bank write. Without it the AW bound above
 +    // stands in, because a drain reads the line only after the write.
-+    function automatic void check_bank_writes(int id, int first, int last, string what);
++    function automatic void check_bank_writes(int id, int first, int last, string what, inout int worst);
 +`ifdef DTS_BENCH_PROBES
 +        for (int k = first; k <= last; k++) begin
 +            bit [127:0] data;
 +            data = writes[chunk_writes[id][k]].data;
 +            if (!bank_latency_of_data.exists(data)) begin
 +                fail($sformatf("%s: beat %0d of seq %0d never reached its bank", what, k, chunks[id].seq));
-+            end else if (bank_latency_of_data[data] > BANK_WRITE_LIMIT) begin
++                continue;
++            end
++            if (bank_latency_of_data[data] > worst) begin
++                worst = bank_latency_of_data[data];
++            end
++            if (bank_latency_of_data[data] > BANK_WRITE_LIMIT) begin
 +                fail($sformatf("%s: beat %0d of seq %0d written to its bank %0d cycles after acceptance, limit %0d",
 +                               what, k, chunks[id].seq, bank_latency_of_data[data], BANK_WRITE_LIMIT));
 +            end
@@ -488,15 +500,32 @@ diff -ruN a/osmanthus_dts_tb.sv b/osmanthus_dts_tb.sv
      task automatic test_latency();
          desc_t desc;
          int id;
-@@ -585,6 +650,7 @@
++        int bank_worst;
+         longint worst;
+         desc = reference::make_desc(stimulus::fresh_region(), 24'd4096, 12, 0, 1);
+         commit(RES_LINEAR, desc);
+         worst = 0;
++        bank_worst = 0;
+         for (int lane = 0; lane < 4; lane++) begin
+             id = stimulus::start_chunk(lane, RES_LINEAR, 32'(lane) * 4096, 17'd256);
+             stimulus::push_beats(id, 3, 0);
+@@ -585,11 +657,15 @@
              probe_beat(id, 0);
              wait_cycles(60);
              check_probes($sformatf("latency, lane %0d", lane), worst);
-+            check_bank_writes(id, 3, 3, $sformatf("latency, lane %0d", lane));
++            check_bank_writes(id, 3, 3, $sformatf("latency, lane %0d", lane), bank_worst);
              stimulus::push_beats(id, 12, 1);
              wait_quiet($sformatf("latency, lane %0d", lane));
          end
-@@ -1005,6 +1071,295 @@
+         $display("[%0d] latency: full line on AW at most %0d cycles after its last beat", cycle, worst);
+         $display("FIGURE line_to_aw_cycles %0d", worst);
++`ifdef DTS_BENCH_PROBES
++        $display("FIGURE bank_write_cycles %0d", bank_worst);
++`endif
+     endtask
+ 
+     // Stream whole lines into each slice in turn
+@@ -1005,6 +1081,300 @@
          wait_quiet("conflict storm");
      endtask
  
@@ -726,7 +755,7 @@ diff -ruN a/osmanthus_dts_tb.sv b/osmanthus_dts_tb.sv
 +    endtask
 +
 +    // Write one line with no other traffic, after its chunk's divide and its page's refill
-+    task automatic test_quiet_line(input int slice, inout longint worst);
++    task automatic test_quiet_line(input int slice, inout longint worst, inout int bank_worst);
 +        desc_t desc;
 +        bit [31:0] found [$];
 +        bit [39:0] pa;
@@ -752,7 +781,7 @@ diff -ruN a/osmanthus_dts_tb.sv b/osmanthus_dts_tb.sv
 +        probe_beat(id, 1);
 +        wait_quiet(what);
 +        check_probes(what, worst);
-+        check_bank_writes(id, 0, 3, what);
++        check_bank_writes(id, 0, 3, what, bank_worst);
 +        latency = wlast_of_line[line] - aw_rise_of_line[line];
 +        if (latency != QUIET_WLAST_CYCLES) begin
 +            fail($sformatf("%s: WLAST %0d cycles after AWVALID, expected %0d", what, latency, QUIET_WLAST_CYCLES));
@@ -764,15 +793,20 @@ diff -ruN a/osmanthus_dts_tb.sv b/osmanthus_dts_tb.sv
 +        longint starved_worst;
 +        longint evict_worst;
 +        longint quiet_worst;
++        int bank_worst;
 +        if (revision != "B") begin
 +            $display("[%0d] arbiter: revision %s has no drain priority, so the revision B bounds are not applied",
 +                     cycle, revision);
 +        end
 +        quiet_worst = 0;
++        bank_worst = 0;
 +        for (int slice = 0; slice < 4; slice++) begin
-+            test_quiet_line(slice, quiet_worst);
++            test_quiet_line(slice, quiet_worst, bank_worst);
 +        end
 +        $display("FIGURE line_to_aw_cycles %0d", quiet_worst);
++`ifdef DTS_BENCH_PROBES
++        $display("FIGURE bank_write_cycles %0d", bank_worst);
++`endif
 +        starved_worst = 0;
 +        evict_worst = 0;
 +        for (int slice = 0; slice < 4; slice++) begin
@@ -792,7 +826,7 @@ diff -ruN a/osmanthus_dts_tb.sv b/osmanthus_dts_tb.sv
      // Fabric back-pressure, write errors and fence ordering
  
      task automatic test_axi();
-@@ -2164,6 +2519,7 @@
+@@ -2164,6 +2534,7 @@
              "short_reset": test_short_reset();
              "apb_reset": test_apb_reset();
              "random": test_random();
@@ -800,7 +834,7 @@ diff -ruN a/osmanthus_dts_tb.sv b/osmanthus_dts_tb.sv
              default: fail($sformatf("unknown test %s", test_name));
          endcase
  
-@@ -2171,6 +2527,9 @@
+@@ -2171,6 +2542,9 @@
          reference::check_final_memory();
          $display("[%0d] %0d chunks retired, %0d data beats, %0d refills, %0d bytes checked at completion",
                   cycle, retired, data_beats, tlb_requests, checked_bytes);
