@@ -281,5 +281,40 @@ rev_b-tb:
 		echo "$$sum" > $(REV_B)/tb.sum; \
 	fi
 
+# Revision B ECO on the slice
+# Revision B is synthesized from the patched sources with revision A's script
+# and settings, in the flow variant rev_b. The round then edits a copy of
+# revision A's layout of record and writes its own database in rev_b, followed
+# by the final report and the GDS there. OpenROAD reads its script as it runs,
+# so the round runs a copy of it.
+# Later routing passes are eco_route.tcl's, on the nets that the pass before
+# listed. Setup is repaired without margin, as in revision A's round.
+rev_b_results := $(BUILD)/dts_slice/results/asap7/dts_slice/rev_b
+REV_B_SETUP_MARGIN ?= 0
+REV_B_HOLD_MARGIN ?= 5
+.PHONY: synth-rev_b-dts_slice eco-rev_b-dts_slice signoff-rev_b-dts_slice
+rev_b: eco-rev_b-dts_slice
+synth-rev_b-dts_slice eco-rev_b-dts_slice: override NUM_CORES = 4
+synth-rev_b-dts_slice: rev_b-rtl
+	$(call orfs,dts_slice) FLOW_VARIANT=rev_b SLICE_RTL_DIR=$(CURDIR)/$(REV_B)/rtl synth
+eco-rev_b-dts_slice: synth-rev_b-dts_slice
+	mkdir -p $(rev_b_results)
+	cp flow/scripts/eco_rev_b.tcl flow/scripts/eco_route.tcl $(rev_b_results)/
+	rm -f $(rev_b_results)/eco_reroute.txt
+	$(call orfs,dts_slice) FLOW_VARIANT=rev_b ECO_FROM=$(call variant,dts_slice) \
+		ECO_SETUP_MARGIN=$(REV_B_SETUP_MARGIN) ECO_HOLD_REPAIR_MARGIN=$(REV_B_HOLD_MARGIN) \
+		ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
+		RUN_SCRIPT=$(rev_b_results)/eco_rev_b.tcl RUN_LOG_NAME_STEM=5_4_eco_rev_b run
+	for pass in $$(seq 2 $(ECO_ROUTE_PASSES)); do \
+		if [ ! -s $(rev_b_results)/eco_reroute.txt ]; then break; fi; \
+		echo "eco-rev_b: pass $$pass"; \
+		$(call orfs,dts_slice) FLOW_VARIANT=rev_b ECO_PASS=$$pass ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
+			RUN_SCRIPT=$(rev_b_results)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$pass run || exit 1; \
+	done
+	$(call orfs,dts_slice) FLOW_VARIANT=rev_b do-6_report do-gds
+signoff-rev_b-dts_slice: eco-rev_b-dts_slice
+	signoff run signoff/dts_slice_rev_b.toml
+signoff: signoff-rev_b-dts_slice
+
 clean:
 	rm -rf $(BUILD)

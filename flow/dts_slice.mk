@@ -4,6 +4,13 @@ export RTL_FILES = dts_pkg.sv dts_slice.sv dts_slice_queue.sv dts_bank_arb.sv dt
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
+# Revision B synthesizes the patched copy of the sources (make rev_b-rtl) when
+# SLICE_RTL_DIR names it. Left empty, revision A reads rtl/.
+SLICE_RTL_DIR ?=
+ifneq ($(SLICE_RTL_DIR),)
+export VERILOG_FILES = $(addprefix $(SLICE_RTL_DIR)/,$(RTL_FILES))
+endif
+
 export DESIGN_NAME = dts_slice
 export SDC_FILE = $(FLOW_SDC)
 

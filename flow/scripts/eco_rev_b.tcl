@@ -1,0 +1,1161 @@
+# Revision B ECO on the routed slice
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set started [clock seconds]
+proc progress {message} {
+  puts [format "eco_rev_b: %s (%.1f min)" $message [expr {([clock seconds] - $::started) / 60.0}]]
+}
+
+# Load revision A's layout of record
+set from ../$::env(ECO_FROM)
+load_design $from/6_final.odb $from/6_1_fill.sdc
+source $::env(FASTROUTE_TCL)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read its extraction at both corners
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$from/6_0_routed.spef
+}
+proc timing_status {label} {
+  progress [format "%s: setup %.1f ps, hold %.1f ps, %d setup and %d hold endpoints failing, %d slew, %d capacitance misses" \
+    $label [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}] \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+timing_status "revision A"
+
+# Read the revision B netlist into a database of its own
+set db_b [odb::dbDatabase_create]
+odb::read_db $db_b $::env(RESULTS_DIR)/1_synth.odb
+set block_b [[$db_b getChip] getBlock]
+progress "revision B netlist: [llength [$block_b getInsts]] cells"
+
+# Sort masters into logic, flops, clock gates, ties and macros. Each logic
+# master gets a proc that computes its output from its inputs, bit-parallel.
+proc master_kind {master} {
+  set name [$master getName]
+  if {[$master isBlock]} { return macro }
+  if {[$master getType] ne "CORE"} { return physical }
+  if {[regexp {^(SDFH|DFF)} $name]} { return flop }
+  if {[string match ICG* $name]} { return clock_gate }
+  if {[string match TIEHI* $name]} { return tie_high }
+  if {[string match TIELO* $name]} { return tie_low }
+  if {[llength [$master getMTerms]] <= 2 && ![string match *_ASAP7_* $name]} { return physical }
+  return logic
+}
+proc logic_proc {master} {
+  set name [$master getName]
+  set proc_name ::logic::$name
+  if {[info procs $proc_name] ne ""} { return $proc_name }
+  set inputs {}
+  set output ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {[$mterm getIoType] eq "INPUT"} {
+      lappend inputs [$mterm getName]
+    } else {
+      set output [$mterm getName]
+    }
+  }
+  set function [[lindex [get_lib_pins */$name/$output] 0] function]
+  regsub -all {\m([A-Z][A-Z0-9]*)\M} $function {$\1} body
+  set body [string map {! ~ * & + |} $body]
+  namespace eval ::logic {}
+  proc $proc_name $inputs "expr {($body) & \$::signature_mask}"
+  dict set ::logic_pins $name [list $inputs $output]
+  return $proc_name
+}
+
+# Give every net of a block a signature, its value under 1024 random patterns
+# of the registers, macro outputs and input ports. Those sources take the same
+# patterns in both revisions, so nets of equal function get equal signatures
+# whatever gates and buffers build them. A net behind a clock gate's output is
+# a clock and gets none.
+set signature_width 1024
+set signature_mask [expr {(1 << $signature_width) - 1}]
+expr {srand(7)}
+proc source_signature {key} {
+  if {![dict exists $::source_signatures $key]} {
+    set value 0
+    for {set word 0} {$word < $::signature_width / 32} {incr word} {
+      set value [expr {($value << 32) | int(rand() * 4294967296.0)}]
+    }
+    dict set ::source_signatures $key $value
+  }
+  return [dict get $::source_signatures $key]
+}
+set source_signatures {}
+
+# Synthesis leaves a few flops with bare numbers for names, which differ
+# between the revisions. Until they are paired, all such flops of one module
+# share one source.
+set flop_pairs {}
+proc flop_key {tag name} {
+  if {![regexp {^(.*/)?_[0-9]+_$} $name -> module]} { return $name }
+  if {[dict exists $::flop_pairs $tag $name]} { return [dict get $::flop_pairs $tag $name] }
+  return "unnamed:$module"
+}
+
+proc net_signature {tag net} {
+  upvar #0 signatures_$tag memo
+  set name [$net getName]
+  if {[info exists memo($name)]} { return $memo($name) }
+  set memo($name) 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [set memo($name) [source_signature port:[$bterm getName]]]
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return 0 }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  switch [master_kind $master] {
+    logic {
+      set function [logic_proc $master]
+      lassign [dict get $::logic_pins [$master getName]] inputs
+      set values {}
+      foreach pin $inputs {
+        set input_net [[$inst findITerm $pin] getNet]
+        set value [expr {$input_net eq "NULL" ? 0 : [net_signature $tag $input_net]}]
+        if {$value eq "clock"} { return [set memo($name) clock] }
+        lappend values $value
+      }
+      set memo($name) [$function {*}$values]
+    }
+    flop { set memo($name) [source_signature flop:[flop_key $tag [$inst getName]]:[[$driver getMTerm] getName]] }
+    macro { set memo($name) [source_signature macro:[$inst getName]/[[$driver getMTerm] getName]] }
+    clock_gate { set memo($name) clock }
+    tie_high { set memo($name) $::signature_mask }
+    default { set memo($name) 0 }
+  }
+  return $memo($name)
+}
+
+# Follow a clock net down through buffers and inverters to its flops
+proc clocked_flops {net} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set kind [master_kind [$inst getMaster]]
+    if {$kind eq "flop"} {
+      lappend flops [$inst getName]
+    } elseif {$kind eq "logic"} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend flops {*}[clocked_flops [$output getNet]]
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+# List the endpoints of a block by name: flop data pins, clock-gate enables,
+# macro inputs and output ports, each with its pin. Clock gates are named after
+# one of their flops, since synthesis numbers them afresh.
+proc block_endpoints {tag block} {
+  set endpoints {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    switch [master_kind [$inst getMaster]] {
+      flop {
+        dict set endpoints D:[flop_key $tag $name] [$inst findITerm D]
+      }
+      clock_gate {
+        set flops [lsort [clocked_flops [[$inst findITerm GCLK] getNet]]]
+        dict set ::gated_flops $tag $name $flops
+        foreach flop $flops {
+          dict set ::flop_gate $tag [flop_key $tag $flop] $name
+        }
+        dict set endpoints ENA:$name [$inst findITerm ENA]
+      }
+      macro {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+          if {[[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+          if {[[$iterm getMTerm] getName] in {clk rclk wclk}} continue
+          dict set endpoints macro:$name/[[$iterm getMTerm] getName] $iterm
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} continue
+    if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+      dict set endpoints port:[$bterm getName] $bterm
+    }
+  }
+  return $endpoints
+}
+# Pair the numbered flops of both revisions by the function of their data
+# input, then let each pair share a source. Where the change reaches that
+# function, the flop keeps its number in both revisions, since its module is
+# synthesized alike.
+proc numbered_flops {tag block} {
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[master_kind [$inst getMaster]] ne "flop" || [flop_key $tag [$inst getName]] eq [$inst getName]} continue
+    set signature [net_signature $tag [[$inst findITerm D] getNet]]
+    dict lappend flops $signature [$inst getName]
+  }
+  return $flops
+}
+set numbered_a [numbered_flops a $block]
+set numbered_b [numbered_flops b $block_b]
+set unpaired_a [concat {*}[dict values $numbered_a]]
+set unpaired_b {}
+dict for {signature names} $numbered_b {
+  if {[llength $names] != 1 || ![dict exists $numbered_a $signature] || [llength [dict get $numbered_a $signature]] != 1} {
+    lappend unpaired_b {*}$names
+    continue
+  }
+  set name_a [dict get $numbered_a $signature]
+  dict set flop_pairs a $name_a $name_a
+  dict set flop_pairs b $names $name_a
+  set unpaired_a [lsearch -all -inline -not -exact $unpaired_a $name_a]
+  progress "numbered flop $names paired with $name_a by function"
+}
+foreach name $unpaired_b {
+  if {$name ni $unpaired_a} { error "eco_rev_b: no counterpart in revision A for the numbered flop $name" }
+  dict set flop_pairs a $name $name
+  dict set flop_pairs b $name $name
+  set unpaired_a [lsearch -all -inline -not -exact $unpaired_a $name]
+  progress "numbered flop $name paired by name"
+}
+array unset signatures_a
+array unset signatures_b
+
+set gated_flops {}
+set flop_gate {}
+set endpoints_a [block_endpoints a $block]
+set endpoints_b [block_endpoints b $block_b]
+progress "endpoints: [dict size $endpoints_a] in revision A, [dict size $endpoints_b] in revision B"
+
+# Pair each revision B clock gate with the revision A gate of most of its flops
+set gate_names {}
+dict for {gate flops} [dict get $gated_flops b] {
+  set votes {}
+  foreach flop $flops {
+    if {[dict exists $flop_gate a $flop]} { dict incr votes [dict get $flop_gate a $flop] }
+  }
+  if {![dict size $votes]} { error "eco_rev_b: clock gate $gate has no counterpart in revision A" }
+  set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  dict set gate_names $gate $best
+  set sink [dict get $endpoints_b ENA:$gate]
+  set endpoints_b [dict remove $endpoints_b ENA:$gate]
+  dict set endpoints_b ENA:$best $sink
+}
+
+
+# Index revision A's nets by signature
+proc index_signatures {} {
+  array unset ::signatures_a
+  set ::nets_by_signature {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set signature [net_signature a $net]
+    if {$signature ne "clock"} { dict lappend ::nets_by_signature $signature $net }
+  }
+}
+
+# List the endpoints whose function in revision A differs from revision B's
+proc sink_signature {tag sink} {
+  set net [$sink getNet]
+  return [expr {$net eq "NULL" ? 0 : [net_signature $tag $net]}]
+}
+proc differing_endpoints {} {
+  set keys {}
+  dict for {key sink_b} $::endpoints_b {
+    if {![dict exists $::endpoints_a $key] || [sink_signature b $sink_b] ne [sink_signature a [dict get $::endpoints_a $key]]} {
+      lappend keys $key
+    }
+  }
+  return $keys
+}
+index_signatures
+set first_differing [differing_endpoints]
+progress "[dict size $nets_by_signature] functions among revision A's nets, [llength $first_differing] endpoints differ"
+
+# Pick the revision A net that serves a function: the one nearest its logic,
+# ahead of repair and hold buffers, with the fewest loads
+proc serving_net {signature} {
+  if {![dict exists $::nets_by_signature $signature]} { return "" }
+  set best ""
+  foreach net [dict get $::nets_by_signature $signature] {
+    if {[$net getSigType] eq "CLOCK" || [$net isSpecial] || [dict exists $::redriven [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    set buffered [expr {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]}]
+    set rank [list $buffered [llength [$net getITerms]]]
+    if {$best eq "" || [lindex $rank 0] < [lindex $best_rank 0] ||
+        ([lindex $rank 0] == [lindex $best_rank 0] && [lindex $rank 1] < [lindex $best_rank 1])} {
+      set best $net
+      set best_rank $rank
+    }
+  }
+  return $best
+}
+
+# Name a new cell or net after its revision B counterpart
+proc new_name {kind name} {
+  regexp {^(.*/)?([^/]*)$} $name -> scope leaf
+  set base "${scope}rev_b_[string trim $leaf _]"
+  set candidate $base
+  set count 0
+  while {[expr {$kind eq "cell" ? [$::block findInst $candidate] : [$::block findNet $candidate]}] ne "NULL"} {
+    set candidate ${base}_[incr count]
+  }
+  return $candidate
+}
+
+# Describe each signal net by its pins, their cells' footprints and places.
+# The threshold variants of a cell share one layout, so the suffix is left out.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] $footprint [$inst getLocation] [$inst getOrient]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+# Take the fillers out, record every net and cell, and open the incremental
+# route ahead of the first edit
+remove_fillers
+set before_nets {}
+foreach net [signal_nets $block] {
+  dict set before_nets [$net getName] [net_pins $net]
+}
+set before_cells {}
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+progress "[dict size $before_nets] signal nets and [dict size $before_cells] cells recorded"
+global_route -start_incremental
+
+# Build the function of a revision B net in revision A. A net of equal function
+# serves where there is one, a buffer of revision B is passed over, and any
+# other driver is copied with its inputs built in turn.
+set built {}
+set redriven {}
+set dead_candidates {}
+set added_cells {}
+set new_flops {}
+set scan_en [[$block findBTerm scan_en] getNet]
+proc build_net {net_b} {
+  set name [$net_b getName]
+  if {[dict exists $::built $name]} { return [dict get $::built $name] }
+  set net [serving_net [net_signature b $net_b]]
+  if {$net ne ""} { return $net }
+  set driver [$net_b getFirstOutput]
+  if {$driver eq "NULL"} { error "eco_rev_b: $name has no driver and no counterpart in revision A" }
+  set inst_b [$driver getInst]
+  set master_name [[$inst_b getMaster] getName]
+  switch [master_kind [$inst_b getMaster]] {
+    logic {
+      if {[string match BUF* $master_name]} {
+        return [build_net [[$inst_b findITerm A] getNet]]
+      }
+      set net [odb::dbNet_create $::block [new_name net $name]]
+      dict set ::built $name $net
+      copy_cell $inst_b $net
+    }
+    flop {
+      set net [odb::dbNet_create $::block [new_name net $name]]
+      dict set ::built $name $net
+      new_flop $inst_b $net
+    }
+    default { error "eco_rev_b: $name is driven by $master_name [$inst_b getName]" }
+  }
+  return $net
+}
+
+# Copy a revision B logic cell, its output on the given net
+proc copy_cell {inst_b output_net} {
+  set master [$::db findMaster [[$inst_b getMaster] getName]]
+  set inst [odb::dbInst_create $::block $master [new_name cell [$inst_b getName]]]
+  lappend ::added_cells $inst
+  foreach iterm_b [$inst_b getITerms] {
+    set net_b [$iterm_b getNet]
+    if {$net_b eq "NULL" || [$net_b getSigType] in {POWER GROUND}} continue
+    set iterm [$inst findITerm [[$iterm_b getMTerm] getName]]
+    if {[$iterm_b isOutputSignal]} {
+      $iterm connect $output_net
+    } else {
+      $iterm connect [build_net $net_b]
+    }
+  }
+  return $inst
+}
+
+# Add a new register as the scan twin of its revision B flop, under the same
+# name. Its clock leaf and scan link are chosen once it is placed.
+proc new_flop {inst_b output_net} {
+  set name [$inst_b getName]
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst_b getMaster] getName] -> drive vt]} {
+    error "eco_rev_b: new flop $name is a [[$inst_b getMaster] getName]"
+  }
+  set inst [odb::dbInst_create $::block [$::db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+  lappend ::added_cells $inst
+  lappend ::new_flops [list $inst $inst_b]
+  dict set ::endpoints_a D:$name [$inst findITerm D]
+  [$inst findITerm QN] connect $output_net
+  [$inst findITerm SE] connect $::scan_en
+  [$inst findITerm D] connect [build_net [[$inst_b findITerm D] getNet]]
+}
+
+# Collect the revision B nets behind the differing endpoints whose function no
+# revision A net has
+proc changed_region {keys} {
+  set region {}
+  set pending {}
+  foreach key $keys {
+    set net [[dict get $::endpoints_b $key] getNet]
+    if {$net ne "NULL"} { lappend pending $net }
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set name [$net getName]
+    if {[dict exists $region $name] || [dict exists $::built $name]} continue
+    if {[serving_net [net_signature b $net]] ne ""} continue
+    dict set region $name $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [master_kind [[$driver getInst] getMaster]] ne "logic"} continue
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
+    }
+  }
+  return $region
+}
+
+# Drive named revision A nets with their revision B function, where revision B
+# keeps the name. These are mostly the arbiter's outputs (hold, read_grant and
+# the bank pins), and the logic behind them is the same in both revisions, so
+# it keeps its cells. Each round takes the names nearest the sources.
+for {set round 1} {$round <= 4} {incr round} {
+  set region [changed_region [differing_endpoints]]
+  set named {}
+  dict for {name net_b} $region {
+    if {[regexp {(^|/)(_[0-9]+_|net[0-9]+)$} $name]} continue
+    set net_a [$block findNet $name]
+    if {$net_a eq "NULL" || [$net_a getSigType] eq "CLOCK" || [$net_a isSpecial] || [dict exists $redriven $name]} continue
+    set driver [$net_b getFirstOutput]
+    if {$driver eq "NULL" || [master_kind [[$driver getInst] getMaster]] ne "logic"} continue
+    dict set named $name $net_b
+  }
+  set upstream {}
+  dict for {name net_b} $named {
+    set seen {}
+    set pending {}
+    foreach iterm [[[$net_b getFirstOutput] getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
+    }
+    set behind 0
+    while {[llength $pending] && !$behind} {
+      set pending [lassign $pending net]
+      set other [$net getName]
+      if {[dict exists $seen $other] || ![dict exists $region $other]} continue
+      dict set seen $other 1
+      if {[dict exists $named $other]} { set behind 1 }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [master_kind [[$driver getInst] getMaster]] ne "logic"} continue
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
+      }
+    }
+    if {!$behind} { lappend upstream $name }
+  }
+  if {![llength $upstream]} break
+  foreach name $upstream {
+    set net_b [dict get $named $name]
+    set net_a [$block findNet $name]
+    set old_driver [$net_a getFirstOutput]
+    dict set redriven $name 1
+    dict set built $name $net_a
+    if {$old_driver ne "NULL"} {
+      lappend dead_candidates [[$old_driver getInst] getName]
+      $old_driver disconnect
+    }
+    copy_cell [[$net_b getFirstOutput] getInst] $net_a
+  }
+  progress "round $round drives [llength $upstream] named nets anew: [lsort $upstream]"
+  index_signatures
+}
+
+# Feed every endpoint that still differs from the new logic
+set rewired {}
+foreach key [differing_endpoints] {
+  set sink_b [dict get $endpoints_b $key]
+  if {![dict exists $endpoints_a $key]} {
+    regexp {^D:(.*)$} $key -> name
+    build_net [[[$block_b findInst $name] findITerm QN] getNet]
+    continue
+  }
+  set sink [dict get $endpoints_a $key]
+  set net [build_net [$sink_b getNet]]
+  set old_net [$sink getNet]
+  if {$old_net ne "NULL" && [$old_net getFirstOutput] ne "NULL"} {
+    lappend dead_candidates [[[$old_net getFirstOutput] getInst] getName]
+  }
+  $sink disconnect
+  $sink connect $net
+  lappend rewired $key
+}
+progress "[llength $rewired] endpoints fed from the new logic, [llength $added_cells] cells added, [llength $new_flops] of them flops"
+foreach key $rewired { puts "eco_rev_b:   $key" }
+
+# Remove the cells that no longer drive anything, from the old drivers of the
+# changed nets back through their inputs
+set removed_cells {}
+set added_names {}
+foreach inst $added_cells { dict set added_names [$inst getName] 1 }
+while {[llength $dead_candidates]} {
+  set dead_candidates [lassign $dead_candidates name]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [dict exists $added_names $name]} continue
+  if {[master_kind [$inst getMaster]] ni {logic flop tie_high tie_low}} continue
+  set used 0
+  set outputs {}
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $net
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} { set used 1 }
+    } else {
+      lappend inputs $net
+    }
+  }
+  if {$used} continue
+  lappend removed_cells [list $name [[$inst getMaster] getName]]
+  odb::dbInst_destroy $inst
+  foreach net $outputs { odb::dbNet_destroy $net }
+  foreach net $inputs {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} { lappend dead_candidates [[$driver getInst] getName] }
+  }
+}
+progress "[llength $removed_cells] cells removed"
+foreach item $removed_cells { puts "eco_rev_b:   removed [lindex $item 1] [lindex $item 0]" }
+
+# Check every endpoint against revision B again
+index_signatures
+set left [differing_endpoints]
+if {[llength $left]} {
+  foreach key $left { puts "eco_rev_b: $key still differs" }
+  error "eco_rev_b: [llength $left] endpoints still differ from revision B"
+}
+progress "every endpoint now has its revision B function"
+
+foreach inst $added_cells {
+  puts "eco_rev_b:   added [[$inst getMaster] getName] [$inst getName]"
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Place each new cell at the mean of the cells it connects to, new ones by
+# their own estimate, and repeat until the estimates settle
+proc connected_places {inst} {
+  set places {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || $net eq $::scan_en} continue
+    if {[llength [$net getITerms]] > 40} continue
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} continue
+      if {[dict exists $::estimates [$other_inst getName]]} {
+        lappend places {*}[dict get $::estimates [$other_inst getName]]
+      } elseif {[$other_inst getPlacementStatus] ne "NONE"} {
+        lappend places {*}[center $other_inst]
+      }
+    }
+  }
+  return $places
+}
+set arbiter_places {}
+foreach inst [$block getInsts] {
+  if {[string match u_bank_arb/* [$inst getName]] && [$inst getPlacementStatus] ne "NONE"} {
+    lappend arbiter_places {*}[center $inst]
+  }
+}
+proc mean_place {places} {
+  set x 0
+  set y 0
+  foreach {px py} $places {
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set count [expr {[llength $places] / 2}]
+  return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+}
+set estimates {}
+set start [mean_place $arbiter_places]
+foreach inst $added_cells { dict set estimates [$inst getName] $start }
+for {set iteration 0} {$iteration < 8} {incr iteration} {
+  foreach inst $added_cells {
+    set places [connected_places $inst]
+    if {[llength $places]} { dict set estimates [$inst getName] [mean_place $places] }
+  }
+}
+foreach inst $added_cells {
+  lassign [dict get $estimates [$inst getName]] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+progress "[llength $added_cells] new cells placed near their connections"
+
+# Clock each new flop from an existing leaf of its own clock: the nearest
+# leaf that already clocks a flop sharing the flop's revision B clock net
+set clock_leaves {}
+foreach item $new_flops {
+  lassign $item inst inst_b
+  set leaves {}
+  foreach iterm [[[$inst_b findITerm CLK] getNet] getITerms] {
+    set other [$block findInst [flop_key a [[$iterm getInst] getName]]]
+    if {$other eq "NULL" || $other eq $inst || [master_kind [$other getMaster]] ne "flop"} continue
+    set leaf [[$other findITerm CLK] getNet]
+    if {$leaf ne "NULL"} { dict set leaves [$leaf getName] $leaf }
+  }
+  if {![dict size $leaves]} { error "eco_rev_b: no clock leaf found for [$inst getName]" }
+  lassign [center $inst] flop_x flop_y
+  set best ""
+  foreach leaf [dict values $leaves] {
+    set driver [[$leaf getFirstOutput] getInst]
+    lassign [center $driver] x y
+    set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  [$inst findITerm CLK] connect $best
+  dict lappend clock_leaves [$best getName] [$inst getName]
+  progress [format "%s clocked by %s, whose buffer %s is %.1f um away" [$inst getName] [$best getName] \
+    [[[$best getFirstOutput] getInst] getName] [expr {double($best_distance) / $dbu}]]
+}
+
+# Tell whether a load is the next link of a chain, directly or through buffers
+proc chain_link {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SI"} { return 1 }
+  set inst [$iterm getInst]
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return 0 }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} { return 1 }
+  }
+  foreach load [$net getITerms] {
+    if {$load ne [$inst findITerm Y] && [chain_link $load]} { return 1 }
+  }
+  return 0
+}
+
+# Join each new flop to a scan chain right behind its nearest stitched flop,
+# which then feeds the new flop and no longer its old successor
+foreach item $new_flops {
+  set inst [lindex $item 0]
+  lassign [center $inst] flop_x flop_y
+  set best ""
+  foreach other [$block getInsts] {
+    if {![string match SDFH* [[$other getMaster] getName]] || [[$other findITerm SI] getNet] eq "NULL"} continue
+    lassign [center $other] x y
+    set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  set link [[$best findITerm QN] getNet]
+  set own [[$inst findITerm QN] getNet]
+  set successors {}
+  foreach load [$link getITerms] {
+    if {[$load isOutputSignal] || ![chain_link $load]} continue
+    lappend successors "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    $load disconnect
+    $load connect $own
+  }
+  foreach bterm [$link getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} continue
+    lappend successors [$bterm getName]
+    $bterm disconnect
+    $bterm connect $own
+  }
+  [$inst findITerm SI] connect $link
+  progress "[$inst getName] joins the chain after [$best getName], ahead of [join $successors {, }]"
+}
+timing_status "after the edits"
+
+# Repair slew, capacitance, setup and hold where the edits broke them. Old
+# nets keep their extracted parasitics and new ones are timed without wires
+# (EST-0027), so the margins stand for the new wires. Pin swaps and gate
+# clones are left out, so that only buffers, sizes and thresholds change.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+timing_status "after repair_design"
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
+timing_status "after setup repair"
+repair_timing -hold -hold_margin $::env(ECO_HOLD_REPAIR_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -skip_pin_swap -skip_gate_cloning
+timing_status "after hold repair"
+
+# Lock every cell that the round left alone, so that legalization moves only
+# new and resized cells
+set locked {}
+set resized 0
+set created 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name]} {
+    incr created
+    continue
+  }
+  if {[lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set removed [expr {[dict size $before_cells] + $created - [llength [$block getInsts]]}]
+progress "$created cells added, $resized resized, $removed removed, [llength $locked] locked"
+
+# Legalize the new and resized cells
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 1] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+progress "$moved cells moved from their routed places"
+
+# Take the wires off every net whose pins changed or moved. Global routing then
+# gives them new guides and the detailed router routes them again.
+set changed {}
+set fresh 0
+foreach net [signal_nets $block] {
+  set name [$net getName]
+  if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq [net_pins $net]} continue
+  dict set changed $name 1
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  } else {
+    incr fresh
+  }
+}
+progress "[dict size $changed] changed nets, $fresh of them new"
+
+# Collect the places that the edits touched: every added, resized or moved
+# cell and every port of a changed net, with 0.2 um around each
+proc bloat {box margin} {
+  return [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+proc overlaps {first second} {
+  lassign $first ax1 ay1 ax2 ay2
+  lassign $second bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+# Span a net's guides, which hold its wires
+proc guide_extent {net} {
+  set extent ""
+  foreach guide [$net getGuides] {
+    set box [bloat [$guide getBox] 0]
+    if {$extent eq ""} {
+      set extent $box
+      continue
+    }
+    lassign $extent x1 y1 x2 y2
+    lassign $box bx1 by1 bx2 by2
+    set extent [list [expr {min($x1, $bx1)}] [expr {min($y1, $by1)}] [expr {max($x2, $bx2)}] [expr {max($y2, $by2)}]]
+  }
+  return $extent
+}
+set margin [expr {$dbu / 5}]
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  lappend touched [bloat [$inst getBBox] $margin]
+}
+foreach name [dict keys $changed] {
+  foreach bterm [[$block findNet $name] getBTerms] {
+    lappend touched [bloat [$bterm getBBox] $margin]
+  }
+}
+
+# Route again every unchanged net with a wire on M1 to M3 over those places.
+# Its fixed wire could keep the router from a new pin (a short on M2 over a
+# hold buffer) or crowd a port (spacing at scan_out[0] on M3), and no later
+# iteration mends either while the wire is held. Taking every layer and half a
+# micron around each place freed 767 nets in the slice, whose first routing
+# iteration then took 18 minutes.
+set neighbours 0
+foreach net [signal_nets $block] {
+  if {[dict exists $changed [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set extent [guide_extent $net]
+  set near {}
+  foreach place $touched {
+    if {$extent eq "" || [overlaps $extent $place]} { lappend near $place }
+  }
+  if {![llength $near]} continue
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set step [odb::dbWirePathShape]
+  $paths begin $wire
+  set hit 0
+  while {!$hit && [$paths getNextPath $path]} {
+    while {!$hit && [$paths getNextShape $step]} {
+      set shape [$step cget -shape]
+      if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] > 3} continue
+      foreach place $near {
+        if {[overlaps [bloat [$shape getBox] 0] $place]} { set hit 1 }
+      }
+    }
+  }
+  $paths -delete
+  $path -delete
+  $step -delete
+  if {!$hit} continue
+  odb::dbWire_destroy $wire
+  dict set changed [$net getName] 1
+  incr neighbours
+}
+progress "[llength $touched] places touched, $neighbours neighbouring nets routed again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_rev_b_congestion.rpt
+set routed $changed
+set pass 1
+set reroute_list $::env(RESULTS_DIR)/eco_reroute.txt
+
+# List a wire as rectangles and vias. The path iterator gives the segments and
+# vias, but not the router's patches, so those are read from the wire's own
+# encoding (opcode 14, four offsets from the last point of their path).
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set step [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $step]} {
+      set shape [$step cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lappend shapes [list via $via {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  $paths -delete
+  $path -delete
+  $step -delete
+
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set patches {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      lappend patches [list [$decoder getLayer] $x $y]
+    }
+  }
+  $decoder -delete
+  set count 0
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) != 14} continue
+    lassign [lindex $patches $count] layer x y
+    lappend shapes [list patch $layer [expr {$x + [$wire getData $index]}] [expr {$y + [$wire getData [expr {$index + 1}]]}] \
+      [expr {$x + [$wire getData [expr {$index + 2}]]}] [expr {$y + [$wire getData [expr {$index + 3}]]}]]
+    incr count
+  }
+  if {$count != [llength $patches]} {
+    error "eco_rev_b: [[$wire getNet] getName] has [llength $patches] patches but $count were read"
+  }
+  return $shapes
+}
+
+# Give the boxes of a wire on M1 to M3, the via ends included
+proc lower_boxes {wire} {
+  set boxes {}
+  foreach shape [wire_shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind via x y
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 3} continue
+        lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    } else {
+      lassign $shape kind layer x1 y1 x2 y2
+      if {[$layer getRoutingLevel] > 3} continue
+      lappend boxes [list [$layer getName] $x1 $y1 $x2 $y2]
+    }
+  }
+  return $boxes
+}
+
+# Hold every net with a wire that is not to be routed as a special net whose
+# wires are special wires. The detailed router then keeps them as obstacles
+# and routes only the others, where it would otherwise route the whole block
+# again. It stops on guides of special nets and crashed on special nets that
+# kept their ordinary wires, so guides and wires are set aside until routing
+# ends. With the held pins special as well, pin access covers only the routed
+# nets' pins (3 s against 170 s on the scoreboard).
+proc hold_nets {block routed} {
+  set held {}
+  foreach net [signal_nets $block] {
+    if {[dict exists $routed [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        lassign $shape kind layer x1 y1 x2 y2
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+      }
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    $wire detach
+    $net setSpecial
+    foreach iterm [$net getITerms] {
+      $iterm setSpecial
+    }
+    lappend held [list $net $wire $guides]
+  }
+  return $held
+}
+
+# Give the held nets back their own wires and guides
+proc release_nets {held} {
+  foreach item $held {
+    lassign $item net wire guides
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    foreach iterm [$net getITerms] {
+      $iterm clearSpecial
+    }
+    $wire attach $net
+    # Create them in reverse, since each new guide goes to the head of the list
+    foreach guide [lreverse $guides] {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
+      set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      $restored setIsJumper $jumper
+      $restored setIsConnectedToTerm $to_term
+    }
+  }
+}
+
+# Collect the signal nets named in the router's remaining markers
+proc marker_nets {block report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set file [open $report]
+  set markers 0
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+      puts "eco_rev_b: marker [string trim $line]"
+    }
+    if {![string match "*srcs:*" $line]} continue
+    puts "eco_rev_b: marker $line"
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets $name 1
+    }
+  }
+  close $file
+  puts "eco_rev_b: $markers router markers name [dict size $nets] signal nets"
+  return $nets
+}
+
+# Tell whether a box corner at x y, facing sx sy, is a convex corner of the
+# union of the boxes on its layer
+proc convex_corner {boxes layer x y sx sy} {
+  foreach point [list [list [expr {$x + $sx}] [expr {$y + $sy}]] [list [expr {$x + $sx}] [expr {$y - $sy}]] \
+    [list [expr {$x - $sx}] [expr {$y + $sy}]]] {
+    lassign $point px py
+    foreach box $boxes {
+      lassign $box box_layer x1 y1 x2 y2
+      if {$box_layer eq $layer && $x1 < $px && $px < $x2 && $y1 < $py && $py < $y2} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Find held wires whose convex corners come closer to those of a routed wire
+# than the corner spacing (M1.S.6 to M3.S.6 at sign-off). The router keeps the
+# other spacing rules against special wires, but not this one. The routed
+# boxes are indexed by tiles of one micron.
+proc corner_conflicts {block routed limit tile} {
+  set index [dict create]
+  foreach name [dict keys $routed] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} continue
+    foreach box [lower_boxes $wire] {
+      lassign $box layer x1 y1 x2 y2
+      for {set tx [expr {($x1 - $limit) / $tile}]} {$tx <= ($x2 + $limit) / $tile} {incr tx} {
+        for {set ty [expr {($y1 - $limit) / $tile}]} {$ty <= ($y2 + $limit) / $tile} {incr ty} {
+          dict lappend index $layer,$tx,$ty [list $name $layer $x1 $y1 $x2 $y2]
+        }
+      }
+    }
+  }
+  set conflicts {}
+  foreach net [signal_nets $block] {
+    set name [$net getName]
+    if {[dict exists $routed $name]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set boxes [lower_boxes $wire]
+    foreach box $boxes {
+      lassign $box layer x1 y1 x2 y2
+      set near {}
+      for {set tx [expr {$x1 / $tile}]} {$tx <= $x2 / $tile} {incr tx} {
+        for {set ty [expr {$y1 / $tile}]} {$ty <= $y2 / $tile} {incr ty} {
+          if {[dict exists $index $layer,$tx,$ty]} {
+            lappend near {*}[dict get $index $layer,$tx,$ty]
+          }
+        }
+      }
+      foreach other [lsort -unique $near] {
+        lassign $other other_name other_layer ox1 oy1 ox2 oy2
+        set dx [expr {max($x1 - $ox2, $ox1 - $x2)}]
+        set dy [expr {max($y1 - $oy2, $oy1 - $y2)}]
+        if {$dx < 0 || $dy < 0 || $dx * $dx + $dy * $dy >= $limit * $limit} continue
+
+        # Keep only pairs of convex corners, since a box whose net goes on
+        # past the corner is held to the ordinary spacing instead
+        set sx [expr {$ox1 >= $x2 ? 1 : -1}]
+        set sy [expr {$oy1 >= $y2 ? 1 : -1}]
+        set hx [expr {$sx > 0 ? $x2 : $x1}]
+        set hy [expr {$sy > 0 ? $y2 : $y1}]
+        set rx [expr {$sx > 0 ? $ox1 : $ox2}]
+        set ry [expr {$sy > 0 ? $oy1 : $oy2}]
+        if {![convex_corner $boxes $layer $hx $hy $sx $sy]} continue
+        set own {}
+        foreach item [dict get $index $layer,[expr {$rx / $tile}],[expr {$ry / $tile}]] {
+          if {[lindex $item 0] eq $other_name} {
+            lappend own [lrange $item 1 end]
+          }
+        }
+        if {![convex_corner $own $layer $rx $ry [expr {-$sx}] [expr {-$sy}]]} continue
+        lappend conflicts [list $name $other_name $layer $hx $hy $rx $ry]
+      }
+    }
+  }
+  return $conflicts
+}
+
+# Route the changed nets with every other net held
+set held [hold_nets $block $routed]
+progress "routing [dict size $routed] nets, [llength $held] held"
+
+# Drop the access points of the last route. The router writes its own back
+# at the end and crashed in dbITerm::setAccessPoint on a pin that still
+# pointed at an old one.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
+foreach access_point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $access_point
+}
+
+set report $::env(REPORTS_DIR)/eco_route_drc_$pass.rpt
+file delete -force $report
+detailed_route -output_drc $report \
+  -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
+  -drc_report_iter_step 5 -verbose 1
+release_nets $held
+
+# List for the next pass, in a session of its own (eco_route.tcl), every net
+# named in the router's remaining markers and both nets of each routed and
+# held pair whose corners come too close
+set again [marker_nets $block $report]
+set corner_spacing [expr {round(0.020 * $dbu)}]
+set conflicts [corner_conflicts $block $routed $corner_spacing $dbu]
+foreach conflict $conflicts {
+  lassign $conflict held_name routed_name layer hx hy rx ry
+  puts "eco_rev_b: corner of $routed_name at ($rx, $ry) is [format %.1f [expr {hypot($rx - $hx, $ry - $hy)}]] from one of $held_name on $layer"
+  dict set again $routed_name 1
+  dict set again $held_name 1
+}
+set file [open $reroute_list w]
+foreach name [dict keys $again] {
+  puts $file $name
+}
+close $file
+progress "[llength $conflicts] corner conflicts, [dict size $again] nets to route again"
+
+if {![design_is_routed]} {
+  error "eco_rev_b: some nets are not routed"
+}
+
+# Fill the rows again and connect the new cells to the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+timing_status "routed, new nets without parasitics"
+
+# Write the database where the final report reads it
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
+progress "done"
