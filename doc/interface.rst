@@ -554,6 +554,15 @@ the bank write to 9 cycles. With the
 four lanes streaming 4 KiB chunks to spread addresses, and the fabric and the
 completion port never stalling, at least 3 data beats a cycle are accepted.
 
+A backlog of complete chunks retires at one record a cycle, because each record
+takes one read of the single-port metadata macro. When the lanes have stalled
+on the scoreboard depth with ``cpl_ready`` low, the ``SB_DEPTH`` waiting
+records are all handed over within ``SB_DEPTH`` cycles of the first hand-over,
+and ``cpl_valid`` falls to zero at most once before the last of them, while the
+record queue refills after the first hand-overs. This holds with ``cpl_ready``
+held high while the lanes register the chunks held behind the stall, and with
+``cpl_ready`` low in one cycle of every three when no chunk waits behind.
+
 Revision B
 ~~~~~~~~~~
 

@@ -331,3 +331,89 @@ The bench check passed all 10 runs (14 of 14 items, 38 s), with
 ``line_to_aw_cycles`` and ``stream_line_to_aw_cycles`` both 8 and the workload
 at 3,264 beats a kcycle. Coverage, the gate-level runs and the partitions'
 draws were not run with this change.
+
+Backlog drain on the scoreboard
+-------------------------------
+
+The scoreboard's draw on commit 63884a8 (``signoff run
+signoff/dts_scoreboard.toml --only mutants -j 4``) left eight survivors, among
+them ``handed_onehot[2]`` at 0 in ``advance_present`` and ``prefetch_urgent``
+at 0. Both slow the completion port without changing a record, and the
+interface gave no rate for it. The latency section now states one, from the
+plan's scoreboard (an 8-entry queue prefetched in sequence order, reads ahead
+of registrations while fewer than four records are queued, both outcomes built
+ahead of ``cpl_ready``) and from its metadata macro rate (one read a record).
+After a depth stall the ``SB_DEPTH`` records are handed over within
+``SB_DEPTH`` cycles of the first hand-over, and ``cpl_valid`` falls to zero at
+most once before the last of them.
+
+The retire run now times two such drains. The first holds ``cpl_ready`` high
+while the lanes register the chunks held behind the stall. The second has
+nothing behind the stall and drops ``cpl_ready`` one cycle in three. The design
+gives 123 cycles and one empty stretch in both. A hand-edited copy with
+``prefetch_urgent`` at 0 failed the first drain::
+
+   BENCH FAIL at cycle 6825: retire burst: 195 cycles from the first hand-over to the last of 128 records, limit 128
+   BENCH FAIL at cycle 6825: retire burst: cpl_valid fell to 0000 46 times before the last of 128 records, limit 1
+
+The draw's ``handed_onehot[2]`` mutant changes only ``advance_present[3]``, so
+after a hand-over of two the fourth slot stays empty for a cycle. The retire
+run now also hands over two records while the chunk behind them is held and
+the three after it are complete, with ``cpl_ready`` rising at each of 48 delays
+after the held chunk's last beat. The six records must go in at most two
+hand-overs. A copy with that change failed at two delays::
+
+   BENCH FAIL at cycle 55471: pair then four: six records took 3 hand-overs with cpl_ready up 27 cycles after the last beat
+
+A copy with ``handed_onehot[2]`` at 0 in every ``advance_present`` bit failed
+the paused drain (21 empty stretches against 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All
+     - Control
+     - Time
+   * - dts_scoreboard, before
+     - 27 of 30
+     - 15 of 20
+     - 320 s
+   * - dts_scoreboard, after
+     - 28 of 30
+     - 16 of 20
+     - 231 s
+   * - osmanthus_dts, before
+     - 29 of 30 (19 set aside and redrawn)
+     - 19 of 20
+     - 581 s
+   * - osmanthus_dts, after
+     - 29 of 30 (19 set aside and redrawn)
+     - 19 of 20
+     - 519 s
+
+Both benches pass (12 of 12 items at the scoreboard, 14 of 14 at the top), and
+coverage is unchanged (scoreboard 273 of 273 lines and 73 of 73 branches, top
+1,141 of 1,143 lines and 490 of 492 branches). Gate-level runs were not made.
+
+The six survivors left change nothing that the interface bounds:
+
+- ``|masked`` at 0 in ``u_register_arbiter`` and ``advance && |request`` at 1
+  there. Registrations then go in fixed order from lane 0, or the priority
+  moves past a lane in a cycle that a prefetch read takes. Each lane holds one
+  registration at a time, and prefetch stops at the first unregistered entry,
+  after which every cycle is a write, so every lane is still written within
+  the backlog wait that the plan allows for ``rg_done``. The order between
+  lanes is seen at the ports only as which lane starts its next chunk first.
+- ``|request`` inverted in ``u_descriptor_arbiter``. Reads then go in fixed
+  order from lane 0, with the APB write last. Each lane has one read
+  outstanding and reads at most once a chunk, so no request waits long, and the
+  interface leaves the order of a read and a commit to the same entry free.
+- ``u_meta_ram.ce`` at 1. The macro also reads in idle cycles, and in the first
+  cycle of a reset it may write an entry that is written again before any
+  prefetch reads it. The queue loads read data only in the cycle after a
+  prefetch read, so only power changes. The macro pins are inside the
+  partition, and the bench may not reach inside the design.
+- ``dw_valid`` and ``dr_valid[0]`` at 1 as index load enables. As in the
+  tables above, the APB bridge and the lane front-end hold ``dw_index`` and
+  ``dr_index`` from the request until it is served.

@@ -68,6 +68,12 @@ module dts_tb_cpl (
                     end
                 end
             end
+
+            // Note each cycle in which the slots run empty
+            if (watch_empty && cpl_valid == 0 && last_valid != 0) begin
+                empty_starts.push_back(cycle);
+            end
+
             last_valid = cpl_valid;
             last_record = cpl_record;
             last_ready = cpl_ready;
@@ -91,6 +97,7 @@ module dts_tb_cpl (
                 end
                 retired += count;
                 seen -= count;
+                last_handover = cycle;
                 handover_counts[count]++;
                 if (count > max_handover) begin
                     max_handover = count;
@@ -102,6 +109,7 @@ module dts_tb_cpl (
                 1: cpl_ready <= chance(cpl_ready_percent);
                 2: cpl_ready <= 0;
                 3: cpl_ready <= cycle % 12 == 0;
+                4: cpl_ready <= cycle % 3 != 0;
                 default: cpl_ready <= 1;
             endcase
         end

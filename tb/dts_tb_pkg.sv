@@ -24,6 +24,9 @@ package dts_tb_pkg;
     // Cycles from the beat that completes a line to its awvalid, for a beat that meets no contention
     localparam int LINE_LATENCY_LIMIT = 10;
 
+    // Cycles from the first hand-over after a depth stall to the last of its SB_DEPTH records
+    localparam int BACKLOG_DRAIN_LIMIT = dts_pkg::SB_DEPTH;
+
     // Cycles after rst_n rises by which the first credit and all eight must have come
     localparam int FIRST_CREDIT_LIMIT = 11;
     localparam int CREDIT_DEADLINE = 18;
@@ -66,10 +69,13 @@ package dts_tb_pkg;
     longint tlb_request_cycle = -1;
     longint tlb_response_cycle = -1;
 
-    // Completion port, with mode 0 always ready, 1 random, 2 held low and 3 one cycle in twelve
+    // Completion port, with mode 0 always ready, 1 random, 2 held low, 3 one cycle in twelve and 4 low one cycle in three
     int cpl_mode = 0;
     int cpl_ready_percent = 30;
     int retired = 0;
+    longint last_handover = -1;
+    bit watch_empty = 0;
+    longint empty_starts [$];
     int max_handover = 0;
     int handover_counts [5] = '{0, 0, 0, 0, 0};
 

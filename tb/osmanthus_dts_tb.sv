@@ -1558,21 +1558,33 @@ module osmanthus_dts_tb;
         end
         wait_quiet("depth stall");
 
-        // Drain a backlog with cpl_ready high
+        // Drain a backlog with cpl_ready high while the lanes register the chunks held behind it
+        // Prefetch reads go ahead of those registrations, so the records come at one a cycle.
         cpl_mode = 2;
         for (int k = 0; k < 200; k++) begin
             void'(stimulus::send_chunk(k % 4, RES_LINEAR, 32'h1_0000 + 32'(k) * 16, 1));
         end
         wait_cycles(200);
         wait_still(2000);
-        cpl_mode = 0;
         start = cycle;
+        drain_backlog("retire burst", 0);
         wait_quiet("retire burst");
         $display("[%0d] retire: 200 records in %0d cycles, up to %0d a cycle, hand-overs of 1..4: %0d %0d %0d %0d", cycle,
                  cycle - start, max_handover, handover_counts[1], handover_counts[2], handover_counts[3], handover_counts[4]);
         if (max_handover != 4) begin
             fail("retire: never handed over four records in one cycle");
         end
+
+        // Drain a backlog with nothing behind it and cpl_ready low one cycle in three
+        // The records that land in a low cycle go with the next hand-over, so the pauses cost no time.
+        cpl_mode = 2;
+        for (int k = 0; k < dts_pkg::SB_DEPTH; k++) begin
+            void'(stimulus::send_chunk(k % 4, RES_LINEAR, 32'h1_8000 + 32'(k) * 16, 1));
+        end
+        wait_cycles(200);
+        wait_still(2000);
+        drain_backlog("paused drain", 4);
+        wait_quiet("paused drain");
 
         // Release a backlog of chunks that alternate resource and length on every lane
         // Prefetch reads hold registrations back while the lanes already take their next headers.
@@ -1615,6 +1627,7 @@ module osmanthus_dts_tb;
         b_latency_min = 2;
         b_latency_max = 4;
         test_groups_of_three();
+        test_pair_then_four();
 
         // Apply random back-pressure under mixed traffic
         setup_mix(stimulus::fresh_region());
@@ -1622,6 +1635,50 @@ module osmanthus_dts_tb;
         cpl_ready_percent = 30;
         run_random(300, 6, 20, 5);
         wait_quiet("random cpl_ready");
+        cpl_mode = 0;
+    endtask
+
+    // Release a depth-stalled backlog in a cpl_ready mode and time its SB_DEPTH records
+    // The slots may run empty once, while the queue refills behind the records that it held at the stall.
+    task automatic drain_backlog(string what, int mode);
+        int earlier;
+        int empties;
+        longint first;
+        longint drain;
+        if (cpl_valid != 4'b1111) begin
+            fail($sformatf("%s: cpl_valid %b before the release", what, cpl_valid));
+        end
+        earlier = retired;
+        empty_starts.delete();
+        watch_empty = 1;
+        cpl_mode = mode;
+        while (retired == earlier) begin
+            @(posedge clk);
+        end
+        first = last_handover;
+        while (retired - earlier < dts_pkg::SB_DEPTH) begin
+            @(posedge clk);
+        end
+        watch_empty = 0;
+        drain = last_handover - first;
+
+        // Count the empty stretches up to the last record of the backlog
+        empties = 0;
+        foreach (empty_starts[k]) begin
+            if (empty_starts[k] <= last_handover) begin
+                empties++;
+            end
+        end
+        $display("[%0d] %s: %0d records handed over %0d cycles after the first, slots empty %0d times", cycle, what,
+                 retired - earlier, drain, empties);
+        if (drain > BACKLOG_DRAIN_LIMIT) begin
+            fail($sformatf("%s: %0d cycles from the first hand-over to the last of %0d records, limit %0d", what, drain,
+                           dts_pkg::SB_DEPTH, BACKLOG_DRAIN_LIMIT));
+        end
+        if (empties > 1) begin
+            fail($sformatf("%s: cpl_valid fell to 0000 %0d times before the last of %0d records, limit 1", what, empties,
+                           dts_pkg::SB_DEPTH));
+        end
         cpl_mode = 0;
     endtask
 
@@ -1672,6 +1729,48 @@ module osmanthus_dts_tb;
             end
             $display("[%0d] retire: groups of three at alignment %0d, %0d retired", cycle, align, retired);
         end
+    endtask
+
+    // Hand over two records in the cycle that the held chunk behind them completes
+    // Four chunks then stand complete from the held one, and all four must fill the slots
+    // together. The cycle of completion is not seen at the ports, so cpl_ready rises at
+    // every delay after the held chunk's last beat, one group for each.
+    task automatic test_pair_then_four();
+        int held;
+        int handovers;
+        longint start;
+        for (int delay = 0; delay < 48; delay++) begin
+            cpl_mode = 2;
+            start = cycle;
+            void'(stimulus::send_chunk(0, RES_LINEAR, 32'h5_0000 + 32'(delay) * 64, 1));
+            void'(stimulus::send_chunk(2, RES_LINEAR, 32'h5_0000 + 32'(delay) * 64 + 16, 1));
+            held = stimulus::start_chunk(1, RES_LINEAR, 32'h5_8000 + 32'(delay) * 16, 17'd16);
+            void'(stimulus::send_chunk(3, RES_LINEAR, 32'h5_0000 + 32'(delay) * 64 + 32, 1));
+            void'(stimulus::send_chunk(0, RES_LINEAR, 32'h5_0000 + 32'(delay) * 64 + 48, 1));
+            void'(stimulus::send_chunk(2, RES_LINEAR, 32'h6_0000 + 32'(delay) * 16, 1));
+            while (cpl_valid != 4'b0011 && cycle - start < 2000) begin
+                @(posedge clk);
+            end
+            wait_still(200);
+            if (cpl_valid != 4'b0011) begin
+                fail($sformatf("pair then four: cpl_valid %b with two chunks complete ahead of a held one", cpl_valid));
+            end
+
+            // Finish the held chunk and release the port after the delay
+            handovers = handover_counts[1] + handover_counts[2] + handover_counts[3] + handover_counts[4];
+            stimulus::push_beats(held, 1, 1);
+            wait_cycles(delay);
+            cpl_mode = 0;
+            while (retire_order.size() > 0 && cycle - start < 6000) begin
+                @(posedge clk);
+            end
+            handovers = handover_counts[1] + handover_counts[2] + handover_counts[3] + handover_counts[4] - handovers;
+            if (handovers > 2) begin
+                fail($sformatf("pair then four: six records took %0d hand-overs with cpl_ready up %0d cycles after the last beat",
+                               handovers, delay));
+            end
+        end
+        $display("[%0d] retire: two records ahead of a held chunk, released at 48 delays, %0d retired", cycle, retired);
     endtask
 
     // Cycle tfault, dfault, werror and clean chunks over 1024 sequence numbers
