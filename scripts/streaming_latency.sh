@@ -76,7 +76,7 @@ def percentile(counts, fraction):
 runs = {revision: read("workload", revision) for revision in "AB"}
 arbiter = {revision: read("arbiter", revision)[1] for revision in "AB"}
 
-print("Workload distributions (cycles)\n")
+print(".. list-table:: Workload, cycles\n   :header-rows: 1\n")
 print("   * - Quantity\n     - Revision\n     - Count\n     - Min\n     - Median\n     - 90%\n     - 99%\n     - Max\n     - Mean")
 for name in ("beat_to_bank_write_cycles", "line_to_aw_cycles", "aw_to_wlast_cycles"):
     for revision in "AB":
@@ -91,7 +91,7 @@ for name in ("beat_to_bank_write_cycles", "line_to_aw_cycles", "aw_to_wlast_cycl
         for cell in cells[1:]:
             print(f"     - {cell}")
 
-print("\nFigures\n")
+print("\n.. list-table:: Figures\n   :header-rows: 1\n")
 print("   * - Figure\n     - Revision A\n     - Revision B")
 for name in ("beats_per_kcycle", "short_chunk_beats_per_kcycle"):
     print(f"   * - ``{name}`` (workload)\n     - {runs['A'][1].get(name, '')}\n     - {runs['B'][1].get(name, '')}")
