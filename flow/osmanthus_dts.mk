@@ -92,8 +92,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_top.tcl
 
 # Clock branches balanced on global-route parasitics before the stage's own
 # route (clock_balance.tcl). On tree5's routes one pass took the registers of
-# clk from 833.6 to 1,031.2 ps down to 884.6 to 985.9 ps at SS.
-export CLOCK_BALANCE_PASSES = 1
+# clk from 833.6 to 1,031.2 ps down to 884.6 to 985.9 ps at SS. On cts-7's
+# routes (grt-8) the pass took setup at SS from -404.2 to -577.6 ps, and the
+# repair after it stopped with EST-0104 in the same session, so it is off.
+export CLOCK_BALANCE_PASSES = 0
 
 # Slew, capacitance and setup repaired on global-route parasitics after the
 # balance (grt_top.tcl), then routed again by the stage. On grt-6's routes a
@@ -103,5 +105,7 @@ export GRT_REPAIR = 1
 # Global route ends with one gcell over in its 2D route, at the scoreboard's
 # south pins, where the macro leaves no vertical capacity. It stops on that
 # with GRT-0116 (grt-4), so congestion is allowed. With the flag (grt-5) the
-# final report after layer assignment had no overflow.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# final report after layer assignment had no overflow. Ten congestion
+# iterations, because the gcells left over stood after 30 as after five (c6),
+# and grt-7's first route with 30 was still running after two hours.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion

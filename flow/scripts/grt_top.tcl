@@ -13,41 +13,88 @@ set_global_routing_layer_adjustment M4-M7 0.10
 # over the 60 ps slew limit at TT.
 set_routing_layers -clock M4-M7
 
-# Clock branches balanced on global-route parasitics before the stage's own
-# global route
-if {[info exists ::env(CLOCK_BALANCE_PASSES)] && $::env(CLOCK_BALANCE_PASSES) > 0} {
-  source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+# Take the tree's double-spacing rule off every clock net but the partitions'
+# trunk. The clock-gate copies made 1,730 rule nets in cts-7, whose doubled
+# tracks the router gave back one net at a time (GRT-0273) in the dense north
+# strip, more than two hours into grt-7's first route. Spacing buys these short
+# local nets nothing in the timing that sign-off reads; the trunk's long nets
+# (clk_blocks_*) keep it.
+set rule_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [string match clk_blocks_* [$net getName]]} continue
+  $net setNonDefaultRule NULL
+  incr rule_nets
+}
+puts "grt_top: spacing rule taken off $rule_nets clock nets"
+
+# Congestion iterations of the routes here and of the flow's incremental routes.
+# The overflow left at the scoreboard's south pins and slice 0's west edge stood
+# after 30 iterations as after five (grt-6, trial c6), and each iteration costs
+# minutes at this size.
+set ::grt_top_iterations [expr {[info exists ::env(GRT_ITERATIONS)] ? $::env(GRT_ITERATIONS) : 10}]
+
+# The flow's incremental routes (after its power recovery) call global_route
+# -end_incremental without -allow_congestion, which resets the router to stop
+# on any overflow with 50 iterations: trial c6 stopped there with GRT-0116 on
+# the gcells that its full route had allowed. Give those calls the same
+# allowance as the full route.
+if {[info commands grt_top_global_route] eq ""} {
+  rename global_route grt_top_global_route
+  proc global_route {args} {
+    if {"-end_incremental" in $args} {
+      if {"-allow_congestion" ni $args} { lappend args -allow_congestion }
+      if {"-congestion_iterations" ni $args} { lappend args -congestion_iterations $::grt_top_iterations }
+    }
+    grt_top_global_route {*}$args
+  }
+}
+
+# One route before the edits below; each edit is routed incrementally on it
+set balance [expr {[info exists ::env(CLOCK_BALANCE_PASSES)] && $::env(CLOCK_BALANCE_PASSES) > 0}]
+set repair [expr {[info exists ::env(GRT_REPAIR)] && $::env(GRT_REPAIR)}]
+if {$balance || $repair} {
   set_propagated_clock [all_clocks]
-  # Route with the stage's own congestion iterations. With 10, the router
-  # began to drop the tree's spacing rule net by net and had not finished
-  # after half an hour.
+  set_dont_use $::env(DONT_USE_CELLS)
   pin_access
+  global_route -congestion_iterations $::grt_top_iterations -allow_congestion
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+}
+
+# Clock branches balanced on global-route parasitics before the stage's own
+# global route. The balance is routed again in full, since repair_design on
+# parasitics from an incremental route of the balance stopped with EST-0104.
+if {$balance} {
+  source $::env(FLOW_SCRIPTS)/clock_balance.tcl
   for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
-    global_route -congestion_iterations 30 -allow_congestion
-    estimate_parasitics -global_routing
     puts "clock_balance: pass $pass"
     clock_balance clk 25.0 15.0
     detailed_placement
+    global_route -congestion_iterations $::grt_top_iterations -allow_congestion
+    estimate_parasitics -global_routing
   }
 }
 
 # Repair slew, capacitance and setup on global-route parasitics before the
-# stage's own route. The tree stage repairs on placement estimates, which put
+# stage's own route. The resizer routes its own edits, and legalizing them is
+# routed incrementally after each repair, in the flow's own order (an
+# incremental route opened ahead of repair_design stopped it with EST-0104). The tree stage repairs on placement estimates, which put
 # the lane buses' repeaters too far apart for the routed lengths (grt-6).
-if {[info exists ::env(GRT_REPAIR)] && $::env(GRT_REPAIR)} {
-  set_propagated_clock [all_clocks]
-  set_dont_use $::env(DONT_USE_CELLS)
-  pin_access
-  global_route -congestion_iterations 30 -allow_congestion
-  estimate_parasitics -global_routing
+if {$repair} {
   report_worst_slack -max
   set repair_args {-verbose}
   foreach {name flag} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin CTS_MAX_WIRE_LENGTH -max_wire_length} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { lappend repair_args $flag $::env($name) }
   }
   repair_design {*}$repair_args
-  repair_timing -setup -verbose -setup_margin 0 -repair_tns 20
+  global_route -start_incremental
   detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  repair_timing -setup -verbose -setup_margin 0 -repair_tns 20
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
   estimate_parasitics -global_routing
   report_worst_slack -max
 }
