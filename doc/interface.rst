@@ -491,8 +491,10 @@ Where requests meet
    * - Retirement and ``cpl_ready``.
      - A chunk retires only in the cycle that its record is handed over.
    * - A beat and a drain of its slice need the same bank pair.
-     - Data and order do not depend on which goes first. The winner differs
-       between the revisions (see `Revision B`_).
+     - The bytes in memory do not depend on which goes first, and the per-lane
+       order rules above hold either way. The winner differs between the
+       revisions, and so can the order of bursts between lanes and the split
+       of lines into bursts (see `Revision B`_).
 
 Resets
 ------
@@ -547,12 +549,23 @@ Latency and rate
 
 A data beat accepted at a lane port reaches its bank write at most 9 cycles
 later when it meets no contention and its chunk needs no divide or descriptor
-read. At the ports, a line completed by such a beat appears on ``mN_axi_awvalid``
-at most 10 cycles after that beat was accepted, with ``awready`` high. The drain
-reads the line from the banks after the beat's write, so this bound also holds
-the bank write to 9 cycles. With the
-four lanes streaming 4 KiB chunks to spread addresses, and the fabric and the
-completion port never stalling, at least 3 data beats a cycle are accepted.
+read. No contention means that no drain of the beat's slice requests a bank
+pair from the beat's acceptance to its bank write. The beat can then be held
+at most once, by the clear of an earlier drain. You can check the bound at the
+bank write enable (``bank_we``) of ``u_sliceN.u_bank_arb``.
+
+At the ports, a line completed by such a beat appears on ``mN_axi_awvalid`` at
+most 10 cycles after that beat was accepted, with ``awready`` high. AWVALID
+does not wait for the bank write, so this bound says nothing about it. With
+``awready`` and ``wready`` high, fewer than 64 writes outstanding and no other
+beat written into that slice until WLAST, the line's WLAST transfer comes at
+most 13 cycles after the beat was accepted (``FIGURE line_to_wlast_cycles``).
+Without a hold it comes 12 cycles after acceptance and 4 after AWVALID, and
+the one allowed hold adds a cycle.
+
+With the four lanes streaming 4 KiB chunks to spread addresses, and the fabric
+and the completion port never stalling, at least 3 data beats a cycle are
+accepted.
 
 A backlog of complete chunks retires at one record a cycle, because each record
 takes one read of the single-port metadata macro. When the lanes have stalled
@@ -568,10 +581,19 @@ Revision B
 
 Revision B changes only the bank-pair arbiter inside each slice
 (*osmanthus-dts design plan*, section Late change). No port is added or
-changed. The bytes in memory, the order of AW, W and B on each master, the
-fences and the completion records are the same in both revisions. What differs
-is when a drain reads its line from the banks, and so when its W beats leave,
-and how long beats wait in a slice while a drain needs the same banks.
+changed. The following are the same in both revisions:
+
+* the order and outcome rules of each lane in `Where requests meet`_,
+* the bytes in memory after each chunk or flush fence has completed,
+* the completion records.
+
+What differs is when a drain reads its line from the banks, and so when its W
+beats leave, and how long beats wait in a slice while a drain needs the same
+banks. A drain that wins holds S3 and stalls S1, so the round-robin pick can
+then take another lane first. The order of bursts on a master, and the way a
+lane's beats to one line are split into bursts, can therefore differ between
+the revisions. A testbench compares memory images and completion records, not
+AXI traces.
 
 Granules 0 and 2 of a line share one bank pair of the slice, and granules 1
 and 3 the other. A beat writes one pair, and a drain reads two granules from
@@ -605,13 +627,25 @@ line to the cycle of its WLAST transfer.
    * - A line is drained without contention.
      - WLAST comes 4 cycles after AWVALID.
      - The same.
+   * - A conflict eviction waits in the drain queue behind a full line,
+       under the same stream.
+     - As for a full line.
+     - The drains ahead of the eviction also go ahead of the new writes to
+       their banks, so no read of theirs is refused while the eviction waits.
+   * - A partial beat onto valid bytes of a bank word evicts its own line
+       under the same stream.
+     - As for a full line.
+     - As for a full line. Only a slot conflict gives an eviction priority.
    * - A beat meets no contention, and its chunk needs no divide or
        descriptor read.
-     - The two bounds above, to the bank write and to AWVALID.
-     - The same (``FIGURE line_to_aw_cycles``).
+     - The bounds of `Latency and rate`_, to the bank write, to AWVALID and
+       to WLAST.
+     - The same (``FIGURE line_to_aw_cycles``,
+       ``FIGURE line_to_wlast_cycles``).
 
 Under contention a beat can stay longer in its slice than in revision A, which
-shows at the ports only as later lane credits and a later AWVALID. A test can
+shows at the ports only as later lane credits, a later AWVALID or WLAST, and
+another order of bursts. A test can
 also count, by hierarchical reference to ``u_sliceN.u_bank_arb``, the runs of
 cycles with ``write_hold`` high and the runs with ``read_request[p]`` high and
 ``read_grant[p]`` low. The plan gives their limits in its section Late change.

@@ -360,6 +360,18 @@ granule, so a granule is read as soon as its part of the buffer is free. The
 first W beat of a burst waits until its AW has been accepted. All writes use
 one AXI ID, so B responses return in issue order.
 
+Two timing facts of the read engine are relied on below. First, a drain
+leaves the engine in the cycle of its last bank grant at the earliest, and its
+clear is pending from the next cycle, so a clear never starts waiting before
+its drain's last bank read. There is one clear register, so the next drain
+cannot leave the engine until that clear is done. Second, a line-buffer
+granule is released at least 3 cycles after its grant. The bank data is
+captured in the cycle after the grant, the granule is ready for W one cycle
+later, and the W load in that cycle frees it at the next edge. With
+``awready`` and ``wready`` high, an uncontended drain taken in cycle ``t``
+therefore reads its line in ``t+1`` and ``t+2`` and transfers WLAST in
+``t+5``.
+
 Drains are numbered as they are selected. A fence takes as its ticket the
 number of drains selected up to and including its own, so drains that were
 selected earlier and still wait in the queue or in the line buffer are covered.
@@ -383,12 +395,14 @@ hold and the chip enable, write enable and address of all four banks. In
 revision A the S3 write wins its pair, and a drain read is granted on each
 pair that the write leaves free.
 
-The regfile write port is shared by S3 and the drain clear. A clear waits up to
-2 cycles for a cycle with S3 empty. After that it takes the port, and S3 holds
-its beat for that cycle, which also stalls S1 and S2. A clear becomes due only
-after the previous one is done and then waits again, so in revision A two holds
-never come back to back. Revision B adds a pair won by a drain as a second
-cause of the same hold in ``dts_bank_arb`` (see `Late change`_).
+The regfile write port is shared by S3 and the drain clear. A clear is pending
+(``clear_valid``) from the cycle after its drain leaves the read engine, and it
+takes the port in the first pending cycle with S3 empty. In its third pending
+cycle it is forced (``clear_urgent``) and takes the port anyway, and S3 holds
+its beat for that cycle, which also stalls S1 and S2. The next clear becomes
+pending only after this one is done and then waits again, so in revision A two
+holds never come back to back. Revision B adds a pair won by a drain as a
+second cause of the same hold in ``dts_bank_arb`` (see `Late change`_).
 
 The arbiter, the bank address mux and the wire to the macro address pins must
 close in one cycle. This path is synthesized and placed alone early.
@@ -1049,10 +1063,10 @@ Latency
 
 The decoders hold only 8 credits, which is why the interface limits the path
 from acceptance to bank write to 9 cycles, and the data path above takes 8.
-The testbench cannot see the bank write, so it checks the port figure of the
-interface instead, the cycles from such a beat to the AWVALID of the line that
-it completes (``FIGURE line_to_aw_cycles``), which must be at most 10. The data
-path gives 8.
+AWVALID of the line that such a beat completes does not wait for the bank
+write, so its bound of 10 cycles does not cover the write. The testbench
+checks the write at the bank write enable, or at the ports by the cycles to
+that line's WLAST, whose bound the interface derives.
 
 Bank bandwidth
 ~~~~~~~~~~~~~~
@@ -1287,17 +1301,20 @@ cycles in a row in ``lost_count``. The count goes up by one after a lost cycle
 and returns to zero after any other cycle. That includes a cycle without a
 request, a cycle in which every request is granted and a cycle in which S3 is
 held. Reset clears it. A waiting request is refused only by a loss, so the
-count runs without a break for as long as any request waits, and it always
-belongs to the drain in the read engine.
+count runs without a break for as long as any request waits. A drain leaves
+the engine only in a cycle without a loss, so the count always belongs to the
+drain in the read engine and is zero in its first cycle there.
 
-The drain wins when ``lost_count`` is 4 or when the drain in the read engine
-is a conflict eviction (``read_evict``). A win gives the drain every pair that
-it requests. If the S3 write wants one of those pairs, the arbiter raises
-``write_hold`` for that cycle, the same hold that a drain clear uses. The beat
-keeps its data and its bank and regfile writes in S3 and tries again in the
-next cycle, while S1 and S2 stall behind it. Nothing is dropped. The held beat
-freed its queue entry and returned its credit at S2, and the beats stalled in
-S1 and S2 keep theirs, so no queue entry or credit changes hands.
+The drain wins when ``lost_count`` is 4, or by eviction priority
+(``read_evict``) when the drain in the read engine is a conflict eviction or a
+conflict eviction waits for the engine in the drain queue. A win gives the
+drain every pair that it requests. If the S3 write wants one of those pairs,
+the arbiter raises ``write_hold`` for that cycle, the same hold that a forced
+clear uses. The beat keeps its data and its bank and regfile writes in S3 and
+tries again in the next cycle, while S1 and S2 stall behind it. Nothing is
+dropped. The held beat freed its queue entry and returned its credit at S2,
+and the beats stalled in S1 and S2 keep theirs, so no queue entry or credit
+changes hands.
 
 .. list-table:: One cycle, for the pair that the S3 write wants
    :header-rows: 1
@@ -1307,7 +1324,7 @@ S1 and S2 keep theirs, so no queue entry or credit changes hands.
      - S3 write
      - Drain
      - ``lost_count`` next
-   * - A drain clear holds S3
+   * - A forced clear holds S3
      - held
      - every pair it requests
      - 0
@@ -1326,25 +1343,32 @@ S1 and S2 keep theirs, so no queue entry or credit changes hands.
 
 The clear keeps its revision A rule (``clear_grant`` is unchanged), which keeps
 the new terms off the regfile write port and the slot flags. A clear that is
-due in a winning cycle takes the port in that cycle, and S3 is held once for
-both. A clear that is waiting but not yet due does not take the port during a
-win.
+forced in a winning cycle takes the port in that cycle, and S3 is held once for
+both. A clear that is pending but not forced does not take the port during a
+win, because S3 is not empty.
 
 Conflict evictions
 ~~~~~~~~~~~~~~~~~~
 
 A conflict eviction is a drain selected at S2 because the beat found another
-line in its slot, or a partial bank word over valid bytes (``need_evict``).
-Both kinds count, because in both the beat is replayed until the eviction has
-read and cleared the slot. Full-line drains and fence drains are not conflict
-evictions.
+line in its slot (``mismatch``). A beat that partly covers a bank word with
+valid bytes that it does not write also selects an eviction of its own line
+(the other term of ``need_evict``). That drain is not a conflict eviction and
+follows the count rule, as full-line and fence drains do.
 
 No existing flag tells the read engine what kind of drain it holds.
 ``queue_cleared`` only marks a drain that needs no clear of its own, and fence
 drains share its value with evictions, which would put them ahead of the next
-chunk's stream. Revision B stores one more bit with each drain queue entry and
-with the drain in the read engine. An eviction wins only once it reaches the
-read engine, because drains keep their queue order for AW and W.
+chunk's stream. Revision B therefore stores one more bit with each drain queue
+entry and with the drain in the read engine.
+
+Drains keep their queue order for AW and W, so a conflict eviction cannot pass
+the drains ahead of it. If only the eviction won, a full-line drain ahead of it
+could lose four cycles, win, and lose four again while new writes went on into
+the eviction's banks. The drain in the read engine therefore also wins while
+any entry that the engine has not yet taken holds a conflict eviction. The
+entries from ``read_ptr`` up to ``write_ptr`` are the waiting ones, and their
+``queue_evict`` bits are ORed. This needs no new flop.
 
 .. list-table:: New signals inside the slice
    :header-rows: 1
@@ -1355,13 +1379,20 @@ read engine, because drains keep their queue order for AW and W.
      - Meaning
    * - ``push_evict``
      - ``dts_slice`` to an input of ``dts_slice_drain``
-     - ``need_evict && !scan_pending``. It is written into the free queue entry
+     - ``mismatch && !scan_pending``. It is written into the free queue entry
        with the other push fields.
    * - ``read_evict``
      - an output of ``dts_slice_drain`` to an input of ``dts_bank_arb``
-     - The read engine is active and its drain's bit is set.
+     - The read engine is active, and its drain's bit or the bit of a waiting
+       queue entry is set.
 
-Both are ports of submodules. The ports of ``dts_slice`` do not change.
+``scan_pending`` is the existing flop set in the cycle after the fence search
+selects a drain (``scan_select``). In that cycle the push carries the fence
+drain, with the regfile row that the search read, and S2 holds the fence, so
+``mismatch`` does not describe the pushed drain and is masked.
+
+Both new signals are ports of submodules. The ports of ``dts_slice`` do not
+change.
 
 .. list-table:: New registers
    :header-rows: 1
@@ -1378,7 +1409,8 @@ Both are ports of submodules. The ports of ``dts_slice`` do not change.
    * - ``queue_evict``
      - ``dts_slice_drain``
      - 4
-     - None. It is written with its entry, as ``queue_cleared`` is.
+     - None. It is written with its entry, as ``queue_cleared`` is, and read
+       only for waiting entries.
    * - ``engine_evict``
      - ``dts_slice_drain``
      - 1
@@ -1388,16 +1420,34 @@ Order and holds
 ~~~~~~~~~~~~~~~
 
 A drain must not read a row before a beat of its own line has written it.
-Evictions are selected only in a cycle in which S3 writes or is empty, and
-fence drains only while S3 is empty, so their lines are already in the banks.
-A full-line drain requests a pair at the earliest in the cycle after the first
-cycle of its completing beat in S3. If that beat is still in S3 then, it was
-held in its first cycle. That leaves ``lost_count`` at zero and no clear due, and a
-full-line drain is not an eviction, so the beat wins its pair and writes
-before the drain reads it.
+Evictions of both kinds are selected only in a cycle in which S3 writes or is
+empty, and fence drains only while S3 is empty, so their lines are already in
+the banks.
+
+A full-line drain D is selected at S2 in the cycle in which its completing
+beat B moves into S3, and it enters the queue in B's first cycle in S3. D can
+read B's pair before B writes only in a cycle in which S3 holds B, and no such
+hold can come while D is in the engine:
+
+* A count win of D needs four lost cycles of D, each of them an S3 write after
+  B entered S3, so B has written.
+* An eviction priority win of D needs a conflict eviction queued behind D. It
+  was selected after D, in a cycle without a hold, in which B wrote.
+* A clear forced in cycle ``t`` has been pending since ``t-2``, so its drain
+  left the engine in ``t-3`` (first fact of `Drains`_). The drain after it
+  cannot leave before ``t``, so D is that drain and entered the engine no
+  earlier than ``t-2``. In ``t-1`` that clear is pending but not forced and
+  no other clear exists, and D has lost at most one cycle, so S3 can only be
+  held in ``t-1`` by an eviction priority win, which the case above rules out.
+  B therefore wrote in ``t-1`` at the latest.
+
+This covers a first cycle held by a win. For example, when B is held in its
+first cycle (c7) by the last read of an eviction and D enters the engine in
+c8, no clear can be forced in c8. Such a clear would have been pending in c7
+and would have kept the eviction in the engine.
 
 Holds can now come back to back, a clear hold before or after a win, or two
-wins for the reads of one eviction. The S2 beat reads its slot again in every
+wins for the reads of one drain. The S2 beat reads its slot again in every
 held cycle and builds its view from the last read and the regfile write made
 on that edge, so a run of holds needs nothing new in S2. In revision A no run
 was longer than one cycle.
@@ -1415,34 +1465,44 @@ Bounds
      - 4, the fifth arbitration is won
    * - A drain read request, from the cycle it is raised to its grant on the
        pair
-     - at most 4 cycles
+     - at most 4 cycles, and none under eviction priority
    * - Holds of one beat by ``lost_count``
      - at most 1
-   * - Holds of one beat by one conflict eviction
+   * - Holds of one beat by one drain under eviction priority
      - at most 2
    * - Longest run of S3 holds
      - 15 cycles (revision A 1)
+   * - Time of a beat in S3 beyond revision A
+     - at most 14 cycles
 
-A win by ``lost_count`` follows four cycles in which S3 wrote, so it can hold
-one beat only once. An eviction reads each pair twice and is granted each read
-as it asks, and a clear holds S3 once. No drain is selected while S3 holds, so
-during the stay of one beat the read engine works through at most five drains,
-its current one and four waiting in the queue. At most five clears can hold
-the beat, the one pending when it arrives and those of the first four drains to
-finish, because the last drain's clear is not due before the beat leaves. Five
-evictions and five clears give 15 cycles, so a beat can spend at most 14 cycles
-more in S3 than in revision A. A count win only replaces two eviction holds
-with one and does not raise the bound.
+A count win follows four cycles in which S3 wrote, so it can hold a beat only
+in its first cycle in S3. A drain reads each pair twice, so under eviction
+priority it holds one beat at most twice, and a forced clear holds it once. No
+drain is selected while S3 holds, so during the stay of one beat the read
+engine works through at most five drains, its current one and four waiting in
+the queue. All five win by eviction priority when the last of them is a
+conflict eviction. At most five clears can hold the beat, the one pending when
+it arrives and those of the first four drains to leave the engine, because the
+clear of the fifth is not forced before the beat leaves. Ten wins and five
+clears give 15 cycles. A count win only replaces the eviction priority holds
+of the first drain with one and does not raise the bound.
 
-A beat whose pair no drain requests while it is in S3 can only be held by a
-clear, once, as in revision A. The interface's bound from acceptance to bank
-write therefore holds in both revisions without contention, on the spare cycle
-kept in `Latency`_.
+A drain that wins by count costs a continuous stream into its pair one cycle
+in five. Under eviction priority each drain costs that stream two cycles, one
+for each read of the pair. Each line still costs each pair two reads, so the
+budget of `Bank bandwidth`_ is unchanged, and both revisions must reach the
+workload figure.
 
-A drain that waits under a continuous stream into its pair costs that stream
-one cycle in five. Each line still costs each pair two reads, so the budget of
-`Bank bandwidth`_ is unchanged, and both revisions must reach the workload
-figure.
+The interface's bound from acceptance to bank write applies to a beat that
+meets no contention. That means no drain of its slice requests a bank pair
+from the beat's acceptance to its bank write. No drain can then win or lose,
+so the arbiter behaves as in revision A. The only hold that can reach the beat
+is the clear of a drain that finished its reads before the acceptance, once,
+on the spare cycle kept in `Latency`_. It is not enough that no drain requests
+the beat's own pair while the beat is in S3. An eviction selected in c3 from
+another lane can win its two reads in c5 and c6 and stall S1 and S2, so the
+beat reaches S3 in c9, where the eviction's clear is forced and holds it, and
+the beat writes in c10 (11 cycles). Revision A writes the same beat in c8.
 
 Implementation
 ~~~~~~~~~~~~~~
@@ -1450,13 +1510,15 @@ Implementation
 The count needs five states, so it takes the three flops of the estimate
 alone. The eviction bit adds five flops, one with each of the four drain queue
 entries and one with the read engine. Revision B therefore adds eight flops,
-five more than the estimate of three. The logic comes to about 30 gates. The
+five more than the estimate of three. The logic comes to about 35 gates. The
 count never passes 4, so the win is ``lost_count[2] || read_evict``.
 
 In revision A the hold came from three flops through two gates. In revision B
 it also depends on ``read_request``, a few gates behind the drain's flops, and
-on the win term. The hold drives the bank address mux, the regfile read address
-and the enables of S1 to S3, so check those paths first on the ECO database.
+on the win term, which compares each queue entry's position against
+``read_ptr`` and ``write_ptr``. The hold drives the bank address mux, the
+regfile read address and the enables of S1 to S3, so check those paths first
+on the ECO database.
 
 The frozen design's RTL and scripts stay as they are. The change is a patch in
 ``eco/`` applied to a copy, and a script on the routed slice database, proved

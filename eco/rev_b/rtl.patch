@@ -34,9 +34,9 @@ diff -ru a/dts_bank_arb.sv b/dts_bank_arb.sv
 -    assign write_hold = write_valid && clear_grant;
 +
 +    // Hold S3 for a clear or a winning drain
-+    // A drain wins after four lost cycles in a row, or at once for a conflict
-+    // eviction, and then S3 holds its beat if it wants a pair that the drain
-+    // requests.
++    // A drain wins after four lost cycles in a row, or at once while it is or
++    // is queued ahead of a conflict eviction, and then S3 holds its beat if it
++    // wants a pair that the drain requests.
 +    assign read_wins = lost_count[2] || read_evict;
 +    assign write_hold = write_valid && (clear_grant || (read_wins && read_request[write_pair]));
      assign write_go = write_valid && !write_hold;
@@ -95,7 +95,7 @@ diff -ru a/dts_slice.sv b/dts_slice.sv
          .push_bytes      (push_bytes),
          .push_marks      (push_marks),
          .push_cleared    (!scan_pending && !need_evict),
-+        .push_evict      (need_evict && !scan_pending),
++        .push_evict      (mismatch && !scan_pending),
          .push_reserved   (scan_pending),
          .space           (drain_space),
          .read_request    (read_request),
@@ -132,15 +132,17 @@ diff -ru a/dts_slice_drain.sv b/dts_slice_drain.sv
      logic [QUEUE_BITS:0]        address_used;
      logic [QUEUE_BITS:0]        read_used;
      logic [QUEUE_BITS:0]        queue_used;
-@@ -81,6 +84,7 @@
+@@ -81,6 +84,9 @@
      logic [SLOT_BITS-1:0]       engine_slot;
      logic [63:0]                engine_bytes;
      logic                       engine_cleared;
 +    logic                       engine_evict;
++    logic [QUEUE_BITS-1:0]      queue_position [QUEUE_DEPTH];
++    logic [QUEUE_DEPTH-1:0]     waiting_evict;
      logic [3:0]                 engine_pending;
      logic [1:0]                 row0_open;
      logic [1:0]                 row1_open;
-@@ -113,6 +117,7 @@
+@@ -113,6 +119,7 @@
              queue_bytes[write_ptr[QUEUE_BITS-1:0]] <= push_bytes;
              queue_marks[write_ptr[QUEUE_BITS-1:0]] <= push_marks;
              queue_cleared[write_ptr[QUEUE_BITS-1:0]] <= push_cleared;
@@ -148,17 +150,27 @@ diff -ru a/dts_slice_drain.sv b/dts_slice_drain.sv
          end
      end
  
-@@ -170,6 +175,9 @@
+@@ -170,6 +177,19 @@
      assign read_row0 = {engine_slot, read_half[0]};
      assign read_row1 = {engine_slot, read_half[1]};
  
++    // Find conflict evictions not yet in the read engine
++    always_comb begin
++        for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
++            queue_position[entry] = QUEUE_BITS'(entry) - read_ptr[QUEUE_BITS-1:0];
++            waiting_evict[entry] = queue_evict[entry] && ({1'b0, queue_position[entry]} < read_used);
++        end
++    end
++
 +    // Conflict evictions win their reads
-+    assign read_evict = engine_active && engine_evict;
++    // The drain in the engine also wins while an eviction waits behind it,
++    // because drains keep their queue order for AW and W.
++    assign read_evict = engine_active && (engine_evict || (waiting_evict != '0));
 +
      // Hand a finished drain to the clear and take the next one
      assign engine_finish = engine_active && ((engine_pending & ~granted) == 4'b0) && (!clear_valid || clear_done);
      assign engine_take = (!engine_active || engine_finish) && (read_ptr != write_ptr);
-@@ -183,6 +191,7 @@
+@@ -183,6 +203,7 @@
              engine_slot <= queue_slot[read_ptr[QUEUE_BITS-1:0]];
              engine_bytes <= queue_bytes[read_ptr[QUEUE_BITS-1:0]];
              engine_cleared <= queue_cleared[read_ptr[QUEUE_BITS-1:0]];
