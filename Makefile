@@ -287,11 +287,14 @@ rev_b-tb:
 # revision A's layout of record and writes its own database in rev_b, followed
 # by the final report and the GDS there. OpenROAD reads its script as it runs,
 # so the round runs a copy of it.
-# Later routing passes are eco_route.tcl's, on the nets that the pass before
-# listed. Setup is repaired without margin, as in revision A's round.
+# Further routing passes are eco_route.tcl's, on the nets that the pass before
+# listed. They do not converge against the held wires (205 corner pairs after
+# the first pass, 175 after a second), so the round stops after the first.
+# Setup is repaired without margin, as in revision A's round.
 rev_b_results := $(BUILD)/dts_slice/results/asap7/dts_slice/rev_b
 REV_B_SETUP_MARGIN ?= 0
 REV_B_HOLD_MARGIN ?= 5
+REV_B_ROUTE_PASSES ?= 1
 .PHONY: synth-rev_b-dts_slice eco-rev_b-dts_slice signoff-rev_b-dts_slice
 rev_b: eco-rev_b-dts_slice
 synth-rev_b-dts_slice eco-rev_b-dts_slice: override NUM_CORES = 4
@@ -305,7 +308,7 @@ eco-rev_b-dts_slice: synth-rev_b-dts_slice
 		ECO_SETUP_MARGIN=$(REV_B_SETUP_MARGIN) ECO_HOLD_REPAIR_MARGIN=$(REV_B_HOLD_MARGIN) \
 		ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
 		RUN_SCRIPT=$(rev_b_results)/eco_rev_b.tcl RUN_LOG_NAME_STEM=5_4_eco_rev_b run
-	for pass in $$(seq 2 $(ECO_ROUTE_PASSES)); do \
+	for pass in $$(seq 2 $(REV_B_ROUTE_PASSES)); do \
 		if [ ! -s $(rev_b_results)/eco_reroute.txt ]; then break; fi; \
 		echo "eco-rev_b: pass $$pass"; \
 		$(call orfs,dts_slice) FLOW_VARIANT=rev_b ECO_PASS=$$pass ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \

@@ -237,8 +237,14 @@ set endpoints_a [block_endpoints a $block]
 set endpoints_b [block_endpoints b $block_b]
 progress "endpoints: [dict size $endpoints_a] in revision A, [dict size $endpoints_b] in revision B"
 
-# Pair each revision B clock gate with the revision A gate of most of its flops
+# Pair each revision B clock gate with the revision A gate of most of its flops.
+# The endpoints are renamed into a new list, because synthesis can swap the
+# numbers of two gates between the revisions.
 set gate_names {}
+set renamed {}
+dict for {key sink} $endpoints_b {
+  if {![string match ENA:* $key]} { dict set renamed $key $sink }
+}
 dict for {gate flops} [dict get $gated_flops b] {
   set votes {}
   foreach flop $flops {
@@ -247,10 +253,10 @@ dict for {gate flops} [dict get $gated_flops b] {
   if {![dict size $votes]} { error "eco_rev_b: clock gate $gate has no counterpart in revision A" }
   set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
   dict set gate_names $gate $best
-  set sink [dict get $endpoints_b ENA:$gate]
-  set endpoints_b [dict remove $endpoints_b ENA:$gate]
-  dict set endpoints_b ENA:$best $sink
+  if {[dict exists $renamed ENA:$best]} { error "eco_rev_b: two revision B clock gates pair with $best" }
+  dict set renamed ENA:$best [dict get $endpoints_b ENA:$gate]
 }
+set endpoints_b $renamed
 
 
 # Index revision A's nets by signature
