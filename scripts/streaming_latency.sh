@@ -95,7 +95,9 @@ print("\n.. list-table:: Figures\n   :header-rows: 1\n")
 print("   * - Figure\n     - Revision A\n     - Revision B")
 for name in ("beats_per_kcycle", "short_chunk_beats_per_kcycle"):
     print(f"   * - ``{name}`` (workload)\n     - {runs['A'][1].get(name, '')}\n     - {runs['B'][1].get(name, '')}")
-for name in ("line_to_aw_cycles", "bank_write_cycles", "starved_aw_to_wlast_cycles", "evict_aw_to_wlast_cycles"):
+for name in ("line_to_aw_cycles", "line_to_wlast_cycles", "bank_write_cycles", "starved_aw_to_wlast_cycles",
+             "evict_aw_to_wlast_cycles", "word_evict_aw_to_wlast_cycles", "ahead_aw_to_wlast_cycles",
+             "ahead_evict_aw_to_wlast_cycles"):
     print(f"   * - ``{name}`` (arbiter)\n     - {arbiter['A'].get(name, '')}\n     - {arbiter['B'].get(name, '')}")
 EOF
 exit $status

@@ -36,8 +36,8 @@ diff -ruN a/dts_ref_pkg.sv b/dts_ref_pkg.sv
  
 +        // Arbitrate one cycle of a bank pair and advance the drain's loss count
 +        // Revision A always gives the S3 write its pair. Revision B holds the
-+        // write instead when the drain has lost LOST_LIMIT cycles in a row or
-+        // reads a conflict eviction.
++        // write instead when the drain has lost LOST_LIMIT cycles in a row, or
++        // when a conflict eviction is in the read engine or waits behind it.
 +        static function automatic arb_out_t arbitrate(input arb_in_t in, inout int lost_count);
 +            arb_out_t out;
 +            bit drain_wins;
@@ -63,7 +63,7 @@ diff -ruN a/dts_ref_pkg.sv b/dts_ref_pkg.sv
 diff -ruN a/dts_tb_arb_probe.sv b/dts_tb_arb_probe.sv
 --- a/dts_tb_arb_probe.sv
 +++ b/dts_tb_arb_probe.sv
-@@ -0,0 +1,125 @@
+@@ -0,0 +1,175 @@
 +// Bank-pair arbiter probe
 +
 +module dts_tb_arb_probe #(
@@ -86,7 +86,7 @@ diff -ruN a/dts_tb_arb_probe.sv b/dts_tb_arb_probe.sv
 +
 +    // Drain selection and the read engine
 +    input  logic         push,
-+    input  logic         need_evict,
++    input  logic         mismatch,
 +    input  logic         scan_pending,
 +    input  logic         engine_take,
 +    input  logic         engine_active
@@ -97,10 +97,13 @@ diff -ruN a/dts_tb_arb_probe.sv b/dts_tb_arb_probe.sv
 +
 +    bit queue_evict [$];
 +    bit engine_evict;
++    bit waiting_evict;
 +    int lost_count;
 +    int hold_run;
 +    int wait_run [2];
 +    int hold_limit;
++    int beat_count_holds;
++    int beat_priority_holds;
 +    arb_in_t arb_in;
 +    arb_out_t expected;
 +
@@ -109,6 +112,8 @@ diff -ruN a/dts_tb_arb_probe.sv b/dts_tb_arb_probe.sv
 +        lost_count = 0;
 +        hold_run = 0;
 +        wait_run = '{0, 0};
++        beat_count_holds = 0;
++        beat_priority_holds = 0;
 +    end
 +
 +    always @(posedge clk) begin
@@ -118,21 +123,51 @@ diff -ruN a/dts_tb_arb_probe.sv b/dts_tb_arb_probe.sv
 +            lost_count = 0;
 +            hold_run = 0;
 +            wait_run = '{0, 0};
++            beat_count_holds = 0;
++            beat_priority_holds = 0;
 +        end else begin
-+            // Predict the arbiter's outputs and compare
++            // Build the arbiter's inputs as revision B sees them
++            waiting_evict = 0;
++            foreach (queue_evict[k]) begin
++                waiting_evict |= queue_evict[k];
++            end
 +            arb_in.write_valid = write_valid;
 +            arb_in.write_pair = write_pair;
 +            arb_in.read_request = read_request;
-+            arb_in.read_evict = engine_active && engine_evict;
++            arb_in.read_evict = engine_active && (engine_evict || waiting_evict);
 +            arb_in.clear_valid = clear_valid;
 +            arb_in.clear_urgent = clear_urgent;
++
++            // Sort each hold by its cause and count those of the beat in S3
 +            if (write_hold && !clear_grant) begin
-+                if (arb_in.read_evict) begin
-+                    evict_wins[SLICE]++;
-+                end else begin
++                if (!arb_in.read_evict) begin
 +                    count_wins[SLICE]++;
++                    beat_count_holds++;
++                end else begin
++                    if (engine_evict) begin
++                        evict_wins[SLICE]++;
++                    end else begin
++                        ahead_wins[SLICE]++;
++                    end
++                    beat_priority_holds++;
++                end
++                if (beat_count_holds == COUNT_HOLD_LIMIT + 1 && !arb_in.read_evict) begin
++                    fail($sformatf("slice %0d: one beat held %0d times by the loss count, limit %0d", SLICE,
++                                   beat_count_holds, COUNT_HOLD_LIMIT));
++                end
++                if (beat_priority_holds == PRIORITY_HOLD_LIMIT + 1 && arb_in.read_evict) begin
++                    fail($sformatf("slice %0d: one beat held %0d times by one drain under eviction priority, limit %0d",
++                                   SLICE, beat_priority_holds, PRIORITY_HOLD_LIMIT));
++                end
++                if (beat_count_holds > count_holds_max[SLICE]) begin
++                    count_holds_max[SLICE] = beat_count_holds;
++                end
++                if (beat_priority_holds > priority_holds_max[SLICE]) begin
++                    priority_holds_max[SLICE] = beat_priority_holds;
 +                end
 +            end
++
++            // Predict the arbiter's outputs and compare
 +            expected = reference::arbitrate(arb_in, lost_count);
 +            // Report the first difference of each slice since the last clear_arbiter_stats
 +            if ({read_grant, clear_grant, write_hold} != {expected.read_grant, expected.clear_grant, expected.write_hold}) begin
@@ -140,10 +175,10 @@ diff -ruN a/dts_tb_arb_probe.sv b/dts_tb_arb_probe.sv
 +            end
 +            if ({read_grant, clear_grant, write_hold} != {expected.read_grant, expected.clear_grant, expected.write_hold}
 +                && model_differences[SLICE] == 1) begin
-+                fail($sformatf("slice %0d arbiter: grant %b clear %b hold %b, revision %s expects %b %b %b (request %b, write %b on pair %0d, evict %b)",
++                fail($sformatf("slice %0d arbiter: grant %b clear %b hold %b, revision %s expects %b %b %b (request %b, write %b on pair %0d, evict %b, waiting %0d)",
 +                               SLICE, read_grant, clear_grant, write_hold, revision, expected.read_grant,
 +                               expected.clear_grant, expected.write_hold, read_request, write_valid, write_pair,
-+                               arb_in.read_evict));
++                               engine_evict, queue_evict.size()));
 +            end
 +            arbiter_cycles_checked++;
 +
@@ -166,9 +201,22 @@ diff -ruN a/dts_tb_arb_probe.sv b/dts_tb_arb_probe.sv
 +                    fail($sformatf("slice %0d: drain read on pair %0d refused more than %0d cycles in a row", SLICE,
 +                                   pair, LOST_LIMIT));
 +                end
-+                if (arb_in.read_evict && wait_run[pair] > evict_wait_max[SLICE]) begin
-+                    evict_wait_max[SLICE] = wait_run[pair];
++                if (arb_in.read_evict && wait_run[pair] > 0) begin
++                    priority_refusals[SLICE]++;
++                    if (revision == "B" && priority_refusals[SLICE] == 1) begin
++                        fail($sformatf("slice %0d: drain read on pair %0d refused under eviction priority (engine %s)",
++                                       SLICE, pair, engine_evict ? "conflict eviction" : "ahead of one"));
++                    end
 +                end
++            end
++
++            // Start the counts again when the beat writes or the engine takes a drain
++            if (write_valid && !write_hold) begin
++                beat_count_holds = 0;
++                beat_priority_holds = 0;
++            end
++            if (engine_take) begin
++                beat_priority_holds = 0;
 +            end
 +
 +            // Time each beat from acceptance to its bank write
@@ -178,12 +226,14 @@ diff -ruN a/dts_tb_arb_probe.sv b/dts_tb_arb_probe.sv
 +                accept_of_data.delete(write_data);
 +            end
 +
-+            // Track which drain is a conflict eviction, as revision B stores it
++            // Track which drains are conflict evictions, as revision B stores them
++            // Only a slot conflict sets the bit. The search result pushed one
++            // cycle after a fence's regfile read is a fence drain whatever S2 shows.
 +            if (engine_take) begin
 +                engine_evict = queue_evict.size() > 0 ? queue_evict.pop_front() : 1'b0;
 +            end
 +            if (push) begin
-+                queue_evict.push_back(need_evict && !scan_pending);
++                queue_evict.push_back(mismatch && !scan_pending);
 +            end
 +        end
 +    end
@@ -259,12 +309,15 @@ diff -ruN a/dts_tb_axi.sv b/dts_tb_axi.sv
 diff -ruN a/dts_tb_pkg.sv b/dts_tb_pkg.sv
 --- a/dts_tb_pkg.sv
 +++ b/dts_tb_pkg.sv
-@@ -21,6 +21,19 @@
+@@ -21,6 +21,31 @@
      // Shortest rst_n pulse allowed
      localparam int RESET_MIN_CYCLES = 24;
  
 +    // Cycles from acceptance to the bank write, for a beat that meets no contention
 +    localparam int BANK_WRITE_LIMIT = 9;
++
++    // Cycles from acceptance to WLAST, for a beat that completes a line without contention
++    localparam int LINE_WLAST_LIMIT = 13;
 +
 +    // Cycles from AWVALID to WLAST in revision B: a drain starved by a stream,
 +    // a conflict eviction under the same stream, and a drain without contention
@@ -272,14 +325,23 @@ diff -ruN a/dts_tb_pkg.sv b/dts_tb_pkg.sv
 +    localparam int EVICT_WLAST_LIMIT = 4;
 +    localparam int QUIET_WLAST_CYCLES = 4;
 +
++    // Cycles from the AWVALID of a queued conflict eviction to the WLAST of the line ahead of it
++    // The line's remaining reads are granted in that cycle and the next, and
++    // WLAST follows the last grant by 3 cycles.
++    localparam int AHEAD_WLAST_LIMIT = 3;
++
 +    // Longest run of S3 holds in each revision
 +    localparam int HOLD_RUN_LIMIT_A = 1;
 +    localparam int HOLD_RUN_LIMIT_B = 15;
 +
++    // Holds of one beat by the loss count, and by one drain under eviction priority
++    localparam int COUNT_HOLD_LIMIT = 1;
++    localparam int PRIORITY_HOLD_LIMIT = 2;
++
      // Cycles from the beat that completes a line to its awvalid, for a beat that meets no contention
      localparam int LINE_LATENCY_LIMIT = 10;
  
-@@ -55,6 +68,30 @@
+@@ -58,6 +83,33 @@
      longint probe_accept [bit [33:0]];
      longint probe_aw [bit [33:0]];
  
@@ -301,16 +363,19 @@ diff -ruN a/dts_tb_pkg.sv b/dts_tb_pkg.sv
 +    // Arbiter activity of each slice since the last clear_arbiter_stats
 +    int hold_run_max [4] = '{0, 0, 0, 0};
 +    int wait_run_max [4] = '{0, 0, 0, 0};
-+    int evict_wait_max [4] = '{0, 0, 0, 0};
++    int priority_refusals [4] = '{0, 0, 0, 0};
 +    int count_wins [4] = '{0, 0, 0, 0};
 +    int evict_wins [4] = '{0, 0, 0, 0};
++    int ahead_wins [4] = '{0, 0, 0, 0};
++    int count_holds_max [4] = '{0, 0, 0, 0};
++    int priority_holds_max [4] = '{0, 0, 0, 0};
 +    int model_differences [4] = '{0, 0, 0, 0};
 +    longint arbiter_cycles_checked = 0;
 +
      // IOMMU
      int iommu_latency_min = 2;
      int iommu_latency_max = 6;
-@@ -131,6 +168,9 @@
+@@ -137,6 +189,9 @@
      localparam int RES_QUEUED = 37;
      localparam int RES_AHEAD = 38;
      localparam int RES_SHORT_FIRST = 40;
@@ -320,7 +385,7 @@ diff -ruN a/dts_tb_pkg.sv b/dts_tb_pkg.sv
  
      // Register map
      localparam bit [11:0] REG_ID = 12'h000;
-@@ -157,6 +197,50 @@
+@@ -163,6 +218,53 @@
              && lane_queue[2].size() == 0 && lane_queue[3].size() == 0;
      endfunction
  
@@ -361,9 +426,12 @@ diff -ruN a/dts_tb_pkg.sv b/dts_tb_pkg.sv
 +        for (int slice = 0; slice < 4; slice++) begin
 +            hold_run_max[slice] = 0;
 +            wait_run_max[slice] = 0;
-+            evict_wait_max[slice] = 0;
++            priority_refusals[slice] = 0;
 +            count_wins[slice] = 0;
 +            evict_wins[slice] = 0;
++            ahead_wins[slice] = 0;
++            count_holds_max[slice] = 0;
++            priority_holds_max[slice] = 0;
 +            model_differences[slice] = 0;
 +        end
 +    endfunction
@@ -371,7 +439,7 @@ diff -ruN a/dts_tb_pkg.sv b/dts_tb_pkg.sv
      class stimulus;
  
          static function automatic bit [127:0] next_pattern();
-@@ -311,6 +395,10 @@
+@@ -317,6 +419,10 @@
                      chunks[beat.chunk].last_accept = cycle;
                  end
              end
@@ -419,7 +487,7 @@ diff -ruN a/osmanthus_dts_tb.sv b/osmanthus_dts_tb.sv
 +        .bank_we       (dut.u_slice``index.u_bank_arb.bank_we), \
 +        .write_data    (dut.u_slice``index.s3_data), \
 +        .push          (dut.u_slice``index.push), \
-+        .need_evict    (dut.u_slice``index.need_evict), \
++        .mismatch      (dut.u_slice``index.mismatch), \
 +        .scan_pending  (dut.u_slice``index.scan_pending), \
 +        .engine_take   (dut.u_slice``index.u_drain.engine_take), \
 +        .engine_active (dut.u_slice``index.u_drain.engine_active) \
@@ -470,7 +538,7 @@ diff -ruN a/osmanthus_dts_tb.sv b/osmanthus_dts_tb.sv
      // Record the rate of 256-byte chunks, each lane switching between two surfaces
      task automatic test_short_chunks();
          int chunks_per_lane;
-@@ -571,13 +618,38 @@
+@@ -571,25 +618,80 @@
          probe_aw.delete();
      endtask
  
@@ -497,21 +565,46 @@ diff -ruN a/osmanthus_dts_tb.sv b/osmanthus_dts_tb.sv
 +`endif
 +    endfunction
 +
++    // Hold each probed line's WLAST to its limit from the beat that completed it
++    // Call before check_probes, which forgets the probed lines.
++    function automatic void check_line_wlast(string what, inout longint worst);
++        bit [33:0] line;
++        longint latency;
++        foreach (probe_line[write]) begin
++            line = probe_line[write];
++            if (!probe_accept.exists(line) || !wlast_of_line.exists(line) || wlast_of_line[line] < probe_accept[line]) begin
++                fail($sformatf("%s: line %h never reached WLAST", what, line));
++                continue;
++            end
++            latency = wlast_of_line[line] - probe_accept[line];
++            if (latency > worst) begin
++                worst = latency;
++            end
++            if (latency > LINE_WLAST_LIMIT) begin
++                fail($sformatf("%s: WLAST of line %h %0d cycles after its completing beat, limit %0d", what, line,
++                               latency, LINE_WLAST_LIMIT));
++            end
++        end
++    endfunction
++
      task automatic test_latency();
          desc_t desc;
          int id;
 +        int bank_worst;
          longint worst;
++        longint wlast_worst;
          desc = reference::make_desc(stimulus::fresh_region(), 24'd4096, 12, 0, 1);
          commit(RES_LINEAR, desc);
          worst = 0;
 +        bank_worst = 0;
++        wlast_worst = 0;
          for (int lane = 0; lane < 4; lane++) begin
              id = stimulus::start_chunk(lane, RES_LINEAR, 32'(lane) * 4096, 17'd256);
              stimulus::push_beats(id, 3, 0);
-@@ -585,11 +657,15 @@
+             wait_cycles(60);
              probe_beat(id, 0);
              wait_cycles(60);
++            check_line_wlast($sformatf("latency, lane %0d", lane), wlast_worst);
              check_probes($sformatf("latency, lane %0d", lane), worst);
 +            check_bank_writes(id, 3, 3, $sformatf("latency, lane %0d", lane), bank_worst);
              stimulus::push_beats(id, 12, 1);
@@ -519,13 +612,14 @@ diff -ruN a/osmanthus_dts_tb.sv b/osmanthus_dts_tb.sv
          end
          $display("[%0d] latency: full line on AW at most %0d cycles after its last beat", cycle, worst);
          $display("FIGURE line_to_aw_cycles %0d", worst);
++        $display("FIGURE line_to_wlast_cycles %0d", wlast_worst);
 +`ifdef DTS_BENCH_PROBES
 +        $display("FIGURE bank_write_cycles %0d", bank_worst);
 +`endif
      endtask
  
      // Stream whole lines into each slice in turn
-@@ -1005,6 +1081,300 @@
+@@ -1005,6 +1107,486 @@
          wait_quiet("conflict storm");
      endtask
  
@@ -744,18 +838,179 @@ diff -ruN a/osmanthus_dts_tb.sv b/osmanthus_dts_tb.sv
 +                               what, wlast_of_line[line], first_stream_drain(line)));
 +            end
 +`ifdef DTS_BENCH_PROBES
-+            $display("  slice %0d: %0d eviction wins, longest refusal of an eviction %0d cycles, longest hold %0d",
-+                     slice, evict_wins[slice], evict_wait_max[slice], hold_run_max[slice]);
-+            if (evict_wins[slice] < 1 || evict_wait_max[slice] != 0) begin
-+                fail($sformatf("%s: %0d eviction wins and an eviction read refused for %0d cycles, expected a win and none",
-+                               what, evict_wins[slice], evict_wait_max[slice]));
++            $display("  slice %0d: %0d eviction wins, %0d reads refused under priority, longest hold %0d",
++                     slice, evict_wins[slice], priority_refusals[slice], hold_run_max[slice]);
++            if (evict_wins[slice] < 1 || priority_refusals[slice] != 0) begin
++                fail($sformatf("%s: %0d eviction wins and %0d reads refused under priority, expected a win and none",
++                               what, evict_wins[slice], priority_refusals[slice]));
++            end
++`endif
++        end
++    endtask
++
++    // Evict a stream line for a partial bank word under the same kind of stream, on pair 0
++    // Lane 3 writes the low half of bank word 0 of a granule that lane 0 has
++    // just filled, which evicts that line with its own tag. This is no slot
++    // conflict, so the drain must follow the count rule.
++    task automatic test_word_eviction(input int slice, output longint latency);
++        localparam int COLUMN = 2;
++        bit [127:0] used;
++        bit [39:0] pa;
++        bit [33:0] line;
++        int ids [3];
++        int owner;
++        string what;
++        int wins;
++        int refusal;
++        what = $sformatf("bank-word eviction under a stream, slice %0d", slice);
++        stream_surfaces(slice, 0, used);
++        pa = stimulus::pa_of(desc_table[RES_ARB_LOW], 32'(16 * COLUMN));
++        line = pa[39:6];
++        warm_stream();
++        owner = stimulus::start_chunk(3, RES_ARB_LOW, 32'(16 * COLUMN), 17'd16);
++        wait_cycles(60);
++
++        // Send the partial beat 20 cycles into the stream
++        queue_stream(ids);
++        lane_pause[3] = 1;
++        void'(stimulus::push_beat(owner, stimulus::next_pattern(), 16'h000f, 1));
++        wlast_of_line.delete(line);
++        clear_arbiter_stats();
++        start_stream();
++        release_lane(3, 20);
++        wait_wlast(line, what, latency);
++        wins = count_wins[slice] + evict_wins[slice] + ahead_wins[slice];
++        refusal = wait_run_max[slice];
++        wait_quiet(what);
++        $display("[%0d] %s: WLAST %0d cycles after AWVALID at %0d, stream drains from %0d", cycle, what, latency,
++                 wlast_of_line[line], first_stream_drain(line));
++        if (revision == "B") begin
++            if (latency > STARVED_WLAST_LIMIT) begin
++                fail($sformatf("%s: WLAST %0d cycles after AWVALID, limit %0d", what, latency, STARVED_WLAST_LIMIT));
++            end
++            if (latency <= EVICT_WLAST_LIMIT) begin
++                fail($sformatf("%s: WLAST %0d cycles after AWVALID, as fast as a conflict eviction", what, latency));
++            end
++            if (wlast_of_line[line] >= first_stream_drain(line)) begin
++                fail($sformatf("%s: WLAST at %0d, after the stream's drains began at %0d, so the eviction met no stream",
++                               what, wlast_of_line[line], first_stream_drain(line)));
++            end
++`ifdef DTS_BENCH_PROBES
++            $display("  slice %0d: up to its WLAST, longest refusal %0d cycles and %0d wins", slice, refusal, wins);
++            if (wins != 0 && refusal != LOST_LIMIT) begin
++                fail($sformatf("%s: %0d wins after refusals of at most %0d cycles, expected %0d first", what, wins,
++                               refusal, LOST_LIMIT));
++            end
++`endif
++        end
++    endtask
++
++    // Drain a full line while a conflict eviction waits behind it, under a stream on pair 0
++    // Lane 3 writes a surface of 32-byte tiles, two of them across, so that
++    // row 0 holds granules 0 and 1 of two lines and row 1 granules 2 and 3.
++    // Row 0 goes in before the stream, with null strobes for the second line.
++    // In row 1 the first line completes, and the second line's first beat
++    // finds a stream line in its slot and selects its eviction. The two lines
++    // share a slice only where a carry crosses PA[13:6], so the tile height
++    // and the base are searched for.
++    task automatic test_line_ahead(input int slice, output longint latency, output longint after_evict);
++        desc_t desc;
++        localparam int EARLY_COLUMNS = 10;
++        bit [127:0] used;
++        bit [127:0] early;
++        bit [39:0] pa;
++        bit [33:0] line;
++        bit [33:0] victim;
++        bit [47:0] base;
++        bit found;
++        longint evict_latency;
++        int ids [3];
++        int owner;
++        string what;
++        what = $sformatf("line ahead of an eviction, slice %0d", slice);
++        stream_surfaces(slice, 0, used);
++
++        // Place the surface so that its second line takes the slot of a stream line written early
++        // The first line may share a slot with a stream line written after it
++        // has drained, which leaves room for the carry that the search needs.
++        early = '0;
++        for (int column = 0; column < EARLY_COLUMNS; column++) begin
++            early[dts_pkg::slot_of(stream_lines[column])] = 1;
++            early[dts_pkg::slot_of(stream_lines[STREAM_COLUMNS + column])] = 1;
++        end
++        base = stimulus::fresh_region();
++        found = 0;
++        for (int height = 1; height <= 8 && !found; height++) begin
++            for (int column = 0; column < 2 * STREAM_COLUMNS && !found; column++) begin
++                if (column % STREAM_COLUMNS >= 5) begin
++                    continue;
++                end
++                victim = stream_lines[column];
++                for (int step = 0; step < 8192 && !found; step++) begin
++                    desc = reference::make_desc(base + 48'(64 * step), 24'd64, 5, height, 1);
++                    pa = stimulus::pa_of(desc, 0);
++                    line = pa[39:6];
++                    pa = stimulus::pa_of(desc, 32);
++                    found = dts_pkg::slice_of(line) == 2'(slice) && dts_pkg::slice_of(pa[39:6]) == 2'(slice)
++                        && !early[dts_pkg::slot_of(line)] && dts_pkg::slot_of(pa[39:6]) == dts_pkg::slot_of(victim)
++                        && pa[39:6] != victim;
++                end
++            end
++        end
++        if (!found) begin
++            fail($sformatf("%s: no surface base puts its second line in the slot of an early stream line", what));
++            return;
++        end
++        commit(RES_ARB_LINE, desc);
++        warm_stream();
++
++        // Write row 0 and keep the chunk open
++        owner = stimulus::start_chunk(3, RES_ARB_LINE, 0, 17'd128);
++        stimulus::push_beats(owner, 2, 0);
++        void'(stimulus::push_beat(owner, stimulus::next_pattern(), 16'h0000, 0));
++        void'(stimulus::push_beat(owner, stimulus::next_pattern(), 16'h0000, 0));
++        wait_cycles(60);
++
++        // Send row 1 20 cycles into the stream
++        queue_stream(ids);
++        lane_pause[3] = 1;
++        stimulus::push_beats(owner, 4, 1);
++        wlast_of_line.delete(line);
++        wlast_of_line.delete(victim);
++        clear_arbiter_stats();
++        start_stream();
++        release_lane(3, 20);
++        wait_wlast(line, what, latency);
++        wait_wlast(victim, what, evict_latency);
++        after_evict = wlast_of_line[line] - aw_rise_of_line[victim];
++        wait_quiet(what);
++        $display("[%0d] %s: WLAST %0d cycles after its AWVALID and %0d after the eviction's, eviction WLAST %0d after its AWVALID, stream drains from %0d",
++                 cycle, what, latency, after_evict, evict_latency, first_stream_drain(victim));
++        if (revision == "B") begin
++            if (after_evict > AHEAD_WLAST_LIMIT) begin
++                fail($sformatf("%s: WLAST %0d cycles after the eviction's AWVALID, limit %0d", what, after_evict,
++                               AHEAD_WLAST_LIMIT));
++            end
++            if (after_evict < 0) begin
++                fail($sformatf("%s: WLAST before the eviction's AWVALID, so no eviction waited behind the line", what));
++            end
++            if (wlast_of_line[line] >= first_stream_drain(victim)) begin
++                fail($sformatf("%s: WLAST at %0d, after the stream's drains began at %0d, so the line met no stream",
++                               what, wlast_of_line[line], first_stream_drain(victim)));
++            end
++`ifdef DTS_BENCH_PROBES
++            $display("  slice %0d: %0d wins ahead of an eviction, %0d eviction wins, %0d reads refused under priority",
++                     slice, ahead_wins[slice], evict_wins[slice], priority_refusals[slice]);
++            if (ahead_wins[slice] < 1 || priority_refusals[slice] != 0) begin
++                fail($sformatf("%s: %0d wins ahead of the eviction and %0d reads refused under priority, expected a win and none",
++                               what, ahead_wins[slice], priority_refusals[slice]));
 +            end
 +`endif
 +        end
 +    endtask
 +
 +    // Write one line with no other traffic, after its chunk's divide and its page's refill
-+    task automatic test_quiet_line(input int slice, inout longint worst, inout int bank_worst);
++    task automatic test_quiet_line(input int slice, inout longint worst, inout longint wlast_worst, inout int bank_worst);
 +        desc_t desc;
 +        bit [31:0] found [$];
 +        bit [39:0] pa;
@@ -780,6 +1035,7 @@ diff -ruN a/osmanthus_dts_tb.sv b/osmanthus_dts_tb.sv
 +        stimulus::push_beats(id, 3, 0);
 +        probe_beat(id, 1);
 +        wait_quiet(what);
++        check_line_wlast(what, wlast_worst);
 +        check_probes(what, worst);
 +        check_bank_writes(id, 0, 3, what, bank_worst);
 +        latency = wlast_of_line[line] - aw_rise_of_line[line];
@@ -790,25 +1046,35 @@ diff -ruN a/osmanthus_dts_tb.sv b/osmanthus_dts_tb.sv
 +
 +    task automatic test_arbiter();
 +        longint latency;
++        longint after_evict;
 +        longint starved_worst;
 +        longint evict_worst;
++        longint word_worst;
++        longint ahead_worst;
++        longint ahead_evict_worst;
 +        longint quiet_worst;
++        longint wlast_worst;
 +        int bank_worst;
 +        if (revision != "B") begin
 +            $display("[%0d] arbiter: revision %s has no drain priority, so the revision B bounds are not applied",
 +                     cycle, revision);
 +        end
 +        quiet_worst = 0;
++        wlast_worst = 0;
 +        bank_worst = 0;
 +        for (int slice = 0; slice < 4; slice++) begin
-+            test_quiet_line(slice, quiet_worst, bank_worst);
++            test_quiet_line(slice, quiet_worst, wlast_worst, bank_worst);
 +        end
 +        $display("FIGURE line_to_aw_cycles %0d", quiet_worst);
++        $display("FIGURE line_to_wlast_cycles %0d", wlast_worst);
 +`ifdef DTS_BENCH_PROBES
 +        $display("FIGURE bank_write_cycles %0d", bank_worst);
 +`endif
 +        starved_worst = 0;
 +        evict_worst = 0;
++        word_worst = 0;
++        ahead_worst = 0;
++        ahead_evict_worst = -1000;
 +        for (int slice = 0; slice < 4; slice++) begin
 +            test_starved_drain(slice, latency);
 +            if (latency > starved_worst) begin
@@ -818,15 +1084,29 @@ diff -ruN a/osmanthus_dts_tb.sv b/osmanthus_dts_tb.sv
 +            if (latency > evict_worst) begin
 +                evict_worst = latency;
 +            end
++            test_word_eviction(slice, latency);
++            if (latency > word_worst) begin
++                word_worst = latency;
++            end
++            test_line_ahead(slice, latency, after_evict);
++            if (latency > ahead_worst) begin
++                ahead_worst = latency;
++            end
++            if (after_evict > ahead_evict_worst) begin
++                ahead_evict_worst = after_evict;
++            end
 +        end
 +        $display("FIGURE starved_aw_to_wlast_cycles %0d", starved_worst);
 +        $display("FIGURE evict_aw_to_wlast_cycles %0d", evict_worst);
++        $display("FIGURE word_evict_aw_to_wlast_cycles %0d", word_worst);
++        $display("FIGURE ahead_aw_to_wlast_cycles %0d", ahead_worst);
++        $display("FIGURE ahead_evict_aw_to_wlast_cycles %0d", ahead_evict_worst);
 +    endtask
 +
      // Fabric back-pressure, write errors and fence ordering
  
      task automatic test_axi();
-@@ -2164,6 +2534,7 @@
+@@ -2263,6 +2845,7 @@
              "short_reset": test_short_reset();
              "apb_reset": test_apb_reset();
              "random": test_random();
@@ -834,12 +1114,16 @@ diff -ruN a/osmanthus_dts_tb.sv b/osmanthus_dts_tb.sv
              default: fail($sformatf("unknown test %s", test_name));
          endcase
  
-@@ -2171,6 +2542,9 @@
+@@ -2270,6 +2853,13 @@
          reference::check_final_memory();
          $display("[%0d] %0d chunks retired, %0d data beats, %0d refills, %0d bytes checked at completion",
                   cycle, retired, data_beats, tlb_requests, checked_bytes);
 +`ifdef DTS_BENCH_PROBES
 +        $display("arbiter model: %0d slice cycles compared, revision %s", arbiter_cycles_checked, revision);
++        for (int slice = 0; slice < 4; slice++) begin
++            $display("  slice %0d: longest hold run %0d, holds of one beat %0d by the count and %0d by one drain under priority",
++                     slice, hold_run_max[slice], count_holds_max[slice], priority_holds_max[slice]);
++        end
 +`endif
          $display("FIGURE cycles %0d", cycle);
          if (errors == 0) begin
