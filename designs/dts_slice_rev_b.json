@@ -66,6 +66,7 @@
       "+test=wrap",
       "+test=core_reset",
       "+test=apb_reset",
+      "+test=arbiter",
       "+test=random +seed=1"
     ]
   },

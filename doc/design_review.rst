@@ -6,7 +6,9 @@ Concrete cases were worked through it step by step, its budgets were
 recomputed, and only faults that could be shown with a failing case were
 kept. The plan was then fixed. Rows R1 to R15 and M1 come from
 that review, and rows C1 to C6 from a second review of the plan made in the
-same way. *osmanthus-dts design plan* and *osmanthus-dts interface* carry
+same way. Rows B1 to B7 come from the same kind of review of revision B (the
+late change to the bank-pair arbiter), given only the requirements, the plan
+and the interface. *osmanthus-dts design plan* and *osmanthus-dts interface* carry
 every fix below. Every later change to the architecture gets the same review,
 and its findings are added here. Rows V1 and on are faults found later, in
 verification, and stand open until their fix and test exist.
@@ -268,6 +270,76 @@ row whose test does not exist yet says so.
        received their B responses.
      - ``tlb`` (flush with three translated beats in a partly filled line,
        then a remap with the old page forbidden).
+   * - B1
+     - A beat B on pair 1 streams behind its own lane. An eviction from another
+       lane, selected while B is in S2, wins both of its reads and holds the
+       beat ahead of B twice, then its clear is forced while B is in S3. B
+       writes its banks 11 cycles after acceptance, although no drain ever
+       requested B's pair, which the plan had called no contention.
+     - moderate
+     - No contention now means that no drain of the beat's slice requests a
+       bank pair from the beat's acceptance to its bank write. Then only one
+       clear of an earlier drain can hold the beat, which is the spare cycle
+       of the 9-cycle bound.
+     - ``arbiter`` quiet line (bank write at most 9 cycles, probed build).
+   * - B2
+     - The 9-cycle bound was checked by line to AWVALID, but AWVALID follows
+       the drain selection at S2 and does not wait for a held S3 write, so
+       a beat held past its bound still read 10 cycles or less at the port.
+     - moderate
+     - The interface drops that inference. The bank write is checked at the
+       bank write enable, and at the ports as acceptance to WLAST within 13
+       cycles (``line_to_wlast_cycles``).
+     - ``arbiter`` quiet line.
+   * - B3
+     - A partial beat over valid bytes of its own line's bank word is evicted
+       too (``need_evict``), and the plan gave that drain the eviction's
+       priority, which the requirements give only to an eviction forced by a
+       slot conflict.
+     - moderate
+     - Only a slot conflict (``mismatch``) marks a drain as a conflict
+       eviction. Bank-word evictions follow the count rule.
+     - ``arbiter`` bank-word eviction under a stream.
+   * - B4
+     - An eviction selected behind a full-line drain waits in the drain queue
+       while that drain loses four cycles, wins and loses four again, and new
+       writes take the eviction's banks in the meantime.
+     - moderate
+     - The drain in the read engine also wins while a conflict eviction waits
+       behind it in the queue, because drains keep their queue order for AW
+       and W. No flop is added.
+     - ``arbiter`` full-line drain ahead of a queued eviction.
+   * - B5
+     - With an eviction's win stalling S1, round-robin picks another lane's
+       beat first, which evicts a partial line that revision A drains whole.
+       The AXI bursts and their strobes differ between the revisions, so a
+       comparison of AXI traces across them fails.
+     - moderate
+     - The interface names what is equal across revisions: per-lane order and
+       outcome rules, the bytes in memory after each fence and the
+       completion records. Burst order and line splits may differ.
+     - ``workload`` and ``conflict`` on both revisions (memory image and
+       records checked by the reference model).
+   * - B6
+     - A completing beat is held by an eviction's last read in its first
+       cycle in S3, and a full-line drain enters the read engine next. The
+       plan's order proof covered only a clear hold in that cycle, so it did
+       not show that the drain cannot read the row before the beat writes it.
+     - moderate
+     - The plan's Drains section now states that a clear becomes pending only
+       after its drain's last bank read, and the proof covers every held
+       cycle. A clear forced in the next cycle would have kept the eviction
+       in the read engine.
+     - ``conflict`` and ``arbiter`` on revision B, with the probed build's
+       cycle model of the arbiter. The combine model still has revision A's
+       arbiter, so no model covers this row.
+   * - B7
+     - ``scan_pending`` was used but never defined, and a "due" clear meant
+       both a pending and a forced one.
+     - minor
+     - ``scan_pending`` is defined in the Drains section, and clears are
+       pending or forced throughout.
+     - None needed (wording).
    * - V1
      - A header on entry E waits in a lane's header queue behind a header
        whose descriptor has not been read yet, and a COMMIT to E finishes in
