@@ -200,8 +200,14 @@ bench on ``build/rev_b/tb``:
    * - power, ir
      - error, the workload fails on the final netlist at 2,503 beats per
        kcycle against 3,000
-   * - drc, gatesim, mutants, goals, levels, faults, record
-     - still running after 25 minutes, when this record was written
+   * - drc
+     - fail, M2.S.6 19 and M3.S.6 50 (corner spacing), which stock blocks
+       do not have
+   * - gatesim
+     - fail, 9 runs on the final netlist (data that no accepted beat wrote,
+       and the workload rate), every run passing on the revision B netlist
+   * - mutants, goals, levels, faults, record
+     - still running after 30 minutes, when this record was written
 
 The scan shift simulation (``scripts/scan_shift_sim.sh`` on
 ``rev_b/6_final.odb``) traced 9,313 scan flops on the four chains, the eight
