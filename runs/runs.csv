@@ -88,3 +88,8 @@ c5,osmanthus_dts,tree trial: gates split 64 within 60 um; tree alone 392.2 ps; r
 c6,osmanthus_dts,tree trial through global route (failed: GRT-0116 in the flow's last incremental route; 14 gcells over; 1334994 um),,,,,,,14,,route-osmanthus_dts.rst
 cts-7,osmanthus_dts,tree stage of grt-7 on the final views (registers 595.0 ps mean and partitions' registers 588.1 ps at SS on placement estimates; 28 hold buffers and 259 delay cells),,,,,,,,,route-osmanthus_dts.rst
 grt-7q,osmanthus_dts,cts-7 routed once by hand (5 congestion iterations; no balance or repair): setup at SS and hold at FF on global-route parasitics,,,,-415.9,-38855,-80.2,,,route-osmanthus_dts.rst
+grt-8,osmanthus_dts,clock balance on cts-7's global routes (registers 596.4 to 914.0 ps at SS; repair after it stopped with EST-0104),,,,-577.6,,,,,route-osmanthus_dts.rst
+r8-repair,osmanthus_dts,repair on global-route parasitics in its own session (2635 buffers by repair_design; 784 by repair_timing),,,,-95.6,-3190,,,,route-osmanthus_dts.rst
+r8,osmanthus_dts,global route of the repaired tree (1293864 um; 2003 gcells over),,,,,,,2958,,route-osmanthus_dts.rst
+t1,osmanthus_dts,tree trial: trunk stages at most 100 um (same insertion on placement estimates),,,,,,,,,route-osmanthus_dts.rst
+p9,osmanthus_dts,placement trial: one site of detailed-placement padding (failed the padding check in the lane bus band),,,,,,,,,route-osmanthus_dts.rst
