@@ -83,8 +83,16 @@ floorplan-osmanthus_dts: synth-osmanthus_dts
 	$(call orfs,osmanthus_dts) TOP_VIEWS=early floorplan
 place-osmanthus_dts: floorplan-osmanthus_dts
 	$(call orfs,osmanthus_dts) TOP_VIEWS=early place
+# The top's tree stage ends with a repair on global-route parasitics
+# (grt_repair.tcl), in two sessions of its own, which writes 4_cts.odb.
 cts-osmanthus_dts: place-osmanthus_dts $(if $(KEEP_ABSTRACTS),,abstracts)
-	test -s $(top_results)/4_cts.odb || $(call orfs,osmanthus_dts) do-cts
+	test -s $(top_results)/4_1_cts.odb || $(call orfs,osmanthus_dts) do-4_1_cts
+	test -s $(top_results)/4_2_grt_quick.odb || $(call orfs,osmanthus_dts) GRT_REPAIR_STEP=route \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_repair.tcl RUN_LOG_NAME_STEM=4_2_grt_quick run
+	test -s $(top_results)/4_2_grt_quick.odb
+	test -s $(top_results)/4_cts.odb || $(call orfs,osmanthus_dts) GRT_REPAIR_STEP=repair \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_repair.tcl RUN_LOG_NAME_STEM=4_3_grt_repair run
+	test -s $(top_results)/4_cts.odb
 route-osmanthus_dts: cts-osmanthus_dts
 	test -s $(top_results)/5_route.odb || $(call orfs,osmanthus_dts) do-route
 final-osmanthus_dts: route-osmanthus_dts

@@ -97,10 +97,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_top.tcl
 # repair after it stopped with EST-0104 in the same session, so it is off.
 export CLOCK_BALANCE_PASSES = 0
 
-# Slew, capacitance and setup repaired on global-route parasitics after the
-# balance (grt_top.tcl), then routed again by the stage. On grt-6's routes a
-# repeater at most 120 um apart took setup from -262.0 to -243.6 ps.
-export GRT_REPAIR = 1
+# Slew, capacitance and setup repaired on global-route parasitics at the end
+# of the tree stage (grt_repair.tcl), then routed again by the route stage. On
+# cts-7's routes the repair took setup at SS from -415.9 to -95.6 ps (r8).
+export GRT_ITERATIONS = 10
 
 # Global route ends with one gcell over in its 2D route, at the scoreboard's
 # south pins, where the macro leaves no vertical capacity. It stops on that

@@ -184,17 +184,21 @@ if {[llength $::block_clock_pins]} {
   lassign [trunk_buffer $root $root_x $root_y] branch_buffer junction_net
   set drop [expr {$root_y - $junction_y}]
   set count [expr {int(ceil(double($drop) / $spacing))}]
+  set drop_input $root
   for {set index 1} {$index <= $count} {incr index} {
+    set drop_input $junction_net
     lassign [trunk_buffer $junction_net $root_x [expr {$root_y - $drop * $index / $count}]] buffer junction_net
   }
-  set drop_net $junction_net
 
   # Hang the register tree on the drop as well, so that the registers and the
   # partitions share the port's buffer and the drop, and the 5% derate falls
-  # only on the parts after it
+  # only on the parts after it. The tree gets a buffer of its own beside the
+  # drop's last one. On the junction's net it loaded the east and west trunks,
+  # whose first stage saw 177 ps of slew at grt-7q.
+  lassign [trunk_buffer $drop_input $root_x [expr {$root_y - $drop}]] register_buffer drop_net
   set register_loads {}
   foreach term [$root getITerms] {
-    if {[$term isInputSignal] && [$term getInst] ne $branch_buffer} { lappend register_loads $term }
+    if {[$term isInputSignal] && [$term getInst] ni [list $branch_buffer $register_buffer]} { lappend register_loads $term }
   }
   foreach term $register_loads {
     $term disconnect

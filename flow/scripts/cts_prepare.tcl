@@ -4,6 +4,22 @@
 # default (51 ohm/um) is well above M5's 19 ohm/um and M4's 20 ohm/um.
 set_wire_rc -clock -layer M5
 
+# Release the lane bus band once its registers are placed. The placer keeps
+# every other cell out of a region, so the tree's leaf buffers and the repair's
+# repeaters on the bus nets sat above the band, and each bus bit ran up out of
+# the band and back down to the slices. At r8 the repair's buffers that landed
+# in the band stopped detailed placement (DPL-0036). Later placements move the
+# registers no further than legalization needs.
+foreach region [[ord::get_db_block] getRegions] {
+  set members 0
+  foreach group [$region getGroups] {
+    incr members [llength [$group getInsts]]
+    odb::dbGroup_destroy $group
+  }
+  puts "cts_prepare: region [$region getName] released with $members cells"
+  odb::dbRegion_destroy $region
+}
+
 # Take the SRAM clock pins off their nets. Left on, they get a macro tree of
 # their own that is clocked well ahead of the registers, and hold repair then
 # runs out of buffers. cts_attach.tcl hangs them on the register tree.

@@ -49,10 +49,9 @@ if {[info commands grt_top_global_route] eq ""} {
   }
 }
 
-# One route before the edits below; each edit is routed incrementally on it
+# One route before the balance
 set balance [expr {[info exists ::env(CLOCK_BALANCE_PASSES)] && $::env(CLOCK_BALANCE_PASSES) > 0}]
-set repair [expr {[info exists ::env(GRT_REPAIR)] && $::env(GRT_REPAIR)}]
-if {$balance || $repair} {
+if {$balance} {
   set_propagated_clock [all_clocks]
   set_dont_use $::env(DONT_USE_CELLS)
   pin_access
@@ -73,28 +72,4 @@ if {$balance} {
     global_route -congestion_iterations $::grt_top_iterations -allow_congestion
     estimate_parasitics -global_routing
   }
-}
-
-# Repair slew, capacitance and setup on global-route parasitics before the
-# stage's own route. The resizer routes its own edits, and legalizing them is
-# routed incrementally after each repair, in the flow's own order (an
-# incremental route opened ahead of repair_design stopped it with EST-0104). The tree stage repairs on placement estimates, which put
-# the lane buses' repeaters too far apart for the routed lengths (grt-6).
-if {$repair} {
-  report_worst_slack -max
-  set repair_args {-verbose}
-  foreach {name flag} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin CTS_MAX_WIRE_LENGTH -max_wire_length} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} { lappend repair_args $flag $::env($name) }
-  }
-  repair_design {*}$repair_args
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  repair_timing -setup -verbose -setup_margin 0 -repair_tns 20
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  report_worst_slack -max
 }
