@@ -103,19 +103,8 @@ bumps:
 	DATABASE=$(call results,osmanthus_dts)/2_floorplan.odb OUTPUT=signoff/osmanthus_dts.bumps.toml \
 		openroad -no_init -exit -threads 1 scripts/bump_sources.tcl
 
-# Hand-off views of the top: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
-VIEWS := $(CURDIR)/build/views
-views: final-osmanthus_dts
-	$(call orfs,osmanthus_dts) ABSTRACT_FROM=6_final CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl run
-	$(call orfs,osmanthus_dts) ABSTRACT_FROM=6_final CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl run
-	$(call orfs,osmanthus_dts) ABSTRACT_FROM=6_final CORNERS=typical RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl run
-	mkdir -p $(VIEWS)
-	cp $(call results,osmanthus_dts)/6_final.gds $(VIEWS)/osmanthus_dts.gds
-	cp $(call results,osmanthus_dts)/osmanthus_dts.lef $(call results,osmanthus_dts)/osmanthus_dts_*.lib $(VIEWS)/
-	cp $(call results,osmanthus_dts)/6_final.v $(VIEWS)/osmanthus_dts.v
-	cp $(call results,osmanthus_dts)/6_final.spef $(VIEWS)/osmanthus_dts.spef
-	cp constraints/osmanthus_dts.func.sdc constraints/osmanthus_dts.shift.sdc $(VIEWS)/
-	ls -l $(VIEWS)
+# Hand-off views of every level and revision
+include views.mk
 
 # The final report with its closure stage, and the GDS, again on the routed
 # database, without remaking earlier stages
