@@ -8,43 +8,128 @@ hardened staging slices (``u_slice0`` to ``u_slice3``), the hardened scoreboard
 protocols and reset behaviour are specified in *osmanthus-dts interface*, and
 the floorplan, clocking and budgets are derived in *osmanthus-dts design plan*.
 
+The block comes in two revisions. Revision A is the design as closed.
+Revision B changes only the bank-pair arbiter inside each slice (*osmanthus-dts
+design plan*, section Late change). It keeps the outline, pins, macros, clock
+buffers, scoreboard and top, so everything in these notes holds for both
+revisions unless a section says otherwise.
+
 Hand-off views
 --------------
 
-``make views`` runs the top's flow to its final stage, writes the top's timing
-models, one corner a session, and copies the views to ``build/views/``. The top
-reads the partitions' LEF, Liberty and GDS from their builds, which ``make
-abstracts`` writes and which must be present first.
+``make views`` writes the views of every level of both revisions into
+``build/views/REVISION/LEVEL/``, where ``REVISION`` is ``rev_a`` or ``rev_b``
+and ``LEVEL`` is ``osmanthus_dts``, ``dts_slice`` or ``dts_scoreboard``. Each
+level's views are taken from its layout of record. ``make views`` builds
+nothing: each of its rules stops with a message naming the first database or
+view that is missing, so the levels must be built first (``make
+final-osmanthus_dts``, ``make abstracts``, ``make eco-rev_b-dts_slice``). Single
+levels are written by ``make views-REVISION-LEVEL``, for example ``make
+views-rev_b-dts_slice``.
 
-=============================  ====================================================
-File                           Contents
-=============================  ====================================================
-``osmanthus_dts.gds``          Layout of the top with both partitions merged
-``osmanthus_dts.lef``          Outline, signal and supply pins, obstructions
-``osmanthus_dts_slow.lib``     Timing model at SS, 0.63 V, 100 C
-``osmanthus_dts_fast.lib``     Timing model at FF, for hold
-``osmanthus_dts_typical.lib``  Timing model at TT
-``osmanthus_dts.v``            Netlist of the top, with the partitions as instances
-``osmanthus_dts.spef``         Parasitics of the top's own nets
-``osmanthus_dts.func.sdc``     Functional mode constraints (ps, fF)
-``osmanthus_dts.shift.sdc``    Scan shift constraints (ps, fF)
-=============================  ====================================================
+Every level folder holds the same set of files.
 
-The timing models are written from the routed top, timed from the ``clk`` pin
-with no driving cell and no source latency, and they keep the clock-tree arcs
-so that your tree can allow for the block's insertion delay. The SRAM macros
-are the kit's abstract ``fakeram_256x64``, ``fakeregfile_128x64`` and
-``fakeram7_64x256``. They have typical Liberty views only, and any timing
-figure through a macro is an estimate in all three models. The GDS holds
-them as empty cells.
+============================  =====================================================
+File                          Contents
+============================  =====================================================
+``LEVEL.gds``                 Layout. The top's holds both partitions merged.
+``LEVEL.lef``                 Outline, signal and supply pins, obstructions
+``LEVEL_slow.lib``            Timing model at SS, 0.63 V, 100 C
+``LEVEL_typical.lib``         Timing model at TT, 0.70 V, 25 C
+``LEVEL_fast.lib``            Timing model at FF, 0.77 V, 0 C, for hold
+``LEVEL.v``                   Netlist. The top's has the partitions as instances.
+``LEVEL_slow.spef``           Parasitics of the level's own nets, for SS
+``LEVEL_typical.spef``        The same extraction, for TT
+``LEVEL_fast.spef``           The same extraction, for FF
+``LEVEL.func.sdc``            Functional mode constraints (ps, fF)
+``LEVEL.shift.sdc``           Scan shift constraints (ps, fF)
+``LEVEL.odb``                 OpenROAD database of the layout of record
+============================  =====================================================
 
-To time the block flat, read the partitions' ``6_final.v`` and ``6_final.spef``
-from ``build/flow/LEVEL/results/asap7/LEVEL/base/`` beside the top's, each SPEF
-with ``-path`` set to its instance, as ``make flat-timing`` does. The SDC files
-take ``at_mean_arrival`` from the sign-off command's library
-(``/opt/signoff/sdc.tcl``), which refers a port delay to the register clock pin
-nearest the mean arrival. Without that library, refer the delays to ``clk`` or
-``pclk`` and add the mean insertion delay from the timing model.
+The views of each level come from the layouts below. The build folders are
+under ``build/flow/LEVEL/results/asap7/LEVEL/``.
+
+========  ==================  =======================================  ==================================
+Revision  Level               Layout of record                         Timing models and LEF written by
+========  ==================  =======================================  ==================================
+A         ``osmanthus_dts``   ``base``, the top's final database       ``make views``
+A         ``dts_slice``       ``eco``, the slice's ECO round           ``make abstracts``
+A         ``dts_scoreboard``  ``eco``, the scoreboard's ECO round      ``make abstracts``
+B         ``osmanthus_dts``   ``rev_b``, revision A's top (see below)  ``make views``
+B         ``dts_slice``       ``rev_b``, the revision B ECO            ``make views``
+B         ``dts_scoreboard``  ``eco``, revision A's scoreboard         ``make abstracts``
+========  ==================  =======================================  ==================================
+
+The timing models are written from each routed level, one corner a session,
+timed from the clock pin with no driving cell and no source latency. They keep
+the clock-tree arcs, so that your tree can allow for the block's insertion
+delay. The top's models are written with the partitions' own models loaded.
+The GDS holds the SRAM macros as empty cells, since the kit gives them no
+layout.
+
+The kit has one set of extraction rules, with a single RC corner, and the flow
+extracts each routed level once. The three SPEF files of a level are copies of
+that one extraction, so that a set-up with one SPEF a corner finds its file.
+The block's wires have the same resistance and capacitance at every corner.
+If your method needs RC corners, add your own margin for them.
+
+Revision B's top
+~~~~~~~~~~~~~~~~
+
+The top is not rebuilt for revision B. Its database is revision A's top
+database with the four slice instances put on revision B's slice abstract, and
+its GDS is revision A's with the ``dts_slice`` cell replaced by revision B's
+slice layout. ``make views`` writes both into the top's ``rev_b`` build folder
+and checks what the top relies on:
+
+* revision B's slice LEF must equal the one that the top was built on,
+* the ``dts_slice`` cell in the merged GDS must equal revision B's slice GDS,
+  and the top must still place it four times,
+* the top's LEF written from revision B's database must equal revision A's.
+
+The top's netlist, SPEF and SDC in ``build/views/rev_b/osmanthus_dts/`` are
+therefore revision A's files, and its LEF equals revision A's. Its GDS and its
+timing models differ, the models because they are written on revision B's
+slice models. For revision B, take the whole ``build/views/rev_b/`` folder:
+the top's GDS to stream out, the top's LEF and timing models to place and time
+the block, and the partition folders with the top's netlist and SPEF to time or
+simulate it flat. A floorplan made on revision A needs no change.
+
+Flat timing
+~~~~~~~~~~~
+
+To time the block flat, read the partitions' netlists and SPEF beside the
+top's, each partition's SPEF with ``-path`` set to its instance, as ``make
+flat-timing`` does. It reads revision A's files from the build folders. For
+revision B, give it revision B's slice::
+
+   make flat-timing SLICE_NETLIST=build/views/rev_b/dts_slice/dts_slice.v \
+       SLICE_SPEF=build/views/rev_b/dts_slice/dts_slice_slow.spef
+
+The SDC files take ``at_mean_arrival`` from the sign-off command's library
+(``/opt/signoff/sdc.tcl``), which refers a port delay to the register clock
+pin nearest the mean arrival. Without that library, refer the delays to
+``clk`` or ``pclk`` and add the mean insertion delay from the timing model.
+
+Estimates
+~~~~~~~~~
+
+The SRAM macros are the kit's abstract ``fakeram_256x64``,
+``fakeregfile_128x64`` and ``fakeram7_64x256``. Their Liberty views are
+typical only (TT, 0.7 V, 25 C), and the same view is read at SS, TT and FF,
+with a 10% derate in place of a corner. Every figure that rests on them is an
+estimate:
+
+* the setup and hold slack of every level at every corner, wherever a path
+  starts or ends at a macro pin,
+* the bank-pair arbiter's path through the bank address mux to the macro pins,
+* any arc of the three timing models that passes a macro,
+* the macros' hold needs at FF, since their setup and hold windows are the
+  typical ones.
+
+The IR drop analysis takes the specification's power for each macro (1.5 mW
+for a 256x64, 1.0 mW for a 128x64 and 2.0 mW for the 64x256) in place of a
+figure from the views.
 
 Outline and pins
 ----------------
@@ -97,10 +182,12 @@ The grid expects flip-chip bumps over the block. Each rail's bumps stand on a
 64.8 um grid, on every sixth M9 strap of that rail, with alternate columns
 shifted by half a pitch in height. The two rails are offset from each other by
 about half a pitch in both directions, and each bump has a 16 um pad centred
-on its strap. ``scripts/bump_sources.tcl`` writes these points from the routed
-top to ``signoff/osmanthus_dts.bumps.toml``, which sign-off reads as
-``power.sources``. If your bump map differs, run the IR check again with your
-points.
+on its strap. ``scripts/bump_sources.tcl`` writes these points from the top's
+grid (``make bumps``) to ``signoff/osmanthus_dts.bumps.toml``, which sign-off
+reads as ``power.sources``. For the freeze outline it gives 36 ``VDD`` bumps
+in 8 columns and 31 ``VSS`` bumps in 7 columns, each bump as five feed points
+along its strap under the pad. If your bump map differs, run the IR check
+again with your points.
 
 The specification allows a static drop of 3% on each rail. The top takes 2%
 and each partition 1%, because the drops of the levels add. The bumps are taken
@@ -186,6 +273,11 @@ and prints its length and inversion. A capture cycle with ``scan_en`` low is
 timed by the functional constraints. Switch ``scan_en`` with the clocks
 stopped, because neither SDC times a change of it.
 
+Revision B adds three flops to each slice's bank-pair arbiter and five to its
+drain. They join the slice's existing chains, so the chain lengths of the
+slices differ between the revisions. Take the lengths from ``make
+scan-shift-LEVEL`` on the revision that you test.
+
 Exceptions to carry
 -------------------
 
@@ -217,11 +309,39 @@ Open items
 
 The block is not signed off. The README gives the state of each level with
 its measured figures, and ``signoff/pending`` names each check that has not
-passed yet with its reason. ``make views`` and the bump list both need a routed
-top. The LEF is written with each occupied layer covered by one obstruction, and
-it shows the whole of M7 as blocked. Until it shows the bands open, take
-them from `Outline and pins`_.
+passed yet with its reason. Both partitions of revision A are signed off. The
+items below are open at the top, in both revisions.
 
-The plan's late change to the slice's bank arbiter comes as a second revision.
-It adds or moves cells inside the slices only and keeps the outline, pins,
-macros, clock buffers and top. These notes hold for both revisions.
+* Timing and the clock tree. The last routed top (final-1) misses setup by
+  415.6 ps at SS and hold by 266.4 ps at FF. Timed flat, it misses setup by
+  783.4 ps and hold by 299.7 ps. Its port skew is 152.0 ps against 44.4 ps
+  and its clock slew 250.3 ps against 60 ps. The clock distribution has since
+  been redesigned, and the new top has not been routed in detail yet.
+* Electrical limits at final-1: 533 pins over the 320 ps slew limit at SS and
+  35 over their capacitance limit.
+* LVS at final-1: 3 shorts, where the top's routes used strips that the old
+  partition LEFs left open. The partition LEFs now obstruct their whole
+  outline, and no top has been judged on them yet.
+* IR drop. Sign-off's check feeds each partition's whole current into the
+  top's grid at one node, and reads 18.70% on ``VSS`` and 16.73% on ``VDD`` at
+  final-1 against 2%, so the sum over the levels misses the 3% of each rail.
+  The project's stand-in, with that current spread over each partition, reads
+  1.84% and 1.60% on the two rails of the current grid for the partitions'
+  current alone. The top's own cells are not in these figures (*IR drop at the
+  top: the partitions' current*).
+* The outline goals and the ``levels`` check have not been judged on a routed
+  top of the current flow.
+* The fakeram macros have no layout, so DRC and LVS see them as their LEF pins
+  only.
+
+No routed top of the current flow exists yet. Until one does, ``make views``
+writes the partitions' views and stops at the top. The timing models, LEF and
+GDS of the top, and the whole of revision B's top with its sign-off run
+(``make signoff-rev_b-osmanthus_dts``, on ``signoff/osmanthus_dts_rev_b.toml``),
+have not been written or run on it. The state of revision B's slice is kept in
+*Revision B ECO on dts_slice*.
+
+The top's LEF is written from its own shapes, without the whole-layer
+obstructions of a partition's LEF, so that the reserved M7 bands stay open in
+it. No LEF of a routed top of the current flow has been checked for the bands
+yet. Until one has, take them from `Outline and pins`_.
