@@ -28,9 +28,16 @@ run ran to its end with every miss in `signoff/pending`: it misses timing by
 hundreds of picoseconds, because its own registers' clock arrivals spread over
 616 ps at SS. Its clock distribution has since been designed from the
 floorplan (clock port on the north edge, partitions' trunk from there, tree
-lined up with the partitions' final views). The new top (grt-7) has its tree
-and is in global routing; it has not been routed in detail
-(`runs/route-osmanthus_dts.rst`).
+lined up with the partitions' final views), and the builds grt-7 and grt-8
+took it to global route, where a repair on global-route parasitics brought
+setup at SS to -95.6 ps but left the route with 2,958 track units over (r8).
+No top of the current flow has been routed in detail
+(`runs/route-osmanthus_dts.rst`, "Ninth build").
+
+Revision B, the late change to the slice's bank-pair arbiter, is specified,
+tested at the ports and through probes on both revisions, and built as a
+scripted ECO on revision A's routed slice. It is not signed off (see
+"Revision B" below).
 
 ## Targets and measured results
 
@@ -140,6 +147,35 @@ are final-1's, its last whole run):
   lengths rule out, and the workload rate is met with it.
 - The fakeram macros have no layout, so DRC and LVS see them as their LEF
   pins only.
+
+## Revision B
+
+Revision B changes only `dts_bank_arb` and the drain queue of the slice
+(*osmanthus-dts design plan*, section Late change, and *osmanthus-dts
+interface*, revision B). The RTL and bench changes are patches
+(`eco/rev_b/rtl.patch`, `eco/rev_b/tb.patch`) that `make rev_b-rtl` and
+`make rev_b-tb` apply to copies in `build/rev_b/`, so `rtl/` and `tb/` stay
+revision A's. `make eco-rev_b-dts_slice` synthesizes the patched RTL and
+patches revision A's routed slice (`flow/scripts/eco_rev_b.tcl`), and
+`make signoff-rev_b-dts_slice` signs it off with `signoff/dts_slice_rev_b.toml`.
+
+| Target | Specification | Revision A | Revision B | Run |
+|---|---|---|---|---|
+| Sustained rate, workload | 3,000 beats a kcycle or more | 3,295 | 3,230 | `scripts/streaming_latency.sh` (`runs/streaming-latency.rst`), commit 6dba42a |
+| Starved drain, arbiter run, AW to WLAST | wins on its fifth arbitration (12 cycles at most) | 55 cycles | 12 cycles | same |
+| Conflict eviction under a stream, AW to WLAST | goes ahead of new writes to its banks (4 cycles at most) | 10 cycles | 4 cycles | same |
+| Quiet line, bank write | 9 cycles at most | 7 | 7 | same |
+| Mutants on the change | caught | | 42 and 43 of 46 (ports, probes) | `scripts/rev_b_mutants.sh` |
+| ECO size | 300 cells added plus moved at most | | 127 added, 2 moved | eco-rev_b (`runs/eco-rev_b-dts_slice.rst`), commit e4294e1 |
+| Setup at SS | no negative slack | +1.2 ps | -105.1 ps | signoff `slack` on eco-rev_b |
+| Equivalence to the RTL | proved | pass | 4 registers fail (`u_drain/queue_evict[0..3]`) | signoff `equiv` on eco-rev_b |
+| Routing and DRC | none beyond a stock block's | pass | 81 M2 and 172 M3 corner-spacing pairs, DRC M2.S.6 19, M3.S.6 50 | signoff `routing`, `drc` on eco-rev_b |
+
+The equivalence miss is a fault of the patch script, which took a revision
+A net of another function for revision B's eviction term because both gave
+the same values under random patterns. The bench on the final netlist shows it
+as a lower workload rate. The revision B top, the hand-off views of both
+revisions and release 1.0 are not built yet.
 
 ## Using the repository
 
