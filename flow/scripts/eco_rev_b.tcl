@@ -67,6 +67,8 @@ proc logic_proc {master} {
   namespace eval ::logic {}
   proc $proc_name $inputs "expr {($body) & \$::signature_mask}"
   dict set ::logic_pins $name [list $inputs $output]
+  regsub -all {\m([A-Z][A-Z0-9]*)\M} $function {@\1@} verilog
+  dict set ::logic_verilog $name [string map {! ~ * & + |} $verilog]
   return $proc_name
 }
 
@@ -262,6 +264,8 @@ set endpoints_b $renamed
 # Index revision A's nets by signature
 proc index_signatures {} {
   array unset ::signatures_a
+  array unset ::supports_a
+  set ::proofs {}
   set ::nets_by_signature {}
   foreach net [$::block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -288,24 +292,200 @@ index_signatures
 set first_differing [differing_endpoints]
 progress "[dict size $nets_by_signature] functions among revision A's nets, [llength $first_differing] endpoints differ"
 
-# Pick the revision A net that serves a function: the one nearest its logic,
-# ahead of repair and hold buffers, with the fewest loads
-proc serving_net {signature} {
+# Write the combinational cone of a net as Verilog, down to the registers,
+# macro outputs and ports, which become inputs named by their signature keys
+proc cone_input {key} {
+  if {![dict exists $::proof_inputs $key]} {
+    dict set ::proof_inputs $key "in[dict size $::proof_inputs]"
+  }
+  return [dict get $::proof_inputs $key]
+}
+proc cone_wire {tag net} {
+  upvar #0 cone_wires_$tag wires
+  set name [$net getName]
+  if {[info exists wires($name)]} { return $wires($name) }
+  set wire "${tag}[incr ::cone_count]"
+  set wires($name) $wire
+  set value [cone_value $tag $net]
+  lappend ::cone_lines "  wire $wire = $value;"
+  return $wire
+}
+proc cone_value {tag net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return [cone_input port:[$bterm getName]] }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "1'b0" }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  switch [master_kind $master] {
+    logic {
+      logic_proc $master
+      lassign [dict get $::logic_pins [$master getName]] inputs
+      set map {}
+      foreach pin $inputs {
+        set input_net [[$inst findITerm $pin] getNet]
+        lappend map @$pin@ [expr {$input_net eq "NULL" ? "1'b0" : [cone_wire $tag $input_net]}]
+      }
+      return "([string map $map [dict get $::logic_verilog [$master getName]]])"
+    }
+    flop { return [cone_input flop:[flop_key $tag [$inst getName]]:[[$driver getMTerm] getName]] }
+    macro { return [cone_input macro:[$inst getName]/[[$driver getMTerm] getName]] }
+    clock_gate { return [cone_input clock_gate:$tag:[$inst getName]] }
+    tie_high { return "1'b1" }
+    default { return "1'b0" }
+  }
+}
+
+# Prove pairs of a revision B net and a revision A net equal for every value of
+# their inputs, each pair by a miter of its two cones in Yosys. Equal
+# signatures only suggest a pair. Return one 1 or 0 for each pair. Each pair
+# has a file and a design of its own, because every Yosys command on one
+# design of all pairs took seconds.
+set proof_count 0
+proc prove_pairs {pairs} {
+  if {![llength $pairs]} { return {} }
+  set folder $::env(OBJECTS_DIR)/eco_rev_b_proof
+  file delete -force $folder
+  file mkdir $folder
+  set jobs [expr {min([llength $pairs], $::env(NUM_CORES))}]
+  for {set job 0} {$job < $jobs} {incr job} {
+    set scripts($job) [open $folder/proof_$job.ys w]
+  }
+  set index 0
+  foreach pair $pairs {
+    lassign $pair net_b net_a
+    set ::proof_inputs {}
+    set ::cone_count 0
+    set modules {}
+    foreach tag {b a} net [list $net_b $net_a] {
+      array unset ::cone_wires_$tag
+      set ::cone_lines {}
+      set output [cone_wire $tag $net]
+      lappend modules $::cone_lines $output
+    }
+    set ports [lmap input [dict values $::proof_inputs] { string cat "input " $input }]
+    lappend ports "output out"
+    set file [open $folder/$index.v w]
+    foreach {lines output} $modules role {gold gate} {
+      puts $file "module $role ([join $ports {, }]);"
+      puts $file [join $lines "\n"]
+      puts $file "  assign out = $output;"
+      puts $file "endmodule"
+    }
+    close $file
+    set script $scripts([expr {$index % $jobs}])
+    puts $script "design -reset"
+    puts $script "log PAIR $index"
+    puts $script "read_verilog $folder/$index.v"
+    puts $script "miter -equiv -flatten gold gate miter"
+    puts $script "sat -prove trigger 0 miter"
+    incr index
+  }
+
+  # Run the scripts side by side, one for each thread
+  set command {}
+  for {set job 0} {$job < $jobs} {incr job} {
+    close $scripts($job)
+    lappend command "yosys -q -l $folder/proof_$job.log $folder/proof_$job.ys > /dev/null &"
+  }
+  exec -ignorestderr sh -c "[join $command { }] wait"
+  set results [lrepeat [llength $pairs] 0]
+  for {set job 0} {$job < $jobs} {incr job} {
+    set channel [open $folder/proof_$job.log]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^PAIR (\d+)} $line -> index]} continue
+      if {[string match "*SAT proof finished - no model found: SUCCESS!*" $line]} { lset results $index 1 }
+    }
+    close $channel
+  }
+  incr ::proof_count [llength $pairs]
+  return $results
+}
+
+# Count the ones of a signature
+proc signature_ones {signature} {
+  return [string length [string map {0 ""} [format %llb $signature]]]
+}
+
+# Give the registers, macro outputs and ports that a net depends on
+proc net_support {tag net} {
+  upvar #0 supports_$tag memo
+  set name [$net getName]
+  if {[info exists memo($name)]} { return $memo($name) }
+  set memo($name) {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return [set memo($name) [list port:[$bterm getName]]] }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return {} }
+  set inst [$driver getInst]
+  switch [master_kind [$inst getMaster]] {
+    logic {
+      set support {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend support {*}[net_support $tag [$iterm getNet]]
+        }
+      }
+      set memo($name) [lsort -unique $support]
+    }
+    flop { set memo($name) [list flop:[flop_key $tag [$inst getName]]] }
+    macro { set memo($name) [list macro:[$inst getName]] }
+    clock_gate { set memo($name) [list clock_gate:[$inst getName]] }
+  }
+  return $memo($name)
+}
+
+# Pick the revision A net that serves the function of a revision B net: of
+# those with its signature, the one nearest its logic, ahead of repair and hold
+# buffers, with the fewest loads, that is proved equal. A net whose signature
+# is almost constant is a rare event under random patterns (a wide compare
+# that meets), and a net of another function can share that signature, so
+# only nets with the same registers and ports behind them are tried. Up to
+# eight candidates are proved in one Yosys call, and the revision B logic is
+# copied when none of them holds.
+set proofs {}
+proc serving_net {net_b} {
+  set signature [net_signature b $net_b]
   if {![dict exists $::nets_by_signature $signature]} { return "" }
-  set best ""
+  set name_b [$net_b getName]
+  if {[dict exists $::proofs $name_b]} {
+    set net [dict get $::proofs $name_b]
+    if {$net eq "" || ![dict exists $::redriven [$net getName]]} { return $net }
+  }
+  set ones [signature_ones $signature]
+  set rare [expr {min($ones, $::signature_width - $ones) < $::rare_limit}]
+  set ranked {}
   foreach net [dict get $::nets_by_signature $signature] {
     if {[$net getSigType] eq "CLOCK" || [$net isSpecial] || [dict exists $::redriven [$net getName]]} continue
+    if {$rare && [net_support a $net] ne [net_support b $net_b]} continue
     set driver [$net getFirstOutput]
     set buffered [expr {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]}]
-    set rank [list $buffered [llength [$net getITerms]]]
-    if {$best eq "" || [lindex $rank 0] < [lindex $best_rank 0] ||
-        ([lindex $rank 0] == [lindex $best_rank 0] && [lindex $rank 1] < [lindex $best_rank 1])} {
+    lappend ranked [list $net $buffered [llength [$net getITerms]]]
+  }
+  set ranked [lsort -integer -index 2 $ranked]
+  set ranked [lsort -integer -index 1 $ranked]
+  set candidates [lmap item [lrange $ranked 0 7] { lindex $item 0 }]
+  set best ""
+  set pairs [lmap net $candidates { list $net_b $net }]
+  foreach net $candidates proved [prove_pairs $pairs] {
+    if {$proved} {
       set best $net
-      set best_rank $rank
+      break
     }
   }
+  if {$best eq "" && [llength $candidates]} {
+    incr ::refuted
+    if {$rare} { incr ::refuted_rare }
+    puts "eco_rev_b: $name_b shares its signature ($ones of $::signature_width ones) with [llength $candidates] revision A nets, none of them equal ([join [lmap net $candidates { $net getName }] {, }])"
+  }
+  dict set ::proofs $name_b $best
   return $best
 }
+set rare_limit 32
+set refuted 0
+set refuted_rare 0
 
 # Name a new cell or net after its revision B counterpart
 proc new_name {kind name} {
@@ -368,7 +548,7 @@ set scan_en [[$block findBTerm scan_en] getNet]
 proc build_net {net_b} {
   set name [$net_b getName]
   if {[dict exists $::built $name]} { return [dict get $::built $name] }
-  set net [serving_net [net_signature b $net_b]]
+  set net [serving_net $net_b]
   if {$net ne ""} { return $net }
   set driver [$net_b getFirstOutput]
   if {$driver eq "NULL"} { error "eco_rev_b: $name has no driver and no counterpart in revision A" }
@@ -440,7 +620,7 @@ proc changed_region {keys} {
     set pending [lassign $pending net]
     set name [$net getName]
     if {[dict exists $region $name] || [dict exists $::built $name]} continue
-    if {[serving_net [net_signature b $net]] ne ""} continue
+    if {[serving_net $net] ne ""} continue
     dict set region $name $net
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [master_kind [[$driver getInst] getMaster]] ne "logic"} continue
@@ -495,6 +675,8 @@ for {set round 1} {$round <= 4} {incr round} {
     set old_driver [$net_a getFirstOutput]
     dict set redriven $name 1
     dict set built $name $net_a
+    set proofs {}
+    array unset supports_a
     if {$old_driver ne "NULL"} {
       lappend dead_candidates [[$old_driver getInst] getName]
       $old_driver disconnect
@@ -569,7 +751,70 @@ if {[llength $left]} {
   foreach key $left { puts "eco_rev_b: $key still differs" }
   error "eco_rev_b: [llength $left] endpoints still differ from revision B"
 }
-progress "every endpoint now has its revision B function"
+progress "every endpoint now has its revision B signature"
+
+# Prove every endpoint that the patch reaches equal to revision B: those fed
+# from the new logic, those that differed at the start, and those behind the
+# added cells, the redriven nets among them
+proc endpoint_key {iterm} {
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  switch [master_kind [$inst getMaster]] {
+    flop { if {$pin eq "D"} { return D:[flop_key a [$inst getName]] } }
+    clock_gate { if {$pin eq "ENA"} { return ENA:[$inst getName] } }
+    macro { return macro:[$inst getName]/$pin }
+  }
+  return ""
+}
+set reached {}
+foreach key [concat $first_differing $rewired] { dict set reached $key 1 }
+set pending {}
+foreach inst $added_cells {
+  if {[master_kind [$inst getMaster]] ne "logic"} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
+  }
+}
+set seen {}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} { dict set reached port:[$bterm getName] 1 }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[master_kind [$inst getMaster]] eq "logic"} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      }
+      continue
+    }
+    set key [endpoint_key $iterm]
+    if {$key ne ""} { dict set reached $key 1 }
+  }
+}
+set pairs {}
+set keys {}
+foreach key [dict keys $reached] {
+  if {![dict exists $endpoints_b $key] || ![dict exists $endpoints_a $key]} continue
+  set net_b [[dict get $endpoints_b $key] getNet]
+  set net_a [[dict get $endpoints_a $key] getNet]
+  if {$net_b eq "NULL" || $net_a eq "NULL"} continue
+  lappend pairs [list $net_b $net_a]
+  lappend keys $key
+}
+set failed {}
+foreach key $keys proved [prove_pairs $pairs] {
+  if {!$proved} { lappend failed $key }
+}
+if {[llength $failed]} {
+  foreach key $failed { puts "eco_rev_b: $key is not equal to revision B" }
+  error "eco_rev_b: [llength $failed] of [llength $keys] endpoints reached by the patch differ from revision B"
+}
+progress "[llength $keys] endpoints reached by the patch proved equal to revision B, $proof_count proofs in all, $refuted signature matches refuted ($refuted_rare of them rare)"
 
 foreach inst $added_cells {
   puts "eco_rev_b:   added [[$inst getMaster] getName] [$inst getName]"
