@@ -40,7 +40,7 @@ endef
 # A partition of revision A, with the abstracts that make abstracts wrote
 # beside its layout of record, which the top is built on
 define partition_views
-	$(call need,$(addprefix $(call layout,$(1))/,$(record_files)) $(call abstract_files,$(1)))
+	@$(call need,$(addprefix $(call layout,$(1))/,$(record_files)) $(call abstract_files,$(1)))
 	rm -rf $(call view_dir,$(2),$(1)) && mkdir -p $(call view_dir,$(2),$(1))
 	$(call copy_views,$(1),$(call layout,$(1)),$(call view_dir,$(2),$(1)))
 	cp $(call abstract_files,$(1)) $(call view_dir,$(2),$(1))/
@@ -70,7 +70,7 @@ views-rev_b-dts_scoreboard:
 # written here. The top is not rebuilt for revision B, so the LEF must equal
 # the one that the top was built on.
 views-rev_b-dts_slice:
-	$(call need,$(addprefix $(slice_rev_b)/,$(record_files)) $(call layout,dts_slice)/dts_slice.lef)
+	@$(call need,$(addprefix $(slice_rev_b)/,$(record_files)) $(call layout,dts_slice)/dts_slice.lef)
 	rm -rf $(call view_dir,rev_b,dts_slice) && mkdir -p $(call view_dir,rev_b,dts_slice)
 	$(call write_views,dts_slice,rev_b,$(call view_dir,rev_b,dts_slice))
 	cmp -s $(call view_dir,rev_b,dts_slice)/dts_slice.lef $(call layout,dts_slice)/dts_slice.lef || { \
@@ -81,7 +81,7 @@ views-rev_b-dts_slice:
 
 # Revision A's top, from its final database, timed on the partitions' views
 views-rev_a-osmanthus_dts:
-	$(call need,$(addprefix $(call layout,osmanthus_dts)/,$(record_files)) $(foreach level,$(PARTITIONS),$(call abstract_files,$(level))))
+	@$(call need,$(addprefix $(call layout,osmanthus_dts)/,$(record_files)) $(foreach level,$(PARTITIONS),$(call abstract_files,$(level))))
 	rm -rf $(call view_dir,rev_a,osmanthus_dts) && mkdir -p $(call view_dir,rev_a,osmanthus_dts)
 	$(call write_views,osmanthus_dts,$(call variant,osmanthus_dts),$(call view_dir,rev_a,osmanthus_dts))
 	$(call copy_views,osmanthus_dts,$(call layout,osmanthus_dts),$(call view_dir,rev_a,osmanthus_dts))
@@ -95,7 +95,7 @@ rev_b_block_lib = $(call view_dir,rev_b,dts_slice)/dts_slice_$(1).lib $(call lay
 rev_b_block_libs = 'BLOCK_SLOW_LIBS=$(call rev_b_block_lib,slow)' 'BLOCK_TYPICAL_LIBS=$(call rev_b_block_lib,typical)' \
 	'BLOCK_FAST_LIBS=$(call rev_b_block_lib,fast)'
 views-rev_b-osmanthus_dts: views-rev_b-dts_slice views-rev_a-osmanthus_dts
-	$(call need,$(addprefix $(call layout,osmanthus_dts)/,$(record_files)) $(call abstract_files,dts_scoreboard))
+	@$(call need,$(addprefix $(call layout,osmanthus_dts)/,$(record_files)) $(call abstract_files,dts_scoreboard))
 	rm -rf $(top_rev_b) && mkdir -p $(top_rev_b)
 	TOP_DATABASE=$(call layout,osmanthus_dts)/6_final.odb SLICE_LEF=$(call view_dir,rev_b,dts_slice)/dts_slice.lef \
 		OUTPUT=$(top_rev_b)/6_final.odb openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/rev_b_top.tcl

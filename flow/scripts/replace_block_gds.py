@@ -49,6 +49,14 @@ if tops != [top.name]:
 count = sum(1 for inst in top.each_inst() if inst.cell_index == new.cell_index())
 if count != len(placed):
     fail(f"{block} is placed {count} times after the merge, {len(placed)} before")
+
+# Give both layouts the same layers before comparing them, because the
+# comparison counts a layer that only one layout has as a difference even where
+# the cell has no shape on it. The top has layers that a block does not use.
+for info in [layout.get_info(index) for index in layout.layer_indexes()]:
+    new_layout.layer(info)
+for info in [new_layout.get_info(index) for index in new_layout.layer_indexes()]:
+    layout.layer(info)
 same = pya.LayoutDiff().compare(new, new_layout.top_cell(), pya.LayoutDiff.Silent)
 if not same:
     fail(f"{block} in the merged layout differs from {block_gds}")
