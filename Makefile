@@ -84,14 +84,16 @@ floorplan-osmanthus_dts: synth-osmanthus_dts
 place-osmanthus_dts: floorplan-osmanthus_dts
 	$(call orfs,osmanthus_dts) TOP_VIEWS=early place
 # The top's tree stage ends with a repair on global-route parasitics
-# (grt_repair.tcl), in two sessions of its own, which writes 4_cts.odb.
+# (grt_repair.tcl): route, repair_design, route again and repair_timing, each in
+# a session of its own, the last of which writes 4_cts.odb.
+grt_repair = test -s $(top_results)/$(3) || $(call orfs,osmanthus_dts) GRT_REPAIR_STEP=$(1) GRT_REPAIR_IN=$(2) \
+	GRT_REPAIR_OUT=$(3) RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_repair.tcl RUN_LOG_NAME_STEM=$(basename $(3)) run
 cts-osmanthus_dts: place-osmanthus_dts $(if $(KEEP_ABSTRACTS),,abstracts)
 	test -s $(top_results)/4_1_cts.odb || $(call orfs,osmanthus_dts) do-4_1_cts
-	test -s $(top_results)/4_2_grt_quick.odb || $(call orfs,osmanthus_dts) GRT_REPAIR_STEP=route \
-		RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_repair.tcl RUN_LOG_NAME_STEM=4_2_grt_quick run
-	test -s $(top_results)/4_2_grt_quick.odb
-	test -s $(top_results)/4_cts.odb || $(call orfs,osmanthus_dts) GRT_REPAIR_STEP=repair \
-		RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_repair.tcl RUN_LOG_NAME_STEM=4_3_grt_repair run
+	$(call grt_repair,route,4_1_cts.odb,4_2_grt_first.odb)
+	$(call grt_repair,design,4_2_grt_first.odb,4_3_repair_design.odb)
+	$(call grt_repair,route,4_3_repair_design.odb,4_4_grt_second.odb)
+	$(call grt_repair,timing,4_4_grt_second.odb,4_cts.odb)
 	test -s $(top_results)/4_cts.odb
 route-osmanthus_dts: cts-osmanthus_dts
 	test -s $(top_results)/5_route.odb || $(call orfs,osmanthus_dts) do-route
@@ -281,17 +283,19 @@ rev_b-tb:
 # Revision B ECO on the slice
 # Revision B is synthesized from the patched sources with revision A's script
 # and settings, in the flow variant rev_b. The round then edits a copy of
-# revision A's layout of record and writes its own database in rev_b, followed
-# by the final report and the GDS there. OpenROAD reads its script as it runs,
-# so the round runs a copy of it.
-# Further routing passes are eco_route.tcl's, on the nets that the pass before
-# listed. They do not converge against the held wires (205 corner pairs after
-# the first pass, 175 after a second), so the round stops after the first.
-# Setup is repaired without margin, as in revision A's round.
+# revision A's layout of record and writes its own database in rev_b. A second
+# session repairs timing on that database's own extraction and routes what it
+# changed, and the final report and the GDS follow. OpenROAD reads its script
+# as it runs, so each session runs a copy of it.
+# Setup is repaired without margin, as in revision A's round. The router gets
+# more iterations than revision A's round, because it now also keeps the corner
+# spacing against the held wires.
 rev_b_results := $(BUILD)/dts_slice/results/asap7/dts_slice/rev_b
+rev_b_scripts := eco_rev_b.tcl eco_rev_b_route.tcl eco_rev_b_repair.tcl
 REV_B_SETUP_MARGIN ?= 0
 REV_B_HOLD_MARGIN ?= 5
-REV_B_ROUTE_PASSES ?= 1
+REV_B_REPAIR_SETUP_MARGIN ?= 0
+REV_B_ROUTE_END_ITERATION ?= 20
 .PHONY: synth-rev_b-dts_slice eco-rev_b-dts_slice signoff-rev_b-dts_slice
 rev_b: eco-rev_b-dts_slice
 synth-rev_b-dts_slice eco-rev_b-dts_slice: override NUM_CORES = 4
@@ -299,18 +303,15 @@ synth-rev_b-dts_slice: rev_b-rtl
 	$(call orfs,dts_slice) FLOW_VARIANT=rev_b SLICE_RTL_DIR=$(CURDIR)/$(REV_B)/rtl synth
 eco-rev_b-dts_slice: synth-rev_b-dts_slice
 	mkdir -p $(rev_b_results)
-	cp flow/scripts/eco_rev_b.tcl flow/scripts/eco_route.tcl $(rev_b_results)/
-	rm -f $(rev_b_results)/eco_reroute.txt
+	cp $(addprefix flow/scripts/,$(rev_b_scripts)) $(rev_b_results)/
 	$(call orfs,dts_slice) FLOW_VARIANT=rev_b ECO_FROM=$(call variant,dts_slice) \
 		ECO_SETUP_MARGIN=$(REV_B_SETUP_MARGIN) ECO_HOLD_REPAIR_MARGIN=$(REV_B_HOLD_MARGIN) \
-		ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
+		ECO_ROUTE_END_ITERATION=$(REV_B_ROUTE_END_ITERATION) \
 		RUN_SCRIPT=$(rev_b_results)/eco_rev_b.tcl RUN_LOG_NAME_STEM=5_4_eco_rev_b run
-	for pass in $$(seq 2 $(REV_B_ROUTE_PASSES)); do \
-		if [ ! -s $(rev_b_results)/eco_reroute.txt ]; then break; fi; \
-		echo "eco-rev_b: pass $$pass"; \
-		$(call orfs,dts_slice) FLOW_VARIANT=rev_b ECO_PASS=$$pass ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
-			RUN_SCRIPT=$(rev_b_results)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$pass run || exit 1; \
-	done
+	$(call orfs,dts_slice) FLOW_VARIANT=rev_b \
+		ECO_SETUP_MARGIN=$(REV_B_REPAIR_SETUP_MARGIN) ECO_HOLD_REPAIR_MARGIN=$(REV_B_HOLD_MARGIN) \
+		ECO_ROUTE_END_ITERATION=$(REV_B_ROUTE_END_ITERATION) \
+		RUN_SCRIPT=$(rev_b_results)/eco_rev_b_repair.tcl RUN_LOG_NAME_STEM=5_5_eco_rev_b_repair run
 	$(call orfs,dts_slice) FLOW_VARIANT=rev_b do-6_report do-gds
 signoff-rev_b-dts_slice: eco-rev_b-dts_slice
 	signoff run signoff/dts_slice_rev_b.toml

@@ -100,12 +100,14 @@ export CLOCK_BALANCE_PASSES = 0
 # Slew, capacitance and setup repaired on global-route parasitics at the end
 # of the tree stage (grt_repair.tcl), then routed again by the route stage. On
 # cts-7's routes the repair took setup at SS from -415.9 to -95.6 ps (r8).
-export GRT_ITERATIONS = 10
 
 # Global route ends with one gcell over in its 2D route, at the scoreboard's
 # south pins, where the macro leaves no vertical capacity. It stops on that
-# with GRT-0116 (grt-4), so congestion is allowed. With the flag (grt-5) the
-# final report after layer assignment had no overflow. Ten congestion
-# iterations, because the gcells left over stood after 30 as after five (c6),
-# and grt-7's first route with 30 was still running after two hours.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# with GRT-0116 (grt-4), so congestion is allowed. Thirty congestion
+# iterations: on trial1's tree, ten left 1,697 track units over (1,024 on M6,
+# along the slices' north edges where the lane buses run between the slices'
+# pins), and a route of the same tree reached none at its 28th (23 minutes on
+# 4 threads). The slow first routes of grt-7 came from the spacing rule on the
+# gate copies' clock nets, which grt_top.tcl now takes off.
+export GRT_ITERATIONS = 30
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -27,11 +27,8 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "grt_top: spacing rule taken off $rule_nets clock nets"
 
-# Congestion iterations of the routes here and of the flow's incremental routes.
-# The overflow left at the scoreboard's south pins and slice 0's west edge stood
-# after 30 iterations as after five (grt-6, trial c6), and each iteration costs
-# minutes at this size.
-set ::grt_top_iterations [expr {[info exists ::env(GRT_ITERATIONS)] ? $::env(GRT_ITERATIONS) : 10}]
+# Congestion iterations of the routes here and of the flow's incremental routes
+set ::grt_top_iterations [expr {[info exists ::env(GRT_ITERATIONS)] ? $::env(GRT_ITERATIONS) : 30}]
 
 # The flow's incremental routes (after its power recovery) call global_route
 # -end_incremental without -allow_congestion, which resets the router to stop
