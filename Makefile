@@ -105,7 +105,6 @@ bumps:
 	DATABASE=$(call results,osmanthus_dts)/2_floorplan.odb OUTPUT=signoff/osmanthus_dts.bumps.toml \
 		openroad -no_init -exit -threads 1 scripts/bump_sources.tcl
 
-# Hand-off views of every level and revision
 include views.mk
 
 # The final report with its closure stage, and the GDS, again on the routed

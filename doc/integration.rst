@@ -334,12 +334,15 @@ items below are open at the top, in both revisions.
 * The fakeram macros have no layout, so DRC and LVS see them as their LEF pins
   only.
 
-No routed top of the current flow exists yet. Until one does, ``make views``
-writes the partitions' views and stops at the top. The timing models, LEF and
-GDS of the top, and the whole of revision B's top with its sign-off run
-(``make signoff-rev_b-osmanthus_dts``, on ``signoff/osmanthus_dts_rev_b.toml``),
-have not been written or run on it. The state of revision B's slice is kept in
-*Revision B ECO on dts_slice*.
+No routed top of the current flow exists yet, so ``make views`` writes the
+partitions' views and stops at the top. Neither revision's top views have been
+written, and revision B's top has not been signed off (``make
+signoff-rev_b-osmanthus_dts``, on ``signoff/osmanthus_dts_rev_b.toml``).
+
+Revision B is not signed off. Its slice misses setup at SS by 105.1 ps, fails
+equivalence on four registers (``u_drain/queue_evict[0]`` to ``[3]``) and has
+81 M2 and 172 M3 corner-spacing pairs at routing. The README, section Revision
+B, gives its figures, and *Revision B ECO on dts_slice* the run behind them.
 
 The top's LEF is written from its own shapes, without the whole-layer
 obstructions of a partition's LEF, so that the reserved M7 bands stay open in
