@@ -227,6 +227,12 @@ if {[llength $::block_clock_pins]} {
   set stage $::trunk_stage
   puts "cts_attach: partition clock trunk of $stage buffers"
   set_propagated_clock [all_clocks]
+
+  # Legalize the trunk before the first line-up round. Timed before
+  # legalizing, the trunk gave slice 1's registers 455.1 ps and slice 3's
+  # 586.4 ps, and after it 579.8 and 544.5 ps, so the first round lined up
+  # to the wrong partition (cts-8).
+  detailed_placement
   estimate_parasitics -placement
 
   # Line up the partitions and the registers at SS, by whole buffers
