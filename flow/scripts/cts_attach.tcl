@@ -228,10 +228,7 @@ if {[llength $::block_clock_pins]} {
   puts "cts_attach: partition clock trunk of $stage buffers"
   set_propagated_clock [all_clocks]
 
-  # Legalize the trunk before the first line-up round. Timed before
-  # legalizing, the trunk gave slice 1's registers 455.1 ps and slice 3's
-  # 586.4 ps, and after it 579.8 and 544.5 ps, so the first round lined up
-  # to the wrong partition (cts-8).
+  # Legalize the trunk before the first line-up round
   detailed_placement
   estimate_parasitics -placement
 
