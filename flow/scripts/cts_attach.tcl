@@ -177,7 +177,10 @@ if {[llength $::block_clock_pins]} {
   # Run a buffered trunk from the port straight down to the row of partition
   # pins, then east and west along it, with a buffer every CTS_TRUNK_SPACING um at most and
   # one above each pin. A pin within 40 um of the trunk's last buffer hangs on
-  # that buffer's net. The partitions' branches leave the trunk at the foot of
+  # that buffer's net, behind a buffer of its own like every pin. Hung on the
+  # trunk itself, each pin's load left the trunk when its delay chain went in,
+  # and slice 3's registers moved from 586.7 to 543.7 ps between the rounds
+  # (cts-9). The partitions' branches leave the trunk at the foot of
   # the drop, so their pins see only the trunk's delay and the registers' tree
   # is not on their path.
   set ::trunk_stage 0
@@ -212,8 +215,10 @@ if {[llength $::block_clock_pins]} {
     foreach pin $side {
       lassign $pin x iterm
       set span [expr {$x - $trunk_x}]
+      lassign [$iterm getAvgXY] found pin_x pin_y
       if {abs($span) < 40 * $dbu} {
-        $iterm connect $trunk_net
+        lassign [trunk_buffer $trunk_net $pin_x $pin_y] pin_buffer pin_net
+        $iterm connect $pin_net
         continue
       }
       set count [expr {int(ceil(double(abs($span)) / $spacing))}]
@@ -221,7 +226,8 @@ if {[llength $::block_clock_pins]} {
         lassign [trunk_buffer $trunk_net [expr {$trunk_x + $span * $index / $count}] $junction_y] buffer trunk_net
       }
       set trunk_x $x
-      $iterm connect $trunk_net
+      lassign [trunk_buffer $trunk_net $pin_x $pin_y] pin_buffer pin_net
+      $iterm connect $pin_net
     }
   }
   set stage $::trunk_stage
@@ -253,8 +259,9 @@ if {[llength $::block_clock_pins]} {
         $root_x $junction_y
       puts "cts_attach: round $round, $count delay buffers ahead of the register tree"
     }
+    # Never past the target, which the latest partition sets
     dict for {inst_name time} $internal {
-      set count [expr {round(($target - $time) / $step)}]
+      set count [expr {int(floor(($target - $time) / $step))}]
       if {$count <= 0} continue
       set iterm [[$block findInst $inst_name] findITerm clk]
       lassign [$iterm getAvgXY] found x y
