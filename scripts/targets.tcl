@@ -306,6 +306,18 @@ proc top_tree_targets {registers partitions} {
   check [expr {$mean <= 550.0}] [format "top's register insertion %.1f ps at SS, at most 550 ps" $mean]
 }
 
+# Print the top's register arrivals in 10 ps bins
+proc arrival_histogram {registers} {
+  set bins {}
+  foreach value $registers { dict incr bins [expr {int(floor($value / 10.0)) * 10}] }
+  set widest [tcl::mathfunc::max {*}[dict values $bins]]
+  foreach low [lsort -integer [dict keys $bins]] {
+    set count [dict get $bins $low]
+    puts [format "INFO SS arrivals %4d to %4d ps: %5d %s" $low [expr {$low + 10}] $count \
+      [string repeat "#" [expr {int(ceil(50.0 * $count / $widest))}]]]
+  }
+}
+
 # Clock slew at TT on every clock pin of the level, at most 60 ps
 proc clock_slew_target {} {
   set worst 0.0
@@ -386,7 +398,10 @@ if {$level eq "osmanthus_dts"} {
     lassign [summary [dict values $partitions]] count low mean high spread
     puts [format "INFO %s partition clock pins: spread %.1f ps, mean %.1f ps, %.1f ps before the mean of the top's own registers" \
       $corner_name $spread $mean [expr {[lindex [summary $registers] 2] - $mean}]]
-    if {$corner eq "slow"} { top_tree_targets $registers $partitions }
+    if {$corner eq "slow"} {
+      top_tree_targets $registers $partitions
+      arrival_histogram $registers
+    }
   }
   if {$corner eq "typical"} { clock_slew_target }
 }
