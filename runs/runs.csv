@@ -93,3 +93,5 @@ r8-repair,osmanthus_dts,repair on global-route parasitics in its own session (26
 r8,osmanthus_dts,global route of the repaired tree (1293864 um; 2003 gcells over),,,,,,,2958,,route-osmanthus_dts.rst
 t1,osmanthus_dts,tree trial: trunk stages at most 100 um (same insertion on placement estimates),,,,,,,,,route-osmanthus_dts.rst
 p9,osmanthus_dts,placement trial: one site of detailed-placement padding (failed the padding check in the lane bus band),,,,,,,,,route-osmanthus_dts.rst
+eco-11c,dts_slice,eco-11 rebuilt from synthesis on a new machine (chain 1 h 22 min on 8 threads; same figures); sign-off SIGNOFF PASS (28.5 min on 3 cores),42694,6849.9,52.1,1.2,,5.2,,0,eco-dts_slice.rst
+eco-10d,dts_scoreboard,eco-10b rebuilt from synthesis on a new machine (chain 1 h 40 min on 8 threads; same figures); sign-off SIGNOFF PASS (14.1 min on 3 cores),18357,2511.2,,0.3,,5.6,,0,eco-dts_scoreboard.rst
