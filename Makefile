@@ -286,15 +286,17 @@ rev_b-tb:
 # session repairs timing on that database's own extraction and routes what it
 # changed, and the final report and the GDS follow. OpenROAD reads its script
 # as it runs, so each session runs a copy of it.
-# Setup is repaired without margin, as in revision A's round. The router gets
-# more iterations than revision A's round, because it now also keeps the corner
-# spacing against the held wires.
+# Setup is repaired without margin, as in revision A's round. The round's
+# router stops after its sixth iteration, because its seventh (the first on
+# stubborn tiles) grew past the machine's 47 GB. The second session routes the
+# nets of the markers that are left, with the few nets of its own repair.
 rev_b_results := $(BUILD)/dts_slice/results/asap7/dts_slice/rev_b
 rev_b_scripts := eco_rev_b.tcl eco_rev_b_route.tcl eco_rev_b_repair.tcl
 REV_B_SETUP_MARGIN ?= 0
 REV_B_HOLD_MARGIN ?= 5
 REV_B_REPAIR_SETUP_MARGIN ?= 0
-REV_B_ROUTE_END_ITERATION ?= 20
+REV_B_ROUTE_END_ITERATION ?= 6
+REV_B_REPAIR_ROUTE_END_ITERATION ?= 20
 .PHONY: synth-rev_b-dts_slice eco-rev_b-dts_slice signoff-rev_b-dts_slice
 rev_b: eco-rev_b-dts_slice
 synth-rev_b-dts_slice eco-rev_b-dts_slice: override NUM_CORES = 4
@@ -309,7 +311,7 @@ eco-rev_b-dts_slice: synth-rev_b-dts_slice
 		RUN_SCRIPT=$(rev_b_results)/eco_rev_b.tcl RUN_LOG_NAME_STEM=5_4_eco_rev_b run
 	$(call orfs,dts_slice) FLOW_VARIANT=rev_b \
 		ECO_SETUP_MARGIN=$(REV_B_REPAIR_SETUP_MARGIN) ECO_HOLD_REPAIR_MARGIN=$(REV_B_HOLD_MARGIN) \
-		ECO_ROUTE_END_ITERATION=$(REV_B_ROUTE_END_ITERATION) \
+		ECO_ROUTE_END_ITERATION=$(REV_B_REPAIR_ROUTE_END_ITERATION) \
 		RUN_SCRIPT=$(rev_b_results)/eco_rev_b_repair.tcl RUN_LOG_NAME_STEM=5_5_eco_rev_b_repair run
 	$(call orfs,dts_slice) FLOW_VARIANT=rev_b do-6_report do-gds
 signoff-rev_b-dts_slice: eco-rev_b-dts_slice
