@@ -938,10 +938,46 @@ foreach item $new_flops {
 }
 timing_status "after the edits"
 
-# Repair slew, capacitance, setup and hold where the edits broke them. Old
-# nets keep their extracted parasitics and new ones are timed without wires
-# (EST-0027), so the margins stand for the new wires. Pin swaps and gate
-# clones are left out, so that only buffers, sizes and thresholds change.
+# Estimate the wires of the changed nets from their pins' places, and keep
+# the extraction of every other net. The estimate replaces the parasitics of
+# every net, so a copy of the SPEF without the changed nets is read after it.
+# Timed without wires, as in the first revision B round, the repair met setup
+# and the routed patch then missed it by 105 ps.
+estimate_parasitics -placement
+set changed_names {}
+foreach net [signal_nets $block] {
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    dict set changed_names [string map {\\ ""} $name] 1
+  }
+}
+set spef_in [open $::env(RESULTS_DIR)/$from/6_0_routed.spef]
+set spef_out [open $::env(OBJECTS_DIR)/eco_rev_b_unchanged.spef w]
+set map_names {}
+set skip 0
+set dropped 0
+while {[gets $spef_in line] >= 0} {
+  if {[regexp {^\*([0-9]+) (\S+)$} $line -> index name]} {
+    dict set map_names *$index [string map {\\ ""} $name]
+  } elseif {[string match "*D_NET *" $line]} {
+    set name [lindex $line 1]
+    if {[dict exists $map_names $name]} { set name [dict get $map_names $name] }
+    set skip [dict exists $changed_names [string map {\\ ""} $name]]
+    incr dropped $skip
+  }
+  if {!$skip} { puts $spef_out $line }
+  if {$skip && $line eq "*END"} { set skip 0 }
+}
+close $spef_in
+close $spef_out
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/eco_rev_b_unchanged.spef
+}
+timing_status "$dropped changed nets estimated from placement"
+
+# Repair slew, capacitance, setup and hold where the edits broke them. Pin
+# swaps and gate clones are left out, so that only buffers, sizes and
+# thresholds change.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 timing_status "after repair_design"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
