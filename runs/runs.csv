@@ -95,3 +95,14 @@ t1,osmanthus_dts,tree trial: trunk stages at most 100 um (same insertion on plac
 p9,osmanthus_dts,placement trial: one site of detailed-placement padding (failed the padding check in the lane bus band),,,,,,,,,route-osmanthus_dts.rst
 eco-11c,dts_slice,eco-11 rebuilt from synthesis on a new machine (chain 1 h 22 min on 8 threads; same figures); sign-off SIGNOFF PASS (28.5 min on 3 cores),42694,6849.9,52.1,1.2,,5.2,,0,eco-dts_slice.rst
 eco-10d,dts_scoreboard,eco-10b rebuilt from synthesis on a new machine (chain 1 h 40 min on 8 threads; same figures); sign-off SIGNOFF PASS (14.1 min on 3 cores),18357,2511.2,,0.3,,5.6,,0,eco-dts_scoreboard.rst
+trial1,osmanthus_dts,tree stage on the early views (4 threads) and its repair: first route with 10 iterations (1191570 um); both repairs in one session stopped on GRT-0229; in four sessions -227.8 ps on the congested routes,,,,-388.2,-44693,,1697,,route-osmanthus_dts.rst
+grt30,osmanthus_dts,trial1's tree routed with 30 congestion iterations (no overflow at the 28th; 1234927 um; 23 min on 4 threads),,,,,,,0,,route-osmanthus_dts.rst
+cts-8,osmanthus_dts,tree stage (registers 550.1 to 633.7 ps mean 582.4 at SS on placement estimates; partitions 579.0),,,,,,,,,route-osmanthus_dts.rst
+cts-9,osmanthus_dts,tree stage with the trunk legalized before the line-up (registers mean 582.0 ps; spread 83.6 ps; 404 hold buffers and 213 delay cells),,,,,,,,,route-osmanthus_dts.rst
+iso1,osmanthus_dts,tree trial with each partition pin behind its own trunk buffer (first round lined up at 565.6 ps against 586.7),,,,,,,,,route-osmanthus_dts.rst
+cts-10,osmanthus_dts,tree stage of grt-9 (registers 550.6 to 634.1 ps mean 582.9; partitions 561.0; 493 hold buffers and 231 delay cells),,,,,,,,,route-osmanthus_dts.rst
+grt-9a,osmanthus_dts,first route of cts-10 (30 iterations; 1233941 um; 22.8 min on 8 threads),,,,-742.5,-59805,,0,,route-osmanthus_dts.rst
+grt-9b,osmanthus_dts,repair_design on grt-9a's routes (870 buffers in 721 nets; edited nets estimated),,,,-492.9,-43546,,,,route-osmanthus_dts.rst
+grt-9c,osmanthus_dts,second route after repair_design (1254213 um; 17.4 min),,,,-1070.1,-76875,,0,,route-osmanthus_dts.rst
+grt-9d,osmanthus_dts,repair_timing on grt-9c's routes (366 buffers inserted; 112 removed; 3801 resized),,,,-542.7,-39321,,,,route-osmanthus_dts.rst
+tlbn,osmanthus_dts,placement trial with the refill pins on the north edge beside the scoreboard (TLB centre moves from x 91 y 203 to x 205 y 269 um; placed WNS -144.6 ps in lane 3's divider against -107.0 ps on lane to TLB lookups),,,,-144.6,-6309,,,,route-osmanthus_dts.rst
