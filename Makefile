@@ -288,8 +288,9 @@ rev_b-tb:
 # as it runs, so each session runs a copy of it.
 # Setup is repaired without margin, as in revision A's round. The round's
 # router stops after its sixth iteration, because its seventh (the first on
-# stubborn tiles) grew past the machine's 47 GB. The second session routes the
-# nets of the markers that are left, with the few nets of its own repair.
+# stubborn tiles) grew past the machine's 47 GB. The repair session routes the
+# nets of the markers and corner pairs that are left, with the few nets of its
+# own repair, and runs again while any are listed, at most three times.
 rev_b_results := $(BUILD)/dts_slice/results/asap7/dts_slice/rev_b
 rev_b_scripts := eco_rev_b.tcl eco_rev_b_route.tcl eco_rev_b_repair.tcl
 REV_B_SETUP_MARGIN ?= 0
@@ -309,10 +310,13 @@ eco-rev_b-dts_slice: synth-rev_b-dts_slice
 		ECO_SETUP_MARGIN=$(REV_B_SETUP_MARGIN) ECO_HOLD_REPAIR_MARGIN=$(REV_B_HOLD_MARGIN) \
 		ECO_ROUTE_END_ITERATION=$(REV_B_ROUTE_END_ITERATION) \
 		RUN_SCRIPT=$(rev_b_results)/eco_rev_b.tcl RUN_LOG_NAME_STEM=5_4_eco_rev_b run
-	$(call orfs,dts_slice) FLOW_VARIANT=rev_b \
-		ECO_SETUP_MARGIN=$(REV_B_REPAIR_SETUP_MARGIN) ECO_HOLD_REPAIR_MARGIN=$(REV_B_HOLD_MARGIN) \
-		ECO_ROUTE_END_ITERATION=$(REV_B_REPAIR_ROUTE_END_ITERATION) \
-		RUN_SCRIPT=$(rev_b_results)/eco_rev_b_repair.tcl RUN_LOG_NAME_STEM=5_5_eco_rev_b_repair run
+	for session in 1 2 3; do \
+		if [ ! -s $(rev_b_results)/eco_rev_b_reroute.txt ] && [ $$session -gt 1 ]; then break; fi; \
+		$(call orfs,dts_slice) FLOW_VARIANT=rev_b \
+			ECO_SETUP_MARGIN=$(REV_B_REPAIR_SETUP_MARGIN) ECO_HOLD_REPAIR_MARGIN=$(REV_B_HOLD_MARGIN) \
+			ECO_ROUTE_END_ITERATION=$(REV_B_REPAIR_ROUTE_END_ITERATION) \
+			RUN_SCRIPT=$(rev_b_results)/eco_rev_b_repair.tcl RUN_LOG_NAME_STEM=5_5_eco_rev_b_repair_$$session run || exit 1; \
+	done
 	$(call orfs,dts_slice) FLOW_VARIANT=rev_b do-6_report do-gds
 signoff-rev_b-dts_slice: eco-rev_b-dts_slice
 	signoff run signoff/dts_slice_rev_b.toml

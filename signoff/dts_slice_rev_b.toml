@@ -25,7 +25,9 @@ except = [
   "u_drain.queue_evict[2]$_DFFE_PP_",
   "u_drain.queue_evict[3]$_DFFE_PP_",
   # Cells that legalization moved to make room for the patch
+  "_08231_",
   "_08437_",
+  "place4442",
   "u_drain._3348_",
   # Old arbiter logic left without loads once the outputs were driven anew
   "u_bank_arb._035_",

@@ -28,10 +28,6 @@ proc bloat {box margin} {
   return [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
 }
-proc bloat_list {box margin} {
-  lassign $box x1 y1 x2 y2
-  return [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
-}
 proc overlaps {first second} {
   lassign $first ax1 ay1 ax2 ay2
   lassign $second bx1 by1 bx2 by2
@@ -140,10 +136,10 @@ proc lower_boxes {wire} {
 # obstruction. The held shapes on M1 to M3 within 0.1 um of a routed net's
 # guides are therefore also copied into obstructions until routing ends. The
 # first revision B round, held by special wires alone, left 253 such corner
-# pairs. The router does not merge obstructions, so where two boxes of a net
-# overlap, it sees corners and line ends that the net does not have. Boxes
-# are merged first, and a net's boxes that still overlap after merging are
-# held by their special wires alone.
+# pairs. The router does not merge obstructions, so a box corner that lies on
+# or inside another box of the net is a corner that the net does not have.
+# Boxes are merged first, and a box with such a corner is held by its special
+# wire alone.
 proc merged_boxes {boxes} {
   set merged 1
   while {$merged} {
@@ -211,13 +207,17 @@ proc hold_nets {block routed} {
     }
     dict for {layer layer_boxes} $layers {
       set layer_boxes [merged_boxes $layer_boxes]
+      set named [lmap box $layer_boxes { list [$layer getName] {*}$box }]
       set separate {}
       foreach box $layer_boxes {
-        set alone 1
-        foreach other $layer_boxes {
-          if {$other ne $box && [overlaps [bloat_list $box 1] $other]} { set alone 0 }
+        lassign $box x1 y1 x2 y2
+        set real 1
+        foreach {x sx} [list $x1 -1 $x2 1] {
+          foreach {y sy} [list $y1 -1 $y2 1] {
+            if {![convex_corner $named [$layer getName] $x $y $sx $sy]} { set real 0 }
+          }
         }
-        if {$alone} { lappend separate $box }
+        if {$real} { lappend separate $box }
       }
       foreach box $separate {
         lassign $box x1 y1 x2 y2
