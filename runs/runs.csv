@@ -106,3 +106,5 @@ grt-9b,osmanthus_dts,repair_design on grt-9a's routes (870 buffers in 721 nets; 
 grt-9c,osmanthus_dts,second route after repair_design (1254213 um; 17.4 min),,,,-1070.1,-76875,,0,,route-osmanthus_dts.rst
 grt-9d,osmanthus_dts,repair_timing on grt-9c's routes (366 buffers inserted; 112 removed; 3801 resized),,,,-542.7,-39321,,,,route-osmanthus_dts.rst
 tlbn,osmanthus_dts,placement trial with the refill pins on the north edge beside the scoreboard (TLB centre moves from x 91 y 203 to x 205 y 269 um; placed WNS -144.6 ps in lane 3's divider against -107.0 ps on lane to TLB lookups),,,,-144.6,-6309,,,,route-osmanthus_dts.rst
+grt-9,osmanthus_dts,stage global route of the repaired tree (1254682 um; 21.1 min); registers 584.7 to 775.5 ps mean 625.2 at SS; clock slew 407.6 ps at TT,,,,-914.8,,,0,,route-osmanthus_dts.rst
+tlbn-grt,osmanthus_dts,tlbn through the tree stage and the repair (4 threads): first route -225.6 ps; after repair_timing -99.7 ps estimated; stage route (1131145 um; 4.7 min),,,,-146.8,,,0,,route-osmanthus_dts.rst

@@ -28,11 +28,14 @@ run ran to its end with every miss in `signoff/pending`: it misses timing by
 hundreds of picoseconds, because its own registers' clock arrivals spread over
 616 ps at SS. Its clock distribution has since been designed from the
 floorplan (clock port on the north edge, partitions' trunk from there, tree
-lined up with the partitions' final views), and the builds grt-7 and grt-8
-took it to global route, where a repair on global-route parasitics brought
-setup at SS to -95.6 ps but left the route with 2,958 track units over (r8).
-No top of the current flow has been routed in detail
-(`runs/route-osmanthus_dts.rst`, "Ninth build").
+lined up with the partitions' final views). The latest top, grt-9 (built on
+this machine on the flow of commit bdecf38), carries the repair on
+global-route parasitics as a scripted end of the tree stage and routes
+without overflow, but misses setup at SS by 914.8 ps at global route,
+because the micro-TLB was placed in the west column, about 170 um from the
+lanes' lookups. A trial with the TLB among the lanes (tlbn) reached -99.7 ps
+after the repair. No top of the current flow has been routed in detail
+(`runs/route-osmanthus_dts.rst`, "Tenth build").
 
 Revision B, the late change to the slice's bank-pair arbiter, is specified,
 tested at the ports and through probes on both revisions, and built as a
@@ -67,7 +70,7 @@ views, so it is an estimate.
 | Channels between partitions | 12 um at most | 11.827 um | `scripts/targets.sh` on final-1 |
 | Retire pointer loop | one cycle | +81.2 ps | place-4 (`runs/named-paths.rst`) |
 | Bank-pair arbiter to the macro pins | one cycle | +367.7 ps (estimate) | place-4 (`runs/named-paths.rst`) |
-| Clock insertion and skew at the registers, routed | top: spread within 44.4 ps, mean within 30 ps of the partitions', 550 ps or less, at SS | slice 367.8 ps mean, 41.9 ps skew at SS; scoreboard 334.0 ps and 57.2 ps at SS; top's own registers 812.8 ps mean, 615.8 ps skew at SS, with the partitions' clock pins at 427.7 ps mean; grt-7 before its balance: top's registers 614.0 to 765.1 ps (mean 657.3 ps), partitions' registers 630.2 ps mean, on global-route parasitics | `scripts/targets.sh` on eco-11, eco-10b, final-1, grt-7q |
+| Clock insertion and skew at the registers | top: spread within 44.4 ps, mean within 30 ps of the partitions', 550 ps or less, at SS | slice 367.8 ps mean, 41.9 ps skew at SS; scoreboard 334.0 ps and 57.2 ps at SS; top's own registers 812.8 ps mean, 615.8 ps skew at SS, with the partitions' clock pins at 427.7 ps mean; grt-9 at its tree (placement estimates): top's registers 550.6 to 634.1 ps (mean 582.9 ps), partitions' registers 561.0 ps mean; at global route: 584.7 to 775.5 ps (mean 625.2 ps), partitions' 616.0 ps, clock slew at TT up to 407.6 ps on 11 pins of the TLB's gate copies | `scripts/targets.sh` on eco-11, eco-10b, final-1, cts-10, grt-9 |
 | Coverage | 90% of lines and branches | 99.83% and 99.59% at the top | signoff `coverage`, also in CI |
 | Router markers | none | scoreboard 0, slice 0, top 0 | eco-10b, eco-11, route-5 |
 | IR drop | partition 1%, top 2%, 3% per rail in all | scoreboard 0.55% (3.8 mV) at 14.5 mW, slice 0.63% (4.4 mV) at 47.7 mW, on the workload; top 18.70% on VSS and 16.73% on VDD at 231.2 mW (final-1), most of it because the check's solver feeds each partition's whole current in at one node (a `tool:` row); with that current spread over the partitions, the partitions' current alone drops 3.52% on final-1's grid and 1.84% on the new grid with M8 and M9 three times as dense, the top's own cells not included | signoff `ir` on eco-10b, eco-11, final-1; `scripts/ir_spread.tcl` (`runs/ir-top.rst`) |
@@ -94,7 +97,7 @@ and the bench's `tlb` run checks both sides of that rule.
 Open, each with its reason and figure in `signoff/pending` (the top's figures
 are final-1's, its last whole run):
 
-- The top's timing and clock tree. final-1 misses setup by 415.6 ps at SS and
+- The top's timing and clock tree. grt-9, the latest top, misses setup at SS by 914.8 ps at global route (the lanes' lookups into a TLB placed in the west column; `runs/route-osmanthus_dts.rst`, "Tenth build"). final-1 misses setup by 415.6 ps at SS and
   hold by 266.4 ps at FF, and flat timing shows the same; port skew is 152.0
   ps against 44.4 ps and clock slew 250.3 ps against 60 ps. grt-6 (clock
   gates split by region, the partitions' trunk from the west edge) reached
@@ -147,6 +150,19 @@ are final-1's, its last whole run):
   lengths rule out, and the workload rate is met with it.
 - The fakeram macros have no layout, so DRC and LVS see them as their LEF
   pins only.
+
+## Run time
+
+On this machine (15 cores, 8 threads a run), measured on the rebuild of
+grt-9: the slice's chain from synthesis to its ECO round and views took 1
+hour 22 minutes and the scoreboard's 1 hour 40 minutes, side by side; their
+whole sign-off runs took 28.5 and 14.1 minutes on 3 cores. The top's
+synthesis and placement took 14 minutes on the partitions' early views, its
+tree stage 12.5 minutes, the four sessions of the repair on global-route
+parasitics about 75 minutes (two routes of 17 to 23 minutes each), and the
+route stage's global route 21 minutes. The top's detailed route, which took
+3 hours 52 minutes on 12 threads for final-1, has not been run on the current
+flow, so the whole of `make signoff` has not been timed.
 
 ## Revision B
 
