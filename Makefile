@@ -312,7 +312,7 @@ eco-rev_b-dts_slice: synth-rev_b-dts_slice
 		RUN_SCRIPT=$(rev_b_results)/eco_rev_b.tcl RUN_LOG_NAME_STEM=5_4_eco_rev_b run
 	for session in 1 2 3; do \
 		if [ ! -s $(rev_b_results)/eco_rev_b_reroute.txt ] && [ $$session -gt 1 ]; then break; fi; \
-		$(call orfs,dts_slice) FLOW_VARIANT=rev_b \
+		$(call orfs,dts_slice) FLOW_VARIANT=rev_b ECO_FROM=$(call variant,dts_slice) \
 			ECO_SETUP_MARGIN=$(REV_B_REPAIR_SETUP_MARGIN) ECO_HOLD_REPAIR_MARGIN=$(REV_B_HOLD_MARGIN) \
 			ECO_ROUTE_END_ITERATION=$(REV_B_REPAIR_ROUTE_END_ITERATION) \
 			RUN_SCRIPT=$(rev_b_results)/eco_rev_b_repair.tcl RUN_LOG_NAME_STEM=5_5_eco_rev_b_repair_$$session run || exit 1; \

@@ -4,7 +4,7 @@ Revision B ECO on dts_slice
 Revision B changes the slice's bank-pair arbiter (*osmanthus-dts plan*,
 section Late change). The change is made as an ECO on revision A's layout of
 record, the variant ``eco`` of ``dts_slice``, and ``make eco-rev_b-dts_slice``
-runs it in three steps:
+runs it in four steps:
 
 #. ``synth-rev_b-dts_slice`` synthesizes ``build/rev_b/rtl`` (``make
    rev_b-rtl``) with revision A's script and settings in the flow variant
@@ -13,9 +13,15 @@ runs it in three steps:
 #. ``flow/scripts/eco_rev_b.tcl`` reads ``eco/6_final.odb`` with the round's
    extraction at both corners, patches it to the revision B netlist, places,
    clocks, stitches and repairs the patch, routes the changed nets with every
-   other net held, fills and writes ``rev_b/6_1_fill.odb``.
+   other net held and writes ``rev_b/6_1_fill.odb``.
+#. ``flow/scripts/eco_rev_b_repair.tcl`` extracts that database, repairs
+   timing on the extraction and routes what it changed, together with the
+   nets that the step before left in router markers or corner pairs. It runs
+   again while any net is listed, at most three times.
 #. The flow's final report (with ``eco_close.tcl``) and GDS step run in
    ``rev_b``.
+
+Both sessions route with the procedures in ``flow/scripts/eco_rev_b_route.tcl``.
 
 Finding the patch
 -----------------
@@ -24,38 +30,53 @@ No tool computes the patch. The script reads the revision B netlist
 (``rev_b/1_synth.odb``) into a database of its own and gives every net of
 both netlists a signature, its value under 1024 random patterns of the flops,
 macro outputs and input ports, which share their patterns in both netlists.
-Nets of equal function then have equal signatures, whatever gates and repair
-buffers build them. Flops are matched by name. Synthesis numbers a few flops
-instead of naming them, and those are paired by the function of their data
-input, or by number where the change reaches that function. Clock gates are
-paired by the flops that they gate.
+Flops are matched by name, numbered flops by the function of their data input,
+and clock gates by the flops that they gate.
 
-A revision B net is built in revision A from the net of equal function where
+A revision B net is built in revision A from a net of equal function where
 there is one, and otherwise by a copy of its driver. Most of the changed
-endpoints sit behind a few arbiter outputs whose names both netlists keep, so
-the script first drives those nets anew and leaves the logic behind them
-alone::
+endpoints sit behind a few arbiter outputs whose names both netlists keep
+(``hold``, ``read_grant``, ``bank_we``, ``bank_ce`` and 16 ``bank_addr`` bits),
+so the script first drives those nets anew and leaves the logic behind them
+alone.
 
-   eco_rev_b: 30206 functions among revision A's nets, 181 endpoints differ (1.8 min)
-   eco_rev_b: round 1 drives 23 named nets anew: ... hold {read_grant\[0\]} {read_grant\[1\]} (2.0 min)
-   eco_rev_b: round 2 drives 4 named nets anew: {bank_ce\[0\]} {bank_ce\[1\]} {bank_ce\[2\]} {bank_ce\[3\]} (2.4 min)
-   eco_rev_b: 0 endpoints fed from the new logic, 96 cells added, 8 of them flops (3.0 min)
-   eco_rev_b: 45 cells removed (3.0 min)
-   eco_rev_b: every endpoint now has its revision B function (3.4 min)
+Equal signatures only propose a net. The first revision B round took them as
+proof, and sign-off's equivalence check then failed on
+``u_drain/queue_evict[0]`` to ``[3]``. Their data input is ``push_evict``
+(``mismatch && !scan_pending``), and ``mismatch`` rests on the tag compare
+``view_addr != s2_addr``, which random patterns almost never make false. Nets
+of that compare have signatures of all ones or all zeros, and a revision A net
+of another function matched them. A net is now reused only once Yosys has
+proved it equal: the cones of both nets are written as Verilog down to the
+registers, macro outputs and ports, and ``miter -equiv`` with ``sat -prove``
+must find no difference. Up to eight candidates are tried per net, nearest
+its logic first. For a net whose signature has fewer than 32 ones or zeros,
+only candidates with the same registers and ports behind them are tried. When
+none holds, the revision B logic is copied. At the end every endpoint that
+the patch reaches (797 of them) is proved again in the same way, and any
+difference stops the round::
 
-The first round drives ``hold``, ``read_grant[0]``, ``read_grant[1]``,
-``bank_we[0]`` to ``bank_we[3]`` and 16 of the 32 ``bank_addr`` bits, and the
-second the four ``bank_ce`` bits. The other 16 address bits have lost their
-names in revision A, and they follow from the nets driven anew. The
-check at the end compares every endpoint's signature again (flop data pins,
-clock-gate enables, macro inputs and output ports) and stops the round on any
-difference.
+   eco_rev_b: 30206 functions among revision A's nets, 181 endpoints differ (0.9 min)
+   eco_rev_b: round 1 drives 23 named nets anew: ... hold {read_grant\[0\]} {read_grant\[1\]} (3.3 min)
+   eco_rev_b: round 2 drives 4 named nets anew: {bank_ce\[0\]} {bank_ce\[1\]} {bank_ce\[2\]} {bank_ce\[3\]} (3.5 min)
+   eco_rev_b: 0 endpoints fed from the new logic, 96 cells added, 8 of them flops (3.7 min)
+   eco_rev_b: 45 cells removed (3.7 min)
+   eco_rev_b: 797 endpoints reached by the patch proved equal to revision B, 3773 proofs in all, 67 signature matches refuted (3 of them rare) (5.2 min)
 
-A first version renamed the clock-gate endpoints in place. Synthesis had
-swapped the numbers of two fence gates between the revisions (``_5133_`` and
-``_5134_``), and the rename fed one of them the other's enable, which the
-check could not see since it used the same names. The endpoints are now
-renamed into a new list.
+Of the 67 refuted matches, three are the nearly constant nets of the tag
+compare (``_04701_``, ``_04702_`` and ``_06205_``). Another,
+``g_lane[0].u_queue/_3866_``, lies behind ``hold`` and was tried before the
+first round had driven ``hold`` anew, so its revision A function still
+differed (its revision B cone reads ``lost_count[2]`` and the
+``queue_evict`` flops, which revision A's did not read yet). Each proof runs in a Yosys design of its own, four at a time, because
+every command on one design holding all 797 pairs took seconds.
+
+The final proof was seen to fail. On the synthesized revision A netlist, with
+the data input of ``u_drain/queue_evict[0]`` moved to another net after the
+signature check, the round stopped::
+
+   eco_rev_b: D:u_drain/queue_evict\[0\]$_DFFE_PP_ is not equal to revision B
+   Error: ... eco_rev_b: 1 of 797 endpoints reached by the patch differ from revision B
 
 Edits
 -----
@@ -65,23 +86,24 @@ Edits
 
    * - Change
      - Cells
-   * - Logic copied from revision B (65 in ``u_bank_arb``, 22 in
-       ``u_drain``, 1 at the top)
+   * - Logic copied from revision B
      - 88 added
    * - New flops, ``SDFHx1_ASAP7_75t_L``
      - 8 added
    * - Old arbiter logic left without loads (``u_bank_arb``)
      - 45 removed
+   * - Slew repair
+     - 2 added
    * - Setup repair
-     - 2 added, 61 resized (56 of them threshold swaps)
+     - 9 added, 99 resized (88 of them threshold swaps)
    * - Hold repair
-     - 29 added
+     - 12 added
    * - Legalization
-     - 2 moved (``_08437_``, ``u_drain/_3348_``)
+     - 4 moved (``_08231_``, ``_08437_``, ``place4442``, ``u_drain/_3348_``)
 
-That makes 127 cells added and 2 moved, against the limit of 300. The round
-changed the pins of 201 nets (100 of them new) and routed 1,026 neighbouring
-nets again, 1,227 in all. No macro, pin or clock buffer moved.
+That makes 119 cells added and 4 moved, against the limit of 300. No macro,
+pin or clock buffer moved. The 45 removed cells are the same as in the first
+round.
 
 Every new flop is the scan twin of its revision B flop, under the same name,
 on an existing leaf that already clocks a flop sharing its revision B clock
@@ -104,139 +126,229 @@ net. It joins a chain right behind its nearest stitched flop:
      - ``s3_data[90]``
    * - ``u_drain/engine_evict``
      - ``clknet_3_0__leaf_u_drain/_3285_``
-     - ``u_drain/queue_slot[1][3]``
+     - ``u_drain/read_ptr[1]``
    * - ``u_drain/queue_evict[0]``
-     - ``clknet_3_0__leaf_u_drain/_3288_``
+     - ``clknet_3_1__leaf_u_drain/_3288_``
      - ``u_drain/queue_evict[1]``
    * - ``u_drain/queue_evict[1]``
-     - ``clknet_3_2__leaf_u_drain/_3290_``
+     - ``clknet_3_3__leaf_u_drain/_3290_``
      - ``u_drain/queue_evict[3]``
    * - ``u_drain/queue_evict[2]``
-     - ``clknet_3_0__leaf_u_drain/_3287_``
+     - ``clknet_3_1__leaf_u_drain/_3287_``
      - ``u_drain/queue_evict[0]``
    * - ``u_drain/queue_evict[3]``
-     - ``clknet_3_0__leaf_u_drain/_3291_``
-     - ``u_fence/log_error[0]``
+     - ``clknet_3_1__leaf_u_drain/_3291_``
+     - ``u_fence/log_error[4]``
 
 Each ``queue_evict`` flop is clocked behind the clock gate of its own drain
-queue entry, and ``engine_evict`` behind the read engine's.
+queue entry, and ``engine_evict`` behind the read engine's. The scan shift
+simulation (``scripts/scan_shift_sim.sh`` on ``rev_b/6_final.odb``) traced
+9,313 scan flops on the four chains and passed on all four.
 
-Timing and routing
-------------------
+Timing
+------
 
-The script times the new nets without wires until they are routed, so its
-repair was optimistic::
+The first round timed the new nets without wires, so its repair met setup
+and the routed patch then missed it by 105.1 ps, from ``u_drain/read_ptr[0]``
+through the eviction lookahead (``read_evict``), ``hold`` and the S1 to S3
+enables into the slot flags. The round now estimates the wires of every
+changed net from the places of its pins (``estimate_parasitics -placement``)
+and then reads a copy of revision A's SPEF without those nets, so that every
+other net keeps its extraction. A later SPEF read leaves the estimates of the
+nets that it does not name::
 
-   eco_rev_b: after the edits: setup -123.2 ps, hold -61.4 ps, 621 setup and 32 hold endpoints failing, 0 slew, 0 capacitance misses (3.6 min)
-   [INFO RSZ-0051] Resized 61 instances: 5 up, 0 up match, 0 down, 56 VT
-   [INFO RSZ-0032] Inserted 16 hold buffers.
-   eco_rev_b: after hold repair: setup 0.2 ps, hold 5.2 ps, 0 setup and 0 hold endpoints failing, 0 slew, 0 capacitance misses (4.7 min)
+   eco_rev_b: after the edits: setup -123.2 ps, hold -60.4 ps, 621 setup and 32 hold endpoints failing, 0 slew, 0 capacitance misses (5.2 min)
+   eco_rev_b: 87 changed nets estimated from placement: setup -108.1 ps, hold -56.7 ps, 573 setup and 32 hold endpoints failing, 0 slew, 0 capacitance misses (5.7 min)
+   eco_rev_b: after repair_design: setup -244.8 ps, hold -14.5 ps, 729 setup and 7 hold endpoints failing, 0 slew, 0 capacitance misses (5.9 min)
+   [INFO RSZ-0051] Resized 99 instances: 11 up, 0 up match, 0 down, 88 VT
+   eco_rev_b: after setup repair: setup 0.9 ps, hold -14.5 ps, 0 setup and 7 hold endpoints failing, 0 slew, 0 capacitance misses (6.2 min)
+   eco_rev_b: after hold repair: setup 0.9 ps, hold 5.2 ps, 0 setup and 0 hold endpoints failing, 0 slew, 0 capacitance misses (6.3 min)
 
-The routing pass (4 threads, 14 GB) ended with 7 router markers and 253
-pairs of corners closer than 20 nm between routed and held wires::
+The repair session reads the routed patch's own extraction. It found setup
+met, so it changed no cell::
 
-   eco_rev_b: 7 router markers name 8 signal nets
-   eco_rev_b: 253 corner conflicts, 409 nets to route again (49.8 min)
+   eco_rev_b_repair: routed and extracted: setup 1.0 ps, hold 5.2 ps, 0 setup and 0 hold endpoints failing, 0 slew, 0 capacitance misses (0.8 min)
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0033] No hold violations found.
 
-On the extracted layout the final report's threshold swaps made setup worse
-and were undone::
+Its report of the worst paths puts the read pointer's path to the slot flags
+at +3.2 ps (``slot_mark[507]``), 16 cells after the flop, behind eleven paths
+of revision A.
 
-   eco_close: start setup -105.1 ps, hold 4.4 ps
-   eco_close: setup swaps undone, setup -616.4 ps against -105.1 ps before them
+Routing
+-------
 
-Sign-off read the same figure. The worst path runs from the read pointer
-through the new eviction lookahead (``read_evict``), the arbiter's hold, the
-S1 to S3 enables and the slot flags, 16 cells after the flop:
+The round routes the changed nets and their neighbours on M1 to M3 again and
+holds every other net as a special net with special wires. The first round
+left 253 pairs of corners closer than 20 nm between routed and held wires,
+and further passes did not converge. The cause is in the router's checker. On
+two M2 wires on neighbouring tracks whose line ends stand 8 nm apart,
+``drt::check_drc`` reported the corner spacing with both wires ordinary, none
+with one of them special, and one with that one an obstruction::
+
+   violation type: Corner Spacing
+           srcs: net:A obstruction:
+           bbox = (2.0090, 1.0170) - (2.0170, 1.0350) on Layer M2
+
+The held shapes on M1 to M3 within 0.1 um of a routed net's guides are
+therefore also copied into obstructions while the router runs. The checker
+does not merge obstructions either. Two overlapping boxes of one net then
+show corners that the net does not have, and the runs with every box copied
+ended their sixth iteration with markers such as ``Lef58EolKeepOut`` against
+several obstructions at once. The boxes of each net and layer are merged first, and a
+box with a corner on or inside another box of its net is held by its special
+wire alone.
+
+Copies of every layer within a micron of the guides (838,000 obstructions) took
+the router past 26 GB, and the run was stopped by the kernel for lack of
+memory in its seventh iteration, the first on stubborn tiles. A second run,
+with 394,000 copies, reached 46 GB there and was stopped in the same way. The
+round's router now stops after six iterations, and the repair session routes
+the nets that it leaves.
 
 .. list-table::
    :header-rows: 1
 
-   * - Sign-off, func mode
-     - Revision A (``eco``)
-     - Revision B (``rev_b``)
-   * - Setup at SS
-     - +1.2 ps
-     - -105.1 ps, 830 of 19,244 endpoints, -47.73 ns in all
-   * - Hold at SS
-     - +20.8 ps
-     - +21.0 ps
-   * - Setup at FF
-     - +167.1 ps
-     - +166.1 ps
-   * - Hold at FF
-     - +5.2 ps
-     - +4.4 ps
+   * - Session
+     - Nets routed
+     - Obstructions
+     - Router markers, first and last iteration
+     - Corner pairs with held wires
+     - Minutes
+   * - First round, special wires only
+     - 1,227
+     - none
+     - 7 at the end
+     - 253
+     - 49.8 with the edits
+   * - Round
+     - 799
+     - 158,910
+     - 2,782, 7
+     - 12
+     - 27.7 with the edits
+   * - Repair session 1
+     - 38
+     - 50,469
+     - 324, 0
+     - 5
+     - 14.2
+   * - Repair session 2
+     - 9
+     - every box with real corners
+     - 77, 0
+     - 0
+     - 7.2
 
-::
+The last five pairs lay where a held box had a corner inside a neighbouring
+box of its net, which the rule of the first two sessions held by its special
+wire alone. The second repair session copied every box whose four corners are
+corners of the merged shape, and left no pair::
 
-   fail setup/func/SS: -0.10513 ns (at least 0), u_drain/read_ptr[0]$_SDFFE_PN0P_/QN to slot_mark[133]$_SDFFE_PP0P_/D; 830 of 19244 endpoints miss, by 47.73 ns in all
+   eco_rev_b_repair: 0 router markers name 0 signal nets
+   eco_rev_b_repair: 0 corner conflicts with held wires, 0 nets in router markers (7.2 min)
+
+The layout of record was made by the round and the first repair session with
+the rule of separate boxes, and by the second session with the rule of real
+corners, which the committed script now uses in every session. A whole ``make
+eco-rev_b-dts_slice`` with the committed scripts has not been run.
+
+The final report then read::
+
+   eco_close: start setup 1.1 ps, hold 5.2 ps
+   eco_close: 2 cells swapped to a higher threshold on hold paths
+   eco_close: final LVT 15053, RVT 22905, SLVT 4810
 
 Sign-off
 --------
 
-``signoff run signoff/dts_slice_rev_b.toml -j 4`` on ``rev_b``, with the
-bench on ``build/rev_b/tb``:
+``signoff run signoff/dts_slice_rev_b.toml -j 4 --record`` on ``rev_b``, with
+the bench on ``build/rev_b/tb``:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result
-   * - design, lock, bench (13 runs), coverage
+     - First round
+     - This round
+   * - equiv
+     - fail, ``u_drain/queue_evict[0]`` to ``[3]``
      - pass
-   * - size, structure, placement, grid, crossings, macros, lvs
-     - pass
-   * - frozen (ports, pins, outline, placement, clock tree)
-     - pass, with the 8 new flops, 2 moved and 45 removed cells excepted
-   * - parasitics, electrical, corners, sdc, clocks, constrained,
-       exceptions
-     - pass
+   * - gatesim
+     - fail, 9 runs on the final netlist
+     - pass, 20 of 20
+   * - power, ir
+     - error, the workload failed on the final netlist
+     - pass, 47.6 mW
    * - slack
      - fail, setup at SS -105.1 ps
-   * - equiv
-     - fail, 4 of 9,313 registers: ``u_drain/queue_evict[0]`` to ``[3]``
+     - pass, setup +1.3 ps, hold +5.2 ps
    * - routing
      - fail, corner spacing 81 on M2 and 172 on M3
-   * - power, ir
-     - error, the workload fails on the final netlist at 2,503 beats per
-       kcycle against 3,000
+     - fail, corner spacing 8 on M2 and 5 on M3
    * - drc
-     - fail, M2.S.6 19 and M3.S.6 50 (corner spacing), which stock blocks
-       do not have
-   * - gatesim
-     - fail, 9 runs on the final netlist (data that no accepted beat wrote,
-       and the workload rate), every run passing on the revision B netlist
-   * - mutants, goals, levels, faults, record
-     - still running after 30 minutes, when this record was written
+     - fail, M2.S.6 19 and M3.S.6 50
+     - fail, M2.S.6 3 and M3.S.6 1
+   * - frozen
+     - pass
+     - pass, 49 placement and 8 clock-tree changes excepted
+   * - goals (cells added plus moved)
+     - 129
+     - 123, against at most 300
+   * - lock, design, bench (13 runs), coverage, mutants, size, structure,
+       crossings, macros, lvs, rtl, placement, grid, parasitics, electrical,
+       corners, sdc, clocks, constrained, exceptions
+     - pass
+     - pass
 
-The scan shift simulation (``scripts/scan_shift_sim.sh`` on
-``rev_b/6_final.odb``) traced 9,313 scan flops on the four chains, the eight
-new ones among them, and passed on all four.
+The run ended::
 
-The equiv miss is a fault of the patch. The data input of the four
-``queue_evict`` flops is ``push_evict`` (``mismatch && !scan_pending``), and
-the script built it from a copy of revision B's AND4 whose inputs it took
-from revision A nets of equal signature. ``mismatch`` rests on a wide tag
-compare, which random patterns almost never meet, so a revision A net of
-another function gave the same 1024 values. The bench on the final netlist
-sees the same fault as a lower workload rate. Reuse by signature needs a proof
-of each reused net, or patterns that make the compares meet, before the next
-round.
+   figures: ... power_mw=47.623 period_ns=0.888 setup_slack_ns=0.001301 hold_slack_ns=0.005154 ... eco_cells_touched=123
+   SIGNOFF FAIL dts_slice_rev_b (not signed off): 27 passed; failed: routing, drc; not applicable: antenna, rebuilt, levels, faults, record
+
+and the two fails read::
+
+   fail rules/Corner_Spacing/M2: 8 in .../routing/violations.txt: _00602_ and _02343_ at 59.238 55.251 um, _00616_ and _02553_ at 46.968 44.181 um, _00964_ and _02384_ at 31.314 61.965 um and 5 more
+   fail rules/Corner_Spacing/M3: 5 in .../routing/violations.txt: _02459_ and net4445 at 45.495 45.300 um, _03935_ and _08084_ at 40.239 79.049 um, _07946_ and net4335 at 46.143 51.630 um and 2 more
+   fail rule/M2.S.6: 3 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (49.41, 46.34) in dts_slice, (35.76, 51.98) in dts_slice, (36.41, 52.25) in dts_slice; stock blocks have none
+   fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (46.14, 51.63) in dts_slice; stock blocks have none
+
+The deck ran on 38 of the die's 189 windows. The figures of the run were
+written to ``runs/signoff.csv`` (``--record``).
+
+In each of the 13 pairs one net is routed as in revision A and the other was
+routed again by the ECO. The pairs are not in revision A's layout, where
+``drt::check_drc`` finds none at these places. The sessions' own corner check
+did not report them, although the same procedure, given the routed net of
+the first pair on the final database, does::
+
+   {_00602_ _02343_ M2 59242 55242 59234 55260}
+
+The routed corner there is a patch of ``_02343_`` (M2, 59,225 to 59,234 nm),
+8 nm from a patch of ``_00602_`` that revision A already had. Run on the database as read back, with every net that the ECO routed
+(849, against revision A's wires), the procedure finds all 13 pairs and three
+more. Why the check missed them in the routing sessions, on the wires just
+routed, was not found. The repair session now makes this check on the
+database that it reads and routes both nets of each pair. That step was
+added after the run above and has not run in a whole ``make
+eco-rev_b-dts_slice``.
+
+A third repair session was then run by hand on the 22 nets of the 13 pairs.
+Its router stopped with 5 markers on ``_08019_``, ``_08021_``, ``net4450`` and
+``net5066`` (``Lef58EolKeepOut`` and spacing), so its database was not kept.
+The session-2 database was put back and its final report and GDS written
+again. That layout is the one that sign-off judged above.
 
 Still open
 ----------
 
-- ``equiv`` on ``queue_evict[0]`` to ``[3]`` and, with it, the workload rate
-  on the final netlist, as above.
-- Setup at SS misses by 105.1 ps. The eviction lookahead that the patch adds
-  in front of ``read_evict`` (the queue position of every waiting eviction
-  against ``read_used``) lengthens the path into ``hold``, which the plan
-  names as the one to check first. The script's repair saw these paths without
-  wires. A second repair on the round's own extraction, in a session of its
-  own before the final report, is the next step.
-- Routing leaves 7 router markers and 253 corner pairs against held wires.
-  Further passes of ``eco_route.tcl`` did not converge on the first patch
-  (205 pairs, then 175), as on the scoreboard, so the round stops after one.
-- Revision A's ``eco`` folder holds no ``6_final.v``, ``6_final.spef`` or
-  ``6_final.sdc``, so the round reads ``6_1_fill.sdc`` and ``6_0_routed.spef``,
-  which the same round wrote.
+- Routing and DRC fail on 13 corner pairs (M2 8, M3 5) and 4 deck markers
+  (M2.S.6 3, M3.S.6 1) between rerouted and held wires, against 253 pairs and
+  69 markers in the first round. The fix in the repair session (the check on
+  the read-back database) is the next step, in a whole run of ``make
+  eco-rev_b-dts_slice``, followed by sign-off.
+- The layout of record was made by the round and the first repair session
+  with the earlier rule for obstructions (a box that overlaps no other box of
+  its net), and by the second session with the rule of real corners. A clean
+  rebuild with the committed scripts has not been run, so its figures may
+  differ slightly from those above.

@@ -35,6 +35,35 @@ dts_slice,slice_aspect,2.46186
 dts_slice,synth_cells,32305
 dts_slice,timed_endpoints,39168
 dts_slice,wire_length_um,262715
+dts_slice_rev_b,bench_ahead_aw_to_wlast_cycles,7
+dts_slice_rev_b,bench_ahead_evict_aw_to_wlast_cycles,3
+dts_slice_rev_b,bench_aw_to_wlast_cycles_max,28
+dts_slice_rev_b,bench_aw_to_wlast_cycles_mean_x100,1173
+dts_slice_rev_b,bench_beats_per_kcycle,3230
+dts_slice_rev_b,bench_cycles,13537
+dts_slice_rev_b,bench_evict_aw_to_wlast_cycles,4
+dts_slice_rev_b,bench_line_to_aw_cycles,8
+dts_slice_rev_b,bench_line_to_aw_cycles_max,415
+dts_slice_rev_b,bench_line_to_aw_cycles_mean_x100,3070
+dts_slice_rev_b,bench_line_to_wlast_cycles,12
+dts_slice_rev_b,bench_short_chunk_beats_per_kcycle,1802
+dts_slice_rev_b,bench_starved_aw_to_wlast_cycles,12
+dts_slice_rev_b,bench_stream_line_to_aw_cycles,8
+dts_slice_rev_b,bench_word_evict_aw_to_wlast_cycles,10
+dts_slice_rev_b,cell_area_um2,6859.03
+dts_slice_rev_b,core_area_um2,17109.8
+dts_slice_rev_b,die_area_um2,17762.3
+dts_slice_rev_b,eco_cells_touched,123
+dts_slice_rev_b,excepted_endpoints,0
+dts_slice_rev_b,exceptions,2
+dts_slice_rev_b,hold_slack_ns,0.005154
+dts_slice_rev_b,period_ns,0.888
+dts_slice_rev_b,power_mw,47.6226
+dts_slice_rev_b,setup_slack_ns,0.001301
+dts_slice_rev_b,slice_aspect,2.46186
+dts_slice_rev_b,synth_cells,32436
+dts_slice_rev_b,timed_endpoints,39200
+dts_slice_rev_b,wire_length_um,263689
 osmanthus_dts,bench_beats_per_kcycle,3264
 osmanthus_dts,bench_cycles,13386
 osmanthus_dts,bench_line_to_aw_cycles,8

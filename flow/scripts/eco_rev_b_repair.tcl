@@ -78,5 +78,30 @@ foreach name [split [string trim [read $file]] "\n"] {
 }
 close $file
 progress "[dict size $listed] nets listed by the round"
+
+# List as well both nets of each corner pair between a net that the ECO routed
+# and one that it held, found on this database. The check at the end of a
+# routing session did not report 13 pairs that sign-off's routing check then
+# found, and the same check on the database as read back finds all 13.
+set from_db [odb::dbDatabase_create]
+odb::read_db $from_db $::env(RESULTS_DIR)/../$::env(ECO_FROM)/6_1_fill.odb
+set from_block [[$from_db getChip] getBlock]
+set rerouted {}
+foreach net [signal_nets $block] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set old [$from_block findNet [$net getName]]
+  if {$old eq "NULL" || [$old getWire] eq "NULL" || [lower_boxes $wire] ne [lower_boxes [$old getWire]]} {
+    dict set rerouted [$net getName] 1
+  }
+}
+set conflicts [corner_conflicts $block $rerouted [expr {round(0.020 * $dbu)}] $dbu]
+foreach conflict $conflicts {
+  lassign $conflict held_name routed_name layer hx hy rx ry
+  puts "$log_prefix: corner of $routed_name at ($rx, $ry) is [format %.1f [expr {hypot($rx - $hx, $ry - $hy)}]] from one of $held_name on $layer"
+  dict set listed $held_name 1
+  dict set listed $routed_name 1
+}
+progress "[dict size $rerouted] nets routed by the ECO, [llength $conflicts] corner pairs with the others, [dict size $listed] nets listed"
 route_changes $before_nets $before_cells $listed
 progress "done"
