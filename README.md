@@ -182,16 +182,20 @@ patches revision A's routed slice (`flow/scripts/eco_rev_b.tcl`), and
 | Conflict eviction under a stream, AW to WLAST | goes ahead of new writes to its banks (4 cycles at most) | 10 cycles | 4 cycles | same |
 | Quiet line, bank write | 9 cycles at most | 7 | 7 | same |
 | Mutants on the change | caught | | 42 and 43 of 46 (ports, probes) | `scripts/rev_b_mutants.sh` |
-| ECO size | 300 cells added plus moved at most | | 127 added, 2 moved | eco-rev_b (`runs/eco-rev_b-dts_slice.rst`), commit e4294e1 |
-| Setup at SS | no negative slack | +1.2 ps | -105.1 ps | signoff `slack` on eco-rev_b |
-| Equivalence to the RTL | proved | pass | 4 registers fail (`u_drain/queue_evict[0..3]`) | signoff `equiv` on eco-rev_b |
-| Routing and DRC | none beyond a stock block's | pass | 81 M2 and 172 M3 corner-spacing pairs, DRC M2.S.6 19, M3.S.6 50 | signoff `routing`, `drc` on eco-rev_b |
+| ECO size | 300 cells added plus moved at most | | 123 | `signoff run signoff/dts_slice_rev_b.toml` (`runs/eco-rev_b-dts_slice.rst`), commit a6187e5 |
+| Setup and hold at SS and FF | no negative slack | +1.2 ps, +5.2 ps | +1.3 ps, +5.2 ps | same |
+| Equivalence to the RTL | proved | pass | pass | same |
+| Routing and DRC | none beyond a stock block's | pass | 8 M2 and 5 M3 corner-spacing pairs, DRC M2.S.6 3, M3.S.6 1 | same |
 
-The equivalence miss is a fault of the patch script, which took a revision
-A net of another function for revision B's eviction term because both gave
-the same values under random patterns. The bench on the final netlist shows it
-as a lower workload rate. The revision B top, the hand-off views of both
-revisions and release 1.0 are not built yet.
+Revision B's slice passes every check of its whole run but routing and DRC
+(`SIGNOFF FAIL dts_slice_rev_b: 27 passed; failed: routing, drc`). The 13
+corner pairs lie between a rerouted net and a neighbour that kept revision
+A's wires; a fix that reroutes both nets of each pair is in the repair
+session but has not been through a whole `make eco-rev_b-dts_slice`, and the
+layout that was signed off was not made by one clean run of the committed
+scripts. `make views` (`views.mk`) and the revision B top's configuration
+(`signoff/osmanthus_dts_rev_b.toml`) exist, but no routed top exists for
+either revision, so neither top's views nor release 1.0 are built.
 
 ## Using the repository
 
