@@ -865,6 +865,15 @@ pins, which start at 137.7 um.
        the middle two slices (from the middle of slice 1 to the middle of
        slice 2), where each bit's four branches to the slices are about equal.
 
+Global placement alone puts the whole micro-TLB in the west column, pulled by
+the refill pins, about 170 um from the lanes' lookups (run grt-9). Its 912
+entry registers are therefore fixed for global placement in a box in the north
+strip, beside the lanes' translation logic and above the lane bus band, one
+column an entry and one row a bit, and are freed again for legalization. The
+box holds the TLB's cell area at the placement density (about 74 x 37 um). The
+compare and select logic then settles between the entries and the lanes, and
+the refill registers between the entries and the west pins.
+
 In a slice the lane queues and the lane arbiter take the north part, 60% of
 the height that the macros leave. Each side edge holds a column of one regfile
 above two banks, with the pins facing the centre, so the west column is

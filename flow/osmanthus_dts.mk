@@ -53,6 +53,11 @@ export SCAN_CHAINS = 20:clk 21:clk 22:clk 23:clk 24:pclk
 # (the spread trial) setup after the tree missed by 175 ps.
 export PLACE_DENSITY = 0.45
 
+# The micro-TLB's entries are fixed in the north strip beside the lanes'
+# translation logic for global placement (place_tlb.tcl) and freed after it.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_tlb.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_top.tcl
+
 # Clock tree: the clock gates form the tree's macro level here. With the
 # builder's own clustering (four gates within 418 um) its average sink wire
 # was 365 um, and 317 um with this one. Its buffers are SLVT, which took the
