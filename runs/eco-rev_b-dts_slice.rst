@@ -206,6 +206,9 @@ with 394,000 copies, reached 46 GB there and was stopped in the same way. The
 round's router now stops after six iterations, and the repair session routes
 the nets that it leaves.
 
+The table gives the first round and the sessions of the clean run (see Clean run).
+The router's own count of the nets that it routed stands in brackets.
+
 .. list-table::
    :header-rows: 1
 
@@ -213,7 +216,7 @@ the nets that it leaves.
      - Nets routed
      - Obstructions
      - Router markers, first and last iteration
-     - Corner pairs with held wires
+     - Corner pairs with held wires at its end
      - Minutes
    * - First round, special wires only
      - 1,227
@@ -222,36 +225,29 @@ the nets that it leaves.
      - 253
      - 49.8 with the edits
    * - Round
-     - 799
+     - 799 (922)
      - 158,910
      - 2,782, 7
      - 12
-     - 27.7 with the edits
+     - 32.8 with the edits
    * - Repair session 1
-     - 38
-     - 50,469
-     - 324, 0
-     - 5
-     - 14.2
+     - 65 (92)
+     - 72,428
+     - 597, 11
+     - 6
+     - 23.3
    * - Repair session 2
-     - 9
-     - every box with real corners
-     - 77, 0
-     - 0
-     - 7.2
-
-The last five pairs lay where a held box had a corner inside a neighbouring
-box of its net, which the rule of the first two sessions held by its special
-wire alone. The second repair session copied every box whose four corners are
-corners of the merged shape, and left no pair::
-
-   eco_rev_b_repair: 0 router markers name 0 signal nets
-   eco_rev_b_repair: 0 corner conflicts with held wires, 0 nets in router markers (7.2 min)
-
-The layout of record was made by the round and the first repair session with
-the rule of separate boxes, and by the second session with the rule of real
-corners, which the committed script now uses in every session. A whole ``make
-eco-rev_b-dts_slice`` with the committed scripts has not been run.
+     - 16 (43)
+     - 23,561
+     - 243, 0
+     - 1
+     - 10.1
+   * - Repair session 3
+     - 2 (29)
+     - 3,108
+     - 61, 0
+     - 1
+     - 7.5
 
 The final report then read::
 
@@ -259,96 +255,131 @@ The final report then read::
    eco_close: 2 cells swapped to a higher threshold on hold paths
    eco_close: final LVT 15053, RVT 22905, SLVT 4810
 
+Clean run
+---------
+
+The committed scripts were run once as a whole, on an empty ``rev_b`` folder
+(results, logs, objects and reports), with ``make eco-rev_b-dts_slice``. It
+took 1 hour 17 minutes on 4 threads, synthesis included. OpenROAD's resident
+memory was sampled every minute and peaked at 16.5 million kB in the round's
+router (``peak = 16509.64 (MB)`` in its own lines), well below the stop set at
+28 GB. The
+edits, the repair and the final report gave the same lines as the earlier
+round (119 cells added, 4 moved, setup +0.9 ps and hold +5.2 ps before
+routing).
+
+Earlier, sign-off found 13 corner pairs that no session had reported. The
+round's check compares the nets that it routed with those that it held, but
+the router routed 922 nets where the round had listed 799::
+
+   eco_rev_b: routing 799 nets (11.1 min)
+   Number of nets:           922
+
+Of the other 123, 27 have no wire in revision A either. The other 95 lost
+their wires in ``global_route -end_incremental``, which destroys the wires of
+every net on a cell whose master changed, a threshold swap included. On
+revision A's layout, one NAND2 swapped from ``_R`` to ``_L`` between
+``-start_incremental`` and ``-end_incremental`` left its three signal nets
+(``_02343_``, ``net4328``, ``net4524``) without wires. All 95 touch such a
+cell. These nets were neither held nor counted as routed, so no obstruction
+was copied near them and the corner check took them for held nets. Each pair
+named in the earlier sign-off lies on one of them.
+
+The repair session's check on the database as read back (commit a6187e5)
+compares every net's lower wires with revision A's, and so takes these nets
+as routed. At the start of the first repair session it found 30 pairs, the
+round's 12 and 18 on those nets::
+
+   eco_rev_b_repair: corner of _02343_ at (59234, 55260) is 19.7 from one of _00602_ on M2
+   eco_rev_b_repair: 825 nets routed by the ECO, 30 corner pairs with the others, 58 nets listed (2.4 min)
+
+The three repair sessions routed both nets of each pair, and the last left
+one pair (``net4808`` and ``net4613`` on M3) that neither sign-off check
+reports::
+
+   eco_rev_b_repair: 0 router markers name 0 signal nets
+   eco_rev_b_repair: 1 corner conflicts with held wires, 0 nets in router markers (7.5 min)
+
+That pair is 18 nm apart with aligned edges. The router's checker
+(``drt::check_drc`` in boxes of 3 um around eight pairs of the round's
+database) reported the four diagonal pairs at 18.2 and 19.7 nm as ``Corner
+Spacing`` and none of the four aligned pairs at 18.0 nm. The deck measures
+M2.S.6 and M3.S.6 as euclidian space, so the session check keeps aligned
+pairs.
+
 Sign-off
 --------
 
-``signoff run signoff/dts_slice_rev_b.toml -j 4 --record`` on ``rev_b``, with
-the bench on ``build/rev_b/tb``:
+``signoff run signoff/dts_slice_rev_b.toml -j 4 --record --out
+build/signoff-rev_b`` on the clean run, with the bench on ``build/rev_b/tb``,
+took 19.8 minutes. The folder first held the output of an earlier partial
+run (``rtl/``), which signoff refused to empty, so that was moved out of it.
+The run ended::
+
+   PASS  routing      6 of 6 items passed, 496 s
+   PASS  drc          3 of 3 items passed, 1088 s
+   figures: ... power_mw=47.622 period_ns=0.888 setup_slack_ns=0.00131 hold_slack_ns=0.005154 ... eco_cells_touched=123
+   SIGNOFF PASS dts_slice_rev_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - First round
-     - This round
+     - Pieced-together database
+     - Clean run
    * - equiv
      - fail, ``u_drain/queue_evict[0]`` to ``[3]``
+     - pass
      - pass
    * - gatesim
      - fail, 9 runs on the final netlist
      - pass, 20 of 20
+     - pass, 20 of 20
    * - power, ir
      - error, the workload failed on the final netlist
+     - pass, 47.6 mW
      - pass, 47.6 mW
    * - slack
      - fail, setup at SS -105.1 ps
      - pass, setup +1.3 ps, hold +5.2 ps
+     - pass, setup +1.3 ps, hold +5.2 ps
    * - routing
      - fail, corner spacing 81 on M2 and 172 on M3
      - fail, corner spacing 8 on M2 and 5 on M3
+     - pass, 0 violations, 0 of 43,310 nets open
    * - drc
      - fail, M2.S.6 19 and M3.S.6 50
      - fail, M2.S.6 3 and M3.S.6 1
+     - pass, 0 judged markers
    * - frozen
      - pass
-     - pass, 49 placement and 8 clock-tree changes excepted
+     - pass
+     - pass, 119 cells added, 45 removed, 82 resized, 4 moved
    * - goals (cells added plus moved)
      - 129
+     - 123
      - 123, against at most 300
-   * - lock, design, bench (13 runs), coverage, mutants, size, structure,
-       crossings, macros, lvs, rtl, placement, grid, parasitics, electrical,
-       corners, sdc, clocks, constrained, exceptions
+   * - wire length
+     -
+     - 263,689 um
+     - 263,696 um
+   * - the other 20 checks
      - pass
      - pass
+     - pass
 
-The run ended::
-
-   figures: ... power_mw=47.623 period_ns=0.888 setup_slack_ns=0.001301 hold_slack_ns=0.005154 ... eco_cells_touched=123
-   SIGNOFF FAIL dts_slice_rev_b (not signed off): 27 passed; failed: routing, drc; not applicable: antenna, rebuilt, levels, faults, record
-
-and the two fails read::
-
-   fail rules/Corner_Spacing/M2: 8 in .../routing/violations.txt: _00602_ and _02343_ at 59.238 55.251 um, _00616_ and _02553_ at 46.968 44.181 um, _00964_ and _02384_ at 31.314 61.965 um and 5 more
-   fail rules/Corner_Spacing/M3: 5 in .../routing/violations.txt: _02459_ and net4445 at 45.495 45.300 um, _03935_ and _08084_ at 40.239 79.049 um, _07946_ and net4335 at 46.143 51.630 um and 2 more
-   fail rule/M2.S.6: 3 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (49.41, 46.34) in dts_slice, (35.76, 51.98) in dts_slice, (36.41, 52.25) in dts_slice; stock blocks have none
-   fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (46.14, 51.63) in dts_slice; stock blocks have none
-
-The deck ran on 38 of the die's 189 windows. The figures of the run were
-written to ``runs/signoff.csv`` (``--record``).
-
-In each of the 13 pairs one net is routed as in revision A and the other was
-routed again by the ECO. The pairs are not in revision A's layout, where
-``drt::check_drc`` finds none at these places. The sessions' own corner check
-did not report them, although the same procedure, given the routed net of
-the first pair on the final database, does::
-
-   {_00602_ _02343_ M2 59242 55242 59234 55260}
-
-The routed corner there is a patch of ``_02343_`` (M2, 59,225 to 59,234 nm),
-8 nm from a patch of ``_00602_`` that revision A already had. Run on the database as read back, with every net that the ECO routed
-(849, against revision A's wires), the procedure finds all 13 pairs and three
-more. Why the check missed them in the routing sessions, on the wires just
-routed, was not found. The repair session now makes this check on the
-database that it reads and routes both nets of each pair. That step was
-added after the run above and has not run in a whole ``make
-eco-rev_b-dts_slice``.
-
-A third repair session was then run by hand on the 22 nets of the 13 pairs.
-Its router stopped with 5 markers on ``_08019_``, ``_08021_``, ``net4450`` and
-``net5066`` (``Lef58EolKeepOut`` and spacing), so its database was not kept.
-The session-2 database was put back and its final report and GDS written
-again. That layout is the one that sign-off judged above.
+The figures of the run were written to ``runs/signoff.csv`` (``--record``).
 
 Still open
 ----------
 
-- Routing and DRC fail on 13 corner pairs (M2 8, M3 5) and 4 deck markers
-  (M2.S.6 3, M3.S.6 1) between rerouted and held wires, against 253 pairs and
-  69 markers in the first round. The fix in the repair session (the check on
-  the read-back database) is the next step, in a whole run of ``make
-  eco-rev_b-dts_slice``, followed by sign-off.
-- The layout of record was made by the round and the first repair session
-  with the earlier rule for obstructions (a box that overlaps no other box of
-  its net), and by the second session with the rule of real corners. A clean
-  rebuild with the committed scripts has not been run, so its figures may
-  differ slightly from those above.
+- The deck ran on 38 of the die's 189 windows. Other windows (``--seed``)
+  were not run.
+- The round's own corner check still leaves out the nets whose wires the
+  incremental global route drops, and only the first repair session's check
+  on the read-back database covers them. A change that counts every net left
+  without a wire as routed, so that the round copies obstructions near them
+  and checks them, was written but not run, because the clean run passed
+  without it.
+- Revision B's top has not been built or signed off.

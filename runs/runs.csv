@@ -109,3 +109,4 @@ tlbn,osmanthus_dts,placement trial with the refill pins on the north edge beside
 grt-9,osmanthus_dts,stage global route of the repaired tree (1254682 um; 21.1 min); registers 584.7 to 775.5 ps mean 625.2 at SS; clock slew 407.6 ps at TT,,,,-914.8,,,0,,route-osmanthus_dts.rst
 tlbn-grt,osmanthus_dts,tlbn through the tree stage and the repair (4 threads): first route -225.6 ps; after repair_timing -99.7 ps estimated; stage route (1131145 um; 4.7 min),,,,-146.8,,,0,,route-osmanthus_dts.rst
 eco-rev_b-2,dts_slice,revision B ECO (proved patch; placement-estimated repair; held wires as obstructions; two repair sessions); sign-off SIGNOFF FAIL on routing and drc only,42768,6859,,1.3,,5.2,,13 corner pairs (routing); 4 judged DRC markers,eco-rev_b-dts_slice.rst
+eco-rev_b-3,dts_slice,revision B ECO in one clean make eco-rev_b-dts_slice (round and three repair sessions; 77 min on 4 threads; router peak 16.5 GB); sign-off SIGNOFF PASS,42768,6859,,1.3,,5.2,,0 (routing); 0 judged DRC markers,eco-rev_b-dts_slice.rst

@@ -58,12 +58,12 @@ dts_slice_rev_b,excepted_endpoints,0
 dts_slice_rev_b,exceptions,2
 dts_slice_rev_b,hold_slack_ns,0.005154
 dts_slice_rev_b,period_ns,0.888
-dts_slice_rev_b,power_mw,47.6226
-dts_slice_rev_b,setup_slack_ns,0.001301
+dts_slice_rev_b,power_mw,47.6223
+dts_slice_rev_b,setup_slack_ns,0.00131
 dts_slice_rev_b,slice_aspect,2.46186
 dts_slice_rev_b,synth_cells,32436
 dts_slice_rev_b,timed_endpoints,39200
-dts_slice_rev_b,wire_length_um,263689
+dts_slice_rev_b,wire_length_um,263696
 osmanthus_dts,bench_beats_per_kcycle,3264
 osmanthus_dts,bench_cycles,13386
 osmanthus_dts,bench_line_to_aw_cycles,8
