@@ -39,8 +39,9 @@ after the repair. No top of the current flow has been routed in detail
 
 Revision B, the late change to the slice's bank-pair arbiter, is specified,
 tested at the ports and through probes on both revisions, and built as a
-scripted ECO on revision A's routed slice. It is not signed off (see
-"Revision B" below).
+scripted ECO on revision A's routed slice. Revision B's slice is signed off
+on one clean run of the committed scripts, and revision B's top is not built
+(see "Revision B" below).
 
 ## Targets and measured results
 
@@ -182,18 +183,15 @@ patches revision A's routed slice (`flow/scripts/eco_rev_b.tcl`), and
 | Conflict eviction under a stream, AW to WLAST | goes ahead of new writes to its banks (4 cycles at most) | 10 cycles | 4 cycles | same |
 | Quiet line, bank write | 9 cycles at most | 7 | 7 | same |
 | Mutants on the change | caught | | 42 and 43 of 46 (ports, probes) | `scripts/rev_b_mutants.sh` |
-| ECO size | 300 cells added plus moved at most | | 123 | `signoff run signoff/dts_slice_rev_b.toml` (`runs/eco-rev_b-dts_slice.rst`), commit a6187e5 |
+| ECO size | 300 cells added plus moved at most | | 123 | `signoff run signoff/dts_slice_rev_b.toml` on eco-rev_b-3 (`runs/eco-rev_b-dts_slice.rst`), commit 08db2c8 |
 | Setup and hold at SS and FF | no negative slack | +1.2 ps, +5.2 ps | +1.3 ps, +5.2 ps | same |
 | Equivalence to the RTL | proved | pass | pass | same |
-| Routing and DRC | none beyond a stock block's | pass | 8 M2 and 5 M3 corner-spacing pairs, DRC M2.S.6 3, M3.S.6 1 | same |
+| Routing and DRC | none beyond a stock block's | pass | pass, no router marker and 0 judged DRC markers (38 of 189 windows) | same |
 
-Revision B's slice passes every check of its whole run but routing and DRC
-(`SIGNOFF FAIL dts_slice_rev_b: 27 passed; failed: routing, drc`). The 13
-corner pairs lie between a rerouted net and a neighbour that kept revision
-A's wires; a fix that reroutes both nets of each pair is in the repair
-session but has not been through a whole `make eco-rev_b-dts_slice`, and the
-layout that was signed off was not made by one clean run of the committed
-scripts. `make views` (`views.mk`) and the revision B top's configuration
+Revision B's slice is signed off. One clean run of `make
+eco-rev_b-dts_slice` (1 hour 17 minutes on 4 threads) made the layout, and
+its whole sign-off run ended in `SIGNOFF PASS dts_slice_rev_b: 29 passed`.
+`make views` (`views.mk`) and the revision B top's configuration
 (`signoff/osmanthus_dts_rev_b.toml`) exist, but no routed top exists for
 either revision, so neither top's views nor release 1.0 are built.
 
