@@ -339,10 +339,10 @@ partitions' views and stops at the top. Neither revision's top views have been
 written, and revision B's top has not been signed off (``make
 signoff-rev_b-osmanthus_dts``, on ``signoff/osmanthus_dts_rev_b.toml``).
 
-Revision B is not signed off. Its slice misses setup at SS by 105.1 ps, fails
-equivalence on four registers (``u_drain/queue_evict[0]`` to ``[3]``) and has
-81 M2 and 172 M3 corner-spacing pairs at routing. The README, section Revision
-B, gives its figures, and *Revision B ECO on dts_slice* the run behind them.
+Revision B's slice is signed off on one clean run of ``make
+eco-rev_b-dts_slice``, and its top is open for the reasons above. The README,
+section Revision B, gives the slice's figures, and *Revision B ECO on
+dts_slice* the run behind them.
 
 The top's LEF is written from its own shapes, without the whole-layer
 obstructions of a partition's LEF, so that the reserved M7 bands stay open in
