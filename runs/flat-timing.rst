@@ -115,6 +115,34 @@ same setup endpoints at -322.0 ps (``u_slice3/lb_addr[100]``) and the same hold
 path at -266.4 ps. The flat setup figure is the worse one, so the views do not
 carry the whole of the slices' input timing.
 
+Top of the eleventh build (final-2)
+-----------------------------------
+
+``scripts/flat_sta.sh`` on final-2 (the top with the TLB's entries among the
+lanes, routed without a violation) and the partitions' layouts of record
+(slice eco-11, scoreboard eco-10) annotated every net::
+
+   FLAT SS setup WNS -98.0 ps TNS -22824.0 ps violators 797 unannotated 0
+   FLAT FF hold WNS -129.5 ps TNS -24793.8 ps violators 930 unannotated 0
+   FLAT TIMING FAIL
+
+Setup now fails on the lane bus into slice 0, the farthest slice from the
+band, and hold on the slices' fence and credit outputs into the top's
+registers::
+
+   flat_sta: SS setup path 1 slack -98.0 ps, crosses top -> u_slice0, g_lane[1].u_lane_bus/lb_data[106]$_DFFE_PP_/CLK to u_slice0/g_lane[1].u_queue/entry_data[6][106]$_DFFE_PP_/D
+   flat_sta: FF hold path 1 slack -129.5 ps, crosses u_slice1 -> top, u_slice1/g_lane[0].u_queue/credit$_SDFF_PN0_/CLK to credit_q[4]$_SDFF_PN0_/D
+
+The top's own sign-off timing, which reads the partitions by their views, put
+setup at -81.4 ps (a lookup into lane 1's ``stage_ppn``) and hold at -102.4 ps
+at FF on the same ``fd_error_q[1]`` path. The hold misses come from the tree:
+on global-route estimates at SS the top's registers arrive 340.6 ps after the
+partitions' clock pins, and the slice's own tree takes 367.8 ps (its mean at
+SS), so a slice's output launches a little after the top's registers are
+clocked, and the short wires from the slices' south-facing fence outputs to
+the top's registers do not cover hold at FF. The flow's hold repair ran on
+placement estimates with the partitions' early views.
+
 Not run
 -------
 

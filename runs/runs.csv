@@ -109,4 +109,12 @@ tlbn,osmanthus_dts,placement trial with the refill pins on the north edge beside
 grt-9,osmanthus_dts,stage global route of the repaired tree (1254682 um; 21.1 min); registers 584.7 to 775.5 ps mean 625.2 at SS; clock slew 407.6 ps at TT,,,,-914.8,,,0,,route-osmanthus_dts.rst
 tlbn-grt,osmanthus_dts,tlbn through the tree stage and the repair (4 threads): first route -225.6 ps; after repair_timing -99.7 ps estimated; stage route (1131145 um; 4.7 min),,,,-146.8,,,0,,route-osmanthus_dts.rst
 eco-rev_b-2,dts_slice,revision B ECO (proved patch; placement-estimated repair; held wires as obstructions; two repair sessions); sign-off SIGNOFF FAIL on routing and drc only,42768,6859,,1.3,,5.2,,13 corner pairs (routing); 4 judged DRC markers,eco-rev_b-dts_slice.rst
+seed1-place,osmanthus_dts,placement with the TLB's 912 entry registers fixed in the north strip for global placement (TLB centre x 246.8 y 264.3 um; worst lane divider),,,,-127.4,-4614,,,,route-osmanthus_dts.rst
+seed2-place,osmanthus_dts,seed1 with cell padding of 2 sites in global and 1 in detailed placement (lanes spread into the channels between slices),,,,-339.0,-29294,,,,route-osmanthus_dts.rst
+seed3,osmanthus_dts,seed1 with 1 site of padding in detailed placement; stage route stopped on DPL-0033 (6 padding violations of repair buffers),,,,-31.7,-498,,,,route-osmanthus_dts.rst
+cts-11,osmanthus_dts,tree of seed1 (8.6 min; 33 hold buffers); registers 542.2 to 611.3 ps mean 568.6 at SS on placement estimates; clock slew 71.4 ps at TT,,,,,,,,,route-osmanthus_dts.rst
+grt-10,osmanthus_dts,seed1's repair on global-route parasitics: first route -208.6 ps (1045472 um); repair_timing -16.4 ps TNS -85 ps; stage route (1044470 um; 9.5 min) registers 561.8 to 704.9 ps mean 602.5 at SS; clock slew 128.4 ps at TT,,,,-59.2,,,0,,route-osmanthus_dts.rst
 eco-rev_b-3,dts_slice,revision B ECO in one clean make eco-rev_b-dts_slice (round and three repair sessions; 77 min on 4 threads; router peak 16.5 GB); sign-off SIGNOFF PASS,42768,6859,,1.3,,5.2,,0 (routing); 0 judged DRC markers,eco-rev_b-dts_slice.rst
+route-6,osmanthus_dts,detailed route of grt-10 (11 threads; 46.6 min; peak 23.9 GB; 28563 violations at the first iteration),,,,,,,,0,route-osmanthus_dts.rst
+final-2,osmanthus_dts,final report and GDS of route-6 (14 min; threshold swaps only); flow timing with the partitions' final views,,,,-81.4,,-102.4,,0,route-osmanthus_dts.rst
+flat-2,osmanthus_dts,scripts/flat_sta.sh on final-2 with slice eco-11 and scoreboard eco-10 (setup SS; hold FF),,,,-98.0,-22824,-129.5,,,flat-timing.rst
