@@ -88,3 +88,33 @@ takes the top's own cells' power from the whole run's ``power/instances.tsv``
 and fails without it. It has not yet run on a routed top with the new grid, so
 the top's drop with its own cells is not known. The script was seen to fail
 when ``CELL_POWER`` was missing.
+
+The routed top (final-2)
+------------------------
+
+Sign-off's check on final-2 reads 13.88% (97.2 mV) on VSS and 13.06%
+(91.4 mV) on VDD, worst at slice 3, with the partitions' current fed at one
+node each as before::
+
+   fail drop/VSS: 13.88 % (at most 2), 97.2 mV at u_slice3 (437.064, 115.29)
+   fail drop/VDD: 13.055 % (at most 2), 91.4 mV at u_slice3 (437.256, 115.29)
+
+``scripts/ir_spread.tcl`` ran on final-2 with the whole run's
+``power/instances.tsv`` for the top's own cells. It needed two repairs on
+its first routed top: the final report's closure script had written the
+extraction values into M8 and M9, which the script's guard refused (it now
+prints them and sets its 0.4 ohm a square), and the power table names cells
+without the database's escapes of brackets, so 48,066 cells found no power
+(the lookup now drops the escapes). With every one of the top's 71,501 cells
+powered and the partitions' current spread over their areas::
+
+   ir_spread: model spread, 241.6 mW in all, 71501 of the top's own cells
+   ir_spread: VDD worst drop 26.09 mV, 3.73% of 0.70 V, clkbuf_blocks_5 at (329.0220, 222.7500)
+   ir_spread: VSS worst drop 23.62 mV, 3.37% of 0.70 V, clkbuf_u_slice2_delay_1_0 at (329.0220, 222.4800)
+
+The top stays above its 2% with its own cells, which add about 2 points to
+the partitions' 1.60% and 1.84%. The worst point is the clock trunk above
+slice 2, where the north strip's logic, the trunk buffers and the lane bus
+band draw their current furthest from the bump columns. The grid has not
+been changed for it yet; the next step is a bump column or denser M6 and M7
+straps over the north strip, judged by the same script.

@@ -47,10 +47,13 @@ set dbu [$block getDbUnitsPerMicron]
 # above the 0.336 and 0.356 ohm a square that the flow's extraction values of
 # 8.4e-3 and 8.9e-3 ohm/um make of them. (set_layer_rc is not used: with no
 # Liberty loaded it scales its value by 1e-9 and leaves the layers at nearly
-# no resistance.)
+# no resistance.) A database from the final report carries the value that the
+# report's closure script set, which is replaced here.
 foreach name {M8 M9} {
   set layer [[ord::get_db_tech] findLayer $name]
-  if {[$layer getResistance] > 0} { error "ir_spread: $name has a resistance already" }
+  if {[$layer getResistance] > 0} {
+    puts "ir_spread: $name has [$layer getResistance] ohm a square in the database, replaced by 0.4"
+  }
   $layer setResistance 0.4
 }
 
@@ -152,12 +155,14 @@ foreach inst [$block getInsts] {
   }
   if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP_PRE ENDCAP_POST ENDCAP}} continue
   if {[string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]] || [string match {TAPCELL*} [$master getName]]} continue
-  if {![dict exists $cell_power [$inst getName]]} {
+  # Look the cell up without the database's escapes of brackets
+  set power_name [string map {\\ ""} [$inst getName]]
+  if {![dict exists $cell_power $power_name]} {
     incr missing
     if {$missing <= 5} { puts "ir_spread: no power for [$inst getName] ([$master getName])" }
     continue
   }
-  lappend powered [list [$inst getName] [dict get $cell_power [$inst getName]]]
+  lappend powered [list [$inst getName] [dict get $cell_power $power_name]]
   incr cells
 }
 if {$missing} { error "ir_spread: $missing of the top's instances have no power in $::env(CELL_POWER)" }

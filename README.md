@@ -11,7 +11,7 @@ Software programs the surface descriptors over APB. The design is built in
 ASAP7 for 1.125 GHz (888 ps), with four hardened `dts_slice` partitions, one
 hardened `dts_scoreboard` and the top `osmanthus_dts`, and 26 SRAM macros.
 
-![The routed top (final-1): the scoreboard in the north-west corner, the four slices along the south edge, and the top's own logic in the strip between them and the north edge](runs/osmanthus_dts-6_final.png)
+![The routed top (final-2): the scoreboard in the north-west corner, the four slices along the south edge, and the top's own logic with the micro-TLB in the strip between them and the north edge](runs/osmanthus_dts-6_final.png)
 
 The routed partitions are drawn in `runs/dts_slice-6_final.png` (eco-11) and
 `runs/dts_scoreboard-6_final.png` (the scoreboard's base layout, final-2, from
@@ -23,19 +23,17 @@ a555cec (`runs/rtl-freeze.rst`). Both partitions are signed off: the whole
 hold buffers on its rebuild final-4) and of the scoreboard's (eco-10) each end
 in `SIGNOFF PASS`, and did so again when both were rebuilt from the committed
 files on a new machine (eco-11b and eco-10c, with the same figures and the
-limits' outline goals). The top's last routed layout is final-1, whose whole
-run ran to its end with every miss in `signoff/pending`: it misses timing by
-hundreds of picoseconds, because its own registers' clock arrivals spread over
-616 ps at SS. Its clock distribution has since been designed from the
-floorplan (clock port on the north edge, partitions' trunk from there, tree
-lined up with the partitions' final views). The latest top, grt-9 (built on
-this machine on the flow of commit bdecf38), carries the repair on
-global-route parasitics as a scripted end of the tree stage and routes
-without overflow, but misses setup at SS by 914.8 ps at global route,
-because the micro-TLB was placed in the west column, about 170 um from the
-lanes' lookups. A trial with the TLB among the lanes (tlbn) reached -99.7 ps
-after the repair. No top of the current flow has been routed in detail
-(`runs/route-osmanthus_dts.rst`, "Tenth build").
+limits' outline goals). The top's layout is final-2 (flow of commit c6907ce,
+built on this machine), the first top of the current flow routed in detail.
+Its micro-TLB entries are held among the lanes for global placement, which
+took setup at global route from -914.8 ps (grt-9) to -59.2 ps, and its
+detailed route ended clean in 46.6 minutes. Its whole sign-off run misses
+setup by 81.4 ps at SS and hold by 102.4 ps at FF, port skew by 102.0 ps
+against 44.4 ps and clock slew by 65.5 ps against 60 ps at TT on 6 pins,
+with 12 pins over the slew limit; LVS and the macros' LEFs now pass. Flat
+timing reads -98.0 ps and -129.5 ps. An ECO round on it (hold buffers and
+setup repair, eco-1 of the top) was still routing when these figures were
+written (`runs/route-osmanthus_dts.rst`, "Eleventh build").
 
 Revision B, the late change to the slice's bank-pair arbiter, is specified,
 tested at the ports and through probes on both revisions, and built as a
@@ -52,30 +50,30 @@ built on the flow of commit 271f4c3 with the ECO settings and sign-off
 configuration of commit 9858c8b, and repeated by eco-11b and eco-10c, rebuilt
 on the same partition flow and signed off against the limits of commit
 11407a9. grt-6 is built on the flow of commit 271f4c3 and grt-7 on that of
-commit 2df9a5f. The top's other figures come from route-5 and final-1, on the
+commit 2df9a5f. The top's figures come from grt-10, route-6 and final-2, on the flow of commit c6907ce, and its sign-off figures from runs made on commit ccabfe0; older top figures come from route-5 and final-1, on the
 flow of commit b12be7f (its whole sign-off run ran on commit 3790771). Every
 figure that involves the SRAM macros rests on their typical-only Liberty
 views, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 25 ps uncertainty | 888 ps, no negative slack | scoreboard: setup +0.3 ps, hold +5.6 ps; slice: setup +1.2 ps, hold +5.2 ps; top: setup -415.6 ps at SS (1,647 of 28,047 endpoints), hold -266.4 ps at FF (3,367 endpoints) | signoff `slack` on eco-10b, eco-11, final-1 |
-| Flat timing across the hierarchy | no negative slack | setup -783.4 ps at SS (12,995 endpoints), hold -299.7 ps at FF (3,928 endpoints) | `scripts/flat_sta.sh` on final-1 (`runs/flat-timing.rst`) |
+| Core clock at SS, 5% OCV, 25 ps uncertainty | 888 ps, no negative slack | scoreboard: setup +0.3 ps, hold +5.6 ps; slice: setup +1.2 ps, hold +5.2 ps; top: setup -81.4 ps at SS (268 of 28,702 endpoints), hold -102.4 ps at FF (503 of 28,435 endpoints), output setup -16.2 ps on one scan output | signoff `slack` on eco-10b, eco-11, final-2 |
+| Flat timing across the hierarchy | no negative slack | setup -98.0 ps at SS (797 endpoints), hold -129.5 ps at FF (930 endpoints) | `scripts/flat_sta.sh` on final-2 (`runs/flat-timing.rst`) |
 | Sustained rate, four lanes, 4 KiB chunks | 3,000 beats a kcycle or more | 3,264 | bench `+test=workload` on a555cec |
 | Beat to bank write, no contention | 9 cycles at most | 8 cycles to AWVALID at the ports, which bounds the bank write at 7 | bench `+test=conflict` (line_to_aw_cycles) |
 | Cells in all | about 112,000 | 200,651 at synthesis (slice 32,311 x 4, scoreboard 16,746, top 54,661) | synth-3, synth-3, synth-4 |
 | SB_DEPTH | 128 or 256, nearest 112,000 cells | 128 | synth-1, synth-2 |
-| SLVT share | 35% of cells at most | slice 11.0%, scoreboard 33.0%, top 18.2% | `scripts/slvt_share.tcl` on eco-11, eco-10b, final-1 |
+| SLVT share | 35% of cells at most | slice 11.0%, scoreboard 33.0%, top 23.4% (16,747 of 71,501 cells) | `scripts/slvt_share.tcl` on eco-11, eco-10b; the final report's count on final-2 |
 | Utilization | slice 52%, scoreboard 54% | 52.1%, 54.1% | `scripts/targets.sh` on eco-11, eco-10b |
 | Outline | slice 1:2.5, scoreboard 2:1, top 1.6:1 | 84.941 x 209.113 um, 131.704 x 66.932 um, 480.384 x 300.240 um | `runs/rtl-freeze.rst` |
 | Channels between partitions | 12 um at most | 11.827 um | `scripts/targets.sh` on final-1 |
 | Retire pointer loop | one cycle | +81.2 ps | place-4 (`runs/named-paths.rst`) |
 | Bank-pair arbiter to the macro pins | one cycle | +367.7 ps (estimate) | place-4 (`runs/named-paths.rst`) |
-| Clock insertion and skew at the registers | top: spread within 44.4 ps, mean within 30 ps of the partitions', 550 ps or less, at SS | slice 367.8 ps mean, 41.9 ps skew at SS; scoreboard 334.0 ps and 57.2 ps at SS; top's own registers 812.8 ps mean, 615.8 ps skew at SS, with the partitions' clock pins at 427.7 ps mean; grt-9 at its tree (placement estimates): top's registers 550.6 to 634.1 ps (mean 582.9 ps), partitions' registers 561.0 ps mean; at global route: 584.7 to 775.5 ps (mean 625.2 ps), partitions' 616.0 ps, clock slew at TT up to 407.6 ps on 11 pins of the TLB's gate copies | `scripts/targets.sh` on eco-11, eco-10b, final-1, cts-10, grt-9 |
+| Clock insertion and skew at the registers | top: spread within 44.4 ps, mean within 30 ps of the partitions', 550 ps or less, at SS | slice 367.8 ps mean, 41.9 ps skew at SS; scoreboard 334.0 ps and 57.2 ps at SS; top (final-2, sign-off `clocks`): port skew 102.0 ps at SS (41 of 4,832 port registers over, mean 575.8 ps), clock slew 65.5 ps at TT on 6 pins; at its tree (cts-11, placement estimates) the top's registers arrive at 542.2 to 611.3 ps (mean 568.6 ps), and on the stage's global routes at 561.8 to 704.9 ps (mean 602.5 ps, 11,373 of 11,902 between 570 and 630 ps), the partitions' clock pins at 262.0 ps mean | signoff on eco-11, eco-10b, final-2; `scripts/targets.sh` on cts-11, grt-10 |
 | Coverage | 90% of lines and branches | 99.83% and 99.59% at the top | signoff `coverage`, also in CI |
-| Router markers | none | scoreboard 0, slice 0, top 0 | eco-10b, eco-11, route-5 |
-| IR drop | partition 1%, top 2%, 3% per rail in all | scoreboard 0.55% (3.8 mV) at 14.5 mW, slice 0.63% (4.4 mV) at 47.7 mW, on the workload; top 18.70% on VSS and 16.73% on VDD at 231.2 mW (final-1), most of it because the check's solver feeds each partition's whole current in at one node (a `tool:` row); with that current spread over the partitions, the partitions' current alone drops 3.52% on final-1's grid and 1.84% on the new grid with M8 and M9 three times as dense, the top's own cells not included | signoff `ir` on eco-10b, eco-11, final-1; `scripts/ir_spread.tcl` (`runs/ir-top.rst`) |
-| DRC, LVS, antennas | no error beyond a stock block's | both partitions and the top: DRC 0 judged markers (the slice on 38 of 189 windows, the top on 304 of its 1,519); LVS passes on both partitions and finds 3 shorts at the top; the kit has no antenna rules; the fakerams are LEF pins only | signoff on eco-10b, eco-11, final-1 |
+| Router markers | none | scoreboard 0, slice 0, top 0 | eco-10b, eco-11, route-6 |
+| IR drop | partition 1%, top 2%, 3% per rail in all | scoreboard 0.55% (3.8 mV) at 14.5 mW, slice 0.63% (4.4 mV) at 47.7 mW, on the workload; top 13.88% on VSS and 13.06% on VDD (final-2), most of it because the check's solver feeds each partition's whole current in at one node (a `tool:` row); with that current spread over the partitions and the top's own 71,501 cells at their workload power (241.6 mW in all), the stand-in reads 3.73% on VDD | signoff `ir` on eco-10b, eco-11, final-2; `scripts/ir_spread.tcl` on final-2 (`runs/ir-top.rst`) |
+| DRC, LVS, antennas | no error beyond a stock block's | both partitions: DRC 0 judged markers (the slice on 38 of 189 windows); the top's DRC on final-2 had not ended when these figures were written (final-1: 0 judged markers on 304 of its 1,519 windows); LVS passes at every level, the top's included (final-2); the kit has no antenna rules; the fakerams are LEF pins only | signoff on eco-10b, eco-11, final-1, final-2 |
 
 ## What is closed and what is open
 
@@ -96,56 +94,35 @@ leaves the lane's header queue (`doc/interface.rst`, "Where requests meet"),
 and the bench's `tlb` run checks both sides of that rule.
 
 Open, each with its reason and figure in `signoff/pending` (the top's figures
-are final-1's, its last whole run):
+are final-2's, from its whole run, which had passed every check but DRC, goals
+and its record when these figures were written, and from `--only` runs on the
+same layout):
 
-- The top's timing and clock tree. grt-9, the latest top, misses setup at SS by 914.8 ps at global route (the lanes' lookups into a TLB placed in the west column; `runs/route-osmanthus_dts.rst`, "Tenth build"). final-1 misses setup by 415.6 ps at SS and
-  hold by 266.4 ps at FF, and flat timing shows the same; port skew is 152.0
-  ps against 44.4 ps and clock slew 250.3 ps against 60 ps. grt-6 (clock
-  gates split by region, the partitions' trunk from the west edge) reached
-  global route with setup -262.0 ps at SS and hold -51.2 ps at FF, its
-  registers at about 955 ps of insertion. grt-7 moves the clock port to the
-  north edge and builds the partitions' trunk from there (`doc/plan.rst`,
-  "The top's clock distribution"). At its tree, on placement estimates at SS,
-  the top's registers arrive at 595.0 ps mean (562.2 to 692.0 ps) and the
-  partitions' registers at 588.1 ps mean, with 28 hold buffers and 259 delay
-  cells where grt-6 needed 776. The targets script passes the mean and the
-  clock slew (54.5 ps at TT) and fails the spread (129.8 ps against 44.4 ps)
-  and the insertion (595.0 ps against 550 ps), which the trunk to the
-  farthest partition pins sets. Routed once by hand before the balance
-  (grt-7q), the registers arrive at 614.0 to 765.1 ps at SS and the
-  partitions' registers at 630.2 ps mean, setup misses by 415.9 ps on a long
-  wire from lane 2's translation stage to the shared TLB, and clock slew at
-  TT reaches 135.4 ps. The flow's own global route of grt-7, with the
-  balance and the repair on routed parasitics, had not ended when these
-  figures were written.
-- The lane bus registers now stand in a band above the middle slices. That
-  splits the long lane-bus paths in two, but adds the wires from each lane to
-  the band: the tree trial c6 reached 1.33 million um of global route
-  (tree5, the lane bus registers with their lanes: 1.01 million), its
-  stage's global route took 49 minutes and ended with 14 gcells over, and
-  the flow's last incremental route stopped on that (GRT-0116). Whether the band stays is decided at grt-7's global
-  route.
-- The top's electrical limits at final-1: 533 pins over the 320 ps slew limit
-  at SS (worst 737.8 ps) and 35 over their capacitance limit.
-- The top's LVS at final-1: 3 shorts, where the top's routes used strips that
-  the old partition LEFs left open. The LEFs now obstruct the whole outline,
-  and the macros' LEF check should pass on a top built on them; neither has
-  been judged on a new top yet.
-- The top's IR drop, a `tool:` row. Sign-off's check read 18.70% on VSS and
-  16.73% on VDD at final-1 against 2%, because its solver feeds each
-  partition's whole current into the top's grid at one node near its centre.
+- The top's timing. final-2 misses setup by 81.4 ps at SS (268 endpoints,
+  the lookups through the micro-TLB and the lanes' dividers) and hold by
+  102.4 ps at FF (503 endpoints, partition outputs into top registers over
+  short wires). One scan output misses its functional-mode budget by
+  16.2 ps. Flat timing reads -98.0 ps (the lane bus into slice 0) and
+  -129.5 ps (slice 1's fence and credit outputs into the top). The top's ECO
+  round (`make eco-osmanthus_dts`: port buffers, slew, setup and hold repair,
+  the changed nets routed again) reached setup -45.3 ps and hold -51.5 ps on
+  its own timing before its route, and was still routing when these figures
+  were written.
+- The top's clock tree. Sign-off's port skew is 102.0 ps at SS against
+  44.4 ps (41 of 4,832 port registers over) and clock slew 65.5 ps at TT on
+  6 pins. The targets script still fails the spread of the top's registers
+  (143.0 ps on global routes) and their insertion (602.5 ps against 550 ps).
+- The top's electrical limits: 12 pins over the 320 ps slew limit at SS
+  (worst 374.6 ps), and one scan input without a port buffer.
+- The top's IR drop, a `tool:` row. Sign-off's check reads 13.88% on VSS and
+  13.06% on VDD on final-2 against 2%, because its solver feeds each
+  partition's whole current into the top's grid at one node.
   `scripts/ir_spread.tcl` stands in, with that current spread over each
-  partition: the partitions' current alone drops 3.52% on final-1's grid and
-  1.84% on the current grid, whose M8 and M9 straps are three times as dense.
-  The top's own cells are not in those figures, since no routed top of the
-  current grid exists yet (`runs/ir-top.rst`).
-- The top's outline goals (die area and aspect) have not been judged by a
-  whole run, since the top has no routed database of the current flow. Its
-  floorplan is 480.384 x 300.240 um (144,231 um2 against at most 144,300,
-  aspect 1.600). The size check passes since the planned size was corrected
-  to 52,000 cells (`signoff run --only size`, 50,651 cells).
-- The top's `levels` check, which failed at final-1 while the slice's run was
-  open; the slice now passes, and the top has not been run again.
+  partition and the top's own cells at their workload power: 3.73% on VDD
+  and 3.37% on VSS, worst at the clock trunk above slice 2, so the grid over
+  the north strip must still change (`runs/ir-top.rst`).
+- The top's outline goals, which a whole run judges, and the IR budget
+  script, which reads the whole run's report.
 - The divider does two non-restoring iterations a cycle, not the planned four,
   which missed 888 ps at SS. It skips the leading iterations that the operand
   lengths rule out, and the workload rate is met with it.
@@ -154,16 +131,24 @@ are final-1's, its last whole run):
 
 ## Run time
 
-On this machine (15 cores, 8 threads a run), measured on the rebuild of
-grt-9: the slice's chain from synthesis to its ECO round and views took 1
-hour 22 minutes and the scoreboard's 1 hour 40 minutes, side by side; their
-whole sign-off runs took 28.5 and 14.1 minutes on 3 cores. The top's
-synthesis and placement took 14 minutes on the partitions' early views, its
-tree stage 12.5 minutes, the four sessions of the repair on global-route
-parasitics about 75 minutes (two routes of 17 to 23 minutes each), and the
-route stage's global route 21 minutes. The top's detailed route, which took
-3 hours 52 minutes on 12 threads for final-1, has not been run on the current
-flow, so the whole of `make signoff` has not been timed.
+On this machine (15 cores), measured on the rebuild of grt-9 and on final-2:
+the slice's chain from synthesis to its ECO round and views took 1 hour 22
+minutes and the scoreboard's 1 hour 40 minutes, side by side on 8 threads;
+their whole sign-off runs took 28.5 and 14.1 minutes on 3 cores. The top's
+synthesis and floorplan take about 7 minutes and its placement 7 minutes on
+the partitions' early views. From the partitions' final views, on 6 threads,
+the tree stage took 8.6 minutes and the four sessions of the repair on
+global-route parasitics 29 minutes, the route stage's global route 9.5
+minutes and, on 11 threads, the detailed route 46.6 minutes; the final
+report and GDS took 14 minutes on 12 threads. The top's whole sign-off run
+took 31 minutes to its routing check on 8 cores, and its DRC ran on for more
+than an hour after that (final-1's took 1 hour 53 minutes). Revision B's
+slice took 1 hour 17 minutes and its sign-off run 20 minutes, on 4 threads.
+Added up along the critical path (the scoreboard, then the top's tree to
+GDS, about an hour for its ECO round, whose time is not yet measured, and its
+whole run with final-1's DRC time), `make signoff` comes to about 7 hours,
+over the 6 hours that it must take. It has not been timed as one run from a
+clean checkout.
 
 ## Revision B
 
