@@ -312,31 +312,26 @@ its measured figures, and ``signoff/pending`` names each check that has not
 passed yet with its reason. Both partitions of revision A are signed off. The
 items below are open at the top, in both revisions.
 
-* Timing and the clock tree. The last routed top (final-1) misses setup by
-  415.6 ps at SS and hold by 266.4 ps at FF. Timed flat, it misses setup by
-  783.4 ps and hold by 299.7 ps. Its port skew is 152.0 ps against 44.4 ps
-  and its clock slew 250.3 ps against 60 ps. The clock distribution has since
-  been redesigned, and the new top has not been routed in detail yet.
-* Electrical limits at final-1: 533 pins over the 320 ps slew limit at SS and
-  35 over their capacitance limit.
-* LVS at final-1: 3 shorts, where the top's routes used strips that the old
-  partition LEFs left open. The partition LEFs now obstruct their whole
-  outline, and no top has been judged on them yet.
+* Timing and the clock tree. The routed top (final-2) misses setup by
+  81.4 ps at SS and hold by 102.4 ps at FF. Timed flat, it misses setup by
+  98.0 ps and hold by 129.5 ps. Its port skew is 102.0 ps against 44.4 ps
+  and its clock slew 65.5 ps against 60 ps on 6 pins. An ECO round on it has
+  not ended yet.
+* Electrical limits at final-2: 12 pins over the 320 ps slew limit at SS,
+  and the scan input ``scan_in[24]`` without a port buffer.
 * IR drop. Sign-off's check feeds each partition's whole current into the
-  top's grid at one node, and reads 18.70% on ``VSS`` and 16.73% on ``VDD`` at
-  final-1 against 2%, so the sum over the levels misses the 3% of each rail.
-  The project's stand-in, with that current spread over each partition, reads
-  1.84% and 1.60% on the two rails of the current grid for the partitions'
-  current alone. The top's own cells are not in these figures (*IR drop at the
-  top: the partitions' current*).
-* The outline goals and the ``levels`` check have not been judged on a routed
-  top of the current flow.
+  top's grid at one node, and reads 13.88% on ``VSS`` and 13.06% on ``VDD`` at
+  final-2 against 2%. The project's stand-in, with that current spread over
+  each partition and the top's own cells at their workload power, reads
+  3.73% and 3.37%, so the grid over the north strip must still change (*IR
+  drop at the top: the partitions' current*).
+* The outline goals and the top's DRC have not been judged on final-2 yet.
+  LVS and the ``levels`` check pass on it.
 * The fakeram macros have no layout, so DRC and LVS see them as their LEF pins
   only.
 
-No routed top of the current flow exists yet, so ``make views`` writes the
-partitions' views and stops at the top. Neither revision's top views have been
-written, and revision B's top has not been signed off (``make
+A routed top of the current flow (final-2) now exists, but ``make views``
+has not been run on it, so neither revision's top views have been written, and revision B's top has not been signed off (``make
 signoff-rev_b-osmanthus_dts``, on ``signoff/osmanthus_dts_rev_b.toml``).
 
 Revision B's slice is signed off on one clean run of ``make
