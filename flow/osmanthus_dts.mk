@@ -45,6 +45,8 @@ export IO_PLACER_H = M4 M6
 # detailed router carried 189 to 199 M7 shorts through every iteration of route-3.
 export IO_PLACER_V = M5
 export SCAN_CHAINS = 20:clk 21:clk 22:clk 23:clk 24:pclk
+# The top's chain inputs are unread in the RTL, so the stitch buffers them
+export SCAN_BUFFER_INPUTS = 1
 
 # Placement density 0.45 in place of the platform's 0.6. At 0.6 the cells of the
 # north strip (between the scoreboard and the die's north edge) packed at its west

@@ -166,28 +166,39 @@ foreach {bit clock} [dict get $target chains] {
       if {[$bterm getName] eq "scan_out\[$bit\]"} { set ended 1 }
     }
     if {$ended} break
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal]} continue
-      set inst [$load getInst]
-      set master [[$inst getMaster] getName]
-      if {[[$load getMTerm] getName] eq "SI"} {
-        set next $inst
-        break
-      } elseif {[regexp {^(BUF|HB)} $master]} {
-        set next $inst
+
+    # Search the net and the buffers behind it for the next scan input. A
+    # flop's output that also drives logic can reach its SI through one of
+    # several repair buffers, so every buffer branch is followed.
+    set branches [list $net]
+    set searched {}
+    set found {}
+    while {[llength $branches]} {
+      set branch [lindex $branches 0]
+      set branches [lrange $branches 1 end]
+      if {[dict exists $searched [$branch getName]]} continue
+      dict set searched [$branch getName] 1
+      foreach bterm [$branch getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$bit\]"} { set ended 1 }
+      }
+      foreach load [$branch getITerms] {
+        if {[$load isOutputSignal]} continue
+        set inst [$load getInst]
+        if {[[$load getMTerm] getName] eq "SI"} {
+          lappend found $inst
+        } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          lappend branches [[$inst findITerm Y] getNet]
+        }
       }
     }
-    if {$next eq ""} break
-    if {[string match SDFH* [[$next getMaster] getName]]} {
-      if {[dict exists $visited [$next getName]]} break
-      dict set visited [$next getName] $bit
-      if {[clock_source [[$next findITerm CLK] getNet]] ne $clock} { incr mixed }
-      incr length
-      set last $next
-      set net [[$next findITerm QN] getNet]
-    } else {
-      set net [[$next findITerm Y] getNet]
-    }
+    if {$ended || [llength $found] != 1} break
+    set next [lindex $found 0]
+    if {[dict exists $visited [$next getName]]} break
+    dict set visited [$next getName] $bit
+    if {[clock_source [[$next findITerm CLK] getNet]] ne $clock} { incr mixed }
+    incr length
+    set last $next
+    set net [[$next findITerm QN] getNet]
   }
   check $ended "chain $bit runs from scan_in to scan_out ($length flops)"
   check [expr {$mixed == 0}] "chain $bit holds only $clock flops ($mixed others)"

@@ -123,11 +123,29 @@ dict for {clock bits} $chains {
     incr index
 
     # Start behind the scan_in port buffer, if there is one
-    set link [[$block findBTerm "scan_in\[$bit\]"] getNet]
+    set port [$block findBTerm "scan_in\[$bit\]"]
+    set link [$port getNet]
     while {[llength [$link getITerms]] == 1} {
       set buffer [[lindex [$link getITerms] 0] getInst]
       if {![string match BUF* [[$buffer getMaster] getName]]} break
       set link [[$buffer findITerm Y] getNet]
+    }
+
+    # Buffer a scan input that has no load yet, where SCAN_BUFFER_INPUTS is
+    # set. A port that the RTL leaves unread gets no buffer from the flow's port
+    # buffering, and a chain joined straight to it fails sign-off's port buffer
+    # check (scan_in[24] at final-2). The partitions' chains get repeaters from
+    # their slew repair and their layouts of record are built without it.
+    set buffer_inputs [expr {[info exists ::env(SCAN_BUFFER_INPUTS)] && $::env(SCAN_BUFFER_INPUTS) eq "1"}]
+    if {$buffer_inputs && [llength [$link getITerms]] == 0} {
+      set box [$port getBBox]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_in_${bit}_port_buffer"]
+      $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $link
+      set link [odb::dbNet_create $block "scan_in_${bit}_buffered"]
+      [$buffer findITerm Y] connect $link
+      puts "Scan: scan_in\[$bit\] buffered by [$buffer getName]"
     }
 
     # Stitch the flops in order

@@ -83,7 +83,7 @@ integration notes (`doc/integration.rst`), the review table
 frozen RTL, the self-checking bench with its reference model, coverage and
 mutants above the bars, constraints for both modes at every level, scan swap
 and stitch (scan outputs behind port buffers), floorplans and power grids,
-every level routed to GDS, both partitions signed off (the slice on eco-11,
+every level routed to GDS (the top's current flow at final-2, clean at detailed route, with its LVS, partition LEFs and levels check passing), both partitions signed off (the slice on eco-11,
 the scoreboard on eco-10b), the partitions' views written from their layouts
 of record with LEFs that are the same at every stage from placement on, the
 gate-level bench at every level, the scan shift through every chain of every
