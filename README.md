@@ -27,10 +27,11 @@ limits' outline goals). The top's layout is final-2 (flow of commit c6907ce,
 built on this machine), the first top of the current flow routed in detail.
 Its micro-TLB entries are held among the lanes for global placement, which
 took setup at global route from -914.8 ps (grt-9) to -59.2 ps, and its
-detailed route ended clean in 46.6 minutes. Its whole sign-off run misses
+detailed route ended clean in 46.6 minutes. Its whole sign-off run (1 hour 32 minutes)
+passes DRC, LVS, the macros' LEFs, levels and the outline goals, and misses
 setup by 81.4 ps at SS and hold by 102.4 ps at FF, port skew by 102.0 ps
 against 44.4 ps and clock slew by 65.5 ps against 60 ps at TT on 6 pins,
-with 12 pins over the slew limit; LVS and the macros' LEFs now pass. Flat
+with 12 pins over the slew limit. Flat
 timing reads -98.0 ps and -129.5 ps. An ECO round on it (hold buffers and
 setup repair, eco-1 of the top) was still routing when these figures were
 written (`runs/route-osmanthus_dts.rst`, "Eleventh build").
@@ -73,7 +74,7 @@ views, so it is an estimate.
 | Coverage | 90% of lines and branches | 99.83% and 99.59% at the top | signoff `coverage`, also in CI |
 | Router markers | none | scoreboard 0, slice 0, top 0 | eco-10b, eco-11, route-6 |
 | IR drop | partition 1%, top 2%, 3% per rail in all | scoreboard 0.55% (3.8 mV) at 14.5 mW, slice 0.63% (4.4 mV) at 47.7 mW, on the workload; top 13.88% on VSS and 13.06% on VDD (final-2), most of it because the check's solver feeds each partition's whole current in at one node (a `tool:` row); with that current spread over the partitions and the top's own 71,501 cells at their workload power (241.6 mW in all), the stand-in reads 3.73% on VDD | signoff `ir` on eco-10b, eco-11, final-2; `scripts/ir_spread.tcl` on final-2 (`runs/ir-top.rst`) |
-| DRC, LVS, antennas | no error beyond a stock block's | both partitions: DRC 0 judged markers (the slice on 38 of 189 windows); the top's DRC on final-2 had not ended when these figures were written (final-1: 0 judged markers on 304 of its 1,519 windows); LVS passes at every level, the top's included (final-2); the kit has no antenna rules; the fakerams are LEF pins only | signoff on eco-10b, eco-11, final-1, final-2 |
+| DRC, LVS, antennas | no error beyond a stock block's | both partitions: DRC 0 judged markers (the slice on 38 of 189 windows); the top 0 judged markers on 304 of its 1,519 windows (final-2); LVS passes at every level, the top's included (final-2); the kit has no antenna rules; the fakerams are LEF pins only | signoff on eco-10b, eco-11, final-1, final-2 |
 
 ## What is closed and what is open
 
@@ -94,9 +95,7 @@ leaves the lane's header queue (`doc/interface.rst`, "Where requests meet"),
 and the bench's `tlb` run checks both sides of that rule.
 
 Open, each with its reason and figure in `signoff/pending` (the top's figures
-are final-2's, from its whole run, which had passed every check but DRC, goals
-and its record when these figures were written, and from `--only` runs on the
-same layout):
+are final-2's, from its whole run):
 
 - The top's timing. final-2 misses setup by 81.4 ps at SS (268 endpoints,
   the lookups through the micro-TLB and the lanes' dividers) and hold by
@@ -121,8 +120,9 @@ same layout):
   partition and the top's own cells at their workload power: 3.73% on VDD
   and 3.37% on VSS, worst at the clock trunk above slice 2, so the grid over
   the north strip must still change (`runs/ir-top.rst`).
-- The top's outline goals, which a whole run judges, and the IR budget
-  script, which reads the whole run's report.
+- The IR budget (`scripts/ir_budget.py`): 13.57% on VDD and 14.51% on VSS
+  summed over the levels against 3%, almost all of it the top's figure from
+  the tool row above.
 - The divider does two non-restoring iterations a cycle, not the planned four,
   which missed 888 ps at SS. It skips the leading iterations that the operand
   lengths rule out, and the workload rate is met with it.
@@ -141,12 +141,11 @@ the tree stage took 8.6 minutes and the four sessions of the repair on
 global-route parasitics 29 minutes, the route stage's global route 9.5
 minutes and, on 11 threads, the detailed route 46.6 minutes; the final
 report and GDS took 14 minutes on 12 threads. The top's whole sign-off run
-took 31 minutes to its routing check on 8 cores, and its DRC ran on for more
-than an hour after that (final-1's took 1 hour 53 minutes). Revision B's
+took 1 hour 32 minutes on 8 cores, 80 minutes of it DRC. Revision B's
 slice took 1 hour 17 minutes and its sign-off run 20 minutes, on 4 threads.
 Added up along the critical path (the scoreboard, then the top's tree to
 GDS, about an hour for its ECO round, whose time is not yet measured, and its
-whole run with final-1's DRC time), `make signoff` comes to about 7 hours,
+whole run), `make signoff` comes to about 6 hours 30 minutes,
 over the 6 hours that it must take. It has not been timed as one run from a
 clean checkout.
 
