@@ -144,8 +144,9 @@ report and GDS took 14 minutes on 12 threads. The top's whole sign-off run
 took 1 hour 32 minutes on 8 cores, 80 minutes of it DRC. Revision B's
 slice took 1 hour 17 minutes and its sign-off run 20 minutes, on 4 threads.
 Added up along the critical path (the scoreboard, then the top's tree to
-GDS, about an hour for its ECO round, whose time is not yet measured, and its
-whole run), `make signoff` comes to about 6 hours 30 minutes,
+GDS and its whole run), `make signoff` comes to about 5 hours 30 minutes
+before the top's ECO round, whose first run on 3 threads was still in its
+first routing iteration after 85 minutes, so the whole is likely near 7 hours,
 over the 6 hours that it must take. It has not been timed as one run from a
 clean checkout.
 
