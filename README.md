@@ -177,8 +177,10 @@ Revision B's slice is signed off. One clean run of `make
 eco-rev_b-dts_slice` (1 hour 17 minutes on 4 threads) made the layout, and
 its whole sign-off run ended in `SIGNOFF PASS dts_slice_rev_b: 29 passed`.
 `make views` (`views.mk`) and the revision B top's configuration
-(`signoff/osmanthus_dts_rev_b.toml`) exist, but no routed top exists for
-either revision, so neither top's views nor release 1.0 are built.
+(`signoff/osmanthus_dts_rev_b.toml`) exist. Revision A's top is routed
+(final-2) but not signed off, and its ECO round had not ended, so neither
+top's views have been written, revision B's top has not been built on the
+revision B slice views, and release 1.0 is not named.
 
 ## Using the repository
 
