@@ -70,7 +70,7 @@ views, so it is an estimate.
 | Channels between partitions | 12 um at most | 11.827 um | `scripts/targets.sh` on final-1 |
 | Retire pointer loop | one cycle | +81.2 ps | place-4 (`runs/named-paths.rst`) |
 | Bank-pair arbiter to the macro pins | one cycle | +367.7 ps (estimate) | place-4 (`runs/named-paths.rst`) |
-| Clock insertion and skew at the registers | top: spread within 44.4 ps, mean within 30 ps of the partitions', 550 ps or less, at SS | slice 367.8 ps mean, 41.9 ps skew at SS; scoreboard 334.0 ps and 57.2 ps at SS; top (final-2, sign-off `clocks`): port skew 102.0 ps at SS (41 of 4,832 port registers over, mean 575.8 ps), clock slew 65.5 ps at TT on 6 pins; at its tree (cts-11, placement estimates) the top's registers arrive at 542.2 to 611.3 ps (mean 568.6 ps), and on the stage's global routes at 561.8 to 704.9 ps (mean 602.5 ps, 11,373 of 11,902 between 570 and 630 ps), the partitions' clock pins at 262.0 ps mean | signoff on eco-11, eco-10b, final-2; `scripts/targets.sh` on cts-11, grt-10 |
+| Clock insertion and skew at the registers | top: spread within 44.4 ps, mean within 30 ps of the partitions', 550 ps or less, at SS | slice 367.8 ps mean, 41.9 ps skew at SS; scoreboard 334.0 ps and 57.2 ps at SS; top (final-2, sign-off `clocks`): port skew 102.0 ps at SS (41 of 4,832 port registers over, mean 575.8 ps), clock slew 65.5 ps at TT on 6 pins; the top's registers on final-2 at 551.7 to 710.7 ps (mean 587.2 ps, spread 159.0 ps) against the partitions' registers' 609.6 ps mean, clock slew at TT up to 206.4 ps at a gate copy's clock pin; at its tree (cts-11, placement estimates) the top's registers arrive at 542.2 to 611.3 ps (mean 568.6 ps), and on the stage's global routes at 561.8 to 704.9 ps (mean 602.5 ps, 11,373 of 11,902 between 570 and 630 ps), the partitions' clock pins at 262.0 ps mean | signoff on eco-11, eco-10b, final-2; `scripts/targets.sh` on cts-11, grt-10, final-2 |
 | Coverage | 90% of lines and branches | 99.83% and 99.59% at the top | signoff `coverage`, also in CI |
 | Router markers | none | scoreboard 0, slice 0, top 0 | eco-10b, eco-11, route-6 |
 | IR drop | partition 1%, top 2%, 3% per rail in all | scoreboard 0.55% (3.8 mV) at 14.5 mW, slice 0.63% (4.4 mV) at 47.7 mW, on the workload; top 13.88% on VSS and 13.06% on VDD (final-2), most of it because the check's solver feeds each partition's whole current in at one node (a `tool:` row); with that current spread over the partitions and the top's own 71,501 cells at their workload power (241.6 mW in all), the stand-in reads 3.73% on VDD | signoff `ir` on eco-10b, eco-11, final-2; `scripts/ir_spread.tcl` on final-2 (`runs/ir-top.rst`) |
