@@ -315,10 +315,11 @@ items below are open at the top, in both revisions.
 * Timing and the clock tree. The routed top (final-2) misses setup by
   81.4 ps at SS and hold by 102.4 ps at FF. Timed flat, it misses setup by
   98.0 ps and hold by 129.5 ps. Its port skew is 102.0 ps against 44.4 ps
-  and its clock slew 65.5 ps against 60 ps on 6 pins. An ECO round on it has
-  not ended yet.
+  and its clock slew 65.5 ps against 60 ps on 6 pins. An ECO round on it was
+  stopped unfinished in its route.
 * Electrical limits at final-2: 12 pins over the 320 ps slew limit at SS,
-  and the scan input ``scan_in[24]`` without a port buffer.
+  and the scan input ``scan_in[24]`` without a port buffer, which the flow's
+  scan stitch now adds.
 * IR drop. Sign-off's check feeds each partition's whole current into the
   top's grid at one node, and reads 13.88% on ``VSS`` and 13.06% on ``VDD`` at
   final-2 against 2%. The project's stand-in, with that current spread over

@@ -119,4 +119,4 @@ route-6,osmanthus_dts,detailed route of grt-10 (11 threads; 46.6 min; peak 23.9 
 final-2,osmanthus_dts,final report and GDS of route-6 (14 min; threshold swaps only); flow timing with the partitions' final views,,,,-81.4,,-102.4,,0,route-osmanthus_dts.rst
 flat-2,osmanthus_dts,scripts/flat_sta.sh on final-2 with slice eco-11 and scoreboard eco-10 (setup SS; hold FF),,,,-98.0,-22824,-129.5,,,flat-timing.rst
 signoff-final-2,osmanthus_dts,whole signoff run of final-2 (-j 8; 1 h 32 min); drc levels and goals pass; slack clocks electrical ir open,,,,-81.4,-6457,-102.4,,,route-osmanthus_dts.rst
-eco-1,osmanthus_dts,ECO round on final-2 (3 threads): 156 port buffers; 2624 cells added; repair timing on extraction before its route; route not ended,,,,-45.3,,-51.5,,,route-osmanthus_dts.rst
+eco-1,osmanthus_dts,ECO round on final-2 (3 threads): 156 port buffers; 2624 cells added; repair on extraction before its route; route stopped in its second iteration (28071 violations after the first; 95 min),,,,-45.3,,-51.5,,,route-osmanthus_dts.rst

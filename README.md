@@ -33,8 +33,7 @@ setup by 81.4 ps at SS and hold by 102.4 ps at FF, port skew by 102.0 ps
 against 44.4 ps and clock slew by 65.5 ps against 60 ps at TT on 6 pins,
 with 12 pins over the slew limit. Flat
 timing reads -98.0 ps and -129.5 ps. An ECO round on it (hold buffers and
-setup repair, eco-1 of the top) was still routing when these figures were
-written (`runs/route-osmanthus_dts.rst`, "Eleventh build").
+setup repair, eco-1 of the top) was stopped unfinished in its route (`runs/route-osmanthus_dts.rst`, "Eleventh build").
 
 Revision B, the late change to the slice's bank-pair arbiter, is specified,
 tested at the ports and through probes on both revisions, and built as a
@@ -105,8 +104,9 @@ are final-2's, from its whole run):
   -129.5 ps (slice 1's fence and credit outputs into the top). The top's ECO
   round (`make eco-osmanthus_dts`: port buffers, slew, setup and hold repair,
   the changed nets routed again) reached setup -45.3 ps and hold -51.5 ps on
-  its own timing before its route, and was still routing when these figures
-  were written.
+  its own timing before its route. Its route of 14,943 nets on 3 threads
+  left 28,071 violations after its first iteration (95 minutes) and was
+  stopped unfinished.
 - The top's clock tree. Sign-off's port skew is 102.0 ps at SS against
   44.4 ps (41 of 4,832 port registers over) and clock slew 65.5 ps at TT on
   6 pins. The targets script still fails the spread of the top's registers
@@ -145,8 +145,9 @@ took 1 hour 32 minutes on 8 cores, 80 minutes of it DRC. Revision B's
 slice took 1 hour 17 minutes and its sign-off run 20 minutes, on 4 threads.
 Added up along the critical path (the scoreboard, then the top's tree to
 GDS and its whole run), `make signoff` comes to about 5 hours 30 minutes
-before the top's ECO round, whose first run on 3 threads was still in its
-first routing iteration after 85 minutes, so the whole is likely near 7 hours,
+before the top's ECO round, whose first run on 3 threads took 95 minutes for
+its first routing iteration and did not finish, so the whole is likely near
+7 hours,
 over the 6 hours that it must take. It has not been timed as one run from a
 clean checkout.
 
