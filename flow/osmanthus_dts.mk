@@ -107,6 +107,9 @@ export CLOCK_BALANCE_PASSES = 0
 # Slew, capacitance and setup repaired on global-route parasitics at the end
 # of the tree stage (grt_repair.tcl), then routed again by the route stage. On
 # cts-7's routes the repair took setup at SS from -415.9 to -95.6 ps (r8).
+# Hold is repaired in the same session as setup, after it, with this margin
+# (ps) and no setup margin given up.
+export GRT_REPAIR_HOLD_MARGIN = 5
 
 # Global route ends with one gcell over in its 2D route, at the scoreboard's
 # south pins, where the macro leaves no vertical capacity. It stops on that

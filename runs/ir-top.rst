@@ -118,3 +118,79 @@ slice 2, where the north strip's logic, the trunk buffers and the lane bus
 band draw their current furthest from the bump columns. The grid has not
 been changed for it yet; the next step is a bump column or denser M6 and M7
 straps over the north strip, judged by the same script.
+
+Grid trials on the placed top (ir-grid-1)
+-----------------------------------------
+
+The grid was rebuilt in copies of the top's placement of commit e6d5166 (the
+placement that final-2 came from) and measured with ``scripts/ir_spread.tcl``
+unchanged. No sign-off power table exists for a placement, so the top's own
+cells took OpenROAD's power at TT with the flow's default activity and
+placement parasitics (51.5 mW), scaled to 36.3 mW so that the whole top
+draws final-2's 241.6 mW with the partitions at 47.7 and 14.5 mW. The
+placement has no clock tree. Rebuilding the committed grid gives the figures
+of the placement as written, and its bump file equals the committed one.
+These are trial figures for choosing a grid, not the routed top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - Committed grid
+     - 4.16% (29.12 mV)
+     - 4.08% (28.54 mV)
+   * - A: M8 and M9 1.7 um wide, 1.0 um apart, every 5.4 um
+     - 3.74%
+     - 3.56%
+   * - B: one M6 pair at the foot of the north strip
+     - 2.57%
+     - 2.50%
+   * - C: A and B
+     - 2.03%
+     - 2.07%
+   * - C, M5 every 2.7 um
+     - 1.61% (11.24 mV)
+     - 1.53% (10.72 mV)
+   * - C, M5 every 3.6 um
+     - 2.03%
+     - 2.16%
+   * - C, M6 every 5.4 um
+     - 1.89%
+     - 1.88%
+   * - C, a second M7 pair in each 19.2 um period
+     - 1.79%
+     - 1.84%
+   * - C, bumps every 43.2 um
+     - 1.70%
+     - 1.80%
+
+The excess over the slices' even 10 to 11.5 mV lies in the first rows of
+the north strip above slices 1 and 2 (y = 220 to 240 um), at 19 to 29 mV on
+the committed grid. The top's M5 straps start at y = 222.19 um, and the
+nearest M6 straps run at 218.82 um (over the slices, below the M5 ends) and
+229.62 um, so those rows hang on M5 stubs about 7.4 um long that reach M6 at
+one end only. The lane bus band is also the densest logic of the block
+(2.57 mW in a 20 um square, 2.4 times the slices' density). Along such a row
+the drop rises about 1.8 mV from an M5 strap to the midpoint between two,
+so the rails and the M2 to M5 via stacks carry much of the local drop, which
+is why denser M5 helps more than more M6, M7 or bumps. The M8 and M9
+spacing of the committed grid (0.8 um) is below the 1.0 um that the kit's
+deck asks between edges of wires 1 um wide or more (M8.S.8, M9.S.8, one
+marker per strap pair in a deck run on the power layers alone); grid A meets it.
+
+Grid C with M5 every 2.7 um is the candidate for the next build. It costs
+about 7% more of M5's vertical tracks wherever the top has rows and 12 M6
+tracks once in the north strip, and it has not been through global routing;
+it goes into the flow only after a placement and global route of the top
+with it show no new overflow.
+
+A global route of the top's placement on each grid (30 congestion
+iterations, the top's layer adjustments, no clock tree) found no overflow on
+either. With grid C and M5 every 2.7 um, M5's capacity fell by 5.2% and M3's
+by 4.2% under the denser via stacks, and the wire grew from 964,909 um to
+971,561 um (0.7%)::
+
+   committed grid   Total  11892300  1462383  12.30%  0 / 0 / 0
+   grid C, M5 2.7   Total  11667066  1470844  12.61%  0 / 0 / 0

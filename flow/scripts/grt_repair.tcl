@@ -47,10 +47,27 @@ if {$step eq "design"} {
   report_setup "after repair_design"
 }
 
-# Repair setup
+proc report_hold {label} {
+  puts "grt_repair: $label"
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+}
+
+# Repair setup, then hold at the fast corner with the stage's hold margin.
+# Hold buffers go in only where setup keeps a zero margin at the slow corner.
+# At final-2 hold had been repaired only at the tree, on placement estimates,
+# and missed by 102.4 ps at FF (503 endpoints, partition outputs into top
+# registers) after routing; the top's ECO round then took it to -51.5 ps by
+# the same repair on extracted parasitics, where each buffer costs a reroute.
 if {$step eq "timing"} {
   repair_timing -setup -verbose -setup_margin 0 -repair_tns 20
   report_setup "after repair_timing"
+  if {[info exists ::env(GRT_REPAIR_HOLD_MARGIN)] && $::env(GRT_REPAIR_HOLD_MARGIN) ne ""} {
+    report_hold "before hold repair"
+    repair_timing -hold -verbose -hold_margin $::env(GRT_REPAIR_HOLD_MARGIN) -setup_margin 0 -repair_tns 100
+    report_hold "after hold repair"
+    report_setup "after hold repair"
+  }
 }
 
 # Legalize the edits
