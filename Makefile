@@ -98,7 +98,7 @@ cts-osmanthus_dts: place-osmanthus_dts $(if $(KEEP_ABSTRACTS),,abstracts)
 route-osmanthus_dts: cts-osmanthus_dts
 	test -s $(top_results)/5_route.odb || $(call orfs,osmanthus_dts) do-route
 final-osmanthus_dts: route-osmanthus_dts
-	test -s $(top_results)/6_final.gds || $(call orfs,osmanthus_dts) do-finish
+	test -s $(top_results)/6_final.gds || $(call orfs,osmanthus_dts) do-finish do-gds
 
 # Bump feed points of the top for the IR-drop check, from its power grid
 bumps:
