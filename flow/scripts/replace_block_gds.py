@@ -57,7 +57,10 @@ for info in [layout.get_info(index) for index in layout.layer_indexes()]:
     new_layout.layer(info)
 for info in [new_layout.get_info(index) for index in new_layout.layer_indexes()]:
     layout.layer(info)
-same = pya.LayoutDiff().compare(new, new_layout.top_cell(), pya.LayoutDiff.Silent)
+# Ignore repeated shapes. The flow's merge of the top adds each shared cell's
+# shapes once for every file that holds the cell (the kit's and each
+# partition's), so a standard cell in the top can carry the same box three times.
+same = pya.LayoutDiff().compare(new, new_layout.top_cell(), pya.LayoutDiff.Silent | pya.LayoutDiff.IgnoreDuplicates)
 if not same:
     fail(f"{block} in the merged layout differs from {block_gds}")
 print(f"replace_block_gds: {block} in the merged layout equals {block_gds}")
