@@ -143,6 +143,35 @@ clocked, and the short wires from the slices' south-facing fence outputs to
 the top's registers do not cover hold at FF. The flow's hold repair ran on
 placement estimates with the partitions' early views.
 
+final-3
+-------
+
+``scripts/flat_sta.sh`` on final-3, with the slice's eco-11 and the
+scoreboard's eco-10, ran for 8 minutes::
+
+   FLAT SS setup WNS -198.6 ps TNS -37993.8 ps violators 1223 unannotated 0
+   FLAT FF hold WNS -22.1 ps TNS -13692.8 ps violators 1820 unannotated 0
+   FLAT TIMING FAIL
+
+Hold improved from -129.5 ps to -22.1 ps with the hold repair on global
+routes. Its worst paths now run from the lanes' data inputs into the lanes'
+FIFOs (inside the top, against the input ports' minimum delay) and from
+slice 1's fence outputs into the top's registers (-18.9 ps).
+
+Setup got worse on one net. Eight of the first ten paths run from one bus
+bit, lane 3's ``lb_data[66]``, into slice 0's input queue::
+
+   flat_sta: SS setup path 1 slack -198.6 ps, crosses top -> u_slice0, g_lane[3].u_lane_bus/lb_data[66]$_DFFE_PP_/CLK to u_slice0/g_lane[3].u_queue/entry_data[5][66]$_DFFE_PP_/D
+   flat_sta: SS setup path 9 slack -105.9 ps, crosses top -> u_slice3, g_lane[0].u_lane_bus/lb_data[9]$_DFFE_PP_/CLK to u_slice3/g_lane[0].u_queue/entry_data[4][9]$_DFFE_PP_/D
+
+The last top repeater of that bit (``wire14764``, BUFx16f) drives 59.3 fF
+into slice 0's pin, and the pin sees 356.2 ps of slew after 118.7 ps of
+wire. The slice's own hold buffer behind the pin (HB4) then takes 281.8 ps. The top's sign-off reads the slice by its view,
+which does not model that slew into the hold buffer, so it does not show
+this path. Why the slew repair on global-route parasitics left this wire
+has not been read. The top has no slew repair after its detailed route
+until its ECO round runs.
+
 Not run
 -------
 

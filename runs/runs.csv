@@ -120,3 +120,8 @@ final-2,osmanthus_dts,final report and GDS of route-6 (14 min; threshold swaps o
 flat-2,osmanthus_dts,scripts/flat_sta.sh on final-2 with slice eco-11 and scoreboard eco-10 (setup SS; hold FF),,,,-98.0,-22824,-129.5,,,flat-timing.rst
 signoff-final-2,osmanthus_dts,whole signoff run of final-2 (-j 8; 1 h 32 min); drc levels and goals pass; slack clocks electrical ir open,,,,-81.4,-6457,-102.4,,,route-osmanthus_dts.rst
 eco-1,osmanthus_dts,ECO round on final-2 (3 threads): 156 port buffers; 2624 cells added; repair on extraction before its route; route stopped in its second iteration (28071 violations after the first; 95 min),,,,-45.3,,-51.5,,,route-osmanthus_dts.rst
+ir-grid-1,osmanthus_dts,IR grid trials on the placed top (scripts/ir_spread.tcl; TT default-activity power scaled to 36.3 mW for the top's own cells); committed grid 4.16%/4.08%; M8/M9 every 5.4 um + M6 pair at the north strip's foot + M5 every 2.7 um 1.61%/1.53%; global route of both grids without overflow,,,,,,,,,ir-top.rst
+grt-11,osmanthus_dts,tree stage with hold repair on global routes (6 threads; 274 hold buffers: -100.8 to -74.8 ps) and the stage route's global route (1040527 um); timing on its routes,,,,-68.7,-3166,-24.9,0,,route-osmanthus_dts.rst
+route-7,osmanthus_dts,detailed route of grt-11 (11 threads beside other runs; 51.5 min; peak 24.2 GB; 27646 violations at the first iteration),,,,,,,,0,route-osmanthus_dts.rst
+final-3,osmanthus_dts,final report and GDS of route-7 (threshold swaps only); sign-off timing,,,,-89.9,-3993,-16.6,,0,route-osmanthus_dts.rst
+flat-3,osmanthus_dts,scripts/flat_sta.sh on final-3 with slice eco-11 and scoreboard eco-10 (setup SS; hold FF),,,,-198.6,-37994,-22.1,,,flat-timing.rst

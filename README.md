@@ -19,21 +19,19 @@ which eco-10 differs by seven added cells and its rerouted wires).
 
 The design is **not signed off** as a whole. The RTL is frozen at commit
 a555cec (`runs/rtl-freeze.rst`). Both partitions are signed off: the whole
-`signoff run` of the slice's layout of record (eco-11, an ECO round with two
-hold buffers on its rebuild final-4) and of the scoreboard's (eco-10) each end
-in `SIGNOFF PASS`, and did so again when both were rebuilt from the committed
-files on a new machine (eco-11b and eco-10c, with the same figures and the
-limits' outline goals). The top's layout is final-2 (flow of commit c6907ce,
-built on this machine), the first top of the current flow routed in detail.
-Its micro-TLB entries are held among the lanes for global placement, which
-took setup at global route from -914.8 ps (grt-9) to -59.2 ps, and its
-detailed route ended clean in 46.6 minutes. Its whole sign-off run (1 hour 32 minutes)
-passes DRC, LVS, the macros' LEFs, levels and the outline goals, and misses
-setup by 81.4 ps at SS and hold by 102.4 ps at FF, port skew by 102.0 ps
-against 44.4 ps and clock slew by 65.5 ps against 60 ps at TT on 6 pins,
-with 12 pins over the slew limit. Flat
-timing reads -98.0 ps and -129.5 ps. An ECO round on it (hold buffers and
-setup repair, eco-1 of the top) was stopped unfinished in its route (`runs/route-osmanthus_dts.rst`, "Eleventh build").
+`signoff run` of the slice's layout of record (eco-11) and of the
+scoreboard's (eco-10) each end in `SIGNOFF PASS`, and their layouts were
+rebuilt from the committed files again for the top of record. The top's
+layout is final-3 (flow of commit 7d516a8), the first top whose hold is
+repaired on global routes before the detailed route. Its whole sign-off run
+passes LVS, routing, the macros' LEFs, gate-level simulation and equivalence,
+and misses setup by 89.9 ps at SS (184 endpoints), hold by 16.6 ps at FF
+(45 endpoints), port skew by 0.8 ps at SS (45.2 ps against 44.4 ps on 5 port
+registers), clock slew by 2.75 ps at TT on 5 pins, IR drop (3.35% against
+2% with the top's own cells alone) and the slew limit on 5 pins. final-2,
+the layout before it, missed setup by 81.4 ps, hold by 102.4 ps and port
+skew by 57.6 ps. Flat timing reads -198.6 ps (one lane bus bit into slice 0)
+and -22.1 ps. The top's ECO round has not run on final-3.
 
 Revision B, the late change to the slice's bank-pair arbiter, is specified,
 tested at the ports and through probes on both revisions, and built as a
@@ -50,29 +48,30 @@ built on the flow of commit 271f4c3 with the ECO settings and sign-off
 configuration of commit 9858c8b, and repeated by eco-11b and eco-10c, rebuilt
 on the same partition flow and signed off against the limits of commit
 11407a9. grt-6 is built on the flow of commit 271f4c3 and grt-7 on that of
-commit 2df9a5f. The top's figures come from grt-10, route-6 and final-2, on the flow of commit c6907ce, and its sign-off figures from runs made on commit ccabfe0; older top figures come from route-5 and final-1, on the
-flow of commit b12be7f (its whole sign-off run ran on commit 3790771). Every
+commit 2df9a5f. The top's figures come from grt-11, route-7 and final-3, on the flow of
+commit 7d516a8, and its sign-off figures from the whole run made on that
+commit; final-2's (flow of commit c6907ce) are given where they compare. Every
 figure that involves the SRAM macros rests on their typical-only Liberty
 views, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 25 ps uncertainty | 888 ps, no negative slack | scoreboard: setup +0.3 ps, hold +5.6 ps; slice: setup +1.2 ps, hold +5.2 ps; top: setup -81.4 ps at SS (268 of 28,702 endpoints), hold -102.4 ps at FF (503 of 28,435 endpoints), output setup -16.2 ps on one scan output | signoff `slack` on eco-10b, eco-11, final-2 |
-| Flat timing across the hierarchy | no negative slack | setup -98.0 ps at SS (797 endpoints), hold -129.5 ps at FF (930 endpoints) | `scripts/flat_sta.sh` on final-2 (`runs/flat-timing.rst`) |
+| Core clock at SS, 5% OCV, 25 ps uncertainty | 888 ps, no negative slack | scoreboard: setup +0.3 ps, hold +5.6 ps; slice: setup +1.2 ps, hold +5.2 ps; top: setup -89.9 ps at SS (184 of 28,706 endpoints, a lane divider), hold -16.6 ps at FF (45 of 28,439 endpoints), output setup -4.1 ps on `tlb_req_vpn[8]` (final-2: -81.4 ps and -102.4 ps) | signoff `slack` on eco-10b, eco-11, final-3 |
+| Flat timing across the hierarchy | no negative slack | setup -198.6 ps at SS (1,223 endpoints, worst one lane bus bit into slice 0), hold -22.1 ps at FF (1,820 endpoints) | `scripts/flat_sta.sh` on final-3 (`runs/flat-timing.rst`) |
 | Sustained rate, four lanes, 4 KiB chunks | 3,000 beats a kcycle or more | 3,264 | bench `+test=workload` on a555cec |
 | Beat to bank write, no contention | 9 cycles at most | 8 cycles to AWVALID at the ports, which bounds the bank write at 7 | bench `+test=conflict` (line_to_aw_cycles) |
 | Cells in all | about 112,000 | 200,651 at synthesis (slice 32,311 x 4, scoreboard 16,746, top 54,661) | synth-3, synth-3, synth-4 |
 | SB_DEPTH | 128 or 256, nearest 112,000 cells | 128 | synth-1, synth-2 |
-| SLVT share | 35% of cells at most | slice 11.0%, scoreboard 33.0%, top 23.4% (16,747 of 71,501 cells) | `scripts/slvt_share.tcl` on eco-11, eco-10b; the final report's count on final-2 |
+| SLVT share | 35% of cells at most | slice 11.0%, scoreboard 33.0%, top 24.6% (17,699 of 71,995 cells) | `scripts/slvt_share.tcl` on eco-11, eco-10b; the final report's count on final-3 |
 | Utilization | slice 52%, scoreboard 54% | 52.1%, 54.1% | `scripts/targets.sh` on eco-11, eco-10b |
 | Outline | slice 1:2.5, scoreboard 2:1, top 1.6:1 | 84.941 x 209.113 um, 131.704 x 66.932 um, 480.384 x 300.240 um | `runs/rtl-freeze.rst` |
 | Channels between partitions | 12 um at most | 11.827 um | `scripts/targets.sh` on final-1 |
 | Retire pointer loop | one cycle | +81.2 ps | place-4 (`runs/named-paths.rst`) |
 | Bank-pair arbiter to the macro pins | one cycle | +367.7 ps (estimate) | place-4 (`runs/named-paths.rst`) |
-| Clock insertion and skew at the registers | top: spread within 44.4 ps, mean within 30 ps of the partitions', 550 ps or less, at SS | slice 367.8 ps mean, 41.9 ps skew at SS; scoreboard 334.0 ps and 57.2 ps at SS; top (final-2, sign-off `clocks`): port skew 102.0 ps at SS (41 of 4,832 port registers over, mean 575.8 ps), clock slew 65.5 ps at TT on 6 pins; the top's registers on final-2 at 551.7 to 710.7 ps (mean 587.2 ps, spread 159.0 ps) against the partitions' registers' 609.6 ps mean, clock slew at TT up to 206.4 ps at a gate copy's clock pin; at its tree (cts-11, placement estimates) the top's registers arrive at 542.2 to 611.3 ps (mean 568.6 ps), and on the stage's global routes at 561.8 to 704.9 ps (mean 602.5 ps, 11,373 of 11,902 between 570 and 630 ps), the partitions' clock pins at 262.0 ps mean | signoff on eco-11, eco-10b, final-2; `scripts/targets.sh` on cts-11, grt-10, final-2 |
+| Clock insertion and skew at the registers | top: spread within 44.4 ps, mean within 30 ps of the partitions', 550 ps or less, at SS | slice 367.8 ps mean, 41.9 ps skew at SS; scoreboard 334.0 ps and 57.2 ps at SS; top (final-3, sign-off `clocks`): port skew 45.2 ps at SS (5 of 4,832 port registers over, mean 586.5 ps), clock slew 62.75 ps at TT on 5 pins; the top's registers on final-3 at 558.8 to 656.3 ps (mean 598.0 ps, spread 97.5 ps) against the partitions' registers' 592.5 ps mean; on the stage's global routes (grt-11) 574.0 to 663.8 ps (final-2: port skew 102.0 ps, registers 551.7 to 710.7 ps) | signoff on eco-11, eco-10b, final-3; `scripts/targets.sh` on grt-11, final-3 |
 | Coverage | 90% of lines and branches | 99.83% and 99.59% at the top | signoff `coverage`, also in CI |
-| Router markers | none | scoreboard 0, slice 0, top 0 | eco-10b, eco-11, route-6 |
-| IR drop | partition 1%, top 2%, 3% per rail in all | scoreboard 0.55% (3.8 mV) at 14.5 mW, slice 0.63% (4.4 mV) at 47.7 mW, on the workload; top 13.88% on VSS and 13.06% on VDD (final-2), most of it because the check's solver feeds each partition's whole current in at one node (a `tool:` row); with that current spread over the partitions and the top's own 71,501 cells at their workload power (241.6 mW in all), the stand-in reads 3.73% on VDD | signoff `ir` on eco-10b, eco-11, final-2; `scripts/ir_spread.tcl` on final-2 (`runs/ir-top.rst`) |
+| Router markers | none | scoreboard 0, slice 0, top 0 | eco-10b, eco-11, route-7 |
+| IR drop | partition 1%, top 2%, 3% per rail in all | scoreboard 0.55% (3.8 mV) at 14.5 mW, slice 0.63% (4.4 mV) at 47.7 mW, on the workload; top 3.35% on VDD and 3.09% on VSS (final-3) with its own cells alone (36.0 mW), since the check gives the partitions no current; with the partitions' 205.3 mW spread over their areas the stand-in reads 3.70% and 3.37%; a denser grid measured 1.61% and 1.53% on the placed top and is not yet in the flow | signoff `ir` on eco-10b, eco-11, final-3; `scripts/ir_spread.tcl` on final-3 and on placement trials (`runs/ir-top.rst`) |
 | DRC, LVS, antennas | no error beyond a stock block's | both partitions: DRC 0 judged markers (the slice on 38 of 189 windows); the top 0 judged markers on 304 of its 1,519 windows (final-2); LVS passes at every level, the top's included (final-2); the kit has no antenna rules; the fakerams are LEF pins only | signoff on eco-10b, eco-11, final-1, final-2 |
 
 ## What is closed and what is open
@@ -94,35 +93,37 @@ leaves the lane's header queue (`doc/interface.rst`, "Where requests meet"),
 and the bench's `tlb` run checks both sides of that rule.
 
 Open, each with its reason and figure in `signoff/pending` (the top's figures
-are final-2's, from its whole run):
+are final-3's, from its whole run):
 
-- The top's timing. final-2 misses setup by 81.4 ps at SS (268 endpoints,
-  the lookups through the micro-TLB and the lanes' dividers) and hold by
-  102.4 ps at FF (503 endpoints, partition outputs into top registers over
-  short wires). One scan output misses its functional-mode budget by
-  16.2 ps. Flat timing reads -98.0 ps (the lane bus into slice 0) and
-  -129.5 ps (slice 1's fence and credit outputs into the top). The top's ECO
-  round (`make eco-osmanthus_dts`: port buffers, slew, setup and hold repair,
-  the changed nets routed again) reached setup -45.3 ps and hold -51.5 ps on
-  its own timing before its route. Its route of 14,943 nets on 3 threads
-  left 28,071 violations after its first iteration (95 minutes) and was
-  stopped unfinished.
-- The top's clock tree. Sign-off's port skew is 102.0 ps at SS against
-  44.4 ps (41 of 4,832 port registers over) and clock slew 65.5 ps at TT on
-  6 pins. The targets script still fails the spread of the top's registers
-  (143.0 ps on global routes) and their insertion (602.5 ps against 550 ps).
-- The top's electrical limits: 12 pins over the 320 ps slew limit at SS
-  (worst 374.6 ps), and one scan input without a port buffer.
-- The top's IR drop, a `tool:` row. Sign-off's check reads 13.88% on VSS and
-  13.06% on VDD on final-2 against 2%, because its solver feeds each
-  partition's whole current into the top's grid at one node.
-  `scripts/ir_spread.tcl` stands in, with that current spread over each
-  partition and the top's own cells at their workload power: 3.73% on VDD
-  and 3.37% on VSS, worst at the clock trunk above slice 2, so the grid over
-  the north strip must still change (`runs/ir-top.rst`).
-- The IR budget (`scripts/ir_budget.py`): 13.57% on VDD and 14.51% on VSS
-  summed over the levels against 3%, almost all of it the top's figure from
-  the tool row above.
+- The top's timing. final-3 misses setup by 89.9 ps at SS (184 endpoints,
+  the lanes' dividers and the lookups through the micro-TLB) and hold by
+  16.6 ps at FF (45 endpoints, where a hold buffer would break setup). One
+  translation output misses its budget by 4.1 ps. Flat timing reads
+  -198.6 ps, from one lane bus bit whose last top wire reaches slice 0's
+  pin at 356 ps of slew, and -22.1 ps for hold. The top's ECO round
+  (`make eco-osmanthus_dts`: port buffers, slew, setup and hold repair on
+  the extracted parasitics, then the changed nets routed again) has not run
+  on final-3; on final-2 it reached setup -45.3 ps and hold -51.5 ps before
+  its route, which was stopped unfinished after 95 minutes on 3 threads.
+- The top's clock tree. Port skew is 45.2 ps at SS, 50.1 ps at TT and
+  54.7 ps at FF against 44.4 ps (5 to 9 port registers over), and clock
+  slew 62.75 ps at TT on 5 pins. The targets script fails the spread of the
+  top's registers (97.5 ps) and their insertion (598.0 ps against 550 ps).
+  The late registers hang below the register tree's third level, whose
+  branches reach their leaf buffers at 111 to 234 ps of slew on global
+  routes, and the partitions' trunk, with buffers up to 150 um apart, lets
+  the partitions' clock pins drift about 80 ps apart between the tree and
+  the routes (`runs/route-osmanthus_dts.rst`, "Twelfth build").
+- The top's electrical limits: 5 pins over the 320 ps slew limit at SS
+  (worst 344.6 ps) and 3 at FF.
+- The top's IR drop: 3.35% on VDD and 3.09% on VSS against 2%, with the
+  top's own cells alone. The stand-in (`scripts/ir_spread.tcl`), which adds
+  the partitions' current spread over their areas, reads 3.70% and 3.37%,
+  worst at the foot of the north strip above slice 2. A grid with M8 and M9
+  every 5.4 um, an M6 pair at the strip's foot and M5 every 2.7 um measured
+  1.61% and 1.53% on the placed top, with no overflow at global route
+  (`runs/ir-top.rst`); it goes into the next build.
+- The IR budget (`scripts/ir_budget.py`), not yet summed on final-3.
 - The divider does two non-restoring iterations a cycle, not the planned four,
   which missed 888 ps at SS. It skips the leading iterations that the operand
   lengths rule out, and the workload rate is met with it.
@@ -131,25 +132,22 @@ are final-2's, from its whole run):
 
 ## Run time
 
-On this machine (15 cores), measured on the rebuild of grt-9 and on final-2:
-the slice's chain from synthesis to its ECO round and views took 1 hour 22
-minutes and the scoreboard's 1 hour 40 minutes, side by side on 8 threads;
-their whole sign-off runs took 28.5 and 14.1 minutes on 3 cores. The top's
-synthesis and floorplan take about 7 minutes and its placement 7 minutes on
-the partitions' early views. From the partitions' final views, on 6 threads,
-the tree stage took 8.6 minutes and the four sessions of the repair on
-global-route parasitics 29 minutes, the route stage's global route 9.5
-minutes and, on 11 threads, the detailed route 46.6 minutes; the final
-report and GDS took 14 minutes on 12 threads. The top's whole sign-off run
-took 1 hour 32 minutes on 8 cores, 80 minutes of it DRC. Revision B's
-slice took 1 hour 17 minutes and its sign-off run 20 minutes, on 4 threads.
-Added up along the critical path (the scoreboard, then the top's tree to
-GDS and its whole run), `make signoff` comes to about 5 hours 30 minutes
-before the top's ECO round, whose first run on 3 threads took 95 minutes for
-its first routing iteration and did not finish, so the whole is likely near
-7 hours,
-over the 6 hours that it must take. It has not been timed as one run from a
-clean checkout.
+Measured on this machine (15 cores, 48 GB) for final-3, with other runs
+beside each step. The slice's chain from synthesis to its ECO round and
+views took 1 hour 25 minutes and the scoreboard's 1 hour 46 minutes, side by
+side on 8 threads each. The top's synthesis, floorplan and placement on the
+partitions' early views took 8 minutes on 6 threads. From the partitions'
+final views, the tree stage with its repairs on global routes took about
+46 minutes on 6 threads, the stage route's global route 8.8 minutes and, on
+11 threads, the detailed route 51.5 minutes; the final report took 9 minutes
+and the GDS 1 minute. Revision B's slice took 1 hour 17 minutes on 4
+threads, and `make views` for both revisions about 20 minutes on 4 threads.
+The top's whole sign-off run took 1 hour 32 minutes on 8 cores for final-2,
+80 minutes of it DRC. Added up along the critical path (the scoreboard, the
+top's tree to GDS, its views and the two tops' whole runs side by side),
+`make signoff` comes to about 5 hours 40 minutes without the top's ECO
+round, which has not yet run to its end. It has not been timed as one run
+from a clean checkout.
 
 ## Revision B
 
@@ -176,12 +174,20 @@ patches revision A's routed slice (`flow/scripts/eco_rev_b.tcl`), and
 
 Revision B's slice is signed off. One clean run of `make
 eco-rev_b-dts_slice` (1 hour 17 minutes on 4 threads) made the layout, and
-its whole sign-off run ended in `SIGNOFF PASS dts_slice_rev_b: 29 passed`.
-`make views` (`views.mk`) and the revision B top's configuration
-(`signoff/osmanthus_dts_rev_b.toml`) exist. Revision A's top is routed
-(final-2) but not signed off, and its ECO round had not ended, so neither
-top's views have been written, revision B's top has not been built on the
-revision B slice views, and release 1.0 is not named.
+its whole sign-off run ended in `SIGNOFF PASS dts_slice_rev_b: 29 passed`;
+the slice was rebuilt by the same target for final-3's views.
+
+`make views` built the hand-off views of both revisions at every level on
+final-3 (`build/views/rev_a` and `build/views/rev_b`). Revision B's top is
+final-3's database with the slices on revision B's abstract and revision
+B's slice layout in its GDS (`flow/scripts/rev_b_top.tcl`,
+`flow/scripts/replace_block_gds.py`). A partial run of its configuration
+(`signoff run signoff/osmanthus_dts_rev_b.toml --only
+frozen,slack,clocks,electrical,goals`) passes `frozen` (26 items: the top's
+cells, wires, pins, outline and clock tree are revision A's) and the ECO's
+size goal (0 top cells touched), and reads the same setup, hold, clock and
+slew figures as revision A's top, whose misses it shares. Its whole run has
+not been made, and release 1.0 is not named.
 
 ## Using the repository
 
@@ -197,7 +203,7 @@ signed off. `make model` also needs Rumur (`apt-get install rumur`).
 | `make report-LEVEL` | The final report with its closure stage and the GDS again, on the routed database. |
 | `make eco-LEVEL` | An ECO round on a routed partition (`flow/scripts/eco_route.tcl`): slew, port buffers, setup and hold repaired, written as the variant `eco` beside `base`. By default only the changed nets are routed again; with `ECO_REROUTE=all` the whole block is. The Makefile sets each partition's round (the slice's eco-11, the scoreboard's eco-10), whose variant is its layout of record (`flow/layout_variants`). |
 | `make signoff` | Every level to GDS and a whole `signoff run`, partitions first (each through its ECO round), then the project's own checks (`scripts/project_checks.sh`): outline and clock targets, SLVT share, scan shift through every chain, the four-state run, flat timing and the shared IR-drop budget. |
-| `make views` | The top's hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/views`. |
+| `make views` | The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF from the one extraction, copied for each corner, SDC per mode) of both revisions at every level in `build/views/REVISION/LEVEL`, from the layouts of record. |
 | `make model` | Both Murphi models, about five minutes. |
 | `make bench-wrap` | The sequence-wrap bench run alone. |
 | `make targets-LEVEL`, `flat-timing`, `ir-budget`, `scan-shift-LEVEL`, `fourstate` | Single project checks (`runs/targets-check.rst`, `runs/flat-timing.rst`, `runs/scan-shift-check.rst`, `runs/fourstate-check.rst`). |
