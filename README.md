@@ -11,7 +11,7 @@ Software programs the surface descriptors over APB. The design is built in
 ASAP7 for 1.125 GHz (888 ps), with four hardened `dts_slice` partitions, one
 hardened `dts_scoreboard` and the top `osmanthus_dts`, and 26 SRAM macros.
 
-![The routed top (final-2): the scoreboard in the north-west corner, the four slices along the south edge, and the top's own logic with the micro-TLB in the strip between them and the north edge](runs/osmanthus_dts-6_final.png)
+![The routed top (final-3): the scoreboard in the north-west corner, the four slices along the south edge, and the top's own logic with the micro-TLB in the strip between them and the north edge](runs/osmanthus_dts-6_final.png)
 
 The routed partitions are drawn in `runs/dts_slice-6_final.png` (eco-11) and
 `runs/dts_scoreboard-6_final.png` (the scoreboard's base layout, final-2, from
