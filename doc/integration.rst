@@ -312,28 +312,30 @@ its measured figures, and ``signoff/pending`` names each check that has not
 passed yet with its reason. Both partitions of revision A are signed off. The
 items below are open at the top, in both revisions.
 
-* Timing and the clock tree. The routed top (final-2) misses setup by
-  81.4 ps at SS and hold by 102.4 ps at FF. Timed flat, it misses setup by
-  98.0 ps and hold by 129.5 ps. Its port skew is 102.0 ps against 44.4 ps
-  and its clock slew 65.5 ps against 60 ps on 6 pins. An ECO round on it was
-  stopped unfinished in its route.
-* Electrical limits at final-2: 12 pins over the 320 ps slew limit at SS,
-  and the scan input ``scan_in[24]`` without a port buffer, which the flow's
-  scan stitch now adds.
-* IR drop. Sign-off's check feeds each partition's whole current into the
-  top's grid at one node, and reads 13.88% on ``VSS`` and 13.06% on ``VDD`` at
-  final-2 against 2%. The project's stand-in, with that current spread over
-  each partition and the top's own cells at their workload power, reads
-  3.73% and 3.37%, so the grid over the north strip must still change (*IR
-  drop at the top: the partitions' current*).
-* The outline goals and the top's DRC have not been judged on final-2 yet.
-  LVS and the ``levels`` check pass on it.
+* Timing and the clock tree. The routed top (final-3) misses setup by
+  89.9 ps at SS (184 endpoints) and hold by 16.6 ps at FF (45 endpoints),
+  and one translation output (``tlb_req_vpn[8]``) its budget by 4.1 ps.
+  Timed flat, it misses setup by 198.6 ps on one lane bus bit into slice 0
+  and hold by 22.1 ps. Its port skew is 45.2 ps at SS, 50.1 ps at TT and
+  54.7 ps at FF against 44.4 ps, and its clock slew 62.75 ps against 60 ps
+  on 5 pins. Its ECO round has not run on it.
+* Electrical limits at final-3: 5 pins over the 320 ps slew limit at SS and
+  3 at FF. Every scan input now has a port buffer.
+* IR drop. Sign-off's check now feeds the top's own cells only (36.0 mW) and
+  gives the partitions no current, and reads 3.35% on ``VDD`` and 3.09% on
+  ``VSS`` at final-3 against 2%. The project's stand-in, with the partitions'
+  current spread over their areas as well, reads 3.70% and 3.37%. A denser
+  grid over the foot of the north strip measured 1.61% and 1.53% on the
+  placed top and goes into the next build, so the bump points below may move
+  by a fraction of a micron on ``VSS`` (*IR drop at the top: the partitions'
+  current*).
 * The fakeram macros have no layout, so DRC and LVS see them as their LEF pins
   only.
 
-A routed top of the current flow (final-2) now exists, but ``make views``
-has not been run on it, so neither revision's top views have been written, and revision B's top has not been signed off (``make
-signoff-rev_b-osmanthus_dts``, on ``signoff/osmanthus_dts_rev_b.toml``).
+``make views`` has built both revisions' views at every level on final-3.
+Revision B's top passes its ``frozen`` check against revision A's top and
+shares its timing figures; its whole sign-off run has not been made
+(``make signoff-rev_b-osmanthus_dts``, on ``signoff/osmanthus_dts_rev_b.toml``).
 
 Revision B's slice is signed off on one clean run of ``make
 eco-rev_b-dts_slice``, and its top is open for the reasons above. The README,
@@ -342,5 +344,5 @@ dts_slice* the run behind them.
 
 The top's LEF is written from its own shapes, without the whole-layer
 obstructions of a partition's LEF, so that the reserved M7 bands stay open in
-it. No LEF of a routed top of the current flow has been checked for the bands
-yet. Until one has, take them from `Outline and pins`_.
+it. ``make views`` wrote the LEF of final-3, which has not been checked for
+the bands yet. Until one has, take them from `Outline and pins`_.
