@@ -382,4 +382,37 @@ Still open
   without a wire as routed, so that the round copies obstructions near them
   and checks them, was written but not run, because the clean run passed
   without it.
-- Revision B's top has not been built or signed off.
+- Revision B's top has no whole sign-off run yet (see below).
+
+Revision B's top on final-3
+---------------------------
+
+``make views`` (4 threads) wrote both revisions' views at every level on
+final-3 and built revision B's top from it: final-3's database with the four
+slices on revision B's abstract (``flow/scripts/rev_b_top.tcl``) and final-3's
+GDS with revision B's slice layout in place of revision A's
+(``flow/scripts/replace_block_gds.py``). Its first attempt stopped on the
+script's comparison of the copied slice with revision B's GDS: the flow's
+merge of the top holds each shared standard cell and via once per file that
+it read (the kit's and each partition's), so 197 cells carry every shape
+three times, and the comparison counted those copies. The same comparison
+failed for revision A's own slice. It now ignores repeated shapes and passes::
+
+   replace_block_gds: osmanthus_dts places dts_slice 4 times
+   replace_block_gds: dts_slice in the merged layout equals build/views/rev_b/dts_slice/dts_slice.gds
+
+A partial run of its configuration (``--only
+frozen,slack,clocks,electrical,goals``, 17 minutes on 4 cores) gave::
+
+   PASS  frozen       26 of 26 items passed
+   FAIL  electrical   9 of 13 items passed
+   FAIL  slack        28 of 36 items passed
+   FAIL  clocks       11 of 16 items passed
+   figures: period_ns=0.888 setup_slack_ns=-0.089926 hold_slack_ns=-0.016843 eco_cells_touched=0
+
+Its setup, hold, port skew, clock slew and slew figures equal revision A's
+top on final-3, since the top is the same and the slices' views differ only
+inside. The goals other than the ECO's size asked for figures that only a
+whole run measures, and the configuration has no pending rows of its own
+yet, so its misses read FAIL, not OPEN. DRC, LVS, IR and the rest of the
+whole run were not run for revision B's top.
