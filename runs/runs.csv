@@ -125,3 +125,5 @@ grt-11,osmanthus_dts,tree stage with hold repair on global routes (6 threads; 27
 route-7,osmanthus_dts,detailed route of grt-11 (11 threads beside other runs; 51.5 min; peak 24.2 GB; 27646 violations at the first iteration),,,,,,,,0,route-osmanthus_dts.rst
 final-3,osmanthus_dts,final report and GDS of route-7 (threshold swaps only); sign-off timing,,,,-89.9,-3993,-16.6,,0,route-osmanthus_dts.rst
 flat-3,osmanthus_dts,scripts/flat_sta.sh on final-3 with slice eco-11 and scoreboard eco-10 (setup SS; hold FF),,,,-198.6,-37994,-22.1,,,flat-timing.rst
+views-1,osmanthus_dts,make views of both revisions at every level on final-3 (4 threads; about 20 min) with revision B's top built from final-3,,,,,,,,,eco-rev_b-dts_slice.rst
+signoff-rev_b-top-1,osmanthus_dts,partial run of signoff/osmanthus_dts_rev_b.toml (frozen slack clocks electrical goals; 17 min): frozen passes; timing as revision A's top,,,,-89.9,-3994,-16.6,,,eco-rev_b-dts_slice.rst
