@@ -23,12 +23,12 @@ a555cec (`runs/rtl-freeze.rst`). Both partitions are signed off: the whole
 scoreboard's (eco-10) each end in `SIGNOFF PASS`, and their layouts were
 rebuilt from the committed files again for the top of record. The top's
 layout is final-3 (flow of commit 7d516a8), the first top whose hold is
-repaired on global routes before the detailed route. Its whole sign-off run
-passes LVS, routing, the macros' LEFs, gate-level simulation and equivalence,
+repaired on global routes before the detailed route. Its whole sign-off run (65 minutes on 8 cores)
+passes DRC (0 judged markers on 304 of 1,519 windows), LVS, routing, the outline goals, the macros' LEFs, gate-level simulation and equivalence,
 and misses setup by 89.9 ps at SS (184 endpoints), hold by 16.6 ps at FF
 (45 endpoints), port skew by 0.8 ps at SS (45.2 ps against 44.4 ps on 5 port
 registers), clock slew by 2.75 ps at TT on 5 pins, IR drop (3.35% against
-2% with the top's own cells alone) and the slew limit on 5 pins. final-2,
+2% with the top's own cells alone) and the slew limit on 5 pins. Its `levels` check fails because the partitions' layouts, rebuilt from the committed files for this top, have not had whole runs of their own on this machine yet. final-2,
 the layout before it, missed setup by 81.4 ps, hold by 102.4 ps and port
 skew by 57.6 ps. Flat timing reads -198.6 ps (one lane bus bit into slice 0)
 and -22.1 ps. The top's ECO round has not run on final-3.
