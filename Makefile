@@ -157,6 +157,12 @@ eco-dts_scoreboard eco-clock-dts_scoreboard: ECO_CLOCK_SWAPS = clkbuf_leaf_34_cl
 eco-dts_slice: ECO_SETUP_MARGIN = 0
 eco-dts_slice: override NUM_CORES = 8
 
+# The top's round routes the whole block again from the kept guides, on 10
+# threads: the top's changed nets reach across the die, and the route stage's
+# detailed route of the whole top took 51.5 minutes on 11 threads (route-7).
+eco-osmanthus_dts: ECO_REROUTE = all
+eco-osmanthus_dts: override NUM_CORES = 10
+
 # OpenROAD reads its script as it runs, so the round runs a copy of it.
 eco_results = $(BUILD)/$(1)/results/asap7/$(1)/eco
 eco-%: override NUM_CORES = 3

@@ -174,12 +174,15 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``, shared by the top and both
 partitions. Its supply pins are the M9 straps of the top's grid, which run
-north-south over the M8 straps. On both layers each rail has a 1.6 um strap
-every 10.8 um, with 0.8 um between the two rails. The partitions connect to
-the mesh from M6 down to their M5 straps.
+north-south over the M8 straps. On both layers each rail has a 1.7 um strap
+every 5.4 um, with 1.0 um between the two rails. Below them the top has M7
+straps every 19.2 um between the routing bands, M6 straps every 10.8 um with
+one more pair at the foot of the north strip, just above the slices, and M5
+straps every 2.7 um over its own rows. The partitions connect to the mesh from
+M6 down to their M5 straps.
 
 The grid expects flip-chip bumps over the block. Each rail's bumps stand on a
-64.8 um grid, on every sixth M9 strap of that rail, with alternate columns
+64.8 um grid, on every twelfth M9 strap of that rail, with alternate columns
 shifted by half a pitch in height. The two rails are offset from each other by
 about half a pitch in both directions, and each bump has a 16 um pad centred
 on its strap. ``scripts/bump_sources.tcl`` writes these points from the top's

@@ -78,3 +78,10 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/eco_close.tcl
 export ECO_HOLD_MARGIN = 10
 export ECO_VT_MARGIN = 20
 export ECO_SLVT_TARGET = 33
+
+# Slew limit (ps) written on the data input pins of each partition's timing
+# views (abstract.tcl), which the top's repair then meets. 120 ps: a hold
+# buffer behind the pin (HB4xp67 at SS) takes about 40 ps longer at 120 ps
+# than at the 20 ps that the partitions were closed with, and about 100 ps
+# longer at the 356 ps that flat timing found at final-3.
+export VIEW_INPUT_SLEW = 120

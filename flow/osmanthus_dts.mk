@@ -73,8 +73,21 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_s
 # makes about 800 groups of 18 registers (median) from 129 gates.
 export CTS_GATE_SPLIT = 32 40
 
-# Partition clock trunk (cts_attach.tcl): a buffer at most this far apart (um)
+# Partition clock trunk (cts_attach.tcl): a buffer at most this far apart (um).
+# At 75 um (tree trials treeB and treeE) the partitions' registers sat closer
+# to the top's at the first global route (611.5 to 682.7 ps around 649.9 ps,
+# against 578.8 to 674.8 ps around 600.7 ps at 150 um in trial treeC), but the
+# whole tree came about 45 ps later and the top's registers spread wider
+# (86.2 against 72.2 ps), so the trunk keeps 150 um.
 export CTS_TRUNK_SPACING = 150
+
+# Wide tree nets split in two (cts_attach.tcl): nets with at least
+# CTS_SPLIT_SINKS buffer loads over more than CTS_SPLIT_SPAN um (width plus
+# height). On the same placement the split took the top's register spread at
+# first global route from 99.6 to 72.2 ps and the worst clock slew at TT from
+# 81.4 to 71.9 ps (trial treeC against the flow's own tree).
+export CTS_SPLIT_SPAN = 80
+export CTS_SPLIT_SINKS = 5
 
 # Slew and capacitance repaired once more after the tree, with margins. At
 # final-1, 533 pins were over the 320 ps slew limit at SS; the worst, a

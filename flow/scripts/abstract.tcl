@@ -79,6 +79,40 @@ if {!$built} {
   close $channel
 }
 
+# Give every data input pin a slew limit. The written view has none, and its
+# setup and hold constraints are scalars taken at the slew that the block was
+# closed with (its inputs driven by a BUFx2, about 20 to 40 ps), so the top's
+# repair and timing saw nothing at a slow edge while the first cell behind the
+# pin slowed down: at final-3, 1,133 of 3,567 partition input pins saw more than
+# 200 ps at SS (up to 569 ps on slice 0's lb_data[87]), and flat timing missed
+# by 198.6 ps on a lane-bus input at 356 ps, whose hold buffer (HB4xp67) takes
+# about 100 ps longer there than at 20 ps. VIEW_INPUT_SLEW (ps) is the limit.
+if {[info exists ::env(VIEW_INPUT_SLEW)] && $::env(VIEW_INPUT_SLEW) ne ""} {
+  set clock_ports [get_ports -quiet {clk pclk}]
+  set clock_names [lmap port $clock_ports { get_full_name $port }]
+  set channel [open $view]
+  set text [read $channel]
+  close $channel
+  set limited 0
+  set out ""
+  set start 0
+  while {[regexp -indices -start $start {pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*input\s*;} $text match name]} {
+    set pin [string range $text [lindex $name 0] [lindex $name 1]]
+    append out [string range $text $start [lindex $match 1]]
+    if {$pin ni $clock_names} {
+      append out "\n      max_transition : $::env(VIEW_INPUT_SLEW);"
+      incr limited
+    }
+    set start [expr {[lindex $match 1] + 1}]
+  }
+  append out [string range $text $start end]
+  if {$limited == 0} { error "abstract: no input pin found in $view" }
+  set channel [open $view w]
+  puts -nonewline $channel $out
+  close $channel
+  puts "abstract: $limited input pins limited to $::env(VIEW_INPUT_SLEW) ps of slew"
+}
+
 replace_if_changed $view $final_view
 
 # Obstruct whole layers in a partition. The top keeps its shapes, so that the

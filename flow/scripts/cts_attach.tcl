@@ -32,6 +32,88 @@ proc net_driver {net} {
   return ""
 }
 
+# Split the tree's wide branches
+#
+# The tree builder's last H-tree level drove 7 to 9 leaf buffers over boxes of
+# up to 129 by 29 and 95 by 89 um, which reached their leaves at 111 to 234 ps
+# of slew on global routes (grt-11), and the late registers of the port-skew
+# check hang below them. Each internal tree net with at least CTS_SPLIT_SINKS
+# loads, all of them buffers, over more than CTS_SPLIT_SPAN um (width plus
+# height) gets a second driver, a copy of its own, fed from the same parent
+# net; the loads are halved along the box's longer side, and each driver moves
+# halfway towards the middle of its half. One pass, so that the levels stay as
+# built. Two variants were tried on the same placement and judged at the first
+# global route: a second pass on the halves with the cut at the widest gap
+# between loads moved one driver 53 um west, its parent net then reached its
+# loads at 177 ps, and the top's registers spread over 131.1 ps against 72.2
+# ps with this one (trials treeE and treeC).
+proc split_branch {net min_sinks max_span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set driver ""
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  if {$driver eq "" || [llength $points] < $min_sinks || [llength [$net getBTerms]]} { return 0 }
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $max_span * $dbu} { return 0 }
+  set parent ""
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set parent [$input getNet] }
+  }
+  if {$parent eq ""} { return 0 }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  lassign [$inst getLocation] origin_x origin_y
+  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+  set copy_net [odb::dbNet_create $block [$net getName]_split]
+  $copy_net setSigType CLOCK
+  foreach term [$copy getITerms] {
+    if {[$term isInputSignal]} { $term connect $parent }
+    if {[$term isOutputSignal]} { $term connect $copy_net }
+  }
+  foreach {buffer part} [list $inst [lrange $sorted 0 [expr {$half - 1}]] $copy [lrange $sorted $half end]] {
+    set mid_x [expr {[tcl::mathop::+ {*}[lmap point $part { lindex $point 1 }]] / double([llength $part])}]
+    set mid_y [expr {[tcl::mathop::+ {*}[lmap point $part { lindex $point 2 }]] / double([llength $part])}]
+    $buffer setLocation [expr {round(($origin_x + $mid_x) / 2)}] [expr {round(($origin_y + $mid_y) / 2)}]
+    $buffer setPlacementStatus PLACED
+    if {$buffer eq $copy} {
+      foreach point $part {
+        set sink [lindex $point 0]
+        $sink disconnect
+        $sink connect $copy_net
+      }
+    }
+  }
+  puts [format "cts_attach: %s split, %d loads over %.1f by %.1f um" [$net getName] [llength $points] \
+    [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
+  return 1
+}
+
+if {[info exists ::env(CTS_SPLIT_SPAN)] && $::env(CTS_SPLIT_SPAN) ne ""} {
+  set wide {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} { lappend wide $net }
+  }
+  set split 0
+  foreach net $wide {
+    incr split [split_branch $net $::env(CTS_SPLIT_SINKS) $::env(CTS_SPLIT_SPAN)]
+  }
+  puts "cts_attach: $split wide tree nets split"
+}
+
 # Hang each SRAM clock pin on the register tree next to its nearest leaf
 # buffer. A leaf more than 20 um away gets a sibling buffer at the macro pin
 # instead, because a long leaf wire made the regfile clock 85 ps late at FF
