@@ -87,7 +87,10 @@ if {!$built} {
 # 200 ps at SS (up to 569 ps on slice 0's lb_data[87]), and flat timing missed
 # by 198.6 ps on a lane-bus input at 356 ps, whose hold buffer (HB4xp67) takes
 # about 100 ps longer there than at 20 ps. VIEW_INPUT_SLEW (ps) is the limit.
-if {[info exists ::env(VIEW_INPUT_SLEW)] && $::env(VIEW_INPUT_SLEW) ne ""} {
+# Only the views of routed blocks carry it: the early views serve the top's
+# placement, whose wires are estimates, and the top's tree stage, global-route
+# repair and ECO round read the final views.
+if {$stage eq "6_final" && [info exists ::env(VIEW_INPUT_SLEW)] && $::env(VIEW_INPUT_SLEW) ne ""} {
   set clock_ports [get_ports -quiet {clk pclk}]
   set clock_names [lmap port $clock_ports { get_full_name $port }]
   set channel [open $view]
