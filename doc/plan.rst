@@ -627,13 +627,17 @@ west edge, where it stood before, slice 3's pin was about 430 um away.
        drop, so that the port's buffer and the drop are common to every path.
        Clock gates with more than 32 registers, or registers wider than
        40 um (width plus height), get a copy for each such group, placed at
-       its middle, so each copy drives a compact local tree.
+       its middle, so each copy drives a compact local tree. A tree net with
+       five or more buffer loads over more than 80 um (width plus height)
+       gets a second driver from the same parent, each driving half of the
+       loads from halfway to their middle, which keeps the levels as built.
    * - Line-up
      - Delay buffers between the drop and the register tree bring the top's
        registers' mean to the partitions' registers, at SS on placement
-       estimates. After the first global route, the balance step moves whole
-       branches (``clock_balance.tcl``): a late branch loses single-load delay
-       buffers, an early one gets BUFx24 stages ahead of it.
+       estimates. A balance step after the first global route
+       (``clock_balance.tcl``, which moves whole branches) is in the flow but
+       off, since on cts-7's routes it took setup at SS from -404.2 to
+       -577.6 ps.
 
 Without its delay buffers the register tree reaches the registers about 400 ps
 after the port at SS on placement estimates, so the partitions' trunk, not the

@@ -127,3 +127,5 @@ final-3,osmanthus_dts,final report and GDS of route-7 (threshold swaps only); si
 flat-3,osmanthus_dts,scripts/flat_sta.sh on final-3 with slice eco-11 and scoreboard eco-10 (setup SS; hold FF),,,,-198.6,-37994,-22.1,,,flat-timing.rst
 views-1,osmanthus_dts,make views of both revisions at every level on final-3 (4 threads; about 20 min) with revision B's top built from final-3,,,,,,,,,eco-rev_b-dts_slice.rst
 signoff-rev_b-top-1,osmanthus_dts,partial run of signoff/osmanthus_dts_rev_b.toml (frozen slack clocks electrical goals; 17 min): frozen passes; timing as revision A's top,,,,-89.9,-3994,-16.6,,,eco-rev_b-dts_slice.rst
+tree-trials-13,osmanthus_dts,tree trials on the new grid's placement at the first global route (4 threads; targets.sh at SS/TT): flow's tree spread 99.6 ps; treeB (trunk 75 um + split) 86.2 ps; treeC (split) 72.2 ps; treeE (trunk 75 um + two-pass split at the widest gap) 131.1 ps,,,,,,,,,route-osmanthus_dts.rst
+grt-12,osmanthus_dts,tree stage with the new grid + split tree + 120 ps view input slew limits (8 threads; 41 min); 476 hold buffers; the stage route's global route (1067709 um); timing on its routes at the end of the repairs,,,,-40.4,-422,-30.6,0,,route-osmanthus_dts.rst

@@ -57,28 +57,29 @@ proc split_branch {net min_sinks max_span} {
       set driver $iterm
       continue
     }
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+    if {![regexp $::split_loads [[[$iterm getInst] getMaster] getName]]} { return {} }
     lassign [$iterm getAvgXY] found x y
     lappend points [list $iterm $x $y]
   }
-  if {$driver eq "" || [llength $points] < $min_sinks || [llength [$net getBTerms]]} { return 0 }
+  if {$driver eq "" || [llength $points] < $min_sinks || [llength [$net getBTerms]]} { return {} }
   set inst [$driver getInst]
-  if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+  if {![string match BUF* [[$inst getMaster] getName]]} { return {} }
   set xs [lmap point $points { lindex $point 1 }]
   set ys [lmap point $points { lindex $point 2 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $max_span * $dbu} { return 0 }
+  if {$width + $height <= $max_span * $dbu} { return {} }
   set parent ""
   foreach input [$inst getITerms] {
     if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set parent [$input getNet] }
   }
-  if {$parent eq ""} { return 0 }
+  if {$parent eq ""} { return {} }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
   set half [expr {[llength $sorted] / 2}]
   lassign [$inst getLocation] origin_x origin_y
-  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
-  set copy_net [odb::dbNet_create $block [$net getName]_split]
+  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split[expr {$::split_count ? $::split_count : ""}]]
+  set copy_net [odb::dbNet_create $block [$net getName]_split[expr {$::split_count ? $::split_count : ""}]]
+  if {$::split_passes > 1} { incr ::split_count }
   $copy_net setSigType CLOCK
   foreach term [$copy getITerms] {
     if {[$term isInputSignal]} { $term connect $parent }
@@ -99,7 +100,7 @@ proc split_branch {net min_sinks max_span} {
   }
   puts [format "cts_attach: %s split, %d loads over %.1f by %.1f um" [$net getName] [llength $points] \
     [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
-  return 1
+  return [list $net $copy_net]
 }
 
 if {[info exists ::env(CTS_SPLIT_SPAN)] && $::env(CTS_SPLIT_SPAN) ne ""} {
@@ -107,9 +108,22 @@ if {[info exists ::env(CTS_SPLIT_SPAN)] && $::env(CTS_SPLIT_SPAN) ne ""} {
   foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} { lappend wide $net }
   }
+  # CTS_SPLIT_PASSES above 1 splits the halves again where they are still
+  # wide, and counts the builder's dummy loads (inverters) among the loads
+  set ::split_passes [expr {[info exists ::env(CTS_SPLIT_PASSES)] && $::env(CTS_SPLIT_PASSES) ne "" ? $::env(CTS_SPLIT_PASSES) : 1}]
+  set ::split_loads [expr {$::split_passes > 1 ? {^(BUF|INV|CKINV)} : {^BUF}}]
+  set ::split_count 0
   set split 0
-  foreach net $wide {
-    incr split [split_branch $net $::env(CTS_SPLIT_SINKS) $::env(CTS_SPLIT_SPAN)]
+  for {set pass 1} {$pass <= $::split_passes} {incr pass} {
+    set halves {}
+    foreach net $wide {
+      set pair [split_branch $net $::env(CTS_SPLIT_SINKS) $::env(CTS_SPLIT_SPAN)]
+      if {[llength $pair]} {
+        incr split
+        lappend halves {*}$pair
+      }
+    }
+    set wide $halves
   }
   puts "cts_attach: $split wide tree nets split"
 }
