@@ -7,15 +7,17 @@ design = "design.json"
 # the default time-outs
 patience = 3
 
-# Layouts of record of the partitions, as in flow/layout_variants
+# Layouts of record of the partitions, as in flow/layout_variants, and the
+# top's result folder (-D top=NAME judges another variant's layout)
 [vars]
 slice = "eco"
 scoreboard = "eco"
+top = "base"
 
 [files]
-synth = "build/flow/osmanthus_dts/results/asap7/osmanthus_dts/base/1_2_yosys.v"
-odb = "build/flow/osmanthus_dts/results/asap7/osmanthus_dts/base/6_final.odb"
-gds = "build/flow/osmanthus_dts/results/asap7/osmanthus_dts/base/6_final.gds"
+synth = "build/flow/osmanthus_dts/results/asap7/osmanthus_dts/$top/1_2_yosys.v"
+odb = "build/flow/osmanthus_dts/results/asap7/osmanthus_dts/$top/6_final.odb"
+gds = "build/flow/osmanthus_dts/results/asap7/osmanthus_dts/$top/6_final.gds"
 
 # Ports that the specification's budgets leave out
 
