@@ -20,18 +20,34 @@ which eco-10 differs by seven added cells and its rerouted wires).
 The design is **not signed off** as a whole. The RTL is frozen at commit
 a555cec (`runs/rtl-freeze.rst`). Both partitions are signed off: the whole
 `signoff run` of the slice's layout of record (eco-11) and of the
-scoreboard's (eco-10) each end in `SIGNOFF PASS`, and their layouts were
-rebuilt from the committed files again for the top of record. The top's
-layout is final-3 (flow of commit 7d516a8), the first top whose hold is
-repaired on global routes before the detailed route. Its whole sign-off run (65 minutes on 8 cores)
-passes DRC (0 judged markers on 304 of 1,519 windows), LVS, routing, the outline goals, the macros' LEFs, gate-level simulation and equivalence,
-and misses setup by 89.9 ps at SS (184 endpoints), hold by 16.6 ps at FF
-(45 endpoints), port skew by 0.8 ps at SS (45.2 ps against 44.4 ps on 5 port
-registers), clock slew by 2.75 ps at TT on 5 pins, IR drop (3.35% against
-2% with the top's own cells alone) and the slew limit on 5 pins. Its `levels` check fails because the partitions' layouts, rebuilt from the committed files for this top, have not had whole runs of their own on this machine yet. final-2,
-the layout before it, missed setup by 81.4 ps, hold by 102.4 ps and port
-skew by 57.6 ps. Flat timing reads -198.6 ps (one lane bus bit into slice 0)
-and -22.1 ps. The top's ECO round has not run on final-3.
+scoreboard's (eco-10), rebuilt from the committed files, each end in
+`SIGNOFF PASS` (28 passed, run again on this machine on the flow of commit
+653785b). The top's layout of record is final-3 (flow of commit 7d516a8).
+Its whole sign-off run (65 minutes on 8 cores) passes DRC (0 judged markers
+on 304 of 1,519 windows), LVS, routing, the outline goals, the macros' LEFs,
+gate-level simulation and equivalence, and misses setup by 89.9 ps at SS
+(184 endpoints), hold by 16.6 ps at FF (45 endpoints), port skew by 0.8 ps at
+SS (45.2 ps against 44.4 ps on 5 port registers), clock slew by 2.75 ps at
+TT on 5 pins, IR drop (3.35% against 2% with the top's own cells alone) and
+the slew limit on 5 pins. Its `levels` check, which failed in that run
+because the rebuilt partitions had no whole runs yet, passes now that they
+have (`signoff run --only levels -D top=final3`). Flat timing reads -198.6 ps
+(one lane bus bit into slice 0) and -22.1 ps.
+
+The committed flow has moved on from final-3's, each change with its cause
+and trial in `runs/route-osmanthus_dts.rst` ("Thirteenth build"): the power
+grid of the IR trials (1.61% and 1.53% on the placed top), split wide
+branches of the top's register tree (register spread at the first global
+route 72.2 ps against 99.6 ps on the same placement), and a 120 ps slew limit
+on the data inputs of the partitions' timing views, which the top's repairs
+now meet (at final-3, 1,133 partition input pins saw more than 200 ps at SS,
+which neither the top's repair nor its timing saw and which caused the flat
+timing miss). The top built on it (grt-12) ends its tree stage at -40.4 ps of
+setup and -30.6 ps of hold on global routes (grt-11: -41.6 and -74.8 ps); its
+detailed route had not ended when this was written (see "What is closed and
+what is open"), so it has no final report or sign-off run yet. Because the
+partitions' views now carry the input limit, a new sign-off run of final-3
+would judge its partition input pins against it; that run was not made.
 
 Revision B, the late change to the slice's bank-pair arbiter, is specified,
 tested at the ports and through probes on both revisions, and built as a
@@ -100,29 +116,35 @@ are final-3's, from its whole run):
   16.6 ps at FF (45 endpoints, where a hold buffer would break setup). One
   translation output misses its budget by 4.1 ps. Flat timing reads
   -198.6 ps, from one lane bus bit whose last top wire reaches slice 0's
-  pin at 356 ps of slew, and -22.1 ps for hold. The top's ECO round
-  (`make eco-osmanthus_dts`: port buffers, slew, setup and hold repair on
-  the extracted parasitics, then the changed nets routed again) has not run
-  on final-3; on final-2 it reached setup -45.3 ps and hold -51.5 ps before
-  its route, which was stopped unfinished after 95 minutes on 3 threads.
+  pin at 356 ps of slew, and -22.1 ps for hold; the views' input slew limit
+  in the committed flow addresses its cause and is not yet signed off. The
+  top's ECO round (`make eco-osmanthus_dts`, now the whole block routed again
+  on 10 threads) has not run on final-3 or on the thirteenth build.
 - The top's clock tree. Port skew is 45.2 ps at SS, 50.1 ps at TT and
   54.7 ps at FF against 44.4 ps (5 to 9 port registers over), and clock
-  slew 62.75 ps at TT on 5 pins. The targets script fails the spread of the
-  top's registers (97.5 ps) and their insertion (598.0 ps against 550 ps).
-  The late registers hang below the register tree's third level, whose
-  branches reach their leaf buffers at 111 to 234 ps of slew on global
-  routes, and the partitions' trunk, with buffers up to 150 um apart, lets
-  the partitions' clock pins drift about 80 ps apart between the tree and
-  the routes (`runs/route-osmanthus_dts.rst`, "Twelfth build").
+  slew 62.75 ps at TT on 5 pins (final-3). The targets script fails the
+  spread of the top's registers (97.5 ps) and their insertion (598.0 ps
+  against 550 ps). The split of wide tree nets narrowed the spread at the
+  first global route but not through the repairs and the second route of
+  grt-12 (105.9 ps, clock slew 98.1 ps at TT on global routes), where the
+  partitions' trunk, with buffers up to 150 um apart, reaches its first
+  trunk buffers at 228 to 269 ps of slew. A 75 um trunk cut those slews
+  below 90 ps but made the whole tree about 45 ps later; closer buffers on
+  the junction's two long segments only are the next trial
+  (`runs/route-osmanthus_dts.rst`, "Thirteenth build").
 - The top's electrical limits: 5 pins over the 320 ps slew limit at SS
-  (worst 344.6 ps) and 3 at FF.
-- The top's IR drop: 3.35% on VDD and 3.09% on VSS against 2%, with the
-  top's own cells alone. The stand-in (`scripts/ir_spread.tcl`), which adds
-  the partitions' current spread over their areas, reads 3.70% and 3.37%,
-  worst at the foot of the north strip above slice 2. A grid with M8 and M9
-  every 5.4 um, an M6 pair at the strip's foot and M5 every 2.7 um measured
-  1.61% and 1.53% on the placed top, with no overflow at global route
-  (`runs/ir-top.rst`); it goes into the next build.
+  (worst 344.6 ps) and 3 at FF (final-3).
+- The top's IR drop: 3.35% on VDD and 3.09% on VSS against 2% on final-3,
+  with the top's own cells alone; the stand-in (`scripts/ir_spread.tcl`),
+  which adds the partitions' current spread over their areas, reads 3.70%
+  and 3.37%. The grid that measured 1.61% and 1.53% on the placed top
+  (`runs/ir-top.rst`) is in the committed flow (commit d3c2fa3) and built
+  into the thirteenth build, which has not yet been judged.
+- The thirteenth build's detailed route. At its 16th iteration it held 7
+  violations (5 shorts with the supply rails and between signals on M2 to M4
+  above the slices around x = 343 to 348 um, y = 229 to 234 um, where the
+  lane bus band meets the denser M5 straps and the new M6 pair) and had not
+  converged when this was written.
 - The IR budget (`scripts/ir_budget.py`), not yet summed on final-3.
 - The divider does two non-restoring iterations a cycle, not the planned four,
   which missed 888 ps at SS. It skips the leading iterations that the operand
