@@ -315,27 +315,29 @@ its measured figures, and ``signoff/pending`` names each check that has not
 passed yet with its reason. Both partitions of revision A are signed off. The
 items below are open at the top, in both revisions.
 
-* Timing and the clock tree. The routed top (final-3) misses setup by
-  89.9 ps at SS (184 endpoints) and hold by 16.6 ps at FF (45 endpoints),
-  and one translation output (``tlb_req_vpn[8]``) its budget by 4.1 ps.
-  Timed flat, it misses setup by 198.6 ps on one lane bus bit into slice 0
-  and hold by 22.1 ps. Its port skew is 45.2 ps at SS, 50.1 ps at TT and
-  54.7 ps at FF against 44.4 ps, and its clock slew 62.75 ps against 60 ps
-  on 5 pins. Its ECO round has not run on it.
-* Electrical limits at final-3: 5 pins over the 320 ps slew limit at SS and
-  3 at FF. Every scan input now has a port buffer.
-* IR drop. Sign-off's check now feeds the top's own cells only (36.0 mW) and
-  gives the partitions no current, and reads 3.35% on ``VDD`` and 3.09% on
-  ``VSS`` at final-3 against 2%. The project's stand-in, with the partitions'
-  current spread over their areas as well, reads 3.70% and 3.37%. A denser
-  grid over the foot of the north strip measured 1.61% and 1.53% on the
-  placed top and goes into the next build, so the bump points below may move
-  by a fraction of a micron on ``VSS`` (*IR drop at the top: the partitions'
+* Timing and the clock tree. The routed top (final-4) misses setup by
+  110.1 ps at SS (176 endpoints) and hold by 48.2 ps at FF (67 endpoints),
+  and three translation outputs (``tlb_req_vpn``) their budget by up to
+  50.7 ps. Timed flat, it misses setup by 143.7 ps on one lane bus bit into
+  slice 0 and hold by 67.6 ps from slice 0's fence outputs. Its port skew is
+  57.7 ps at SS, 60.6 ps at TT and 63.1 ps at FF against 44.4 ps, and its
+  clock slew 64.9 ps against 60 ps on 9 pins. Its ECO round has not reached
+  a routed database.
+* Electrical limits at final-4: 21 pins over the 320 ps slew limit at SS, 9
+  at TT and 10 at FF. The partitions' timing views now carry a 120 ps slew
+  limit on their data inputs; hold your nets into a partition within it, since
+  the views' setup and hold constraints are taken at a fast edge.
+* IR drop. Sign-off's check feeds each partition's current into the top's
+  grid at one node near its centre and reads 11.58% on ``VDD`` and 11.64% on
+  ``VSS`` at final-4. The project's stand-in, with each partition's current
+  spread over its straps, reads 1.51% and 1.41% against the top's 2% on the
+  denser grid described above (*IR drop at the top: the partitions'
   current*).
 * The fakeram macros have no layout, so DRC and LVS see them as their LEF pins
   only.
 
-``make views`` has built both revisions' views at every level on final-3.
+``make views`` has built both revisions' views at every level on final-3,
+not yet on final-4.
 Revision B's top passes its ``frozen`` check against revision A's top and
 shares its timing figures; its whole sign-off run has not been made
 (``make signoff-rev_b-osmanthus_dts``, on ``signoff/osmanthus_dts_rev_b.toml``).

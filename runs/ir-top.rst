@@ -194,3 +194,33 @@ by 4.2% under the denser via stacks, and the wire grew from 964,909 um to
 
    committed grid   Total  11892300  1462383  12.30%  0 / 0 / 0
    grid C, M5 2.7   Total  11667066  1470844  12.61%  0 / 0 / 0
+
+The new grid on the routed top (final-4)
+----------------------------------------
+
+The grid of the trials above (M5 every 2.7 um, an M6 pair at the north
+strip's foot, M8 and M9 every 5.4 um at 1.7 um with 1.0 um between the rails)
+went into the flow at commit d3c2fa3 and into the top's thirteenth build.
+Sign-off's ``ir`` check on final-4 now has the partitions' whole runs of
+this session to take their power from (47.68 mW a slice, 14.48 mW for the
+scoreboard), and feeds each partition's current at one node again::
+
+   fail drop/VDD: 11.582 % (at most 2), 81.1 mV at u_slice3 (437.256, 115.29)
+   fail drop/VSS: 11.635 % (at most 2), 81.4 mV at u_slice3 (437.064, 115.29)
+   Total power      : 2.42e-01 W
+
+``scripts/ir_spread.tcl`` on final-4 with the run's instance power (2 threads
+each, about 5 minutes)::
+
+   ir_spread: model node, 242.3 mW in all, 74124 of the top's own cells
+   ir_spread: VDD worst drop 82.00 mV, 11.71% of 0.70 V, u_slice3 at (437.2560, 115.2900)
+   ir_spread: VSS worst drop 81.79 mV, 11.68% of 0.70 V, u_slice3 at (437.0640, 115.2900)
+
+   ir_spread: model spread, 242.3 mW in all, 74124 of the top's own cells
+   ir_spread: VDD worst drop 10.60 mV, 1.51% of 0.70 V, clkbuf_0_g_lane\[1\].u_lane_bus\/_366__region15 at (336.7440, 237.3300)
+   ir_spread: VSS worst drop 9.87 mV, 1.41% of 0.70 V, wire17810 at (340.8480, 233.8200)
+
+The node model reproduces the check's figure and place on the same grid, so
+the row is a ``tool:`` row again, and the stand-in reads 1.51% and 1.41%
+against the top's 2% (final-3 on the former grid: 3.70% and 3.37%). The
+worst point is now in the lane bus band above slice 2, at the strip's foot.

@@ -129,3 +129,7 @@ views-1,osmanthus_dts,make views of both revisions at every level on final-3 (4 
 signoff-rev_b-top-1,osmanthus_dts,partial run of signoff/osmanthus_dts_rev_b.toml (frozen slack clocks electrical goals; 17 min): frozen passes; timing as revision A's top,,,,-89.9,-3994,-16.6,,,eco-rev_b-dts_slice.rst
 tree-trials-13,osmanthus_dts,tree trials on the new grid's placement at the first global route (4 threads; targets.sh at SS/TT): flow's tree spread 99.6 ps; treeB (trunk 75 um + split) 86.2 ps; treeC (split) 72.2 ps; treeE (trunk 75 um + two-pass split at the widest gap) 131.1 ps,,,,,,,,,route-osmanthus_dts.rst
 grt-12,osmanthus_dts,tree stage with the new grid + split tree + 120 ps view input slew limits (8 threads; 41 min); 476 hold buffers; the stage route's global route (1067709 um); timing on its routes at the end of the repairs,,,,-40.4,-422,-30.6,0,,route-osmanthus_dts.rst
+route-8,osmanthus_dts,detailed route of grt-12 (11 threads beside trials and CI; 1 h 45 min; 29 iterations; peak 25.6 GB; 38354 violations at the first iteration),,,,,,,,0,route-osmanthus_dts.rst
+final-4,osmanthus_dts,final report and GDS of route-8 (threshold swaps only; 11 min on 12 threads); flow timing at the closure script's start,,,,-110.1,,-48.2,,0,route-osmanthus_dts.rst
+flat-4,osmanthus_dts,scripts/flat_sta.sh on final-4 with slice eco-11 and scoreboard eco-10 (setup SS; hold FF),,,,-143.7,-25774,-67.6,,,route-osmanthus_dts.rst
+eco-2,osmanthus_dts,ECO round on final-4 (lowest priority beside the sign-off run): 156 port buffers; 477 cells added; 337 resized; edits reached setup -92.2 ps and hold -0.1 ps on the extraction; whole-block route stopped in its first iteration to free the cores for the sign-off run,,,,-92.2,,-0.1,,,route-osmanthus_dts.rst

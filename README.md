@@ -11,7 +11,7 @@ Software programs the surface descriptors over APB. The design is built in
 ASAP7 for 1.125 GHz (888 ps), with four hardened `dts_slice` partitions, one
 hardened `dts_scoreboard` and the top `osmanthus_dts`, and 26 SRAM macros.
 
-![The routed top (final-3): the scoreboard in the north-west corner, the four slices along the south edge, and the top's own logic with the micro-TLB in the strip between them and the north edge](runs/osmanthus_dts-6_final.png)
+![The routed top (final-4): the scoreboard in the north-west corner, the four slices along the south edge, and the top's own logic with the micro-TLB in the strip between them and the north edge](runs/osmanthus_dts-6_final.png)
 
 The routed partitions are drawn in `runs/dts_slice-6_final.png` (eco-11) and
 `runs/dts_scoreboard-6_final.png` (the scoreboard's base layout, final-2, from
@@ -22,32 +22,26 @@ a555cec (`runs/rtl-freeze.rst`). Both partitions are signed off: the whole
 `signoff run` of the slice's layout of record (eco-11) and of the
 scoreboard's (eco-10), rebuilt from the committed files, each end in
 `SIGNOFF PASS` (28 passed, run again on this machine on the flow of commit
-653785b). The top's layout of record is final-3 (flow of commit 7d516a8).
-Its whole sign-off run (65 minutes on 8 cores) passes DRC (0 judged markers
-on 304 of 1,519 windows), LVS, routing, the outline goals, the macros' LEFs,
-gate-level simulation and equivalence, and misses setup by 89.9 ps at SS
-(184 endpoints), hold by 16.6 ps at FF (45 endpoints), port skew by 0.8 ps at
-SS (45.2 ps against 44.4 ps on 5 port registers), clock slew by 2.75 ps at
-TT on 5 pins, IR drop (3.35% against 2% with the top's own cells alone) and
-the slew limit on 5 pins. Its `levels` check, which failed in that run
-because the rebuilt partitions had no whole runs yet, passes now that they
-have (`signoff run --only levels -D top=final3`). Flat timing reads -198.6 ps
-(one lane bus bit into slice 0) and -22.1 ps.
+653785b).
 
-The committed flow has moved on from final-3's, each change with its cause
-and trial in `runs/route-osmanthus_dts.rst` ("Thirteenth build"): the power
-grid of the IR trials (1.61% and 1.53% on the placed top), split wide
-branches of the top's register tree (register spread at the first global
-route 72.2 ps against 99.6 ps on the same placement), and a 120 ps slew limit
-on the data inputs of the partitions' timing views, which the top's repairs
-now meet (at final-3, 1,133 partition input pins saw more than 200 ps at SS,
-which neither the top's repair nor its timing saw and which caused the flat
-timing miss). The top built on it (grt-12) ends its tree stage at -40.4 ps of
-setup and -30.6 ps of hold on global routes (grt-11: -41.6 and -74.8 ps); its
-detailed route had not ended when this was written (see "What is closed and
-what is open"), so it has no final report or sign-off run yet. Because the
-partitions' views now carry the input limit, a new sign-off run of final-3
-would judge its partition input pins against it; that run was not made.
+The top's layout of record is final-4, built on the flow of commit 95540b4
+with a denser power grid, split wide branches in its register tree and a
+120 ps slew limit on the partitions' view inputs (`runs/route-osmanthus_dts.rst`,
+"Thirteenth build"). Its whole sign-off run passes LVS, routing, the
+macros' LEFs, gate-level simulation, equivalence, power and the constraint
+checks; DRC had not finished when this was written (see below). It misses
+setup by 110.1 ps at SS (176 endpoints, a lane divider), hold by 48.2 ps at
+FF (67 endpoints, slice 0's fence outputs into the top), an output budget
+by 50.7 ps, port skew (57.7 ps against 44.4 ps on 4 port registers), clock
+slew at TT (64.9 ps on 9 pins) and the slew limit on 21 pins. Its IR check
+reads 11.6% because the check feeds each partition's current at one node
+(a `tool:` row); the project's stand-in, with the partitions' current spread
+over their straps, reads 1.51% and 1.41% against 2%. final-3, the top before
+it (flow of commit 7d516a8), missed setup by 89.9 ps, hold by 16.6 ps and
+port skew by 0.8 ps, so the thirteenth build's changes gave the grid its
+margin and the flat setup 55 ps, but lost on the top's own timing and
+clock (below). Flat timing reads -143.7 ps and -67.6 ps (final-3: -198.6 ps
+and -22.1 ps). The top's ECO round has not yet routed a database.
 
 Revision B, the late change to the slice's bank-pair arbiter, is specified,
 tested at the ports and through probes on both revisions, and built as a
@@ -64,30 +58,30 @@ built on the flow of commit 271f4c3 with the ECO settings and sign-off
 configuration of commit 9858c8b, and repeated by eco-11b and eco-10c, rebuilt
 on the same partition flow and signed off against the limits of commit
 11407a9. grt-6 is built on the flow of commit 271f4c3 and grt-7 on that of
-commit 2df9a5f. The top's figures come from grt-11, route-7 and final-3, on the flow of
-commit 7d516a8, and its sign-off figures from the whole run made on that
-commit; final-2's (flow of commit c6907ce) are given where they compare. Every
+commit 2df9a5f. The top's figures come from grt-12, route-8 and final-4, on the flow of
+commit 95540b4, and its sign-off figures from the whole run made on that
+commit; final-3's (flow of commit 7d516a8) are given where they compare. Every
 figure that involves the SRAM macros rests on their typical-only Liberty
 views, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 25 ps uncertainty | 888 ps, no negative slack | scoreboard: setup +0.3 ps, hold +5.6 ps; slice: setup +1.2 ps, hold +5.2 ps; top: setup -89.9 ps at SS (184 of 28,706 endpoints, a lane divider), hold -16.6 ps at FF (45 of 28,439 endpoints), output setup -4.1 ps on `tlb_req_vpn[8]` (final-2: -81.4 ps and -102.4 ps) | signoff `slack` on eco-10b, eco-11, final-3 |
-| Flat timing across the hierarchy | no negative slack | setup -198.6 ps at SS (1,223 endpoints, worst one lane bus bit into slice 0), hold -22.1 ps at FF (1,820 endpoints) | `scripts/flat_sta.sh` on final-3 (`runs/flat-timing.rst`) |
+| Core clock at SS, 5% OCV, 25 ps uncertainty | 888 ps, no negative slack | scoreboard: setup +0.3 ps, hold +5.6 ps; slice: setup +1.2 ps, hold +5.2 ps; top: setup -110.1 ps at SS (176 of 28,706 endpoints, a lane divider), hold -48.2 ps at FF (67 of 28,439 endpoints), output setup -50.7 ps on `tlb_req_vpn[6]` (final-3: -89.9 ps, -16.6 ps and -4.1 ps) | signoff `slack` on eco-10, eco-11 (this session's runs), final-4 |
+| Flat timing across the hierarchy | no negative slack | setup -143.7 ps at SS (736 endpoints, worst one lane bus bit into slice 0), hold -67.6 ps at FF (2,309 endpoints, slice 0 into the top) (final-3: -198.6 ps and -22.1 ps) | `scripts/flat_sta.sh` on final-4 (`runs/route-osmanthus_dts.rst`) |
 | Sustained rate, four lanes, 4 KiB chunks | 3,000 beats a kcycle or more | 3,264 | bench `+test=workload` on a555cec |
 | Beat to bank write, no contention | 9 cycles at most | 8 cycles to AWVALID at the ports, which bounds the bank write at 7 | bench `+test=conflict` (line_to_aw_cycles) |
 | Cells in all | about 112,000 | 200,651 at synthesis (slice 32,311 x 4, scoreboard 16,746, top 54,661) | synth-3, synth-3, synth-4 |
 | SB_DEPTH | 128 or 256, nearest 112,000 cells | 128 | synth-1, synth-2 |
-| SLVT share | 35% of cells at most | slice 11.0%, scoreboard 33.0%, top 24.6% (17,699 of 71,995 cells) | `scripts/slvt_share.tcl` on eco-11, eco-10b; the final report's count on final-3 |
+| SLVT share | 35% of cells at most | slice 11.0%, scoreboard 33.0%, top 24.1% (17,840 of 74,124 cells) | `scripts/slvt_share.tcl` on eco-11, eco-10b; the closure script's count on final-4 |
 | Utilization | slice 52%, scoreboard 54% | 52.1%, 54.1% | `scripts/targets.sh` on eco-11, eco-10b |
 | Outline | slice 1:2.5, scoreboard 2:1, top 1.6:1 | 84.941 x 209.113 um, 131.704 x 66.932 um, 480.384 x 300.240 um | `runs/rtl-freeze.rst` |
 | Channels between partitions | 12 um at most | 11.827 um | `scripts/targets.sh` on final-1 |
 | Retire pointer loop | one cycle | +81.2 ps | place-4 (`runs/named-paths.rst`) |
 | Bank-pair arbiter to the macro pins | one cycle | +367.7 ps (estimate) | place-4 (`runs/named-paths.rst`) |
-| Clock insertion and skew at the registers | top: spread within 44.4 ps, mean within 30 ps of the partitions', 550 ps or less, at SS | slice 367.8 ps mean, 41.9 ps skew at SS; scoreboard 334.0 ps and 57.2 ps at SS; top (final-3, sign-off `clocks`): port skew 45.2 ps at SS (5 of 4,832 port registers over, mean 586.5 ps), clock slew 62.75 ps at TT on 5 pins; the top's registers on final-3 at 558.8 to 656.3 ps (mean 598.0 ps, spread 97.5 ps) against the partitions' registers' 592.5 ps mean; on the stage's global routes (grt-11) 574.0 to 663.8 ps (final-2: port skew 102.0 ps, registers 551.7 to 710.7 ps) | signoff on eco-11, eco-10b, final-3; `scripts/targets.sh` on grt-11, final-3 |
+| Clock insertion and skew at the registers | top: spread within 44.4 ps, mean within 30 ps of the partitions', 550 ps or less, at SS | slice 367.8 ps mean, 41.9 ps skew at SS; scoreboard 334.0 ps and 57.2 ps at SS; top (final-4, sign-off `clocks`): port skew 57.7 ps at SS (4 of 4,832 port registers over, mean 601.7 ps), clock slew 64.9 ps at TT on 9 pins; the top's registers at 570.2 to 677.2 ps (mean 613.1 ps, spread 107.0 ps) against the partitions' registers' 601.1 ps mean (final-3: port skew 45.2 ps, registers 558.8 to 656.3 ps) | signoff on eco-11, eco-10, final-4; `scripts/targets.sh` on final-4 |
 | Coverage | 90% of lines and branches | 99.83% and 99.59% at the top | signoff `coverage`, also in CI |
-| Router markers | none | scoreboard 0, slice 0, top 0 | eco-10b, eco-11, route-7 |
-| IR drop | partition 1%, top 2%, 3% per rail in all | scoreboard 0.55% (3.8 mV) at 14.5 mW, slice 0.63% (4.4 mV) at 47.7 mW, on the workload; top 3.35% on VDD and 3.09% on VSS (final-3) with its own cells alone (36.0 mW), since the check gives the partitions no current; with the partitions' 205.3 mW spread over their areas the stand-in reads 3.70% and 3.37%; a denser grid measured 1.61% and 1.53% on the placed top and is not yet in the flow | signoff `ir` on eco-10b, eco-11, final-3; `scripts/ir_spread.tcl` on final-3 and on placement trials (`runs/ir-top.rst`) |
+| Router markers | none | scoreboard 0, slice 0, top 0 | eco-10b, eco-11, route-8 |
+| IR drop | partition 1%, top 2%, 3% per rail in all | scoreboard 0.55% (3.8 mV) at 14.5 mW, slice 0.63% (4.4 mV) at 47.7 mW, on the workload; top (final-4): the check reads 11.58% and 11.64% because it feeds each partition at one node (`tool:` row); the stand-in with each partition's current spread over its straps reads 1.51% on VDD and 1.41% on VSS (242.3 mW in all), 2.03% and 2.04% summed with the slice (final-3 on the former grid: 3.70% and 3.37%) | signoff `ir` on eco-10, eco-11, final-4; `scripts/ir_spread.tcl` on final-4 (`runs/ir-top.rst`) |
 | DRC, LVS, antennas | no error beyond a stock block's | both partitions: DRC 0 judged markers (the slice on 38 of 189 windows); the top 0 judged markers on 304 of its 1,519 windows (final-2); LVS passes at every level, the top's included (final-2); the kit has no antenna rules; the fakerams are LEF pins only | signoff on eco-10b, eco-11, final-1, final-2 |
 
 ## What is closed and what is open
@@ -98,7 +92,7 @@ integration notes (`doc/integration.rst`), the review table
 frozen RTL, the self-checking bench with its reference model, coverage and
 mutants above the bars, constraints for both modes at every level, scan swap
 and stitch (scan outputs behind port buffers), floorplans and power grids,
-every level routed to GDS (the top's current flow at final-2, clean at detailed route, with its LVS, partition LEFs and levels check passing), both partitions signed off (the slice on eco-11,
+every level routed to GDS (the top's current flow at final-4, clean at detailed route, with its LVS, routing and partition LEFs passing), both partitions signed off (the slice on eco-11,
 the scoreboard on eco-10b), the partitions' views written from their layouts
 of record with LEFs that are the same at every stage from placement on, the
 gate-level bench at every level, the scan shift through every chain of every
@@ -109,43 +103,43 @@ leaves the lane's header queue (`doc/interface.rst`, "Where requests meet"),
 and the bench's `tlb` run checks both sides of that rule.
 
 Open, each with its reason and figure in `signoff/pending` (the top's figures
-are final-3's, from its whole run):
+are final-4's, from its whole run):
 
-- The top's timing. final-3 misses setup by 89.9 ps at SS (184 endpoints,
-  the lanes' dividers and the lookups through the micro-TLB) and hold by
-  16.6 ps at FF (45 endpoints, where a hold buffer would break setup). One
-  translation output misses its budget by 4.1 ps. Flat timing reads
-  -198.6 ps, from one lane bus bit whose last top wire reaches slice 0's
-  pin at 356 ps of slew, and -22.1 ps for hold; the views' input slew limit
-  in the committed flow addresses its cause and is not yet signed off. The
-  top's ECO round (`make eco-osmanthus_dts`, now the whole block routed again
-  on 10 threads) has not run on final-3 or on the thirteenth build.
-- The top's clock tree. Port skew is 45.2 ps at SS, 50.1 ps at TT and
-  54.7 ps at FF against 44.4 ps (5 to 9 port registers over), and clock
-  slew 62.75 ps at TT on 5 pins (final-3). The targets script fails the
-  spread of the top's registers (97.5 ps) and their insertion (598.0 ps
-  against 550 ps). The split of wide tree nets narrowed the spread at the
-  first global route but not through the repairs and the second route of
-  grt-12 (105.9 ps, clock slew 98.1 ps at TT on global routes), where the
-  partitions' trunk, with buffers up to 150 um apart, reaches its first
-  trunk buffers at 228 to 269 ps of slew. A 75 um trunk cut those slews
-  below 90 ps but made the whole tree about 45 ps later; closer buffers on
-  the junction's two long segments only are the next trial
+- The top's timing. final-4 misses setup by 110.1 ps at SS (176 endpoints,
+  the lanes' dividers first), hold by 48.2 ps at FF (67 endpoints, slice 0's
+  fence outputs into the top's registers) and three translation outputs'
+  budget by up to 50.7 ps. Flat timing reads -143.7 ps and -67.6 ps. Both
+  flat misses turn on slice 0's registers, which flat timing clocks about
+  117 ps earlier than the top's tree expected from the slice's view; that
+  difference has not been read. The top's ECO round (`make
+  eco-osmanthus_dts`, the whole block routed again on 10 threads) reached
+  -92.2 ps and -0.1 ps on the extraction and 13 slew misses, and was stopped
+  in its first routing iteration to free the cores for the sign-off run.
+- The top's clock tree. Port skew is 57.7 ps at SS, 60.6 ps at TT and
+  63.1 ps at FF against 44.4 ps (4 port registers over), and clock slew
+  64.9 ps at TT on 9 pins. The targets script fails the spread of the top's
+  registers (107.0 ps) and their insertion (613.1 ps against 550 ps). The
+  split of wide tree nets narrowed the spread at the first global route but
+  not through the repairs and the second route; the register-tree nets that
+  it left whole and the partitions' trunk, with buffers up to 150 um apart,
+  still reach their loads at 175 to 269 ps of slew on global routes
   (`runs/route-osmanthus_dts.rst`, "Thirteenth build").
-- The top's electrical limits: 5 pins over the 320 ps slew limit at SS
-  (worst 344.6 ps) and 3 at FF (final-3).
-- The top's IR drop: 3.35% on VDD and 3.09% on VSS against 2% on final-3,
-  with the top's own cells alone; the stand-in (`scripts/ir_spread.tcl`),
-  which adds the partitions' current spread over their areas, reads 3.70%
-  and 3.37%. The grid that measured 1.61% and 1.53% on the placed top
-  (`runs/ir-top.rst`) is in the committed flow (commit d3c2fa3) and built
-  into the thirteenth build, which has not yet been judged.
-- The thirteenth build's detailed route. At its 16th iteration it held 7
-  violations (5 shorts with the supply rails and between signals on M2 to M4
-  above the slices around x = 343 to 348 um, y = 229 to 234 um, where the
-  lane bus band meets the denser M5 straps and the new M6 pair) and had not
-  converged when this was written.
-- The IR budget (`scripts/ir_budget.py`), not yet summed on final-3.
+- The top's electrical limits: 21 pins over the 320 ps slew limit at SS
+  (worst 412.8 ps), 9 at TT and 10 at FF.
+- The top's IR drop, a `tool:` row: sign-off's check feeds each partition's
+  current into the top's grid at one node and reads 11.58% and 11.64%; the
+  stand-in (`scripts/ir_spread.tcl`) reproduces that with the solver's own
+  model and reads 1.51% and 1.41% with each partition's current spread over
+  its straps, within the top's 2%. The IR budget sums to 2.03% and 2.04%
+  with the stand-in's figures and fails with the check's.
+- final-4 against final-3: the new grid and the flat lane-bus slews
+  improved, while the top's setup, hold, output budget, port skew, clock
+  slew and slew limit all read worse. The input slew limit added about 4,000
+  buffers at the tree stage, the detailed route took 1 hour 45 minutes
+  against 51.5 minutes, and which of the three changes cost the top's own
+  timing has not been separated.
+- Revision B's top is built on final-3, not on final-4, and its whole run
+  has not been made; release 1.0 is not named.
 - The divider does two non-restoring iterations a cycle, not the planned four,
   which missed 888 ps at SS. It skips the leading iterations that the operand
   lengths rule out, and the workload rate is met with it.
@@ -154,22 +148,23 @@ are final-3's, from its whole run):
 
 ## Run time
 
-Measured on this machine (15 cores, 48 GB) for final-3, with other runs
+Measured on this machine (15 cores, 48 GB) for final-4, with other runs
 beside each step. The slice's chain from synthesis to its ECO round and
 views took 1 hour 25 minutes and the scoreboard's 1 hour 46 minutes, side by
-side on 8 threads each. The top's synthesis, floorplan and placement on the
-partitions' early views took 8 minutes on 6 threads. From the partitions'
-final views, the tree stage with its repairs on global routes took about
-46 minutes on 6 threads, the stage route's global route 8.8 minutes and, on
-11 threads, the detailed route 51.5 minutes; the final report took 9 minutes
-and the GDS 1 minute. Revision B's slice took 1 hour 17 minutes on 4
-threads, and `make views` for both revisions about 20 minutes on 4 threads.
-The top's whole sign-off run took 1 hour 32 minutes on 8 cores for final-2,
-80 minutes of it DRC. Added up along the critical path (the scoreboard, the
-top's tree to GDS, its views and the two tops' whole runs side by side),
-`make signoff` comes to about 5 hours 40 minutes without the top's ECO
-round, which has not yet run to its end. It has not been timed as one run
-from a clean checkout.
+side on 8 threads each (for final-3; the partitions were not rebuilt for
+final-4). The top's floorplan and placement on the partitions' early views
+took 8 minutes on 6 threads. From the partitions' final views, the tree
+stage with its repairs on global routes took 41 minutes on 8 threads, and
+the route stage 1 hour 58 minutes on 11 threads (global route 4.6 minutes,
+detailed route 1 hour 45 minutes, against 51.5 minutes for final-3); the
+final report and the GDS took 11 minutes. The top's whole sign-off run had
+not ended after 50 minutes on 8 cores when this was written (final-3's took
+65 minutes), DRC being most of it. Revision B's slice took 1 hour 17 minutes
+on 4 threads, and `make views` for both revisions about 20 minutes on 4
+threads. Added up along the critical path (the scoreboard, the top's tree to
+GDS, its views and the two tops' whole runs side by side), `make signoff`
+comes to about 6 hours 10 minutes without the top's ECO round (with final-3's 65-minute sign-off run in place of final-4's), over the
+6-hour target. It has not been timed as one run from a clean checkout.
 
 ## Revision B
 
@@ -197,7 +192,9 @@ patches revision A's routed slice (`flow/scripts/eco_rev_b.tcl`), and
 Revision B's slice is signed off. One clean run of `make
 eco-rev_b-dts_slice` (1 hour 17 minutes on 4 threads) made the layout, and
 its whole sign-off run ended in `SIGNOFF PASS dts_slice_rev_b: 29 passed`;
-the slice was rebuilt by the same target for final-3's views.
+the slice was rebuilt by the same target for final-3's views. Its views and
+revision B's top below were made on final-3 and have not been made again on
+final-4.
 
 `make views` built the hand-off views of both revisions at every level on
 final-3 (`build/views/rev_a` and `build/views/rev_b`). Revision B's top is
