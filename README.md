@@ -29,7 +29,9 @@ with a denser power grid, split wide branches in its register tree and a
 120 ps slew limit on the partitions' view inputs (`runs/route-osmanthus_dts.rst`,
 "Thirteenth build"). Its whole sign-off run passes LVS, routing, the
 macros' LEFs, gate-level simulation, equivalence, power and the constraint
-checks; DRC had not finished when this was written (see below). It misses
+checks, DRC (0 judged markers on 304 of 1,519 windows), `levels` and the
+outline goals, and ends in `SIGNOFF OPEN` (25 passed; open: ir, slack,
+clocks, electrical, each with its row in `signoff/pending`). It misses
 setup by 110.1 ps at SS (176 endpoints, a lane divider), hold by 48.2 ps at
 FF (67 endpoints, slice 0's fence outputs into the top), an output budget
 by 50.7 ps, port skew (57.7 ps against 44.4 ps on 4 port registers), clock
@@ -82,7 +84,7 @@ views, so it is an estimate.
 | Coverage | 90% of lines and branches | 99.83% and 99.59% at the top | signoff `coverage`, also in CI |
 | Router markers | none | scoreboard 0, slice 0, top 0 | eco-10b, eco-11, route-8 |
 | IR drop | partition 1%, top 2%, 3% per rail in all | scoreboard 0.55% (3.8 mV) at 14.5 mW, slice 0.63% (4.4 mV) at 47.7 mW, on the workload; top (final-4): the check reads 11.58% and 11.64% because it feeds each partition at one node (`tool:` row); the stand-in with each partition's current spread over its straps reads 1.51% on VDD and 1.41% on VSS (242.3 mW in all), 2.03% and 2.04% summed with the slice (final-3 on the former grid: 3.70% and 3.37%) | signoff `ir` on eco-10, eco-11, final-4; `scripts/ir_spread.tcl` on final-4 (`runs/ir-top.rst`) |
-| DRC, LVS, antennas | no error beyond a stock block's | both partitions: DRC 0 judged markers (the slice on 38 of 189 windows); the top 0 judged markers on 304 of its 1,519 windows (final-2); LVS passes at every level, the top's included (final-2); the kit has no antenna rules; the fakerams are LEF pins only | signoff on eco-10b, eco-11, final-1, final-2 |
+| DRC, LVS, antennas | no error beyond a stock block's | both partitions: DRC 0 judged markers (the slice on 38 of 189 windows); the top 0 judged markers on 304 of its 1,519 windows; LVS passes at every level, the top's included; the kit has no antenna rules; the fakerams are LEF pins only | signoff on eco-10, eco-11, final-4 |
 
 ## What is closed and what is open
 
@@ -130,8 +132,9 @@ are final-4's, from its whole run):
   current into the top's grid at one node and reads 11.58% and 11.64%; the
   stand-in (`scripts/ir_spread.tcl`) reproduces that with the solver's own
   model and reads 1.51% and 1.41% with each partition's current spread over
-  its straps, within the top's 2%. The IR budget sums to 2.03% and 2.04%
-  with the stand-in's figures and fails with the check's.
+  its straps, within the top's 2%. The IR budget (`scripts/ir_budget.py` on
+  the whole run's report) sums to 12.10% and 12.26% with the check's figures
+  and fails; with the stand-in's it would be 2.03% and 2.04%.
 - final-4 against final-3: the new grid and the flat lane-bus slews
   improved, while the top's setup, hold, output budget, port skew, clock
   slew and slew limit all read worse. The input slew limit added about 4,000
@@ -157,13 +160,13 @@ took 8 minutes on 6 threads. From the partitions' final views, the tree
 stage with its repairs on global routes took 41 minutes on 8 threads, and
 the route stage 1 hour 58 minutes on 11 threads (global route 4.6 minutes,
 detailed route 1 hour 45 minutes, against 51.5 minutes for final-3); the
-final report and the GDS took 11 minutes. The top's whole sign-off run had
-not ended after 50 minutes on 8 cores when this was written (final-3's took
-65 minutes), DRC being most of it. Revision B's slice took 1 hour 17 minutes
+final report and the GDS took 11 minutes. The top's whole sign-off run took
+65 minutes on 8 cores, 61 of them DRC, beside the ECO round at the lowest
+priority. Revision B's slice took 1 hour 17 minutes
 on 4 threads, and `make views` for both revisions about 20 minutes on 4
 threads. Added up along the critical path (the scoreboard, the top's tree to
 GDS, its views and the two tops' whole runs side by side), `make signoff`
-comes to about 6 hours 10 minutes without the top's ECO round (with final-3's 65-minute sign-off run in place of final-4's), over the
+comes to about 6 hours 10 minutes without the top's ECO round, over the
 6-hour target. It has not been timed as one run from a clean checkout.
 
 ## Revision B
