@@ -133,5 +133,6 @@ route-8,osmanthus_dts,detailed route of grt-12 (11 threads beside trials and CI;
 final-4,osmanthus_dts,final report and GDS of route-8 (threshold swaps only; 11 min on 12 threads); flow timing at the closure script's start,,,,-110.1,,-48.2,,0,route-osmanthus_dts.rst
 flat-4,osmanthus_dts,scripts/flat_sta.sh on final-4 with slice eco-11 and scoreboard eco-10 (setup SS; hold FF),,,,-143.7,-25774,-67.6,,,route-osmanthus_dts.rst
 eco-2,osmanthus_dts,ECO round on final-4 (lowest priority beside the sign-off run): 156 port buffers; 477 cells added; 337 resized; edits reached setup -92.2 ps and hold -0.1 ps on the extraction; whole-block route stopped in its first iteration to free the cores for the sign-off run,,,,-92.2,,-0.1,,,route-osmanthus_dts.rst
-signoff-parts-13,dts_slice and dts_scoreboard,whole signoff runs of eco-11 and eco-10 as rebuilt (4 cores each; side by side): SIGNOFF PASS both (28 passed each),,,,1.2,,5.2,,0,route-osmanthus_dts.rst
+signoff-slice-13,dts_slice,whole signoff run of eco-11 as rebuilt (4 cores; beside the scoreboard's): SIGNOFF PASS 28 passed,,,,1.2,,5.2,,0,route-osmanthus_dts.rst
+signoff-scoreboard-13,dts_scoreboard,whole signoff run of eco-10 as rebuilt (4 cores; beside the slice's): SIGNOFF PASS 28 passed,,,,0.3,,5.6,,0,route-osmanthus_dts.rst
 signoff-top-4,osmanthus_dts,whole signoff run of final-4 (8 cores; 65 min; DRC 3676 s on 304 of 1519 windows): SIGNOFF OPEN 25 passed; open ir (tool: one-node model 11.58%/11.64%) slack clocks electrical; levels and goals pass,,,,-110.1,-4581,-48.2,,0,route-osmanthus_dts.rst
