@@ -48,8 +48,9 @@ and -22.1 ps). The top's ECO round has not yet routed a database.
 Revision B, the late change to the slice's bank-pair arbiter, is specified,
 tested at the ports and through probes on both revisions, and built as a
 scripted ECO on revision A's routed slice. Revision B's slice is signed off
-on one clean run of the committed scripts, and revision B's top is not built
-(see "Revision B" below).
+on one clean run of the committed scripts. Revision B's top was built on
+final-3 and has not been built again on final-4; its whole run has not been
+made (see "Revision B" below).
 
 ## Targets and measured results
 
