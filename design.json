@@ -76,6 +76,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=short_reset",
+      "+test=short_presetn",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

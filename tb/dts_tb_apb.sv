@@ -61,4 +61,23 @@ module dts_tb_apb (
         end
     end
 
+    // Drive the setup phase of the next queued request at once
+    // Call it between pclk edges. It serves a request in the same cycle as presetn
+    // rises, which the edge-driven start above leaves for the cycle after.
+    task automatic start_now();
+        apb_request_t request;
+        if (phase != 0 || apb_requests.size() == 0) begin
+            fail("APB master: nothing to start at once, or a transfer in progress");
+            return;
+        end
+        request = apb_requests.pop_front();
+        psel <= 1;
+        penable <= 0;
+        pwrite <= request.write;
+        paddr <= request.address;
+        pwdata <= request.wdata;
+        expect_error = request.expect_error;
+        phase = 1;
+    endtask
+
 endmodule

@@ -2168,6 +2168,193 @@ module osmanthus_dts_tb;
         wait_quiet("traffic through presetn");
     endtask
 
+    // Short presetn with an access in the first cycle after it
+
+    localparam int IDLE_AT_RESET = 0;
+    localparam int FLUSH_AT_RESET = 1;
+    localparam int COMMIT_AT_RESET = 2;
+    localparam int FIRST_STATUS = 0;
+    localparam int FIRST_FLUSH = 1;
+    localparam int FIRST_COMMIT = 2;
+
+    task automatic wait_complete(int id);
+        while (chunks[id].complete < 0) begin
+            @(posedge clk);
+        end
+    endtask
+
+    // Drop presetn lead ns before the next pclk edge and hold it for exactly two cycles
+    // Call it on a rising pclk edge. The access is driven in the same step as the
+    // release, so the first edge after the release is its setup edge.
+    task automatic short_presetn_access(input real lead, input bit write, input bit [11:0] address,
+                                        input bit [31:0] wdata, input bit expect_error, output bit [31:0] rdata);
+        int ticket;
+        #(10.0 - lead);
+        presetn = 0;
+        #20.0;
+        ticket = stimulus::apb_post(write, address, wdata, expect_error);
+        presetn = 1;
+        u_apb.start_now();
+        apb_wait(ticket, rdata);
+    endtask
+
+    // Run one sweep point and report whether it passed
+    task automatic short_presetn_point(input real lead, input int at_reset, input int first, input int lane,
+                                       output bit passed);
+        string at_reset_names [3] = '{"no command", "FLUSH", "COMMIT"};
+        string first_names [3] = '{"STATUS read", "FLUSH write", "COMMIT write"};
+        string what;
+        bit [31:0] status;
+        bit [31:0] rdata;
+        bit [31:0] vpn;
+        int earlier_errors;
+        int earlier_requests;
+        int id;
+        desc_t probe_old;
+        desc_t probe_new;
+        desc_t rewrite_old;
+        desc_t rewrite_new;
+
+        what = $sformatf("presetn %0.2f ns before pclk, %s in progress, first %s", lead, at_reset_names[at_reset],
+                         first_names[first]);
+        earlier_errors = errors;
+        vpn = 32'(desc_table[RES_FLUSH].base >> 16);
+
+        // Warm the flush page, or set the entry that the refused COMMIT names
+        if (first == FIRST_FLUSH) begin
+            id = stimulus::send_chunk(lane, RES_FLUSH, 0, 4);
+            wait_complete(id);
+        end
+        if (first == FIRST_COMMIT) begin
+            rewrite_old = reference::make_desc(stimulus::fresh_region(), 24'd4096, 12, 0, 1);
+            commit(RES_REWRITE, rewrite_old);
+        end
+        earlier_requests = tlb_vpn_requests[vpn];
+
+        // Start the command that presetn cuts short
+        // A refused COMMIT must find a descriptor in staging that its entry does not hold,
+        // or a COMMIT carried out by mistake would go unseen.
+        if (first == FIRST_COMMIT && at_reset != COMMIT_AT_RESET) begin
+            stimulus::stage_desc(reference::make_desc(stimulus::fresh_region(), 24'd2048, 7, 2, 1));
+        end
+        case (at_reset)
+            IDLE_AT_RESET: begin
+                wait_apb_idle();
+                @(posedge pclk);
+            end
+            FLUSH_AT_RESET: begin
+                apb_write(REG_COMMAND, 32'h2);
+            end
+            COMMIT_AT_RESET: begin
+                probe_old = reference::make_desc(stimulus::fresh_region(), 24'd1024, 6, 1, 1);
+                probe_new = reference::make_desc(stimulus::fresh_region(), 24'd2048, 7, 2, 1);
+                commit(RES_PROBE, probe_old);
+                stimulus::stage_desc(probe_new);
+                apb_write(REG_COMMAND, {18'd0, 6'(RES_PROBE), 8'h01});
+            end
+        endcase
+
+        // Reset the APB side and make the first access
+        case (first)
+            FIRST_STATUS: begin
+                short_presetn_access(lead, 0, REG_STATUS, 32'h0, 0, status);
+                if (status[1:0] != 2'b00) begin
+                    fail($sformatf("%s: STATUS %h, expected BUSY and CORE_READY low", what, status));
+                end
+            end
+            FIRST_FLUSH: begin
+                short_presetn_access(lead, 1, REG_COMMAND, 32'h2, 1, rdata);
+            end
+            FIRST_COMMIT: begin
+                short_presetn_access(lead, 1, REG_COMMAND, {18'd0, 6'(RES_REWRITE), 8'h01}, 1, rdata);
+            end
+        endcase
+
+        // Expect CORE_READY high and BUSY low in the second read, set up four or more cycles after the release
+        apb_read(REG_STATUS, status);
+        apb_read(REG_STATUS, status);
+        if (status[1:0] != 2'b10) begin
+            fail($sformatf("%s: STATUS %h four pclk cycles after the release, expected CORE_READY alone", what,
+                           status));
+        end
+
+        // Expect the page still mapped after a refused FLUSH
+        // An interrupted FLUSH may have invalidated it, so that case is not judged.
+        if (first == FIRST_FLUSH) begin
+            id = stimulus::send_chunk(lane, RES_FLUSH, 64, 4);
+            wait_complete(id);
+            if (at_reset != FLUSH_AT_RESET && tlb_vpn_requests[vpn] != earlier_requests) begin
+                fail($sformatf("%s: page %h requested again after the refused FLUSH", what, vpn));
+            end
+        end
+
+        // Expect the entry unchanged after a refused COMMIT
+        if (first == FIRST_COMMIT) begin
+            id = stimulus::send_chunk(lane, RES_REWRITE, 0, 4);
+            wait_complete(id);
+        end
+
+        // Probe the interrupted COMMIT, which wrote the whole descriptor or nothing
+        if (at_reset == COMMIT_AT_RESET) begin
+            id = stimulus::start_either_chunk(lane, RES_PROBE, 32'd2048 + 32'd192, 17'd64, probe_old, probe_new);
+            stimulus::push_beats(id, 4, 1);
+            wait_complete(id);
+            desc_table[RES_PROBE] = writes[chunk_writes[id][0]].discarded ? probe_new : probe_old;
+        end
+
+        // Write a command after CORE_READY and check its effect at the ports
+        // The flush page is touched first, because refills of other pages may have evicted it.
+        if (first == FIRST_COMMIT) begin
+            rewrite_new = reference::make_desc(stimulus::fresh_region(), 24'd2048, 8, 1, 1);
+            commit(RES_REWRITE, rewrite_new);
+            id = stimulus::send_chunk(lane, RES_REWRITE, 0, 4);
+            wait_complete(id);
+        end else begin
+            id = stimulus::send_chunk(lane, RES_FLUSH, 128, 4);
+            wait_complete(id);
+            earlier_requests = tlb_vpn_requests[vpn];
+            flush_tlb();
+            id = stimulus::send_chunk(lane, RES_FLUSH, 192, 4);
+            wait_complete(id);
+            if (tlb_vpn_requests[vpn] != earlier_requests + 1) begin
+                fail($sformatf("%s: %0d refills of page %h after a FLUSH, expected 1", what,
+                               tlb_vpn_requests[vpn] - earlier_requests, vpn));
+            end
+        end
+
+        passed = errors == earlier_errors;
+        if (passed) begin
+            $display("[%0d] %s: ok", cycle, what);
+        end else begin
+            $display("[%0d] %s: FAILED", cycle, what);
+        end
+    endtask
+
+    // Sweep the fall of a two-cycle presetn over the pclk period
+    task automatic test_short_presetn();
+        int points;
+        int failed;
+        bit passed;
+
+        // Raise the error limit so that every failing point reports, not only the first few
+        error_limit = 200;
+        commit(RES_FLUSH, reference::make_desc(stimulus::fresh_region(), 24'd4096, 12, 0, 1));
+        points = 0;
+        failed = 0;
+        for (int step = 0; step < 20; step++) begin
+            for (int at_reset = 0; at_reset < 3; at_reset++) begin
+                for (int first = 0; first < 3; first++) begin
+                    short_presetn_point(0.25 + 0.5 * step, at_reset, first, points % 4, passed);
+                    points++;
+                    if (!passed) begin
+                        failed++;
+                    end
+                end
+            end
+        end
+        $display("[%0d] short presetn: %0d of %0d points failed", cycle, failed, points);
+    endtask
+
     // Everything at random
 
     // Give the mixed surfaces random shapes, keeping the conflict rows and the two-slot surface
@@ -2260,6 +2447,7 @@ module osmanthus_dts_tb;
             "retire": test_retire();
             "wrap": test_wrap();
             "core_reset": test_core_reset();
+            "short_presetn": test_short_presetn();
             "short_reset": test_short_reset();
             "apb_reset": test_apb_reset();
             "random": test_random();
