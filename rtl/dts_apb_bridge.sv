@@ -44,6 +44,7 @@ module dts_apb_bridge (
     logic              apb_rst_n;
     logic              ack_sync;
     logic              core_ready;
+    logic              core_ready_seen;
 
     logic              setup;
     logic              access;
@@ -122,6 +123,15 @@ module dts_apb_bridge (
         .q   (core_ready_echo)
     );
 
+    // Hide core readiness while the APB side is in reset
+    // The synchronizers from the core have no reset, so for a few pclk edges
+    // after presetn falls they still carry the core's state from before it. A
+    // COMMAND write in the first cycle after release would then be accepted
+    // and dropped by the request side's reset. The acknowledge is read only out
+    // of reset, and it falls within three clk cycles of presetn, two pclk
+    // edges before apb_rst_n can rise.
+    assign core_ready_seen = core_ready && apb_rst_n;
+
     assign apb_pready = 1'b1;
 
     // Decode the address in the setup phase
@@ -135,7 +145,7 @@ module dts_apb_bridge (
         if (apb_paddr == ADDR_ID) begin
             read_value = ID_VALUE;
         end else if (apb_paddr == ADDR_STATUS) begin
-            read_value = {29'd0, aborted, core_ready, busy};
+            read_value = {29'd0, aborted, core_ready_seen, busy};
         end else if (apb_paddr[11:5] == 7'd1 && apb_paddr[1:0] == 2'd0) begin
             read_value = staging[apb_paddr[4:2]];
         end
@@ -154,7 +164,7 @@ module dts_apb_bridge (
             command_commit <= apb_pwdata[0] && !apb_pwdata[1];
             command_flush <= apb_pwdata[1] && !apb_pwdata[0];
             command_entry <= apb_pwdata[13:8];
-            ready_at_setup <= core_ready;
+            ready_at_setup <= core_ready_seen;
         end
     end
 
