@@ -106,9 +106,9 @@ row whose test does not exist yet says so.
      - A refill is accepted, software flushes the TLB, and the response,
        walked before the page tables changed, is installed after the flush.
      - serious
-     - A refill outstanding at the flush is marked stale and its response is
-       not installed. The lane misses again, and the flush is done only after
-       the response.
+     - A refill outstanding or waiting for ``tlb_req_ready`` at the flush is
+       marked stale and its response is not installed. The lane misses again,
+       and the flush is done only after the response.
      - ``tlb`` (flush during an outstanding refill, with the old mapping
        forbidden).
    * - R9
@@ -141,9 +141,9 @@ row whose test does not exist yet says so.
      - serious
      - A divide of two iterations a cycle that skips the leading iterations
        below the pitch (at most 15 cycles), a descriptor kept in each lane and
-       the header decoded at L0. The plan states that 3 beats a cycle hold for
-       chunks of 1 KiB or more even at the longest divide, and the workload
-       uses 4 KiB.
+       the header decoded at L0. The plan gives a ceiling of 3.16 beats a
+       cycle for 1 KiB chunks at the longest divide and holds 3 beats a cycle
+       for 4 KiB chunks, which the workload uses.
      - ``workload``, which also runs 256 B chunks that each need a
        descriptor read and a divide and records
        ``short_chunk_beats_per_kcycle`` (1,819, no bound).
@@ -200,8 +200,8 @@ row whose test does not exist yet says so.
      - A chunk on an unmapped 64 KiB page issues up to 4,096 refills in
        series and holds up every other lane's misses.
      - minor
-     - Each lane holds its faulted page for the rest of the chunk and drops
-       its beats without a refill.
+     - Each lane holds its last faulted page for the rest of the chunk and
+       drops its beats without a refill.
      - ``tlb`` (one refill for a faulted page in each chunk, and a later
        chunk on the same page that must not inherit ``tfault``).
    * - C1

@@ -32,7 +32,8 @@ Clocks and resets
 
 Both clocks must run while a reset is asserted. Each reset must stay asserted
 for at least 2 cycles of ``pclk`` (20 ns), which also covers the 8 cycles of
-``clk`` that the core needs.
+``clk`` that the core needs. Outside reset ``pclk`` may stop. Lane traffic goes
+on meanwhile, and a command in progress finishes once ``pclk`` runs again.
 
 Normal operation
 ----------------
@@ -96,11 +97,12 @@ Credits
 ~~~~~~~
 
 The decoder holds a credit counter that is cleared by ``rst_n``. Each beat
-that it sends uses one credit, and it never sends without one. Within 8 cycles
-after the internal core reset is released, the top returns 8 credits, one a
-cycle, which is the depth of the lane FIFO. After that, a credit is returned in
-the cycle after the beat leaves the lane FIFO. A beat sent without a credit is
-a protocol error and its effect is undefined. While the core is in reset,
+that it sends uses one credit, and it never sends without one. After reset the
+top returns 8 credits, the depth of the lane FIFO. The first of them comes at
+most 8 ``clk`` edges after ``rst_n`` rises, and the others follow one a cycle.
+After that, a credit is returned in the cycle after the beat leaves the lane
+FIFO. A beat sent without a credit is a protocol error and its effect is
+undefined. While the core is in reset,
 ``laneN_credit`` is low and beats are ignored.
 
 Chunks
@@ -169,7 +171,8 @@ commits it to an entry (see APB registers).
    * - 80
      - valid
      - The entry may be used. A chunk on an entry with ``valid`` = 0 writes
-       nothing and is retired with its ``dfault`` flag set.
+       nothing, makes no refill request and is retired with its ``dfault``
+       flag set and ``tfault`` clear.
    * - 255:81
      -
      - Stored and ignored.
@@ -210,7 +213,7 @@ Translations come from the IOMMU over the ``tlb_`` port and are cached in a
    * - ``tlb_req_valid``
      - out
      - 1
-     - Refill request.
+     - Refill request. Stays high until ``tlb_req_ready``.
    * - ``tlb_req_ready``
      - in
      - 1
@@ -243,8 +246,11 @@ miss hits without a request of its own. A response without an outstanding
 request is a protocol error.
 
 A faulted page is not installed. The beat is dropped, the chunk's ``tfault``
-flag is set, and the lane holds the faulted page number for the rest of the
-chunk, so later beats to that page are dropped without another request.
+flag is set, and the lane holds the last faulted page number for the rest of
+the chunk, so later beats to that page are dropped without another request. A
+faulted response releases every lane that waits on that page, and each drops
+its beat and sets its chunk's ``tfault``. A FLUSH leaves a lane's held faulted
+page in place.
 
 Staging slices
 --------------
@@ -412,7 +418,8 @@ an error.
      - RO
      - Bit 0 BUSY: a command is in progress. Bit 1 CORE_READY: the core is
        out of reset and its side of the bridge is out of APB reset. Bit 2
-       ABORTED: the last command was cancelled by a core reset.
+       ABORTED: the last command was cancelled by a core reset. It clears
+       when the next command starts.
    * - 0x008
      - COMMAND
      - WO
@@ -433,9 +440,9 @@ COMMAND, and a write to DESCk while BUSY is high, completes with
   entry has been invalidated. A header accepted after BUSY has fallen uses the
   new descriptor.
 - FLUSH is done when every micro-TLB entry has been invalidated, a refill that
-  was outstanding has had its response (which is then discarded), and every
-  beat that was translated before the invalidation has been written to memory
-  and acknowledged. A beat translated after the flush uses only mappings
+  was outstanding or waiting for ``tlb_req_ready`` has had its response (which
+  is then discarded), and every beat that was translated before the
+  invalidation has been written to memory and acknowledged. A beat translated after the flush uses only mappings
   refilled after it.
 
 Crossing
@@ -474,8 +481,9 @@ Where requests meet
        invalidates every kept copy after its write, so a copy read before the
        write is not kept.
    * - A refill response and a flush.
-     - A refill outstanding at the flush is marked stale. Its response is
-       accepted and not installed, and the lane misses again.
+     - A refill outstanding or waiting for ``tlb_req_ready`` at the flush is
+       marked stale. Its response is accepted and not installed, and the lane
+       misses again.
    * - A beat whose slot holds another line.
      - The old line is evicted, and the beat and the younger beats and fences
        of its lane in the slice pipeline are replayed from the lane's queue.
@@ -504,13 +512,16 @@ slices, scoreboard and the core side of the APB bridge. The decoders, the
 IOMMU port and the AXI fabric ports must be reset with it, because beats,
 refills and bursts in flight are lost. The descriptor entries keep their
 contents. After the reset the first chunk is sequence number 0 and the lanes
-return their credits as described above. A command in progress on the APB side
-is cancelled: BUSY falls and ABORTED is set, and a cancelled COMMIT has either
-written the whole descriptor or nothing. While the core is in reset every
-``clk`` port is idle (``laneN_credit``, ``tlb_req_valid``, ``tlb_rsp_ready``,
+return their credits as described above. A command in progress is cancelled
+(BUSY falls and ABORTED is set), unless the core had already finished it, in
+which case it may complete normally. A cancelled COMMIT has either written the
+whole descriptor or nothing. While the core is in reset every ``clk`` port is
+idle (``laneN_credit``, ``tlb_req_valid``, ``tlb_rsp_ready``,
 ``mN_axi_awvalid``, ``mN_axi_wvalid``, ``mN_axi_bready`` and ``cpl_valid`` are
-low from the fourth ``clk`` edge after ``rst_n`` falls), and a write to COMMAND
-completes with ``apb_pslverr``.
+low from the fourth ``clk`` edge after ``rst_n`` falls). A write to COMMAND
+whose setup phase ends at the fourth ``pclk`` edge after ``rst_n`` falls, or
+later, completes with ``apb_pslverr``. A write accepted before then is
+cancelled.
 
 ``presetn`` alone resets the APB side of the bridge: STATUS and the handshake.
 The staging registers keep their contents, and descriptors and traffic are
@@ -533,7 +544,8 @@ two flops of ``clk``, and ``rst_n`` reaches the APB side through two flops of
      - ``apb_pslverr``, no effect.
    * - ``rst_n``
      - Lane beat
-     - Only after a credit pulse. The first credit comes within 8 cycles.
+     - Only after a credit pulse. The first credit comes at most 8 ``clk``
+       edges after ``rst_n`` rises.
    * - ``presetn``
      - APB read of DESCk in the first cycle after release
      - The value written before the reset.
@@ -547,12 +559,18 @@ two flops of ``clk``, and ``rst_n`` reaches the APB side through two flops of
 Latency and rate
 ----------------
 
+Cycles are counted in ``clk`` edges: N cycles after a beat's acceptance means
+at the Nth ``clk`` edge after the edge that accepted it.
+
 A data beat accepted at a lane port reaches its bank write at most 9 cycles
 later when it meets no contention and its chunk needs no divide or descriptor
-read. No contention means that no drain of the beat's slice requests a bank
-pair from the beat's acceptance to its bank write. The beat can then be held
-at most once, by the clear of an earlier drain. You can check the bound at the
-bank write enable (``bank_we``) of ``u_sliceN.u_bank_arb``.
+read. No contention means all of the following, from the beat's acceptance to
+its bank write. The beat hits in the micro-TLB. No earlier beat of its lane
+waits in the lane FIFO. Its slice queue has a credit for it. No beat or fence
+of another lane is ahead of it in its slice, and no drain of its slice
+requests a bank pair. The beat can then be held at most once, by the clear of
+an earlier drain. You can check the bound at the bank write enable
+(``bank_we``) of ``u_sliceN.u_bank_arb``.
 
 At the ports, a line completed by such a beat appears on ``mN_axi_awvalid`` at
 most 10 cycles after that beat was accepted, with ``awready`` high. AWVALID

@@ -121,13 +121,15 @@ its bank write.
      - Drive the bank address and write the two banks of the beat's pair,
        and write the tag and byte-valid rows.
 
-Counted from the cycle in which the beat is valid at the lane port, the bank is
-written at the end of the eighth cycle (S0 + 3). If the beat completes its
-line, the drain is selected at S2 and ``m_axi_awvalid`` rises in cycle 8
-(S0 + 4). The interface allows 9 cycles to the bank write and 10 to AWVALID
-for a beat that meets no contention and no divide, so one cycle is spare on
-the bank write and two on AWVALID. The spare cycle is kept for the S3 hold
-(see `Bank-pair arbiter`_), and no register may be added to this path.
+Cycles are counted as in the interface, in ``clk`` edges after the edge that
+accepts the beat at the lane port (L0). S0 writes the queue entry at the
+fourth edge, and S3 writes the bank at the seventh (S0 + 3). If the beat
+completes its line, the drain is selected at S2 and ``m_axi_awvalid`` is high
+at the eighth edge (S0 + 4). With ``awready`` and ``wready`` high, WLAST is
+transferred at the twelfth. The interface allows 9 cycles to the bank write,
+10 to AWVALID and 13 to WLAST for a beat that meets no contention and no
+divide. The one cycle spare on WLAST is kept for the S3 hold (see
+`Bank-pair arbiter`_), so no register may be added to this path.
 
 Bank read data goes straight into the drain's line buffer. Regfile read data
 feeds the S2 compare directly. The macros' clock-to-output is 218 ps in their
@@ -482,7 +484,11 @@ command cancels it on the APB side, and STATUS then shows ABORTED. After a core
 reset the core's ready flag stays low until its echo from the ``pclk`` side has
 come back. A reset of a few ``clk`` cycles can fall between two ``pclk``
 edges, and without the echo the APB side would never see it and never cancel
-its command.
+its command. The synchronizers that bring the ready flag and the acknowledge to
+``pclk`` have no reset, so for a few ``pclk`` edges after ``presetn`` falls
+they still hold the core's state from before. The APB side takes both as low
+while its own reset is asserted, so a COMMAND written in the first cycle after
+release is refused with ``apb_pslverr`` rather than accepted and dropped.
 
 Memories
 --------
@@ -980,9 +986,9 @@ output delay of the port.
      - 265
      - 598
    * - Slice ``m_axi_*``
-     - outside delay of the top's port
-     - 445
-     - 418
+     - outside delay of the top's port, and about 30 ps of the top's wire
+     - 475
+     - 388
    * - Scoreboard ``rg_``, ``st_``, ``dr_`` in, ``rg_done``, ``dr_rsp_``,
        ``retire_seq`` out
      - front-end flops in the north strip, up to 300 um away
@@ -997,14 +1003,14 @@ output delay of the port.
      - 265
      - 598
    * - Scoreboard ``cpl_*``
-     - outside delay of the top's port
-     - 400
-     - 463
+     - outside delay of the top's port, and about 30 ps of the top's wire
+     - 430
+     - 433
 
 A slice sits directly on its AXI pins and the scoreboard on the completion
-pins, so the top's wire there is a few microns long. It must fit in the slack
-that the partition leaves at those ports, because the partition is given the
-whole rest of the cycle. The top's own ports have the external delays of the
+pins. The partition's share at those ports is what is left after the top's
+external delay and about 30 ps for the top's wire from the partition's edge to
+the die edge. The top's own ports have the external delays of the
 specification (lanes 355 ps, AXI 445 ps, refill and completion 400 ps, APB
 5 ns) and the scan ports half the shift period.
 
@@ -1075,7 +1081,7 @@ Latency
 ~~~~~~~
 
 The decoders hold only 8 credits, which is why the interface limits the path
-from acceptance to bank write to 9 cycles, and the data path above takes 8.
+from acceptance to bank write to 9 cycles, and the data path above takes 7.
 AWVALID of the line that such a beat completes does not wait for the bank
 write, so its bound of 10 cycles does not cover the write. The testbench
 checks the write at the bank write enable, or at the ports by the cycles to
@@ -1103,7 +1109,10 @@ the previous chunk's fence goes out. The divide and the stepper load then take
 divide time of at most 15 cycles (see `Lane front-end`_). A chunk of ``n``
 data beats therefore occupies its lane for at most ``n + 17`` cycles. The
 table gives the ceiling of four lanes at that worst case. Three beats a cycle
-hold for chunks of 1 KiB or more, and the workload uses 4 KiB chunks. Typical
+are held for 4 KiB chunks, the interface's figure and the workload's chunk
+size. For 1 KiB chunks at the longest divides (a 16-byte pitch and starts near
+4 GiB) the ceiling of 3.16 leaves only about 5% for contention in the slices,
+so 3 beats a cycle are not assured there. Typical
 offsets and pitches let the divider skip most leading iterations, which brings
 the overhead closer to 8 cycles. A descriptor read adds about 6 cycles when the
 header reaches the lane port too late for the read to finish behind the
