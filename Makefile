@@ -253,20 +253,22 @@ ci:
 	.ci/run
 
 # Revision B sources
-# The copy is patched again whenever the patch differs from the one last
-# applied, because a checkout gives the patch a new date without new content.
-# Other revision B steps can join the rev_b target with rules of their own.
+# rtl/ is copied and patched again whenever the patch or rtl/ differs in
+# content from what the copy was made from, because a checkout gives the files
+# new dates without new content. Other revision B steps can join the rev_b
+# target with rules of their own.
 REV_B := build/rev_b
 .PHONY: rev_b rev_b-rtl
 rev_b: rev_b-rtl
 rev_b-rtl:
-	@if [ -d $(REV_B)/rtl ] && cmp -s eco/rev_b/rtl.patch $(REV_B)/rtl.patch; then \
+	@sum=$$(cat eco/rev_b/rtl.patch rtl/* | sha256sum); \
+	if [ -d $(REV_B)/rtl ] && [ "$$sum" = "$$(cat $(REV_B)/rtl.sum 2>/dev/null)" ]; then \
 		echo "rev_b-rtl: $(REV_B)/rtl is up to date"; \
 	else \
 		echo "rev_b-rtl: applying eco/rev_b/rtl.patch to a copy of rtl/ in $(REV_B)/rtl"; \
-		rm -rf $(REV_B)/rtl $(REV_B)/rtl.patch && mkdir -p $(REV_B) && cp -r rtl $(REV_B)/rtl && \
+		rm -rf $(REV_B)/rtl $(REV_B)/rtl.sum && mkdir -p $(REV_B) && cp -r rtl $(REV_B)/rtl && \
 		patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(REV_B)/rtl < eco/rev_b/rtl.patch || { rm -rf $(REV_B)/rtl; exit 1; }; \
-		cp eco/rev_b/rtl.patch $(REV_B)/rtl.patch; \
+		echo "$$sum" > $(REV_B)/rtl.sum; \
 	fi
 
 # Revision B testbench
