@@ -27,6 +27,31 @@ Changes called for by runs
        (``runs/placement-top-4.rst``). A trial placement of the new RTL gave
        WNS 0.0 ps, the worst path +14.9 ps in the divider.
 
+Changes after freeze
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Failing test that called for it
+   * - f169177
+     - ``dts_apb_bridge`` takes CORE_READY as low while ``apb_rst_n`` is low,
+       in STATUS and in the setup-phase sample that a COMMAND write is judged
+       on. The synchronizer from the core has no reset and carried the
+       core's ready flag through a short ``presetn``, so a COMMAND written in
+       the first ``pclk`` cycle after release completed without
+       ``apb_pslverr`` and was dropped by the request side's reset.
+     - ``+test=short_presetn`` (commit 8e42410): 40 of 180 sweep points failed
+       on the bridge of e60c589 (presetn falling 0.25 to 2.25 ns before a
+       ``pclk`` edge), 0 after the change, on both revisions.
+
+The change is in the top's own logic, so the partitions are unchanged and
+the top is built again from synthesis (fourteenth build,
+``runs/route-osmanthus_dts.rst``). Revision B's top carries it, because it is
+revision A's top.
+
 Checks on the frozen RTL
 ------------------------
 

@@ -136,3 +136,6 @@ eco-2,osmanthus_dts,ECO round on final-4 (lowest priority beside the sign-off ru
 signoff-slice-13,dts_slice,whole signoff run of eco-11 as rebuilt (4 cores; beside the scoreboard's): SIGNOFF PASS 28 passed,,,,1.2,,5.2,,0,route-osmanthus_dts.rst
 signoff-scoreboard-13,dts_scoreboard,whole signoff run of eco-10 as rebuilt (4 cores; beside the slice's): SIGNOFF PASS 28 passed,,,,0.3,,5.6,,0,route-osmanthus_dts.rst
 signoff-top-4,osmanthus_dts,whole signoff run of final-4 (8 cores; 65 min; DRC 3676 s on 304 of 1519 windows): SIGNOFF OPEN 25 passed; open ir (tool: one-node model 11.58%/11.64%) slack clocks electrical; levels and goals pass,,,,-110.1,-4581,-48.2,,0,route-osmanthus_dts.rst
+signoff-slice-14,dts_slice,whole signoff run of eco-11 rebuilt on a new machine from commit 9623800 (3 cores; beside the scoreboard's chain and revision B's slice round): SIGNOFF PASS 28 passed,,,,1.2,,5.2,,0,rtl-freeze.rst
+signoff-scoreboard-14,dts_scoreboard,whole signoff run of eco-10 rebuilt on a new machine from commit 9623800 (3 cores; beside the top's tree stage): SIGNOFF PASS 28 passed,,,,0.3,,5.6,,0,rtl-freeze.rst
+signoff-rev_b-slice-14,dts_slice,whole signoff run of revision B's slice (make eco-rev_b-dts_slice rebuilt on a new machine from commit 9623800; 4 cores): SIGNOFF PASS 29 passed; 123 cells touched,,,,1.3,,5.2,,0,eco-rev_b-dts_slice.rst
