@@ -17,14 +17,25 @@ The routed partitions are drawn in `runs/dts_slice-6_final.png` (eco-11) and
 `runs/dts_scoreboard-6_final.png` (the scoreboard's base layout, final-2, from
 which eco-10 differs by seven added cells and its rerouted wires).
 
-The design is **not signed off** as a whole. The RTL is frozen at commit
-a555cec (`runs/rtl-freeze.rst`). Both partitions are signed off: the whole
-`signoff run` of the slice's layout of record (eco-11) and of the
-scoreboard's (eco-10), rebuilt from the committed files, each end in
-`SIGNOFF PASS` (28 passed, run again on this machine on the flow of commit
-653785b).
+The design is **not signed off** as a whole. The RTL was frozen at commit
+a555cec and changed once after freeze, in the top's APB bridge at commit
+f169177: CORE_READY now reads low while the APB side is in reset, so a
+COMMAND written in the first `pclk` cycle after a short `presetn` is refused
+with `apb_pslverr` instead of being acknowledged and dropped (bench
+`+test=short_presetn`, `runs/rtl-freeze.rst`). The partitions do not contain
+the bridge. Both are signed off: the whole `signoff run` of the slice's layout
+of record (eco-11) and of the scoreboard's (eco-10), rebuilt from the
+committed files on a new machine at commit 9623800, each end in
+`SIGNOFF PASS` (28 passed, same figures as before).
 
-The top's layout of record is final-4, built on the flow of commit 95540b4
+The top is being built again on the changed RTL (the fourteenth build, on
+final-4's flow, `runs/route-osmanthus_dts.rst`, "Fourteenth build"): its
+placement and tree stage are done, and its detailed route was at 81
+violations after 15 iterations when this was written. Until that build and its whole runs
+for both revisions are made, no routed top carries the bridge change, and
+the figures below are final-4's, whose RTL is that of a555cec.
+
+final-4, the top's last routed build, was built on the flow of commit 95540b4
 with a denser power grid, split wide branches in its register tree and a
 120 ps slew limit on the partitions' view inputs (`runs/route-osmanthus_dts.rst`,
 "Thirteenth build"). Its whole sign-off run passes LVS, routing, the
@@ -48,9 +59,10 @@ and -22.1 ps). The top's ECO round has not yet routed a database.
 Revision B, the late change to the slice's bank-pair arbiter, is specified,
 tested at the ports and through probes on both revisions, and built as a
 scripted ECO on revision A's routed slice. Revision B's slice is signed off
-on one clean run of the committed scripts. Revision B's top was built on
-final-3 and has not been built again on final-4; its whole run has not been
-made (see "Revision B" below).
+(rebuilt at commit 9623800, `SIGNOFF PASS`, 29 passed). Revision B's top is
+revision A's top with revision B's slices, so it carries the bridge change
+too; it waits for the fourteenth build, and its whole run has not been made
+(see "Revision B" below).
 
 ## Targets and measured results
 
@@ -108,6 +120,10 @@ and the bench's `tlb` run checks both sides of that rule.
 Open, each with its reason and figure in `signoff/pending` (the top's figures
 are final-4's, from its whole run):
 
+- The APB bridge change (commit f169177) in a routed top. The top's
+  fourteenth build on the changed RTL and the whole sign-off runs of both
+  revisions' tops on it are not finished (its detailed route was still running).
+
 - The top's timing. final-4 misses setup by 110.1 ps at SS (176 endpoints,
   the lanes' dividers first), hold by 48.2 ps at FF (67 endpoints, slice 0's
   fence outputs into the top's registers) and three translation outputs'
@@ -142,8 +158,8 @@ are final-4's, from its whole run):
   buffers at the tree stage, the detailed route took 1 hour 45 minutes
   against 51.5 minutes, and which of the three changes cost the top's own
   timing has not been separated.
-- Revision B's top is built on final-3, not on final-4, and its whole run
-  has not been made; release 1.0 is not named.
+- Revision B's top waits for the fourteenth build, and its whole run has not
+  been made; release 1.0 is not named.
 - The divider does two non-restoring iterations a cycle, not the planned four,
   which missed 888 ps at SS. It skips the leading iterations that the operand
   lengths rule out, and the workload rate is met with it.
@@ -195,10 +211,14 @@ patches revision A's routed slice (`flow/scripts/eco_rev_b.tcl`), and
 
 Revision B's slice is signed off. One clean run of `make
 eco-rev_b-dts_slice` (1 hour 17 minutes on 4 threads) made the layout, and
-its whole sign-off run ended in `SIGNOFF PASS dts_slice_rev_b: 29 passed`;
-the slice was rebuilt by the same target for final-3's views. Its views and
-revision B's top below were made on final-3 and have not been made again on
-final-4.
+its whole sign-off run ended in `SIGNOFF PASS dts_slice_rev_b: 29 passed`.
+The same target rebuilt it on a new machine at commit 9623800 (1 hour 27 minutes on
+4 threads beside other runs), with the same figures and again `SIGNOFF PASS`
+(29 passed), and `make views-rev_b-dts_slice` wrote its views from that
+layout. Revision B's RTL and bench copies are made again whenever `rtl/`,
+`tb/` or a patch changes in content, so both carry the bridge change.
+Revision B's top below was last made on final-3 and waits for the top's
+fourteenth build.
 
 `make views` built the hand-off views of both revisions at every level on
 final-3 (`build/views/rev_a` and `build/views/rev_b`). Revision B's top is
@@ -224,7 +244,7 @@ signed off. `make model` also needs Rumur (`apt-get install rumur`).
 | `make test` | The checks that CI runs (`.ci/run` installs what they need and calls this): `signoff run --only lock,design,bench`, coverage and mutants at every level, the sequence-wrap run, the four-state run, the slice's flow through placement with its gates, the floorplan and scan target script, the SLVT count, the scan shift through the slice's chains, and `signoff run --early` at every level. About 20 minutes on 15 idle cores. |
 | `make synth-LEVEL`, `floorplan-`, `place-`, `cts-`, `route-`, `final-` | One stage of one level (`dts_slice`, `dts_scoreboard`, `osmanthus_dts`), in `build/flow/LEVEL`. The top is synthesized and placed on the partitions' views from their clock trees (`make abstracts-early`), and given its tree, routed and reported on their final views (`make abstracts`); the LEFs of both are the same, since a partition's LEF obstructs its whole outline. |
 | `make report-LEVEL` | The final report with its closure stage and the GDS again, on the routed database. |
-| `make eco-LEVEL` | An ECO round on a routed partition (`flow/scripts/eco_route.tcl`): slew, port buffers, setup and hold repaired, written as the variant `eco` beside `base`. By default only the changed nets are routed again; with `ECO_REROUTE=all` the whole block is. The Makefile sets each partition's round (the slice's eco-11, the scoreboard's eco-10), whose variant is its layout of record (`flow/layout_variants`). |
+| `make eco-LEVEL` | An ECO round on a routed partition (`flow/scripts/eco_route.tcl`): slew, port buffers, setup and hold repaired, written as the variant `eco` beside `base`. By default only the changed nets are routed again; with `ECO_REROUTE=all` the whole block is. The Makefile sets each partition's round (the slice's eco-11, the scoreboard's eco-10), whose variant is its layout of record (`flow/layout_variants`). The top's round (`make eco-osmanthus_dts`) is not part of `make signoff` or CI, because the top's layout of record is its base; it last ran on final-4, at commit 95540b4, and was stopped in its route. |
 | `make signoff` | Every level to GDS and a whole `signoff run`, partitions first (each through its ECO round), then the project's own checks (`scripts/project_checks.sh`): outline and clock targets, SLVT share, scan shift through every chain, the four-state run, flat timing and the shared IR-drop budget. |
 | `make views` | The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF from the one extraction, copied for each corner, SDC per mode) of both revisions at every level in `build/views/REVISION/LEVEL`, from the layouts of record. |
 | `make model` | Both Murphi models, about five minutes. |
