@@ -30,8 +30,9 @@ committed files on a new machine at commit 9623800, each end in
 
 The top is being built again on the changed RTL (the fourteenth build, on
 final-4's flow, `runs/route-osmanthus_dts.rst`, "Fourteenth build"): its
-placement and tree stage are done, and its detailed route was at 81
-violations after 15 iterations when this was written. Until that build and its whole runs
+placement and tree stage are done, and its detailed route was at 2
+violations after 41 iterations (2 hours 33 minutes on 11 threads) when this
+was written. Until that build and its whole runs
 for both revisions are made, no routed top carries the bridge change, and
 the figures below are final-4's, whose RTL is that of a555cec.
 
