@@ -30,11 +30,15 @@ committed files on a new machine at commit 9623800, each end in
 
 The top is being built again on the changed RTL (the fourteenth build, on
 final-4's flow, `runs/route-osmanthus_dts.rst`, "Fourteenth build"): its
-placement and tree stage are done, and its detailed route was at 2
-violations after 41 iterations (2 hours 33 minutes on 11 threads) when this
-was written. Until that build and its whole runs
-for both revisions are made, no routed top carries the bridge change, and
-the figures below are final-4's, whose RTL is that of a555cec.
+placement and tree stage are done. Its detailed route, run twice to the same
+markers at each iteration, holds 2 markers on M2 from its 37th iteration
+on, and each stubborn-tiles iteration after that takes about 24 minutes on
+one thread; it was still running at the commit of this README. The top's
+final stage now routes again the nets that the remaining markers name, with
+every other net held, before the final report (commit 38bc65a); on the top
+that step has not yet run. Until the build and its whole runs for both
+revisions are made, no routed top carries the bridge change, and the
+figures below are final-4's, whose RTL is that of a555cec.
 
 final-4, the top's last routed build, was built on the flow of commit 95540b4
 with a denser power grid, split wide branches in its register tree and a
@@ -123,7 +127,9 @@ are final-4's, from its whole run):
 
 - The APB bridge change (commit f169177) in a routed top. The top's
   fourteenth build on the changed RTL and the whole sign-off runs of both
-  revisions' tops on it are not finished (its detailed route was still running).
+  revisions' tops on it are not finished: its detailed route was still
+  running, at 2 markers, and the final stage's marker passes have not run
+  on the top.
 
 - The top's timing. final-4 misses setup by 110.1 ps at SS (176 endpoints,
   the lanes' dividers first), hold by 48.2 ps at FF (67 endpoints, slice 0's
@@ -185,7 +191,10 @@ on 4 threads, and `make views` for both revisions about 20 minutes on 4
 threads. Added up along the critical path (the scoreboard, the top's tree to
 GDS, its views and the two tops' whole runs side by side), `make signoff`
 comes to about 6 hours 10 minutes without the top's ECO round, over the
-6-hour target. It has not been timed as one run from a clean checkout.
+6-hour target. The fourteenth build's detailed route took longer than
+final-4's: 2 hours 50 minutes on 11 threads to reach 2 markers at its 37th
+iteration, then about 24 minutes on one thread for each stubborn-tiles
+iteration, so the critical path is longer still on the changed RTL. It has not been timed as one run from a clean checkout.
 
 ## Revision B
 
@@ -243,7 +252,7 @@ signed off. `make model` also needs Rumur (`apt-get install rumur`).
 | Command | What it does |
 |---|---|
 | `make test` | The checks that CI runs (`.ci/run` installs what they need and calls this): `signoff run --only lock,design,bench`, coverage and mutants at every level, the sequence-wrap run, the four-state run, the slice's flow through placement with its gates, the floorplan and scan target script, the SLVT count, the scan shift through the slice's chains, and `signoff run --early` at every level. About 20 minutes on 15 idle cores. |
-| `make synth-LEVEL`, `floorplan-`, `place-`, `cts-`, `route-`, `final-` | One stage of one level (`dts_slice`, `dts_scoreboard`, `osmanthus_dts`), in `build/flow/LEVEL`. The top is synthesized and placed on the partitions' views from their clock trees (`make abstracts-early`), and given its tree, routed and reported on their final views (`make abstracts`); the LEFs of both are the same, since a partition's LEF obstructs its whole outline. |
+| `make synth-LEVEL`, `floorplan-`, `place-`, `cts-`, `route-`, `final-` | One stage of one level (`dts_slice`, `dts_scoreboard`, `osmanthus_dts`), in `build/flow/LEVEL`. The top's final stage first routes again, with every other net held, the nets that the detailed route's remaining markers name. The top is synthesized and placed on the partitions' views from their clock trees (`make abstracts-early`), and given its tree, routed and reported on their final views (`make abstracts`); the LEFs of both are the same, since a partition's LEF obstructs its whole outline. |
 | `make report-LEVEL` | The final report with its closure stage and the GDS again, on the routed database. |
 | `make eco-LEVEL` | An ECO round on a routed partition (`flow/scripts/eco_route.tcl`): slew, port buffers, setup and hold repaired, written as the variant `eco` beside `base`. By default only the changed nets are routed again; with `ECO_REROUTE=all` the whole block is. The Makefile sets each partition's round (the slice's eco-11, the scoreboard's eco-10), whose variant is its layout of record (`flow/layout_variants`). The top's round (`make eco-osmanthus_dts`) is not part of `make signoff` or CI, because the top's layout of record is its base; it last ran on final-4, at commit 95540b4, and was stopped in its route. |
 | `make signoff` | Every level to GDS and a whole `signoff run`, partitions first (each through its ECO round), then the project's own checks (`scripts/project_checks.sh`): outline and clock targets, SLVT share, scan shift through every chain, the four-state run, flat timing and the shared IR-drop budget. |
