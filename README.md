@@ -32,8 +32,9 @@ The top is being built again on the changed RTL (the fourteenth build, on
 final-4's flow, `runs/route-osmanthus_dts.rst`, "Fourteenth build"): its
 placement and tree stage are done. Its detailed route, run twice to the same
 markers at each iteration, holds 2 markers on M2 from its 37th iteration
-on, and each stubborn-tiles iteration after that takes about 24 minutes on
-one thread; it was still running at the commit of this README. The top's
+on; its stubborn-tiles iterations after that took 22 to 24 minutes each,
+and the 53rd had run over an hour when this README was committed, with the
+route still running. The top's
 final stage now routes again the nets that the remaining markers name, with
 every other net held, before the final report (commit 38bc65a); on the top
 that step has not yet run. Until the build and its whole runs for both
@@ -193,7 +194,7 @@ GDS, its views and the two tops' whole runs side by side), `make signoff`
 comes to about 6 hours 10 minutes without the top's ECO round, over the
 6-hour target. The fourteenth build's detailed route took longer than
 final-4's: 2 hours 50 minutes on 11 threads to reach 2 markers at its 37th
-iteration, then about 24 minutes on one thread for each stubborn-tiles
+iteration, then 22 minutes to over an hour for each stubborn-tiles
 iteration, so the critical path is longer still on the changed RTL. It has not been timed as one run from a clean checkout.
 
 ## Revision B
