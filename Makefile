@@ -96,7 +96,9 @@ cts-osmanthus_dts: place-osmanthus_dts $(if $(KEEP_ABSTRACTS),,abstracts)
 	$(call grt_repair,timing,4_4_grt_second.odb,4_cts.odb)
 	test -s $(top_results)/4_cts.odb
 route-osmanthus_dts: cts-osmanthus_dts
-	test -s $(top_results)/5_route.odb || $(call orfs,osmanthus_dts) do-route
+	test -s $(top_results)/5_route.odb || { \
+		test -s $(top_results)/5_1_grt.odb || $(call orfs,osmanthus_dts) do-5_1_grt; \
+		$(call orfs,osmanthus_dts) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; }
 # The top's final stage. Its detailed route can end on markers that the last
 # iterations no longer clear (the fourteenth build held two on M2 from its 37th
 # iteration on, each stubborn-tiles iteration taking 24 minutes on one thread).
@@ -111,7 +113,7 @@ final-osmanthus_dts: route-osmanthus_dts
 	test -s $(top_results)/6_final.gds || { \
 		test -f $(top_reports)/5_route_drc.rpt && \
 		$(call orfs,osmanthus_dts) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
-		tr -s ' \t' '\n\n' < $(top_reports)/5_route_drc.rpt | sed -n 's/^net://p' | sort -u > $(top_results)/eco_reroute.txt && \
+		tr -s ' \t' '\n\n' < $(top_reports)/5_route_drc.rpt | sed -n 's/^net://p' | grep -vx -e VDD -e VSS | sort -u > $(top_results)/eco_reroute.txt && \
 		cp flow/scripts/eco_route.tcl $(top_results)/eco_route.tcl && \
 		for pass in $$(seq 2 $(ECO_ROUTE_PASSES)); do \
 			if [ ! -s $(top_results)/eco_reroute.txt ]; then break; fi; \

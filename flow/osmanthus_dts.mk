@@ -134,3 +134,12 @@ export GRT_REPAIR_HOLD_MARGIN = 5
 # gate copies' clock nets, which grt_top.tcl now takes off.
 export GRT_ITERATIONS = 30
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# Detailed route stops at its iteration 39 (DETAILED_ROUTE_END_ITERATION).
+# The fourteenth build's route, twice, reached two markers on M2 at its 37th
+# iteration (2 h 50 min into the route stage on 11 threads) and cleared
+# neither in the iterations after it, each stubborn-tiles iteration of which
+# (from the 41st) took 22 to 24 minutes on one thread. The nets that the
+# remaining markers name are routed again by the final stage's marker passes
+# (see the Makefile).
+export DETAILED_ROUTE_END_ITERATION = 39
