@@ -99,32 +99,15 @@ route-osmanthus_dts: cts-osmanthus_dts
 	test -s $(top_results)/5_route.odb || { \
 		test -s $(top_results)/5_1_grt.odb || $(call orfs,osmanthus_dts) do-5_1_grt; \
 		$(call orfs,osmanthus_dts) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; }
-# The top's final stage. Its detailed route can end on markers that the last
-# iterations no longer clear (the fourteenth build held two on M2 from its 37th
-# iteration on, each stubborn-tiles iteration taking 24 minutes on one thread).
-# The nets that the route's marker report names are then routed again with
-# every other net held, by the later passes of the ECO round's script
-# (flow/scripts/eco_route.tcl) on the base variant's filled database, until no
-# net is listed or ECO_ROUTE_PASSES is reached; sign-off's routing check judges
-# what is left. With no marker, the route's database goes to the final report
-# as it is.
-top_reports = $(BUILD)/osmanthus_dts/reports/asap7/osmanthus_dts/base
+# The top's final stage, on the routed database as the detailed route left it.
+# The fourteenth build's route ends on 2 markers on M2 (flow/osmanthus_dts.mk);
+# routing them again with every other net held (the later passes of the ECO
+# round's script) left 2, then 5, then 23 markers, and a keep-out on the
+# spacing marker's place left the same 2, so no such pass is made and
+# sign-off's routing check judges the route's own markers.
 final-osmanthus_dts: route-osmanthus_dts
-	test -s $(top_results)/6_final.gds || { \
-		test -f $(top_reports)/5_route_drc.rpt && \
-		$(call orfs,osmanthus_dts) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
-		tr -s ' \t' '\n\n' < $(top_reports)/5_route_drc.rpt | sed -n 's/^net://p' | grep -vx -e VDD -e VSS | sort -u > $(top_results)/eco_reroute.txt && \
-		cp flow/scripts/eco_route.tcl $(top_results)/eco_route.tcl && \
-		for pass in $$(seq 2 $(ECO_ROUTE_PASSES)); do \
-			if [ ! -s $(top_results)/eco_reroute.txt ]; then break; fi; \
-			echo "final: marker pass $$pass routes $$(wc -l < $(top_results)/eco_reroute.txt) nets again"; \
-			$(call orfs,osmanthus_dts) ECO_PASS=$$pass ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
-				RUN_SCRIPT=$(top_results)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_marker_route_$$pass run || exit 1; \
-		done && \
-		if [ -s $(top_results)/eco_reroute.txt ]; then \
-			echo "final: $$(wc -l < $(top_results)/eco_reroute.txt) nets still listed after the marker passes"; \
-		fi && \
-		$(call orfs,osmanthus_dts) do-6_report do-gds; }
+	test -s $(top_results)/6_final.gds || \
+		$(call orfs,osmanthus_dts) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Bump feed points of the top for the IR-drop check, from its power grid
 bumps:
