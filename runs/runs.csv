@@ -139,3 +139,10 @@ signoff-top-4,osmanthus_dts,whole signoff run of final-4 (8 cores; 65 min; DRC 3
 signoff-slice-14,dts_slice,whole signoff run of eco-11 rebuilt on a new machine from commit 9623800 (3 cores; beside the scoreboard's chain and revision B's slice round): SIGNOFF PASS 28 passed,,,,1.2,,5.2,,0,rtl-freeze.rst
 signoff-scoreboard-14,dts_scoreboard,whole signoff run of eco-10 rebuilt on a new machine from commit 9623800 (3 cores; beside the top's tree stage): SIGNOFF PASS 28 passed,,,,0.3,,5.6,,0,rtl-freeze.rst
 signoff-rev_b-slice-14,dts_slice,whole signoff run of revision B's slice (make eco-rev_b-dts_slice rebuilt on a new machine from commit 9623800; 4 cores): SIGNOFF PASS 29 passed; 123 cells touched,,,,1.3,,5.2,,0,eco-rev_b-dts_slice.rst
+place-9,osmanthus_dts,synthesis floorplan and placement of the fourteenth build on RTL f169177 (6 threads; 15 min; ideal clocks),,,,-22.5,,,,,route-osmanthus_dts.rst
+grt-13,osmanthus_dts,tree stage of the fourteenth build (8 threads; 29 min); 571 buffers by repair_design; 111 by repair_timing; 71 hold buffers; timing on its routes at the end of the repairs,,,,0.0,,-23.8,,,route-osmanthus_dts.rst
+route-9,osmanthus_dts,detailed route of grt-13 stopped at its 39th iteration (11 threads; 2 h 17 min; peak 25.8 GB; 37979 violations at the first iteration; same markers as two earlier routes of the same global route),,,,,,,,2,route-osmanthus_dts.rst
+markers-1,osmanthus_dts,route-9's markers routed again with every other net held (eco_route.tcl passes 2 to 4; 12 threads; 15 min): 2 then 5 then 23 markers; and once with a keep-out at the spacing marker: the same 2; not kept,,,,,,,,23,route-osmanthus_dts.rst
+final-5,osmanthus_dts,final report and GDS of route-9 (threshold swaps only; 9 min on 12 threads); flow timing at the closure script's start,,,,-88.0,,-3.9,,2,route-osmanthus_dts.rst
+flat-5,osmanthus_dts,scripts/flat_sta.sh on final-5 with slice eco-11 and scoreboard eco-10 (setup SS; hold FF),,,,-88.2,-4344,-17.0,,,route-osmanthus_dts.rst
+signoff-top-5,osmanthus_dts,whole signoff run of final-5 (7 cores; 75 min; DRC 4504 s on 304 of 1519 windows; beside revision B's top's run): SIGNOFF FAIL 23 passed; failed routing lvs (route-9's 2 markers; 1 short); open ir (tool: one-node model 11.58%/11.64%) slack clocks electrical; levels and goals pass,,,,-88.0,-2490,-9.4,,2,route-osmanthus_dts.rst

@@ -69,17 +69,17 @@ osmanthus_dts,bench_cycles,13386
 osmanthus_dts,bench_line_to_aw_cycles,8
 osmanthus_dts,bench_short_chunk_beats_per_kcycle,1878
 osmanthus_dts,bench_stream_line_to_aw_cycles,8
-osmanthus_dts,cell_area_um2,11910.9
+osmanthus_dts,cell_area_um2,11934.6
 osmanthus_dts,core_area_um2,142549
 osmanthus_dts,die_area_um2,144230
 osmanthus_dts,excepted_endpoints,1156
 osmanthus_dts,exceptions,20
-osmanthus_dts,hold_slack_ns,-0.048231
+osmanthus_dts,hold_slack_ns,-0.009381
 osmanthus_dts,max_delays_ns,0.888
 osmanthus_dts,period_ns,0.888
-osmanthus_dts,power_mw,242.333
-osmanthus_dts,setup_slack_ns,-0.110086
-osmanthus_dts,synth_cells,54656
-osmanthus_dts,timed_endpoints,60580
+osmanthus_dts,power_mw,243.564
+osmanthus_dts,setup_slack_ns,-0.087959
+osmanthus_dts,synth_cells,54647
+osmanthus_dts,timed_endpoints,60662
 osmanthus_dts,top_aspect,1.6
-osmanthus_dts,wire_length_um,931871
+osmanthus_dts,wire_length_um,927280
