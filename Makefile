@@ -99,15 +99,54 @@ route-osmanthus_dts: cts-osmanthus_dts
 	test -s $(top_results)/5_route.odb || { \
 		test -s $(top_results)/5_1_grt.odb || $(call orfs,osmanthus_dts) do-5_1_grt; \
 		$(call orfs,osmanthus_dts) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; }
-# The top's final stage, on the routed database as the detailed route left it.
-# The fourteenth build's route ends on 2 markers on M2 (flow/osmanthus_dts.mk);
-# routing them again with every other net held (the later passes of the ECO
-# round's script) left 2, then 5, then 23 markers, and a keep-out on the
-# spacing marker's place left the same 2, so no such pass is made and
-# sign-off's routing check judges the route's own markers.
+# The top's final stage. The fourteenth build's detailed route ends on 2
+# markers on M2 (flow/osmanthus_dts.mk), which its own iterations do not clear,
+# so the marker stage mends them on the routed database before the final
+# report, with the ECO round's script (flow/scripts/eco_route.tcl) in its
+# later passes, each of which routes only the listed nets with every other net
+# held:
+# - a short between lane 3's _130_ and lane 2's net13392 at pin C of lane 2's
+#   _706_, where _130_ crossed on its way to the inverter _621_ that drives
+#   bus_data[452]. Every M2 to M4 track across _706_'s row there is taken by
+#   other nets and _706_'s pin vias, and routing _130_ again, with its guides
+#   widened up to M7 and a keep-out over the row, left 2 markers at the
+#   inverter's pin. _621_ is moved next to the registers that drive _130_,
+#   between bus_data[452]'s two loads, and both nets are routed again with
+#   wide guides.
+# - a spacing error between pa_data[506]'s via and slice 2's obstruction: a
+#   via on the last M3 track west of the slice reaches within 13 nm of it, so
+#   a keep-out on M2 and M4 along that track keeps vias off it.
+# A later pass routes again the nets named in any marker or corner conflict
+# that a pass leaves, up to ECO_ROUTE_PASSES; sign-off's routing check judges
+# what is left.
+TOP_MARKER_NETS = g_lane\[3\].u_lane_bus/_130_ pa_data\[506\] bus_data\[452\]
+TOP_MARKER_MOVES = g_lane\[3\].u_lane_bus/_621_ 336.5 223.3
+TOP_MARKER_GUIDES = g_lane\[3\].u_lane_bus/_130_ 1.2 pa_data\[506\] 1.2 bus_data\[452\] 1.2
+TOP_MARKER_KEEP_OUTS = M2 297.17 10.8 297.216 219.913 M4 297.17 10.8 297.216 219.913
+TOP_MARKER_END_ITERATION = 25
+# The passes run on 4 threads, on which the router repeats its result exactly
+TOP_MARKER_THREADS = 4
+# The router keeps no corner spacing against held wires, so a pass can leave a
+# corner conflict that the next pass routes again
+final-osmanthus_dts: ECO_ROUTE_PASSES = 8
 final-osmanthus_dts: route-osmanthus_dts
-	test -s $(top_results)/6_final.gds || \
-		$(call orfs,osmanthus_dts) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	test -s $(top_results)/6_final.gds || { \
+		$(call orfs,osmanthus_dts) do-6_1_fill do-6_1_fill.sdc && \
+		{ $(foreach net,$(TOP_MARKER_NETS),echo '$(net)';) } > $(top_results)/eco_reroute.txt && \
+		cp flow/scripts/eco_route.tcl $(top_results)/eco_route.tcl && \
+		for pass in $$(seq 2 $(ECO_ROUTE_PASSES)); do \
+			if [ ! -s $(top_results)/eco_reroute.txt ]; then break; fi; \
+			echo "final: marker pass $$pass routes $$(wc -l < $(top_results)/eco_reroute.txt) nets again"; \
+			if [ $$pass -eq 2 ]; then edits="ECO_MOVES=$(TOP_MARKER_MOVES)"; guides="ECO_WIDE_GUIDES=$(TOP_MARKER_GUIDES)"; \
+			else edits=ECO_MOVES=; guides=ECO_WIDE_GUIDES=; fi; \
+			$(call orfs,osmanthus_dts) NUM_CORES=$(TOP_MARKER_THREADS) ECO_PASS=$$pass ECO_ROUTE_END_ITERATION=$(TOP_MARKER_END_ITERATION) \
+				"$$edits" "$$guides" ECO_WIDE_GUIDE_LAYER=M7 'ECO_KEEP_OUTS=$(TOP_MARKER_KEEP_OUTS)' \
+				RUN_SCRIPT=$(top_results)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_marker_route_$$pass run || exit 1; \
+		done && \
+		if [ -s $(top_results)/eco_reroute.txt ]; then \
+			echo "final: $$(wc -l < $(top_results)/eco_reroute.txt) nets still listed after the marker passes"; \
+		fi && \
+		$(call orfs,osmanthus_dts) do-6_final.sdc do-6_report do-gds; }
 
 # Bump feed points of the top for the IR-drop check, from its power grid
 bumps:

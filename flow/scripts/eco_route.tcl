@@ -74,6 +74,121 @@ if {$pass > 1} {
   }
   close $file
   puts "eco_route: pass $pass reads [dict size $routed] nets from the pass before"
+
+  # Move each cell that ECO_MOVES names, with a point in microns, to the legal
+  # place nearest that point, with every other cell held. Each net of a moved
+  # cell must be one that this pass routes.
+  set move_list [regexp -all -inline {\S+} [expr {[info exists ::env(ECO_MOVES)] ? $::env(ECO_MOVES) : ""}]]
+  if {[llength $move_list] % 3 != 0} {
+    error "eco_route: ECO_MOVES holds [llength $move_list] words, not groups of three"
+  }
+  if {[llength $move_list]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    set moved {}
+    foreach {name x y} $move_list {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco_route: ECO_MOVES names no cell $name"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {![dict exists $routed [$net getName]]} {
+          error "eco_route: $name moves, but its net [$net getName] is not routed again"
+        }
+      }
+      set from [$inst getLocation]
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      lappend moved [list $inst $from]
+    }
+    detailed_placement
+    foreach inst $locked {
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+    check_placement -verbose
+    foreach item $moved {
+      lassign $item inst from
+      lassign $from fx fy
+      lassign [$inst getLocation] tx ty
+      puts [format "eco_route: %s moved from (%.3f, %.3f) to (%.3f, %.3f)" [$inst getName] \
+        [expr {double($fx) / $dbu}] [expr {double($fy) / $dbu}] [expr {double($tx) / $dbu}] [expr {double($ty) / $dbu}]]
+    }
+  }
+
+  # Give each net that ECO_WIDE_GUIDES names, with a margin in microns, one
+  # guide on every routing layer up to ECO_WIDE_GUIDE_LAYER over its pins and
+  # the margin, snapped out to the global route's tiles, in place of its own
+  # guides. The router then looks for a path beyond the global route's
+  # corridor.
+  set wide_list [regexp -all -inline {\S+} [expr {[info exists ::env(ECO_WIDE_GUIDES)] ? $::env(ECO_WIDE_GUIDES) : ""}]]
+  if {[llength $wide_list] % 2 != 0} {
+    error "eco_route: ECO_WIDE_GUIDES holds [llength $wide_list] words, not pairs"
+  }
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  proc snap_down {lines value} {
+    set found [lindex $lines 0]
+    foreach line $lines {
+      if {$line <= $value} { set found $line }
+    }
+    return $found
+  }
+  proc snap_up {lines value} {
+    foreach line $lines {
+      if {$line >= $value} { return $line }
+    }
+    return [lindex $lines end]
+  }
+  foreach {name margin} $wide_list {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![dict exists $routed $name]} {
+      error "eco_route: ECO_WIDE_GUIDES names $name, which this pass does not route"
+    }
+    set boxes {}
+    foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
+    foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
+    set x1 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set y1 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set x2 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y2 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    set pad [expr {round($margin * $dbu)}]
+    set x1 [snap_down $grid_x [expr {$x1 - $pad}]]
+    set y1 [snap_down $grid_y [expr {$y1 - $pad}]]
+    set x2 [snap_up $grid_x [expr {$x2 + $pad}]]
+    set y2 [snap_up $grid_y [expr {$y2 + $pad}]]
+    $net clearGuides
+    set top [[[$db getTech] findLayer $::env(ECO_WIDE_GUIDE_LAYER)] getRoutingLevel]
+    # A wire guide on each layer and a via guide each way between neighbours,
+    # as the global router writes them, those between M1 and M2 marked as
+    # reaching the pins
+    set below NULL
+    foreach layer [[$db getTech] getLayers] {
+      if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top} continue
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+      if {$below ne "NULL"} {
+        set up [odb::dbGuide_create $net $below $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0]
+        set down [odb::dbGuide_create $net $layer $below [odb::new_Rect $x1 $y1 $x2 $y2] 0]
+        if {[$below getRoutingLevel] == 1} {
+          $up setIsConnectedToTerm 1
+          $down setIsConnectedToTerm 1
+        }
+      }
+      set below $layer
+    }
+    puts [format "eco_route: %s guided over (%.3f, %.3f) to (%.3f, %.3f) up to %s" $name \
+      [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}] \
+      $::env(ECO_WIDE_GUIDE_LAYER)]
+  }
 }
 
 # Make the edits in the first pass
@@ -635,10 +750,30 @@ if {$reroute_all} {
   puts [format "eco_route: whole block routed at %.1f minutes, markers name %d nets" \
     [expr {([clock seconds] - $started) / 60.0}] [dict size $markers]]
 } else {
+  # Keep the routed nets out of the boxes that ECO_KEEP_OUTS lists, as groups of
+  # a routing layer and four coordinates in microns, while they are routed. A
+  # held wire in a box stays where it is.
+  set keep_outs {}
+  set keep_out_list [expr {[info exists ::env(ECO_KEEP_OUTS)] ? $::env(ECO_KEEP_OUTS) : ""}]
+  if {[llength $keep_out_list] % 5 != 0} {
+    error "eco_route: ECO_KEEP_OUTS holds [llength $keep_out_list] words, not groups of five"
+  }
+  foreach {layer_name x1 y1 x2 y2} $keep_out_list {
+    set layer [[$db getTech] findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "eco_route: ECO_KEEP_OUTS names no layer $layer_name"
+    }
+    lappend keep_outs [odb::dbObstruction_create $block $layer \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+    puts "eco_route: keep-out on $layer_name at ($x1, $y1) to ($x2, $y2)"
+  }
   detailed_route -output_drc $report \
     -output_maze $::env(RESULTS_DIR)/eco_maze.log \
     -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
     -drc_report_iter_step 5 -verbose 1
+  foreach keep_out $keep_outs {
+    odb::dbObstruction_destroy $keep_out
+  }
   release_nets $held
 
   # Write the list of nets for the next pass, empty when none is left
