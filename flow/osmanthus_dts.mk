@@ -139,6 +139,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # The fourteenth build's route, twice, reached two markers on M2 at its 37th
 # iteration (2 h 50 min into the route stage on 11 threads) and cleared
 # neither in the iterations after it, each stubborn-tiles iteration of which
-# (from the 41st) took 22 to 24 minutes on one thread. The route of record
-# stops there on its 2 markers (see final-osmanthus_dts in the Makefile).
+# (from the 41st) took 22 to 24 minutes on one thread. The route stops there
+# on its 2 markers, which the final stage mends (final-osmanthus_dts in the
+# Makefile).
 export DETAILED_ROUTE_END_ITERATION = 39

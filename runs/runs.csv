@@ -146,3 +146,7 @@ markers-1,osmanthus_dts,route-9's markers routed again with every other net held
 final-5,osmanthus_dts,final report and GDS of route-9 (threshold swaps only; 9 min on 12 threads); flow timing at the closure script's start,,,,-88.0,,-3.9,,2,route-osmanthus_dts.rst
 flat-5,osmanthus_dts,scripts/flat_sta.sh on final-5 with slice eco-11 and scoreboard eco-10 (setup SS; hold FF),,,,-88.2,-4344,-17.0,,,route-osmanthus_dts.rst
 signoff-top-5,osmanthus_dts,whole signoff run of final-5 (7 cores; 75 min; DRC 4504 s on 304 of 1519 windows; beside revision B's top's run): SIGNOFF FAIL 23 passed; failed routing lvs (route-9's 2 markers; 1 short); open ir (tool: one-node model 11.58%/11.64%) slack clocks electrical; levels and goals pass,,,,-88.0,-2490,-9.4,,2,route-osmanthus_dts.rst
+markers-2,osmanthus_dts,marker trials on route-9's database (eco_route.tcl later passes; 4 threads; 3 to 10 min each): own guides; 21 neighbours freed; guides widened to M5-M7 with keep-outs (2 to 188 markers left); _621_ moved and _130_ bus_data[452] pa_data[506] routed with wide guides and M2/M4 keep-outs along slice 2's west edge: 0 markers; taken,,,,,,,,0,route-osmanthus_dts.rst
+final-6,osmanthus_dts,marker stage on route-9 (passes 2 to 5 on 4 threads; 15 min; 0 router markers and 0 corner conflicts after pass 5) then final report and GDS (28 min in all); flow timing at the closure script's start,,,,-87.9,,-3.9,,0,route-osmanthus_dts.rst
+flat-6,osmanthus_dts,scripts/flat_sta.sh on final-6 with slice eco-11 and scoreboard eco-10 (setup SS; hold FF; 85 hold endpoints),,,,-88.2,-4340,-17.0,,,route-osmanthus_dts.rst
+signoff-top-6,osmanthus_dts,whole signoff run of final-6 (8 cores; 77 min; DRC 3576 s on 304 of 1519 windows; alone): SIGNOFF OPEN 25 passed; routing lvs drc levels goals pass; open ir (tool: one-node model 11.58%/11.64%) slack clocks electrical,,,,-87.9,-2490,-8.0,,0,route-osmanthus_dts.rst

@@ -74,12 +74,12 @@ osmanthus_dts,core_area_um2,142549
 osmanthus_dts,die_area_um2,144230
 osmanthus_dts,excepted_endpoints,1156
 osmanthus_dts,exceptions,20
-osmanthus_dts,hold_slack_ns,-0.009381
+osmanthus_dts,hold_slack_ns,-0.008
 osmanthus_dts,max_delays_ns,0.888
 osmanthus_dts,period_ns,0.888
-osmanthus_dts,power_mw,243.564
-osmanthus_dts,setup_slack_ns,-0.087959
+osmanthus_dts,power_mw,243.561
+osmanthus_dts,setup_slack_ns,-0.087946
 osmanthus_dts,synth_cells,54647
 osmanthus_dts,timed_endpoints,60662
 osmanthus_dts,top_aspect,1.6
-osmanthus_dts,wire_length_um,927280
+osmanthus_dts,wire_length_um,927219
