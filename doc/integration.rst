@@ -315,32 +315,31 @@ its measured figures, and ``signoff/pending`` names each check that has not
 passed yet with its reason. Both partitions of revision A are signed off. The
 items below are open at the top, in both revisions.
 
-* Timing and the clock tree. The routed top (final-4) misses setup by
-  110.1 ps at SS (176 endpoints) and hold by 48.2 ps at FF (67 endpoints),
-  and three translation outputs (``tlb_req_vpn``) their budget by up to
-  50.7 ps. Timed flat, it misses setup by 143.7 ps on one lane bus bit into
-  slice 0 and hold by 67.6 ps from slice 0's fence outputs. Its port skew is
-  57.7 ps at SS, 60.6 ps at TT and 63.1 ps at FF against 44.4 ps, and its
-  clock slew 64.9 ps against 60 ps on 9 pins. Its ECO round has not reached
-  a routed database.
-* Electrical limits at final-4: 21 pins over the 320 ps slew limit at SS, 9
-  at TT and 10 at FF. The partitions' timing views now carry a 120 ps slew
-  limit on their data inputs; hold your nets into a partition within it, since
-  the views' setup and hold constraints are taken at a fast edge.
+* Timing and the clock tree. The routed top (final-6) misses setup by
+  87.9 ps at SS (115 endpoints, in the micro-TLB's flush logic) and hold by
+  8.0 ps at FF (14 endpoints, from the port ``m0_axi_bvalid`` into slice 0),
+  and two scan outputs their budget by up to 16.8 ps. Timed flat, it misses
+  setup by 88.2 ps from the top's reset release into slice 3 and hold by
+  17.0 ps from slice 2's fence outputs. Its port skew is 54.3 ps at SS,
+  52.3 ps at TT and 52.2 ps at FF against 44.4 ps, and its clock slew 66.2 ps
+  against 60 ps on 11 pins. Its ECO round has not run on final-6.
+* Electrical limits at final-6: 20 pins over the 320 ps slew limit at SS, 9
+  at TT and 7 at FF. The partitions' timing views carry a 120 ps slew limit
+  on their data inputs; hold your nets into a partition within it, since the
+  views' setup and hold constraints are taken at a fast edge.
 * IR drop. Sign-off's check feeds each partition's current into the top's
   grid at one node near its centre and reads 11.58% on ``VDD`` and 11.64% on
-  ``VSS`` at final-4. The project's stand-in, with each partition's current
-  spread over its straps, reads 1.51% and 1.41% against the top's 2% on the
+  ``VSS`` at final-6. The project's stand-in, with each partition's current
+  spread over its straps, reads 1.58% and 1.47% against the top's 2% on the
   denser grid described above (*IR drop at the top: the partitions'
   current*).
 * The fakeram macros have no layout, so DRC and LVS see them as their LEF pins
   only.
 
-``make views`` has built both revisions' views at every level on final-3,
-not yet on final-4.
-Revision B's top passes its ``frozen`` check against revision A's top and
-shares its timing figures; its whole sign-off run has not been made
-(``make signoff-rev_b-osmanthus_dts``, on ``signoff/osmanthus_dts_rev_b.toml``).
+``make views`` has built both revisions' views at every level, the tops' on
+final-6. Revision B's top passes its ``frozen`` check against revision A's
+top and shares its timing figures; its whole sign-off run
+(``signoff/osmanthus_dts_rev_b.toml``) is given in the README.
 
 Revision B's slice is signed off on one clean run of ``make
 eco-rev_b-dts_slice``, and its top is open for the reasons above. The README,
@@ -349,5 +348,5 @@ dts_slice* the run behind them.
 
 The top's LEF is written from its own shapes, without the whole-layer
 obstructions of a partition's LEF, so that the reserved M7 bands stay open in
-it. ``make views`` wrote the LEF of final-3, which has not been checked for
+it. ``make views`` wrote the LEF of final-6, which has not been checked for
 the bands yet. Until one has, take them from `Outline and pins`_.

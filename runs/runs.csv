@@ -150,3 +150,4 @@ markers-2,osmanthus_dts,marker trials on route-9's database (eco_route.tcl later
 final-6,osmanthus_dts,marker stage on route-9 (passes 2 to 5 on 4 threads; 15 min; 0 router markers and 0 corner conflicts after pass 5) then final report and GDS (28 min in all); flow timing at the closure script's start,,,,-87.9,,-3.9,,0,route-osmanthus_dts.rst
 flat-6,osmanthus_dts,scripts/flat_sta.sh on final-6 with slice eco-11 and scoreboard eco-10 (setup SS; hold FF; 85 hold endpoints),,,,-88.2,-4340,-17.0,,,route-osmanthus_dts.rst
 signoff-top-6,osmanthus_dts,whole signoff run of final-6 (8 cores; 77 min; DRC 3576 s on 304 of 1519 windows; alone): SIGNOFF OPEN 25 passed; routing lvs drc levels goals pass; open ir (tool: one-node model 11.58%/11.64%) slack clocks electrical,,,,-87.9,-2490,-8.0,,0,route-osmanthus_dts.rst
+signoff-top-rev_b-6,osmanthus_dts_rev_b,whole signoff run of revision B's top on final-6 (8 cores; 74 min; DRC 4102 s on 304 of 1519 windows; alone): SIGNOFF OPEN 26 passed; frozen routing lvs drc pass; open ir slack clocks electrical,,,,-87.9,-2490,-7.6,,0,route-osmanthus_dts.rst

@@ -83,3 +83,33 @@ osmanthus_dts,synth_cells,54647
 osmanthus_dts,timed_endpoints,60662
 osmanthus_dts,top_aspect,1.6
 osmanthus_dts,wire_length_um,927219
+osmanthus_dts_rev_b,bench_ahead_aw_to_wlast_cycles,7
+osmanthus_dts_rev_b,bench_ahead_evict_aw_to_wlast_cycles,3
+osmanthus_dts_rev_b,bench_aw_to_wlast_cycles_max,27
+osmanthus_dts_rev_b,bench_aw_to_wlast_cycles_mean_x100,1334
+osmanthus_dts_rev_b,bench_beats_per_kcycle,3351
+osmanthus_dts_rev_b,bench_cycles,13874
+osmanthus_dts_rev_b,bench_evict_aw_to_wlast_cycles,4
+osmanthus_dts_rev_b,bench_line_to_aw_cycles,8
+osmanthus_dts_rev_b,bench_line_to_aw_cycles_max,435
+osmanthus_dts_rev_b,bench_line_to_aw_cycles_mean_x100,2984
+osmanthus_dts_rev_b,bench_line_to_wlast_cycles,12
+osmanthus_dts_rev_b,bench_short_chunk_beats_per_kcycle,1620
+osmanthus_dts_rev_b,bench_starved_aw_to_wlast_cycles,12
+osmanthus_dts_rev_b,bench_stream_line_to_aw_cycles,8
+osmanthus_dts_rev_b,bench_word_evict_aw_to_wlast_cycles,10
+osmanthus_dts_rev_b,cell_area_um2,11934.6
+osmanthus_dts_rev_b,core_area_um2,142549
+osmanthus_dts_rev_b,die_area_um2,144230
+osmanthus_dts_rev_b,eco_cells_touched,0
+osmanthus_dts_rev_b,excepted_endpoints,1156
+osmanthus_dts_rev_b,exceptions,20
+osmanthus_dts_rev_b,hold_slack_ns,-0.007643
+osmanthus_dts_rev_b,max_delays_ns,0.888
+osmanthus_dts_rev_b,period_ns,0.888
+osmanthus_dts_rev_b,power_mw,242.277
+osmanthus_dts_rev_b,setup_slack_ns,-0.087946
+osmanthus_dts_rev_b,synth_cells,54647
+osmanthus_dts_rev_b,timed_endpoints,60662
+osmanthus_dts_rev_b,top_aspect,1.6
+osmanthus_dts_rev_b,wire_length_um,927219
